@@ -1,0 +1,642 @@
+PFR engine interface
+====================
+
+The program-failure recovery engine (``pfr_top``) sits between the write path, the eight channel
+sequencers, the ECC decoder and the flash translation layer (FTL). This document states what is seen
+at its ports and registers, fully enough to build a testbench from. The architecture, floorplan and
+clocking are in *PFR engine plan*.
+
+Clocks and ports
+----------------
+
+Every data port is registered inside the block. No output depends combinationally on an input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 64
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.1 GHz (909 ps)
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous at the pin
+   * - ``ring_clk``
+     - in
+     - 1
+     - register ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ring reset, active low, asynchronous at the pin
+   * - ``wr_valid``
+     - in
+     - 1
+     - write ingress beat valid
+   * - ``wr_ready``
+     - out
+     - 4
+     - one ready per stripe slot
+   * - ``wr_data``
+     - in
+     - 256
+     - page data beat
+   * - ``wr_first``, ``wr_last``
+     - in
+     - 1, 1
+     - first and last beat of a page
+   * - ``wr_stripe``
+     - in
+     - 2
+     - stripe slot of the beat
+   * - ``wr_open``, ``wr_close``
+     - in
+     - 1, 1
+     - page is the first, or the last, data member of its stripe (read with ``wr_first``)
+   * - ``wr_desc``
+     - in
+     - 128
+     - page descriptor (read with ``wr_first``)
+   * - ``rb_valid``
+     - in
+     - 1
+     - read-back beat valid
+   * - ``rb_data``
+     - in
+     - 256
+     - read-back data beat
+   * - ``rb_last``
+     - in
+     - 1
+     - last beat of a read-back page
+   * - ``rb_error``
+     - in
+     - 1
+     - the decoder could not correct the page (read with ``rb_last``)
+   * - ``rb_tag``
+     - in
+     - 8
+     - tag of the read command that the page answers
+   * - ``rb_ready``
+     - out
+     - 1
+     - read-back ready
+   * - ``st_valid``
+     - in
+     - 8
+     - program status valid, one bit per channel
+   * - ``st_status``
+     - in
+     - 64
+     - status byte of channel ``c`` in bits ``8c+7:8c``
+   * - ``egr_valid``
+     - out
+     - 1
+     - egress beat valid
+   * - ``egr_data``
+     - out
+     - 256
+     - command or data beat
+   * - ``egr_channel``
+     - out
+     - 3
+     - target channel
+   * - ``egr_kind``
+     - out
+     - 2
+     - transfer kind
+   * - ``egr_last``
+     - out
+     - 1
+     - last beat of a transfer
+   * - ``egr_ready``
+     - in
+     - 1
+     - egress ready
+   * - ``map_valid``
+     - out
+     - 1
+     - map update valid
+   * - ``map_kind``
+     - out
+     - 2
+     - update kind
+   * - ``map_data``
+     - out
+     - 64
+     - update contents
+   * - ``map_ready``
+     - in
+     - 1
+     - map update ready
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 8
+     - register ring input byte, on ``ring_clk``
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 8
+     - register ring output byte, on ``ring_clk``
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, and test enable of every clock gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - scan chains 0 to 15 (chain 15 on ``ring_clk``); ``scan_out`` is low until chains are stitched
+
+The sizing parameter ``WINDOW_DEPTH`` (16 to 48) sets the number of younger-write window entries.
+
+Every valid/ready port moves a beat in a cycle in which both are high. Every output valid is held,
+with its data unchanged, until it is taken.
+
+Addresses and descriptors
+-------------------------
+
+A physical page address (PPA) is 32 bits. Bits 31:21 are reserved, carried unchanged and expected to
+be zero. The engine serves eight dies, one on each channel, so the die number is also the channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - PPA bits
+     - field
+   * - 20:18
+     - die (and channel)
+   * - 17:8
+     - block (1,024 blocks a die)
+   * - 7:0
+     - page offset in the block (256 pages)
+
+The descriptor on ``wr_desc`` is read on the first beat of a page.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 31:0
+     - ``lpn``
+     - logical page number
+   * - 63:32
+     - ``ppa``
+     - where the page is programmed
+   * - 79:64
+     - ``buffer``
+     - DRAM buffer handle of the page data
+   * - 82:80
+     - ``member``
+     - data member index in the stripe, 0 to ``width``-1
+   * - 83
+     - reserved
+     -
+   * - 86:84
+     - ``width``
+     - number of data members of the stripe, 1 to 7
+   * - 87
+     - reserved
+     -
+   * - 93:88
+     - ``group``
+     - wordline group tag, 0 to 63
+   * - 95:94
+     - ``group_size``
+     - pages in the group, minus one (1 to 4 pages)
+   * - 103:96
+     - ``pair``
+     - distance back, in page allocations, to the lower page that this page pairs with (0: none)
+   * - 104
+     - ``lower``
+     - the page is a lower page whose pairing page comes later
+   * - 110:105
+     - ``parity_group``
+     - on a closing page: the parity page's group tag
+   * - 112:111
+     - ``parity_group_size``
+     - on a closing page: the parity page's group size, minus one
+   * - 120:113
+     - ``parity_pair``
+     - on a closing page: the parity page's pair distance
+   * - 121
+     - ``parity_lower``
+     - on a closing page: the parity page is a lower page
+   * - 127:122
+     - reserved
+     -
+
+Stripe geometry travels with each descriptor, so the engine holds no geometry setting. Data member
+``m`` of a stripe lies on die ``(d0 + m) mod 8``, where ``d0`` is the die of member 0, and the parity
+page on die ``(d0 + width) mod 8``. Every page of a stripe has the same block and page offset. The
+parity page's PPA is derived from the closing page's PPA in this way.
+
+Page allocation and ages
+------------------------
+
+The engine holds up to 256 pages in its descriptor table. A descriptor is allocated for a data page on
+its first beat, and for a parity page on the last beat of its stripe's closing page. Each allocation
+takes the next value of a 9-bit age counter, which starts at zero after a core reset. The table index
+is the low 8 bits of the age. A page is *older* than another when it was allocated earlier; ages are
+compared as distances from the head, modulo 512. The *head* is the oldest page that is not free.
+
+A page passes through these states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - meaning
+   * - waiting
+     - allocated, program command not yet sent
+   * - programming
+     - program command sent, status outstanding
+   * - passed
+     - status pass, other members of its group still outstanding
+   * - failed
+     - status fail, or its group failed, waiting for the recovery walker
+   * - lost
+     - no longer held and disturbed or failed, waiting for a rebuild
+   * - exposed
+     - released, a lower page whose pairing page has not yet passed
+   * - free
+     - no longer held
+
+A page is *held* while its DRAM buffer still holds its data, which is from allocation until release. A
+data page is *released* when it and every other page of its wordline group have passed. Release sends
+the page's map update, which returns its buffer. A released page that is a lower page and whose
+pairing page has not yet passed becomes exposed. Otherwise it becomes free. An exposed page becomes
+free when its pairing page is released. A parity page is released in the same way but sends no map
+update.
+
+Write ingress
+-------------
+
+A page crosses the ingress as 512 consecutive accepted beats of one stripe slot. The first carries
+``wr_first`` with ``wr_open``, ``wr_close`` and ``wr_desc``, and the last carries ``wr_last``. Beat
+``k`` of the page (0 to 511) is row ``k/2`` of the page, bits 255:0 for even ``k`` and bits 511:256
+for odd ``k``.
+
+A beat is accepted when ``wr_valid`` and ``wr_ready[wr_stripe]`` are both high. ``wr_ready`` is a
+register, so each ready bit is decided a cycle ahead and allows for a beat in the current cycle.
+Within a page, the ready of the page's stripe slot stays high, so a page never stalls once it has
+started. ``wr_ready[s]`` is high between pages when all of these hold:
+
+- slot ``s`` has an open stripe, or its bank is free and at least 8 descriptor entries are free
+  beyond all reservations;
+- the bank of slot ``s`` is not claimed for a rebuild;
+- the program command queue has room;
+- the core is out of reset.
+
+A page with ``wr_open`` initializes its slot's bank instead of accumulating into it, and reserves
+``width + 1`` table entries for its stripe. Every later page of the stripe and its parity page take
+their entries from that reservation, so an open stripe can always be completed. A page with
+``wr_close`` ends the stripe: after its last beat the parity page is allocated, and the bank is read
+out to the egress as a parity program. The bank is free again, and its slot's ready can rise, as soon
+as the last parity beat has left the egress.
+
+A data page's program command (one beat, see `Program egress`_) is queued at allocation. The sustained
+rate is one beat a cycle into parity with every stripe slot in use.
+
+Each accepted beat is written into its bank within 8 cycles: the edge at which the beat is accepted is
+cycle 0, and the macro write of its half row happens no later than cycle 8. The engine records the
+largest such count in ``WB_MAX`` (see `Registers`_).
+
+Program status
+--------------
+
+Bit 0 of a channel's status byte is 1 for a failed program and 0 for a pass. The other bits are
+ignored. Each channel returns the statuses of its program commands (``egr_kind`` program or program
+with data) in the order in which their command beats left the egress, at most one every 8 cycles.
+Statuses on all eight channels in one cycle are all taken. A status that arrives on a channel with no
+program outstanding is ignored and sets ``ERRORS.status``.
+
+A pass moves the page to passed and, when every page of its group has passed, releases the group. A
+failure moves the whole group to failed and queues it for the recovery walker.
+
+Program egress
+--------------
+
+An egress transfer is one command beat, or a command beat followed by 512 data beats. A transfer is
+never interleaved with another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``egr_kind``
+     - transfer
+   * - 0
+     - program from a DRAM buffer: one beat
+   * - 1
+     - program with data: a command beat and 512 data beats (a parity page or a rebuilt page)
+   * - 2
+     - read for rebuild: one beat; the page returns on the read-back port under the beat's tag
+   * - 3
+     - not used
+
+``egr_channel`` is the die of the command's PPA and stays the same over a transfer. ``egr_last`` is
+high on the last beat of every transfer, so on every one-beat command. A command beat carries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``egr_data`` bits
+     - field
+   * - 31:0
+     - PPA to program or read
+   * - 47:32
+     - DRAM buffer handle (kind 0), else zero
+   * - 55:48
+     - read tag (kind 2), else zero
+   * - 63:56
+     - table index of the page (kind 0 and 1), else zero
+   * - 255:64
+     - zero
+
+A data beat ``k`` of a kind 1 transfer carries beat ``k`` of the page, in the order of the ingress.
+
+Between transfers the egress chooses, in this order: a recovery walker command (one beat), the oldest
+queued program command, a rebuilt page, then a parity page from the lowest numbered bank. A page joins
+its channel's status order when its command beat leaves the egress.
+
+Read-back
+---------
+
+Read-back pages return whole, as 512 consecutive beats with one tag, ``rb_last`` on the last. The
+engine holds ``rb_ready`` high whenever the core is out of reset. A page whose tag matches a read
+that the recovery walker is waiting for is accumulated into the rebuild bank. A beat with any other
+tag is taken and dropped. ``rb_error`` on the last beat marks the page as uncorrectable and stops the
+rebuild (see `Recovery`_).
+
+Recovery
+--------
+
+The recovery walker takes failed groups from its queue one at a time, oldest failure first. It waits
+until every page of the group has been allocated and has its status, then:
+
+#. It retires the group's block. It reads the bitmap word of the block (register ``BITMAP``), sets the
+   block's bit and writes it back, holding the bitmap between the two accesses. If the bit was clear,
+   it takes the first spare entry of the die that is valid and unused, marks it used and records the
+   retired block in it. If the bit was already set, it uses the spare entry that already records the
+   block. ``RETIRED`` counts blocks newly retired.
+#. It reissues every held page of the group to the same die and page offset in the spare block, with a
+   program command (kind 0), and updates the page's PPA. The group's statuses start again.
+#. For each page of the group with a pair distance, the lower page at that distance is disturbed. A
+   disturbed page that is still held fails its own group, which joins the queue. A disturbed page that
+   is exposed is lost and is rebuilt.
+#. Every page of the group that is no longer held (a rebuilt page, or a parity page whose bank has
+   been freed) is lost and is rebuilt.
+
+Each relocated page is recorded by die, block and page offset in a relocation table of 16 entries. A
+record is dropped once the head is 64 or more allocations past the first page of the record's stripe,
+because no page of that stripe can then still be in the table. A full relocation table stops the
+walker until a record is dropped.
+
+A rebuild of page ``X`` waits until its stripe has closed and every other page of the stripe has
+passed. It then claims the next bank to become free, which holds that slot's ready low, and sends a
+read command (kind 2) for every other page of the stripe, data members and parity page, at the
+addresses that the geometry gives, each replaced by its relocation record if it has one. The read tag
+is ``{1, sequence[2:0], member[3:0]}``, where the parity page has member number ``width``. Returned
+pages are accumulated in any order, and the first one initializes the bank. When all have arrived,
+the bank is programmed (kind 1) to the spare block at ``X``'s page offset, ``X``'s PPA is updated, the
+bank is freed after the transfer, and ``X`` returns to programming. When the rebuilt program passes,
+a data page sends a redirected map update and a parity page sends nothing. ``X`` then becomes exposed
+again if its own pairing page has not passed, else free.
+
+A rebuild is abandoned, and its bank freed, in these cases, each of which sets an error bit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - bit
+     - outcome for the page
+   * - no valid, unused spare entry for the die
+     - ``no_spare``
+     - held pages of the group are released with stale updates (their buffers return unmapped);
+       disturbed pages are freed
+   * - a returned page has ``rb_error``
+     - ``read_error``
+     - freed, no map update
+   * - not every page returned within ``CONTROL.timeout`` x 1,024 cycles of the first read
+     - ``read_timeout``
+     - freed, no map update; later beats with its tags are dropped
+   * - another page of the same stripe is also lost
+     - ``unrecoverable``
+     - freed, no map update
+
+Map updates and the younger-write window
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``map_kind``
+     - update
+     - ``map_data``
+   * - 0
+     - normal: the page is durable at PPA, and its buffer is free
+     - 63:48 zero, 47:32 buffer, 31:0 PPA
+   * - 1
+     - stale: the buffer is free, and the page must not be mapped
+     - 63:48 zero, 47:32 buffer, 31:0 zero
+   * - 2
+     - redirected: the LPN now lives at PPA
+     - 63:32 LPN, 31:0 PPA
+   * - 3
+     - not used
+     -
+
+Every data page sends exactly one normal or stale update, which returns its buffer exactly once. A
+rebuilt data page sends at most one redirected update.
+
+Before an update reaches the port register, its LPN is compared in one cycle with every valid window
+entry. If an entry holds the same LPN and a younger age, a normal update becomes stale, and a
+redirected update is dropped with no transfer on the map port. An update that passes the compare
+enters the window in the same cycle, with its LPN and age, unless its page is the head. An entry is
+dropped as soon as the head is younger than it. A full window stops every update except the head's.
+Updates from releases are sent oldest first; a redirected update waits behind any release that is
+ready in the same cycle.
+
+Registers
+---------
+
+The register ring is a chain of nodes on ``ring_clk``. A packet is 8 bytes, each moved by one cycle of
+``ring_in_valid``. Bytes of one packet may have gaps between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - request
+     - response
+   * - 0
+     - destination node, ``0x50`` for this engine
+     - ``0x00``
+   * - 1
+     - ``0x01`` read, ``0x02`` write
+     - request opcode with bit 7 set, and bit 6 set on error
+   * - 2, 3
+     - address bits 15:8, then 7:0
+     - address, as requested
+   * - 4 to 7
+     - write data, bits 31:24 first
+     - read data, bits 31:24 first (zero for writes and errors)
+
+A packet for another node leaves on ``ring_out`` unchanged, each byte one ``ring_clk`` cycle after it
+arrived. A packet for this node is replaced by its response, sent as 8 consecutive bytes once the
+access has completed. Only one packet may be on the ring at a time. A byte that arrives while a
+response is being sent is dropped and sets ``RING_STATUS.overrun``. An unknown opcode or address gets
+an error response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - contents
+   * - ``0x0000``
+     - ``ID``
+     - R
+     - ``0x50465231``
+   * - ``0x0004``
+     - ``RING_STATUS``
+     - R, W1C
+     - bit 0 core in reset (read only); bit 1 ``overrun`` (write 1 to clear)
+   * - ``0x0100``
+     - ``CONTROL``
+     - RW
+     - bits 7:0 ``timeout`` in units of 1,024 cycles, reset value 16; 0 means no timeout
+   * - ``0x0104``
+     - ``ERRORS``
+     - R, W1C
+     - bit 0 ``abandoned``, 1 ``no_spare``, 2 ``read_timeout``, 3 ``read_error``, 4
+       ``unrecoverable``, 5 ``status``, 6 ``framing``
+   * - ``0x0108``
+     - ``ABANDONED``
+     - R
+     - bits 15:0, exposed pages freed by the full-table rule
+   * - ``0x010C``
+     - ``RETIRED``
+     - R
+     - bits 15:0, blocks newly retired
+   * - ``0x0110``
+     - ``WB_MAX``
+     - R, W clears
+     - bits 3:0, the largest ingress-to-parity write-back time seen, in cycles
+   * - ``0x0114``
+     - ``OCCUPANCY``
+     - R
+     - bits 8:0 table entries not free; bits 21:16 window entries in use
+   * - ``0x1000`` + 4 ``i``
+     - ``BITMAP[i]``
+     - RW
+     - bad-block bits of blocks ``32i`` to ``32i+31`` counted over all dies (block ``b`` of die ``d``
+       is bit ``(1024d + b) mod 32`` of word ``(1024d + b) / 32``), ``i`` = 0 to 255
+   * - ``0x2000`` + 4 ``i``
+     - ``SPARE[i]``
+     - RW
+     - spare entry ``i`` = 8 x die + slot: bit 27 valid, bit 26 used, bits 25:16 spare block, bits
+       15:6 retired block, bits 5:0 reserved
+
+Registers from ``0x0100`` up live in the core domain. ``ID`` and ``RING_STATUS`` live in the ring node
+and answer in every state. ``BITMAP`` and ``SPARE`` are held in macros whose contents survive both
+resets and are undefined at power-up. Software writes every ``SPARE`` entry and the ``BITMAP`` words of
+its dies before traffic. A ring access to ``BITMAP`` or ``SPARE`` while the walker holds the bitmap
+waits, and takes effect entirely before or after the walker's read and write of the word.
+
+Full table
+----------
+
+If no stripe is open, a stripe cannot open for lack of free entries, and the head is an exposed page
+whose pairing page has not been allocated, the head is freed, ``ABANDONED`` counts it and
+``ERRORS.abandoned`` is set, so traffic goes on. The write path has then broken its pairing rule. An
+exposed head whose pairing page has been allocated is never freed this way: its pairing page's status
+will free it, or its failure will rebuild it.
+
+Resets
+------
+
+Each reset is synchronized in its own domain and acts synchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - keeps
+   * - ``rst_n`` alone
+     - descriptor table, age counter, window, walker and relocation table, banks, egress, command
+       queue, status order, core registers (``CONTROL`` to its reset value)
+     - ring node, ``BITMAP``, ``SPARE``
+   * - ``ring_rst_n`` alone
+     - ring node and ``RING_STATUS``
+     - everything in the core domain, ``CONTROL`` included
+
+While ``rst_n`` is asserted and for the synchronizer's latency after it ends, ``wr_ready`` and
+``rb_ready`` are low, ``egr_valid`` and ``map_valid`` are low, and statuses are ignored. While the
+core is in reset, the ring node answers accesses to core registers with an error response. While
+``ring_rst_n`` is asserted, ``ring_out_valid`` is low and ring bytes are ignored.
+
+A ring access crosses to ``clk`` by a request toggle and an acknowledge toggle, each through a
+two-stage synchronizer, with address and data held stable. Each reset is also synchronized into the
+other domain and clears that domain's half of the handshake. A core reset during a ring access
+completes the access with an error response, and a ring reset abandons it without a response; neither
+replays an access or performs one twice. The first access after either reset ends is served normally.
+
+``rst_n`` is shared with the sequencers' egress and status logic and the decoder's read-back queue, so
+a core reset clears both sides of those interfaces together.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - two updates to one LPN
+     - the younger is mapped; the older becomes stale, or is dropped if redirected, whichever is sent
+       first
+   * - read-back and ingress on one bank
+     - cannot meet: a rebuild bank's ready is low; read-back and ingress use separate paths to the
+       banks
+   * - ring write and a retirement on one bitmap word
+     - the ring write lands entirely before the walker's read or after its write; in one cycle the
+       walker goes first
+   * - statuses on all eight channels in one cycle
+     - all are taken and applied in channel order over the next cycles
+   * - a queued command and a 513-beat transfer
+     - the command waits for the transfer's last beat
+   * - a walker command and a queued command
+     - the walker's command goes first
+   * - two failures in one cycle
+     - queued oldest first
+   * - core and ring registers in one cycle
+     - independent
+
+Write path obligations
+----------------------
+
+The engine relies on these rules. Where one is broken the outcome is undefined unless stated.
+
+- A page is 512 consecutive accepted beats of one stripe slot, framed by ``wr_first`` and
+  ``wr_last``. A broken frame sets ``ERRORS.framing``.
+- Stripe members are sent in member order, the first with ``wr_open`` and the last with ``wr_close``,
+  with the geometry of `Addresses and descriptors`_.
+- Every page of a stripe is allocated within 64 consecutive allocations, padding on idle.
+- A lower page's pairing page is allocated within 192 allocations of it, lies on the same die and block,
+  and carries the distance back to it. A larger distance is taken as no pair.
+- The pages of one wordline group lie on one die and block, are allocated within 64 consecutive
+  allocations, and a group tag is not reused while any of its pages is held.
+- Buffer handles are unique among held pages.
+- Each channel returns statuses in order, at most one every 8 cycles; each read-back page arrives
+  whole.
+- ``rst_n`` is shared as stated in `Resets`_, and the ring master sends one packet at a time.
