@@ -150,7 +150,8 @@ Every data port is registered inside the block. No output depends combinationall
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16, 16
-     - scan chains 0 to 15 (chain 15 on ``ring_clk``); ``scan_out`` is low until chains are stitched
+     - scan chains 0 to 15, chain 15 on ``ring_clk`` (``scan_out`` is low until the chains are
+       stitched)
 
 The sizing parameter ``WINDOW_DEPTH`` (16 to 48) sets the number of younger-write window entries.
 
@@ -243,7 +244,7 @@ Page allocation and ages
 The engine holds up to 256 pages in its descriptor table. A descriptor is allocated for a data page on
 its first beat, and for a parity page on the last beat of its stripe's closing page. Each allocation
 takes the next value of a 9-bit age counter, which starts at zero after a core reset. The table index
-is the low 8 bits of the age. A page is *older* than another when it was allocated earlier; ages are
+is the low 8 bits of the age. A page is *older* than another when it was allocated earlier. Ages are
 compared as distances from the head, modulo 512. The *head* is the oldest page that is not free.
 
 A page passes through these states:
@@ -288,23 +289,24 @@ register, so each ready bit is decided a cycle ahead and allows for a beat in th
 Within a page, the ready of the page's stripe slot stays high, so a page never stalls once it has
 started. ``wr_ready[s]`` is high between pages when all of these hold:
 
-- slot ``s`` has an open stripe, or its bank is free and at least 8 descriptor entries are free
+- slot ``s`` has an open stripe, or its bank is free and the table has room for 8 more pages
   beyond all reservations;
 - the bank of slot ``s`` is not claimed for a rebuild;
 - the program command queue has room;
 - the core is out of reset.
 
-A page with ``wr_open`` initializes its slot's bank instead of accumulating into it, and reserves
+The table is a ring indexed by age, so its room is 256 minus the distance from the head to the
+next age, whatever the state of the entries in between. A page with ``wr_open`` initializes its slot's bank instead of accumulating into it, and reserves
 ``width + 1`` table entries for its stripe. Every later page of the stripe and its parity page take
 their entries from that reservation, so an open stripe can always be completed. A page with
-``wr_close`` ends the stripe: after its last beat the parity page is allocated, and the bank is read
+``wr_close`` ends the stripe. After its last beat the parity page is allocated, and the bank is read
 out to the egress as a parity program. The bank is free again, and its slot's ready can rise, as soon
 as the last parity beat has left the egress.
 
 A data page's program command (one beat, see `Program egress`_) is queued at allocation. The sustained
 rate is one beat a cycle into parity with every stripe slot in use.
 
-Each accepted beat is written into its bank within 8 cycles: the edge at which the beat is accepted is
+Each accepted beat is written into its bank within 8 cycles. The edge at which the beat is accepted is
 cycle 0, and the macro write of its half row happens no later than cycle 8. The engine records the
 largest such count in ``WB_MAX`` (see `Registers`_).
 
@@ -332,11 +334,11 @@ never interleaved with another.
    * - ``egr_kind``
      - transfer
    * - 0
-     - program from a DRAM buffer: one beat
+     - program from a DRAM buffer, one beat
    * - 1
-     - program with data: a command beat and 512 data beats (a parity page or a rebuilt page)
+     - program with data, a command beat and 512 data beats (a parity page or a rebuilt page)
    * - 2
-     - read for rebuild: one beat; the page returns on the read-back port under the beat's tag
+     - read for rebuild, one beat (the page returns on the read-back port under the beat's tag)
    * - 3
      - not used
 
@@ -380,29 +382,43 @@ Recovery
 The recovery walker takes failed groups from its queue one at a time, oldest failure first. It waits
 until every page of the group has been allocated and has its status, then:
 
-#. It retires the group's block. It reads the bitmap word of the block (register ``BITMAP``), sets the
-   block's bit and writes it back, holding the bitmap between the two accesses. If the bit was clear,
-   it takes the first spare entry of the die that is valid and unused, marks it used and records the
-   retired block in it. If the bit was already set, it uses the spare entry that already records the
-   block. ``RETIRED`` counts blocks newly retired.
+#. It retires the block of the group's current PPA, which is a spare block if the group has been
+   relocated before. It holds the bitmap from its first access to its last. It reads the block's
+   bitmap word. If the bit is clear, it takes the first spare entry of the die that is valid and
+   unused, writes it back marked used with the retired block recorded in it, and only then sets the
+   block's bit and writes the word back. If the bit is already set, it uses the spare entry that
+   records the block, and a set bit without such an entry counts as no spare. Writing the spare entry
+   first means a core reset between the two writes leaves a used entry and a clear bit, which the next
+   retirement of the block repairs. ``RETIRED`` counts blocks newly retired.
 #. It reissues every held page of the group to the same die and page offset in the spare block, with a
    program command (kind 0), and updates the page's PPA. The group's statuses start again.
+   The walker then goes on with the next failed group. It does not wait for rebuilds.
 #. For each page of the group with a pair distance, the lower page at that distance is disturbed. A
    disturbed page that is still held fails its own group, which joins the queue. A disturbed page that
    is exposed is lost and is rebuilt.
 #. Every page of the group that is no longer held (a rebuilt page, or a parity page whose bank has
    been freed) is lost and is rebuilt.
 
-Each relocated page is recorded by die, block and page offset in a relocation table of 16 entries. A
-record is dropped once the head is 64 or more allocations past the first page of the record's stripe,
-because no page of that stripe can then still be in the table. A full relocation table stops the
-walker until a record is dropped.
+Each relocated page is recorded in a relocation table of 16 entries, keyed by the die, block and page
+offset that the stripe geometry gives it (its original address). A page that moves again overwrites its
+record's target. The head passes every age in turn, at most one a cycle. A record is dropped when the
+head reaches the age 64 past the first page of the record's stripe, because no page of that stripe can
+then still be in the table. The walker never waits for a record,
+because the head may be held by the very group it is relocating. When the table is full, the page is
+relocated without a record, and the walker keeps the stripe age of the youngest such page in an
+overflow register. A rebuild whose stripe starts within 64 allocations of that age is abandoned as
+unrecoverable, because one of its reads could be misdirected. The overflow register clears when the
+head reaches the age 64 past it.
 
-A rebuild of page ``X`` waits until its stripe has closed and every other page of the stripe has
-passed. It then claims the next bank to become free, which holds that slot's ready low, and sends a
+Lost pages wait in the table, each in the lost state, and are rebuilt one at a time. Between failed
+groups the walker starts the rebuild of the oldest lost page whose conditions hold, so a rebuild that
+must wait never holds up a failed group that it waits for. A rebuild of page ``X`` waits until its
+stripe has closed and every other page of the stripe has passed. It then claims the next bank to become free, which holds that slot's ready low, and sends a
 read command (kind 2) for every other page of the stripe, data members and parity page, at the
 addresses that the geometry gives, each replaced by its relocation record if it has one. The read tag
-is ``{1, sequence[2:0], member[3:0]}``, where the parity page has member number ``width``. Returned
+is ``{1, sequence[2:0], member[3:0]}``, where the parity page has member number ``width``. A sequence
+number is used again only after every read sent under it has been answered, including the reads of an
+abandoned rebuild, so a late page can never be taken for a later rebuild's. Returned
 pages are accumulated in any order, and the first one initializes the bank. When all have arrived,
 the bank is programmed (kind 1) to the spare block at ``X``'s page offset, ``X``'s PPA is updated, the
 bank is freed after the transfer, and ``X`` returns to programming. When the rebuilt program passes,
@@ -419,15 +435,16 @@ A rebuild is abandoned, and its bank freed, in these cases, each of which sets a
      - outcome for the page
    * - no valid, unused spare entry for the die
      - ``no_spare``
-     - held pages of the group are released with stale updates (their buffers return unmapped);
-       disturbed pages are freed
+     - held pages of the group are released with stale updates, which return their buffers
+       unmapped, and disturbed pages are freed
    * - a returned page has ``rb_error``
      - ``read_error``
      - freed, no map update
    * - not every page returned within ``CONTROL.timeout`` x 1,024 cycles of the first read
      - ``read_timeout``
-     - freed, no map update; later beats with its tags are dropped
-   * - another page of the same stripe is also lost
+     - freed, no map update, and later beats with its tags are dropped
+   * - another page of the same stripe is also lost, or the stripe is within 64 allocations of the
+       relocation overflow age
      - ``unrecoverable``
      - freed, no map update
 
@@ -461,7 +478,7 @@ entry. If an entry holds the same LPN and a younger age, a normal update becomes
 redirected update is dropped with no transfer on the map port. An update that passes the compare
 enters the window in the same cycle, with its LPN and age, unless its page is the head. An entry is
 dropped as soon as the head is younger than it. A full window stops every update except the head's.
-Updates from releases are sent oldest first; a redirected update waits behind any release that is
+Updates from releases are sent oldest first. A redirected update waits behind any release that is
 ready in the same cycle.
 
 Registers
@@ -509,11 +526,11 @@ an error response.
    * - ``0x0004``
      - ``RING_STATUS``
      - R, W1C
-     - bit 0 core in reset (read only); bit 1 ``overrun`` (write 1 to clear)
+     - bit 0 core in reset (read only), bit 1 ``overrun`` (write 1 to clear)
    * - ``0x0100``
      - ``CONTROL``
      - RW
-     - bits 7:0 ``timeout`` in units of 1,024 cycles, reset value 16; 0 means no timeout
+     - bits 7:0 ``timeout`` in units of 1,024 cycles, reset value 16 (0 means no timeout)
    * - ``0x0104``
      - ``ERRORS``
      - R, W1C
@@ -534,7 +551,8 @@ an error response.
    * - ``0x0114``
      - ``OCCUPANCY``
      - R
-     - bits 8:0 table entries not free; bits 21:16 window entries in use
+     - bits 8:0 distance from the head to the next age (table entries in use), bits 21:16 window
+       entries in use
    * - ``0x1000`` + 4 ``i``
      - ``BITMAP[i]``
      - RW
@@ -543,8 +561,8 @@ an error response.
    * - ``0x2000`` + 4 ``i``
      - ``SPARE[i]``
      - RW
-     - spare entry ``i`` = 8 x die + slot: bit 27 valid, bit 26 used, bits 25:16 spare block, bits
-       15:6 retired block, bits 5:0 reserved
+     - spare entry ``i`` = 8 x die + slot, ``i`` = 0 to 63, with bit 27 valid, bit 26 used, bits
+       25:16 spare block, bits 15:6 retired block and bits 5:0 reserved
 
 Registers from ``0x0100`` up live in the core domain. ``ID`` and ``RING_STATUS`` live in the ring node
 and answer in every state. ``BITMAP`` and ``SPARE`` are held in macros whose contents survive both
@@ -555,7 +573,7 @@ waits, and takes effect entirely before or after the walker's read and write of 
 Full table
 ----------
 
-If no stripe is open, a stripe cannot open for lack of free entries, and the head is an exposed page
+If no stripe is open, a stripe cannot open for lack of room, and the head is an exposed page
 whose pairing page has not been allocated, the head is freed, ``ABANDONED`` counts it and
 ``ERRORS.abandoned`` is set, so traffic goes on. The write path has then broken its pairing rule. An
 exposed head whose pairing page has been allocated is never freed this way: its pairing page's status
@@ -588,7 +606,7 @@ core is in reset, the ring node answers accesses to core registers with an error
 A ring access crosses to ``clk`` by a request toggle and an acknowledge toggle, each through a
 two-stage synchronizer, with address and data held stable. Each reset is also synchronized into the
 other domain and clears that domain's half of the handshake. A core reset during a ring access
-completes the access with an error response, and a ring reset abandons it without a response; neither
+completes the access with an error response, and a ring reset abandons it without a response. Neither
 replays an access or performs one twice. The first access after either reset ends is served normally.
 
 ``rst_n`` is shared with the sequencers' egress and status logic and the decoder's read-back queue, so
@@ -603,14 +621,14 @@ Where requests meet
    * - requests
      - outcome
    * - two updates to one LPN
-     - the younger is mapped; the older becomes stale, or is dropped if redirected, whichever is sent
-       first
+     - the younger is mapped, and the older becomes stale (or is dropped if redirected), whichever
+       is sent first
    * - read-back and ingress on one bank
-     - cannot meet: a rebuild bank's ready is low; read-back and ingress use separate paths to the
-       banks
+     - cannot meet, because a rebuild bank's ready is low (read-back and ingress use separate paths
+       to the banks)
    * - ring write and a retirement on one bitmap word
-     - the ring write lands entirely before the walker's read or after its write; in one cycle the
-       walker goes first
+     - the ring write lands entirely before the walker's read or after its write, and in one cycle
+       the walker goes first
    * - statuses on all eight channels in one cycle
      - all are taken and applied in channel order over the next cycles
    * - a queued command and a 513-beat transfer
@@ -632,11 +650,15 @@ The engine relies on these rules. Where one is broken the outcome is undefined u
 - Stripe members are sent in member order, the first with ``wr_open`` and the last with ``wr_close``,
   with the geometry of `Addresses and descriptors`_.
 - Every page of a stripe is allocated within 64 consecutive allocations, padding on idle.
-- A lower page's pairing page is allocated within 192 allocations of it, lies on the same die and block,
-  and carries the distance back to it. A larger distance is taken as no pair.
+- A lower page's pairing page, and every other page of the pairing page's wordline group, are
+  allocated within 192 allocations of the lower page. The pairing page lies on the same die and block,
+  and carries the distance back to the lower page. A larger distance is taken as no pair.
 - The pages of one wordline group lie on one die and block, are allocated within 64 consecutive
   allocations, and a group tag is not reused while any of its pages is held.
 - Buffer handles are unique among held pages.
-- Each channel returns statuses in order, at most one every 8 cycles; each read-back page arrives
-  whole.
+- Each channel returns statuses in order, at most one every 8 cycles.
+- Each read command is answered by exactly one read-back page, which arrives whole, possibly with
+  ``rb_error``.
 - ``rst_n`` is shared as stated in `Resets`_, and the ring master sends one packet at a time.
+- Each reset pin is held low for at least 40 ns (four ``ring_clk`` periods), so that both domains
+  see every reset.

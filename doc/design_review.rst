@@ -1,0 +1,266 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work. Each fault below was shown by
+working a concrete case through the plan or by recomputing one of its budgets, and the plan was
+corrected for each. A bench run is named by its plusargs. *PFR engine plan* and *PFR engine
+interface* carry the corrected design.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - All four banks are in use and bank 0 is still sending its parity page when a beat opens
+       stripe 0. A single registered ready cannot refuse it, and deciding ready from the beat
+       needs -28 ps.
+     - serious
+     - One registered ready per stripe slot (``wr_ready[3:0]``). A beat transfers on ``wr_valid``
+       and ``wr_ready[wr_stripe]``.
+     - ``+test=backpressure``
+   * - R2
+     - A bank held until every member of its stripe is safe limits the rate to 27% at a program
+       latency of 55,000 cycles, and deadlocks when pairs lie four stripes later.
+     - serious
+     - A bank is freed once its parity page has left the egress. A disturbed page of a closed stripe
+       is rebuilt in a claimed empty bank from the other pages of its stripe.
+     - ``+test=workload``
+   * - R3
+     - A younger update to LPN X waits on ``map_ready`` without a window entry. An older update to X
+       passes the compare and is sent second, and the FTL maps the older page.
+     - serious
+     - An update enters the window in the cycle in which it passes the compare.
+     - pipeline model, ``+test=window``
+   * - R4
+     - A parity program had no descriptor, so its status on a shared channel was taken for the next
+       data page, which was released before it was programmed.
+     - serious
+     - The parity page gets a descriptor on the closing page's last beat. Pages join their channel's
+       issue order when their command beat leaves the egress.
+     - ``+test=failure``
+   * - R5
+     - An update that the window drops never returns its DRAM buffer, one leak for each overwrite.
+     - serious
+     - The map port carries a kind (``map_kind``): normal, stale (buffer only) and redirected.
+     - ``+test=window``
+   * - R6
+     - Program commands could not leave while a 513-beat transfer held the egress, and each stripe
+       close would stall the ingress for 513 cycles.
+     - minor
+     - A small program command queue in the egress.
+     - ``+test=workload``
+   * - R7
+     - A ring reset after an odd number of accesses left a toggle that the core took as a new
+       access. A core reset replayed the last access, which can hand out a spare block twice.
+     - serious
+     - Each reset is synchronized into the other domain and clears that domain's half of the
+       handshake. Core accesses get an error response while the core is in reset.
+     - ``+test=ring_reset``, ``+test=core_reset``
+   * - R8
+     - A core reset alone left the sequencers with programs outstanding, and every later status on
+       that channel was applied to the wrong page.
+     - serious
+     - ``rst_n`` is shared with the sequencers' egress and status logic and the decoder's read-back
+       queue. Read-back beats with an unexpected tag are dropped.
+     - ``+test=core_reset``
+   * - R9
+     - A held bank and a stripe whose first beat waits for that bank wait on each other. An exposed
+       head whose pair is more than 255 allocations later can never be freed.
+     - serious
+     - The bank rule of R2. The write path issues a pairing program within 192 allocations, and a
+       full table frees such a head and flags it.
+     - protocol model deadlock check, ``+test=pairing``
+   * - R10
+     - Rebuilding a disturbed parity page in its own bank programs zeros and sends a map update for
+       a page with no LPN.
+     - serious
+     - Every rebuild starts from an empty bank and XORs the other pages of the stripe. Parity pages
+       send no map update.
+     - protocol model data check, ``+test=rebuild``
+   * - R11
+     - Clock gates closed during reset left gated registers, such as the window valid bits, unreset.
+     - minor
+     - Clock gates are open while their domain is in reset.
+     - four-state simulation after reset
+   * - R12
+     - A ring write to a bitmap word between the walker's read and write of it is lost.
+     - minor
+     - The walker holds the bitmap across both accesses, and the interface gives the outcome.
+     - ``+test=ring``
+   * - R13
+     - A tap-driven macro clock pin arrives about 110 ps before the flops at SS, beyond the skew
+       limit. Trimmed to pass, it leaves hold at the macro inputs between -6 and +6 ps at FF.
+     - serious
+     - Macro clock pins on leaves of the bank's local tree, balanced with its flops, and one delay
+       cell on each bank macro input.
+     - clock tree run, skew and hold buffer area scripts at SS and FF
+   * - R14
+     - At 53% the core is about 172 um tall, which leaves about 4 um between the 84 um parity tiers,
+       and with fewer synthesized cells the tiers do not fit.
+     - serious
+     - The tiers nearly meet at mid-height, with the clock spine and streams crossing the macros on
+       M5 to M7. A core under 170 um tall first tries R90 parity macros. Utilization is not changed.
+     - floorplan check
+   * - R15
+     - The insertion budget left out the clock gate and the macro clock pin load, giving 375 ps
+       against 350 ps.
+     - serious
+     - Macro loads on the leaves, SLVT or LVT clock buffers, ``ICGx8DC`` gates, and a budget of 115,
+       125 and 95 ps.
+     - clock tree run, insertion script
+   * - R16
+     - The ingress budget left out the setup uncertainty, giving 454 ps inside the block instead of
+       427 ps.
+     - minor
+     - The budget corrected.
+     - ingress port timing at SS, placed and at sign-off
+
+Second review
+-------------
+
+A second review of the plan worked six further cases through it. Each was settled in the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A full table whose exposed head's pairing program has been allocated but not yet returned
+       frees the head. The pairing program then fails, and a page already mapped as durable is lost
+       without a descriptor to rebuild it.
+     - serious
+     - An exposed head is freed only if its pairing page has not been allocated. Otherwise the
+       ingress stays stalled.
+     - ``+test=pairing``
+   * - 2
+     - A rebuild reads a stripe member whose program has just failed, or a page that the decoder
+       cannot correct, and programs and maps the XOR as good data.
+     - serious
+     - A rebuild waits until every other page of its stripe has passed. ``rb_error`` on the last
+       beat abandons the rebuild.
+     - ``+test=rebuild``
+   * - 3
+     - After a retirement only some pages of the block move, but a block remap sends rebuild reads
+       of the unmoved pages to the spare block, where they were never written.
+     - serious
+     - Relocations are recorded by page in a table of 16 entries. Pages without a record are read
+       at their original address.
+     - ``+test=rebuild``
+   * - 4
+     - A rebuilt page's redirected update is superseded by a younger write and turned into a stale
+       update, which returns a buffer already returned at release and now in use by another page.
+     - serious
+     - A superseded redirected update is dropped with no transfer on the map port.
+     - ``+test=window``
+   * - 5
+     - All four stripes are open and short of members, the table is full, and its exposed head must
+       be rebuilt. No bank can free because the stripes cannot close, and the head cannot free
+       until its rebuild ends.
+     - serious
+     - A stripe opens only when entries for all its members and its parity page can be reserved,
+       beyond those reserved for the other open stripes.
+     - ``+test=rebuild``
+   * - 6
+     - A ring reset returns a changed stripe geometry to its default under traffic, and a later
+       rebuild reads the wrong pages.
+     - serious
+     - None needed. The design holds no geometry setting, because the geometry travels in each
+       descriptor and the registers live in the core domain, so a ring reset cannot change it.
+     - ``+test=ring_reset``
+
+Review of the changed plan
+--------------------------
+
+The changes listed in *PFR engine plan*, section "Changes from the reviewed plan", were reviewed in
+the same way, by reading and arithmetic only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Twenty pages of one block fail in five groups. The first four fill the 16 relocation
+       records, the walker stops for a record, and no record can drop while the fifth group holds
+       the head.
+     - serious
+     - The walker never waits for a record. A page relocated without one leaves its stripe age in
+       an overflow register, and rebuilds near that age are abandoned as unrecoverable.
+     - ``+test=rebuild``
+   * - C2
+     - Free entries were counted as a number, but the table is a ring indexed by age. An old
+       exposed head with free entries behind it lets stripes open into indices that are in use.
+     - serious
+     - Room is 256 minus the distance from the head to the next age.
+     - ``+test=pairing``
+   * - C3
+     - An exposed head's pairing page is allocated but the rest of its group is not, and the table
+       lacks room for the stripe that would carry it. Neither the pair nor the full-table rule can
+       free the head.
+     - serious
+     - The write path must allocate the pairing page's whole group within 192 allocations of the
+       lower page, which leaves room to open its stripes.
+     - ``+test=pairing``
+   * - C4
+     - A rebuild waits for a stripe-mate to pass, while the stripe-mate's failed group waits behind
+       it in the walker's queue.
+     - serious
+     - Lost pages wait in the table. The walker goes on with failed groups and starts the oldest
+       lost page whose conditions hold between them.
+     - ``+test=rebuild``, protocol model
+   * - C5
+     - An abandoned rebuild's read returns late and matches a later rebuild's tag, which then
+       programs wrong data.
+     - serious
+     - A read sequence is used again only after all its reads are answered. Every read must be
+       answered exactly once.
+     - ``+test=failure``
+   * - C6
+     - A relocated page fails again. The block to retire was not stated, and its record still
+       pointed at the failed copy.
+     - serious
+     - The block of the current PPA is retired. Records are keyed by the original address and
+       their target is overwritten on each move.
+     - ``+test=rebuild``
+   * - C7
+     - The rule for dropping a relocation record was ambiguous in 9-bit age arithmetic when the
+       head jumps.
+     - minor
+     - The head passes every age in turn, and a record drops when the head reaches 64 past its
+       stripe's first age.
+     - protocol model
+   * - C8
+     - A core reset shorter than a ``ring_clk`` period can be missed by the ring domain, and the
+       core then replays a ring write.
+     - minor
+     - Each reset pin must be held low for at least 40 ns.
+     - ``+test=core_reset``
+   * - C9
+     - A core reset between the bitmap write and the spare entry write of a retirement leaves a
+       retired block with no spare entry.
+     - minor
+     - The spare entry is written first, and a set bit without an entry counts as no spare.
+     - none (an obligation on reset timing inside a retirement is not tested)
+
+Checked and found sound in this review: the direct read-XOR-write budget (about 550 ps left after
+derates), the write-back schedule of at most 5 cycles over gaps, lone beats, init pages and page
+changes, registers in the core domain, geometry in each descriptor, reservations at stripe open,
+``rb_error``, the full-table condition, dropped redirected updates and the window's age arithmetic.
