@@ -272,9 +272,11 @@ A page passes through these states:
 A page is *held* while its DRAM buffer still holds its data, which is from allocation until release. A
 data page is *released* when it and every other page of its wordline group have passed. Release sends
 the page's map update, which returns its buffer. A released page that is a lower page and whose
-pairing page has not yet passed becomes exposed. Otherwise it becomes free. An exposed page becomes
-free when its pairing page is released. A parity page is released in the same way but sends no map
-update.
+pairing page has not yet been released becomes exposed. Otherwise it becomes free. An exposed page
+becomes free when its pairing page is released, or when the pairing page leaves the table by any
+other path (an abandoned rebuild, or no spare block). A parity page is released in the same way but
+sends no map update. A page is never freed while one of its map updates is still waiting for the
+window compare.
 
 Write ingress
 -------------
@@ -421,9 +423,14 @@ number is used again only after every read sent under it has been answered, incl
 abandoned rebuild, so a late page can never be taken for a later rebuild's. Returned
 pages are accumulated in any order, and the first one initializes the bank. When all have arrived,
 the bank is programmed (kind 1) to the spare block at ``X``'s page offset, ``X``'s PPA is updated, the
-bank is freed after the transfer, and ``X`` returns to programming. When the rebuilt program passes,
-a data page sends a redirected map update and a parity page sends nothing. ``X`` then becomes exposed
-again if its own pairing page has not passed, else free.
+bank is freed after the transfer, and ``X`` returns to programming as a group of its own. When the
+rebuilt program passes, a data page sends a redirected map update and a parity page sends nothing.
+``X`` then becomes exposed again if its own pairing page has not been released, else free. If the
+rebuilt program fails, ``X`` alone is failed and recovered like any group.
+
+If a page of ``X``'s stripe fails while the rebuild's reads are outstanding, the rebuild goes back to
+waiting, with no error, and its bank is freed. The page it waits for is then relocated before it is
+read.
 
 A rebuild is abandoned, and its bank freed, in these cases, each of which sets an error bit:
 
@@ -477,9 +484,11 @@ Before an update reaches the port register, its LPN is compared in one cycle wit
 entry. If an entry holds the same LPN and a younger age, a normal update becomes stale, and a
 redirected update is dropped with no transfer on the map port. An update that passes the compare
 enters the window in the same cycle, with its LPN and age, unless its page is the head. An entry is
-dropped as soon as the head is younger than it. A full window stops every update except the head's.
-Updates from releases are sent oldest first. A redirected update waits behind any release that is
-ready in the same cycle.
+dropped as soon as the head is younger than it. Waiting updates, normal or redirected, are taken
+oldest page first, so the head's update always goes first. A full window stops every update except
+the head's before it enters the compare, so the head's update is never held behind a stopped one. A
+page whose normal update is still waiting when it is disturbed sends that update before its
+redirected one.
 
 Registers
 ---------
@@ -508,9 +517,10 @@ The register ring is a chain of nodes on ``ring_clk``. A packet is 8 bytes, each
 
 A packet for another node leaves on ``ring_out`` unchanged, each byte one ``ring_clk`` cycle after it
 arrived. A packet for this node is replaced by its response, sent as 8 consecutive bytes once the
-access has completed. Only one packet may be on the ring at a time. A byte that arrives while a
-response is being sent is dropped and sets ``RING_STATUS.overrun``. An unknown opcode or address gets
-an error response.
+access has completed. Only one packet may be on the ring at a time. A byte that arrives while an
+access of this node is in progress or its response is being sent is dropped and sets
+``RING_STATUS.overrun``. An unknown opcode or address gets an error response. A write to ``ID`` is
+ignored and gets a normal response.
 
 .. list-table::
    :header-rows: 1
@@ -601,13 +611,15 @@ Each reset is synchronized in its own domain and acts synchronously.
 While ``rst_n`` is asserted and for the synchronizer's latency after it ends, ``wr_ready`` and
 ``rb_ready`` are low, ``egr_valid`` and ``map_valid`` are low, and statuses are ignored. While the
 core is in reset, the ring node answers accesses to core registers with an error response. While
-``ring_rst_n`` is asserted, ``ring_out_valid`` is low and ring bytes are ignored.
+``ring_rst_n`` is asserted and for the synchronizer's latency of two ``ring_clk`` cycles after it
+ends, ``ring_out_valid`` is low and ring bytes are ignored.
 
 A ring access crosses to ``clk`` by a request toggle and an acknowledge toggle, each through a
 two-stage synchronizer, with address and data held stable. Each reset is also synchronized into the
 other domain and clears that domain's half of the handshake. A core reset during a ring access
-completes the access with an error response, and a ring reset abandons it without a response. Neither
-replays an access or performs one twice. The first access after either reset ends is served normally.
+completes the access with an error response, and a ring reset abandons it without a response. The
+core may already have performed an abandoned access once. Neither reset replays an access or performs
+one twice. The first access after either reset ends is served normally.
 
 ``rst_n`` is shared with the sequencers' egress and status logic and the decoder's read-back queue, so
 a core reset clears both sides of those interfaces together.
