@@ -1,0 +1,744 @@
+module pfr_descriptor (
+  input  logic         clk,
+  input  logic         reset,
+
+  input  logic         alloc_valid,
+  input  logic         alloc_parity,
+  input  logic [31:0]  alloc_lpn,
+  input  logic [31:0]  alloc_ppa,
+  input  logic [15:0]  alloc_buffer,
+  input  logic [2:0]   alloc_member,
+  input  logic [2:0]   alloc_width,
+  input  logic [5:0]   alloc_group,
+  input  logic [1:0]   alloc_group_size,
+  input  logic [7:0]   alloc_pair,
+  input  logic         alloc_lower,
+  input  logic [8:0]   alloc_stripe,
+  output logic [8:0]   alloc_age,
+  output logic [8:0]   free_count,
+  output logic [8:0]   head_age,
+  output logic [8:0]   occupancy,
+  input  logic [3:0]   stripe_active,
+
+  input  logic         push_valid,
+  input  logic [7:0]   push_index,
+
+  input  logic         status_valid,
+  input  logic [7:0]   status_index,
+  input  logic         status_failed,
+
+  output logic         fail_valid,
+  output logic [7:0]   fail_index,
+
+  output logic         update_valid,
+  output logic [1:0]   update_kind,
+  output logic [31:0]  update_lpn,
+  output logic [31:0]  update_ppa,
+  output logic [15:0]  update_buffer,
+  output logic [8:0]   update_age,
+  input  logic         update_taken,
+  input  logic         update_done,
+  input  logic         update_rejected,
+
+  input  logic [7:0]   query_index,
+  output logic [3:0]   query_state,
+  output logic [5:0]   query_tag,
+  output logic [8:0]   query_stripe,
+  output logic         query_rebuilt,
+  output logic [8:0]   query_age,
+  output logic         query_in_table,
+  output logic         query_group_ready,
+  output logic         query_group_active,
+
+  input  logic [5:0]   group_mask_tag,
+  output logic [255:0] group_mask,
+  output logic [255:0] lost_mask,
+  input  logic [8:0]   check_stripe,
+  input  logic [7:0]   check_index,
+  output logic         check_pending,
+  output logic         check_lost,
+
+  input  logic         walker_state_valid,
+  input  logic [7:0]   walker_state_index,
+  input  logic [3:0]   walker_state_value,
+  input  logic         walker_set_rebuilt,
+  input  logic         walker_set_stale,
+  input  logic         walker_disturb_valid,
+  input  logic [7:0]   walker_disturb_index,
+  input  logic         walker_fail_valid,
+  input  logic [7:0]   walker_fail_index,
+  output logic         walker_fail_ready,
+  input  logic         walker_group_valid,
+  input  logic [1:0]   walker_group_op,
+  input  logic [5:0]   walker_group_tag,
+  input  logic         walker_free_stripe_valid,
+  input  logic [8:0]   walker_free_stripe,
+
+  input  logic         walker_mem_request,
+  input  logic         walker_mem_write,
+  input  logic [7:0]   walker_mem_index,
+  input  logic [63:0]  walker_mem_wdata,
+  output logic         walker_mem_grant,
+  output logic         walker_mem_rvalid,
+  output logic [63:0]  mem_rdata_a,
+  output logic [63:0]  mem_rdata_b,
+
+  output logic         abandoned_event
+);
+
+  localparam logic [3:0] FREE = 4'd0;
+  localparam logic [3:0] WAITING = 4'd1;
+  localparam logic [3:0] PROGRAMMING = 4'd2;
+  localparam logic [3:0] PASSED = 4'd3;
+  localparam logic [3:0] FAILED = 4'd4;
+  localparam logic [3:0] LOST = 4'd5;
+  localparam logic [3:0] EXPOSED = 4'd6;
+  localparam logic [3:0] RELEASING = 4'd7;
+  localparam logic [3:0] SENDING = 4'd8;
+
+  localparam logic [1:0] GROUP_START = 2'd0;
+  localparam logic [1:0] GROUP_REISSUE = 2'd1;
+  localparam logic [1:0] GROUP_END = 2'd2;
+  localparam logic [1:0] GROUP_DROP = 2'd3;
+
+  localparam logic [1:0] KIND_NORMAL = 2'd0;
+  localparam logic [1:0] KIND_STALE = 2'd1;
+  localparam logic [1:0] KIND_REDIRECTED = 2'd2;
+
+  // entry state in flops
+  logic [3:0]   state [256];
+  logic [3:0]   state_next [256];
+  logic [5:0]   tag [256];
+  logic [8:0]   stripe [256];
+  logic [255:0] parity;
+  logic [255:0] lower;
+  logic [255:0] pair_passed;
+  logic [255:0] pair_allocated;
+  logic [255:0] rebuilt;
+  logic [255:0] stale;
+  logic [255:0] disturbed;
+  logic [255:0] outstanding;
+
+  // group table by tag
+  logic [63:0]  group_active;
+  logic [63:0]  group_failed;
+  logic [63:0]  group_walking;
+  logic [2:0]   group_target [64];
+  logic [2:0]   group_allocated [64];
+  logic [2:0]   group_returned [64];
+  logic [2:0]   group_passed [64];
+  logic [63:0]  group_complete;
+
+  logic [8:0]   head;
+  logic [8:0]   span;
+  logic [255:0] live;
+  logic [4:0]   live_partial [16];
+  logic [3:0]   head_state;
+  logic         head_advance;
+  logic         abandon;
+
+  // status apply pipeline
+  logic         stage_valid;
+  logic         stage_walker;
+  logic [7:0]   stage_index;
+  logic         stage_failed;
+  logic [5:0]   stage_tag;
+  logic         stage_rebuilt;
+  logic         stage_group_failed;
+  logic         broadcast_fail_valid;
+  logic [5:0]   broadcast_fail_tag;
+  logic         broadcast_release_valid;
+  logic [5:0]   broadcast_release_tag;
+  logic         release_pick_valid;
+  logic [5:0]   release_pick_tag;
+
+  // release engine
+  typedef enum logic [2:0] {
+    RELEASE_IDLE,
+    RELEASE_MEMORY,
+    RELEASE_WAIT,
+    RELEASE_READ,
+    RELEASE_PAIR,
+    RELEASE_SEND,
+    RELEASE_DONE
+  } release_state_t;
+
+  release_state_t release_state;
+  logic [255:0] releasing_mask;
+  logic         release_found;
+  logic [7:0]   release_pick_index;
+  logic [7:0]   release_index;
+  logic [7:0]   release_base;
+  logic         release_rotate;
+  logic [8:0]   release_age;
+  logic         release_rebuilt;
+  logic         release_parity;
+  logic         release_stale;
+  logic [7:0]   release_pair;
+  logic         release_pair_valid;
+  logic         release_take;
+  logic         release_finish;
+  logic         pair_apply;
+  logic [7:0]   pair_index;
+  logic         release_mem_request;
+  logic         release_mem_grant;
+
+  // macros
+  logic         word_a_ce;
+  logic         word_a_we;
+  logic [7:0]   word_a_addr;
+  logic [63:0]  word_a_wdata;
+  logic         word_b_ce;
+  logic         word_b_we;
+  logic [7:0]   word_b_addr;
+  logic [63:0]  word_b_wdata;
+  logic [1:0]   read_owner_issue;
+  logic [1:0]   read_owner_data;
+
+  logic [8:0]   alloc_distance;
+  logic [7:0]   alloc_lower_index;
+  logic         alloc_pair_valid;
+
+  // ages and head
+  assign head_age = head;
+  assign span = alloc_age - head;
+  assign head_state = state[head[7:0]];
+  assign head_advance = (head_state == FREE) && (head != alloc_age);
+  assign abandon = !(|stripe_active) && (free_count < 9'd8) && (head != alloc_age)
+    && (head_state == EXPOSED) && !pair_allocated[head[7:0]];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      alloc_age <= 9'd0;
+      head <= 9'd0;
+      free_count <= 9'd256;
+      abandoned_event <= 1'b0;
+    end else begin
+      if (alloc_valid) begin
+        alloc_age <= alloc_age + 9'd1;
+      end
+      if (head_advance) begin
+        head <= head + 9'd1;
+      end
+      free_count <= free_count - {8'd0, alloc_valid} + {8'd0, head_advance};
+      abandoned_event <= abandon;
+    end
+  end
+
+  // entries not free, counted over two cycles
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      occupancy <= 9'd0;
+      for (int p = 0; p < 16; p++) begin
+        live_partial[p] <= 5'd0;
+      end
+    end else begin
+      for (int p = 0; p < 16; p++) begin
+        live_partial[p] <= 5'($countones(live[16*p +: 16]));
+      end
+      occupancy <= 9'(live_partial[0]) + 9'(live_partial[1]) + 9'(live_partial[2]) + 9'(live_partial[3])
+        + 9'(live_partial[4]) + 9'(live_partial[5]) + 9'(live_partial[6]) + 9'(live_partial[7])
+        + 9'(live_partial[8]) + 9'(live_partial[9]) + 9'(live_partial[10]) + 9'(live_partial[11])
+        + 9'(live_partial[12]) + 9'(live_partial[13]) + 9'(live_partial[14]) + 9'(live_partial[15]);
+    end
+  end
+
+  assign alloc_distance = alloc_age - head;
+  assign alloc_lower_index = alloc_age[7:0] - alloc_pair;
+  assign alloc_pair_valid = (alloc_pair != 8'd0) && (alloc_pair <= 8'd192) && ({1'b0, alloc_pair} <= alloc_distance);
+
+  // status apply, first stage reads the entry, second stage applies it
+  assign walker_fail_ready = !status_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_valid <= 1'b0;
+      stage_walker <= 1'b0;
+    end else begin
+      stage_valid <= status_valid || walker_fail_valid;
+      stage_walker <= !status_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (status_valid) begin
+      stage_index <= status_index;
+      stage_failed <= status_failed;
+      stage_tag <= tag[status_index];
+      stage_rebuilt <= rebuilt[status_index];
+    end else begin
+      stage_index <= walker_fail_index;
+      stage_failed <= 1'b1;
+      stage_tag <= tag[walker_fail_index];
+      stage_rebuilt <= 1'b0;
+    end
+  end
+
+  assign stage_group_failed = group_failed[stage_tag];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fail_valid <= 1'b0;
+      fail_index <= 8'd0;
+      broadcast_fail_valid <= 1'b0;
+      broadcast_fail_tag <= 6'd0;
+    end else begin
+      fail_valid <= stage_valid && stage_failed && !stage_rebuilt && !stage_group_failed;
+      fail_index <= stage_index;
+      broadcast_fail_valid <= stage_valid && stage_failed && !stage_rebuilt;
+      broadcast_fail_tag <= stage_tag;
+    end
+  end
+
+  // group table
+  always_comb begin
+    for (int g = 0; g < 64; g++) begin
+      group_complete[g] = group_active[g] && !group_failed[g] && !group_walking[g]
+        && (group_target[g] != 3'd0) && (group_allocated[g] == group_target[g])
+        && (group_passed[g] == group_target[g])
+        && !(release_pick_valid && (release_pick_tag == 6'(g)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_pick_valid <= 1'b0;
+      release_pick_tag <= 6'd0;
+      broadcast_release_valid <= 1'b0;
+      broadcast_release_tag <= 6'd0;
+    end else begin
+      release_pick_valid <= |group_complete;
+      for (int g = 63; g >= 0; g--) begin
+        if (group_complete[g]) begin
+          release_pick_tag <= 6'(g);
+        end
+      end
+      broadcast_release_valid <= release_pick_valid;
+      broadcast_release_tag <= release_pick_tag;
+    end
+  end
+
+  for (genvar g = 0; g < 64; g++) begin : group
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        group_active[g] <= 1'b0;
+        group_failed[g] <= 1'b0;
+        group_walking[g] <= 1'b0;
+        group_target[g] <= 3'd0;
+        group_allocated[g] <= 3'd0;
+        group_returned[g] <= 3'd0;
+        group_passed[g] <= 3'd0;
+      end else begin
+        if (alloc_valid && (alloc_group == g)) begin
+          if (!group_active[g]) begin
+            group_active[g] <= 1'b1;
+            group_failed[g] <= 1'b0;
+            group_walking[g] <= 1'b0;
+            group_target[g] <= {1'b0, alloc_group_size} + 3'd1;
+            group_allocated[g] <= 3'd1;
+            group_returned[g] <= 3'd0;
+            group_passed[g] <= 3'd0;
+          end else begin
+            group_allocated[g] <= group_allocated[g] + 3'd1;
+          end
+        end
+        if (stage_valid && !stage_rebuilt && (stage_tag == g)) begin
+          if (!stage_walker) begin
+            group_returned[g] <= group_returned[g] + 3'd1;
+          end
+          if (stage_failed) begin
+            group_failed[g] <= 1'b1;
+          end else if (!stage_walker) begin
+            group_passed[g] <= group_passed[g] + 3'd1;
+          end
+        end
+        if (walker_group_valid && (walker_group_tag == g)) begin
+          case (walker_group_op)
+            GROUP_START: begin
+              group_failed[g] <= 1'b0;
+              group_walking[g] <= 1'b1;
+              group_target[g] <= 3'd0;
+              group_allocated[g] <= 3'd0;
+              group_returned[g] <= 3'd0;
+              group_passed[g] <= 3'd0;
+            end
+            GROUP_REISSUE: begin
+              group_target[g] <= group_target[g] + 3'd1;
+              group_allocated[g] <= group_allocated[g] + 3'd1;
+            end
+            GROUP_END: begin
+              group_walking[g] <= 1'b0;
+              if (group_target[g] == 3'd0) begin
+                group_active[g] <= 1'b0;
+              end
+            end
+            GROUP_DROP: begin
+              group_walking[g] <= 1'b0;
+              group_active[g] <= 1'b0;
+            end
+            default: ;
+          endcase
+        end
+        if (group_complete[g] && (group_complete & ((64'd1 << g) - 64'd1)) == 64'd0) begin
+          group_active[g] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // entries
+  assign release_finish = ((release_state == RELEASE_PAIR) && release_parity)
+    || ((release_state == RELEASE_DONE) && update_done);
+
+  for (genvar j = 0; j < 256; j++) begin : entry
+    always_comb begin
+      state_next[j] = state[j];
+      if (push_valid && (push_index == j) && (state[j] == WAITING)) begin
+        state_next[j] = PROGRAMMING;
+      end
+      if (stage_valid && (stage_index == j)) begin
+        if (stage_rebuilt) begin
+          state_next[j] = stage_failed ? LOST : RELEASING;
+        end else if (stage_failed) begin
+          state_next[j] = FAILED;
+        end else if (state[j] == PROGRAMMING) begin
+          state_next[j] = PASSED;
+        end
+      end
+      if (broadcast_release_valid && (tag[j] == broadcast_release_tag) && (state[j] == PASSED) && !rebuilt[j]) begin
+        state_next[j] = RELEASING;
+      end
+      if (broadcast_fail_valid && (tag[j] == broadcast_fail_tag) && !rebuilt[j]
+          && ((state[j] == WAITING) || (state[j] == PROGRAMMING) || (state[j] == PASSED))) begin
+        state_next[j] = FAILED;
+      end
+      if (release_take && (release_pick_index == j)) begin
+        state_next[j] = SENDING;
+      end
+      if ((release_state == RELEASE_DONE) && update_rejected && (release_index == j)) begin
+        state_next[j] = RELEASING;
+      end
+      if (release_finish && (release_index == j)) begin
+        if (disturbed[j]) begin
+          state_next[j] = LOST;
+        end else if (lower[j] && !pair_passed[j]) begin
+          state_next[j] = EXPOSED;
+        end else begin
+          state_next[j] = FREE;
+        end
+      end
+      if (pair_apply && (pair_index == j) && (state[j] == EXPOSED)) begin
+        state_next[j] = FREE;
+      end
+      if (abandon && (head[7:0] == j)) begin
+        state_next[j] = FREE;
+      end
+      if (walker_free_stripe_valid && (state[j] == LOST) && (stripe[j] == walker_free_stripe)) begin
+        state_next[j] = FREE;
+      end
+      if (walker_state_valid && (walker_state_index == j)) begin
+        state_next[j] = walker_state_value;
+      end
+      if (alloc_valid && (alloc_age[7:0] == j)) begin
+        state_next[j] = WAITING;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        state[j] <= FREE;
+        pair_passed[j] <= 1'b0;
+        pair_allocated[j] <= 1'b0;
+        rebuilt[j] <= 1'b0;
+        stale[j] <= 1'b0;
+        disturbed[j] <= 1'b0;
+        outstanding[j] <= 1'b0;
+      end else begin
+        state[j] <= state_next[j];
+        if (alloc_valid && (alloc_age[7:0] == j)) begin
+          pair_passed[j] <= 1'b0;
+          pair_allocated[j] <= 1'b0;
+          rebuilt[j] <= 1'b0;
+          stale[j] <= 1'b0;
+          disturbed[j] <= 1'b0;
+        end else begin
+          if (alloc_valid && alloc_pair_valid && (alloc_lower_index == j)) begin
+            pair_allocated[j] <= 1'b1;
+          end
+          if (pair_apply && (pair_index == j)) begin
+            pair_passed[j] <= 1'b1;
+          end
+          if (walker_state_valid && (walker_state_index == j)) begin
+            if (walker_set_rebuilt) begin
+              rebuilt[j] <= 1'b1;
+            end
+            if (walker_set_stale) begin
+              stale[j] <= 1'b1;
+            end
+          end
+          if (walker_disturb_valid && (walker_disturb_index == j)) begin
+            disturbed[j] <= 1'b1;
+          end
+          if (release_finish && (release_index == j)) begin
+            disturbed[j] <= 1'b0;
+          end
+        end
+        if (push_valid && (push_index == j)) begin
+          outstanding[j] <= 1'b1;
+        end else if (stage_valid && !stage_walker && (stage_index == j)) begin
+          outstanding[j] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (alloc_valid && (alloc_age[7:0] == j)) begin
+        tag[j] <= alloc_group;
+        stripe[j] <= alloc_stripe;
+        parity[j] <= alloc_parity;
+        lower[j] <= alloc_lower;
+      end
+    end
+
+    assign releasing_mask[j] = state[j] == RELEASING;
+    assign lost_mask[j] = state[j] == LOST;
+    assign live[j] = state[j] != FREE;
+    assign group_mask[j] = (tag[j] == group_mask_tag) && ((state[j] == FAILED) || (state[j] == PASSED)) && !rebuilt[j];
+  end
+
+  // walker queries
+  always_ff @(posedge clk) begin
+    query_state <= state[query_index];
+    query_tag <= tag[query_index];
+    query_stripe <= stripe[query_index];
+    query_rebuilt <= rebuilt[query_index];
+    query_age <= {head[8] ^ (query_index < head[7:0]), query_index};
+    query_in_table <= ((query_index - head[7:0]) < span[7:0]) || span[8];
+    query_group_active <= group_active[query_tag];
+    query_group_ready <= group_active[query_tag] && !group_walking[query_tag]
+      && (group_allocated[query_tag] == group_target[query_tag])
+      && (group_returned[query_tag] == group_allocated[query_tag]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      check_pending <= 1'b0;
+      check_lost <= 1'b0;
+    end else begin
+      check_pending <= 1'b0;
+      check_lost <= 1'b0;
+      for (int j = 0; j < 256; j++) begin
+        if ((stripe[j] == check_stripe) && (check_index != 8'(j))) begin
+          if ((state[j] == WAITING) || (state[j] == PROGRAMMING) || (state[j] == FAILED)) begin
+            check_pending <= 1'b1;
+          end
+          if (state[j] == LOST) begin
+            check_lost <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // release engine, oldest releasing page first
+  pfr_pick u_release_pick (
+    .clk     (clk),
+    .reset   (reset),
+    .request (releasing_mask),
+    .base    (release_base),
+    .found   (release_found),
+    .index   (release_pick_index)
+  );
+
+  // after a full window hands an update back, the scan moves past it so that the pairing page of an
+  // exposed head is reached and frees the head
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_rotate <= 1'b0;
+      release_base <= 8'd0;
+    end else if ((release_state == RELEASE_DONE) && update_rejected) begin
+      release_rotate <= 1'b1;
+      release_base <= release_index + 8'd1;
+    end else if ((release_state == RELEASE_DONE) && update_done) begin
+      release_rotate <= 1'b0;
+      release_base <= head[7:0];
+    end else if (!release_rotate) begin
+      release_base <= head[7:0];
+    end
+  end
+
+  assign release_take = (release_state == RELEASE_IDLE) && release_found
+    && (state[release_pick_index] == RELEASING);
+  assign release_mem_request = release_state == RELEASE_MEMORY;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_state <= RELEASE_IDLE;
+      update_valid <= 1'b0;
+      pair_apply <= 1'b0;
+    end else begin
+      pair_apply <= 1'b0;
+      case (release_state)
+        RELEASE_IDLE: begin
+          if (release_take) begin
+            release_state <= RELEASE_MEMORY;
+          end
+        end
+        RELEASE_MEMORY: begin
+          if (release_mem_grant) begin
+            release_state <= RELEASE_WAIT;
+          end
+        end
+        RELEASE_WAIT: begin
+          release_state <= RELEASE_READ;
+        end
+        RELEASE_READ: begin
+          release_state <= RELEASE_PAIR;
+        end
+        RELEASE_PAIR: begin
+          pair_apply <= release_pair_valid;
+          if (release_parity) begin
+            release_state <= RELEASE_IDLE;
+          end else begin
+            update_valid <= 1'b1;
+            release_state <= RELEASE_SEND;
+          end
+        end
+        RELEASE_SEND: begin
+          if (update_taken) begin
+            update_valid <= 1'b0;
+            release_state <= RELEASE_DONE;
+          end
+        end
+        RELEASE_DONE: begin
+          if (update_done || update_rejected) begin
+            release_state <= RELEASE_IDLE;
+          end
+        end
+        default: release_state <= RELEASE_IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_take) begin
+      release_index <= release_pick_index;
+      release_age <= {head[8] ^ (release_pick_index < head[7:0]), release_pick_index};
+      release_rebuilt <= rebuilt[release_pick_index];
+      release_parity <= parity[release_pick_index];
+      release_stale <= stale[release_pick_index];
+    end
+    if (release_state == RELEASE_READ) begin
+      update_lpn <= mem_rdata_a[31:0];
+      update_ppa <= mem_rdata_a[63:32];
+      update_buffer <= mem_rdata_b[15:0];
+      release_pair <= mem_rdata_b[37:30];
+      if (release_rebuilt) begin
+        update_kind <= KIND_REDIRECTED;
+      end else if (release_stale) begin
+        update_kind <= KIND_STALE;
+      end else begin
+        update_kind <= KIND_NORMAL;
+      end
+    end
+    if (release_state == RELEASE_PAIR) begin
+      pair_index <= release_index - release_pair;
+    end
+  end
+
+  assign update_age = release_age;
+  assign release_pair_valid = (release_pair != 8'd0) && (release_pair <= 8'd192)
+    && ({1'b0, release_pair} <= 9'(release_age - head));
+
+  // macro ports: allocation first, then walker, then release
+  assign walker_mem_grant = walker_mem_request && !alloc_valid;
+  assign release_mem_grant = release_mem_request && !alloc_valid && !walker_mem_request;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      word_a_ce <= 1'b0;
+      word_a_we <= 1'b0;
+      word_b_ce <= 1'b0;
+      word_b_we <= 1'b0;
+      read_owner_issue <= 2'd0;
+      read_owner_data <= 2'd0;
+    end else begin
+      read_owner_data <= read_owner_issue;
+      if (alloc_valid) begin
+        word_a_ce <= 1'b1;
+        word_a_we <= 1'b1;
+        word_b_ce <= 1'b1;
+        word_b_we <= 1'b1;
+        read_owner_issue <= 2'd0;
+      end else if (walker_mem_request) begin
+        word_a_ce <= 1'b1;
+        word_a_we <= walker_mem_write;
+        word_b_ce <= !walker_mem_write;
+        word_b_we <= 1'b0;
+        read_owner_issue <= walker_mem_write ? 2'd0 : 2'd1;
+      end else if (release_mem_request) begin
+        word_a_ce <= 1'b1;
+        word_a_we <= 1'b0;
+        word_b_ce <= 1'b1;
+        word_b_we <= 1'b0;
+        read_owner_issue <= 2'd2;
+      end else begin
+        word_a_ce <= 1'b0;
+        word_a_we <= 1'b0;
+        word_b_ce <= 1'b0;
+        word_b_we <= 1'b0;
+        read_owner_issue <= 2'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_valid) begin
+      word_a_addr <= alloc_age[7:0];
+      word_b_addr <= alloc_age[7:0];
+      word_a_wdata <= {alloc_ppa, alloc_lpn};
+      word_b_wdata <= {3'd0, alloc_parity, alloc_ppa[20:18], alloc_ppa[7:0], alloc_ppa[17:8], alloc_lower,
+                       alloc_pair, alloc_group_size, alloc_group, alloc_width, alloc_member, alloc_buffer};
+    end else if (walker_mem_request) begin
+      word_a_addr <= walker_mem_index;
+      word_b_addr <= walker_mem_index;
+      word_a_wdata <= walker_mem_wdata;
+    end else if (release_mem_request) begin
+      word_a_addr <= release_index;
+      word_b_addr <= release_index;
+    end
+  end
+
+  assign walker_mem_rvalid = read_owner_data == 2'd1;
+
+  pfr_sram_256x64 u_word_a (
+    .clk   (clk),
+    .ce    (word_a_ce),
+    .we    (word_a_we),
+    .addr  (word_a_addr),
+    .wdata (word_a_wdata),
+    .rdata (mem_rdata_a)
+  );
+
+  pfr_sram_256x64 u_word_b (
+    .clk   (clk),
+    .ce    (word_b_ce),
+    .we    (word_b_we),
+    .addr  (word_b_addr),
+    .wdata (word_b_wdata),
+    .rdata (mem_rdata_b)
+  );
+
+  // invariants
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(push_valid && outstanding[push_index]))
+        else $error("descriptor: page %0d joins a second status list", push_index);
+      assert (!(alloc_valid && (free_count == 9'd0)))
+        else $error("descriptor: allocation into a full table");
+      assert (!(alloc_valid && (state[alloc_age[7:0]] != FREE)))
+        else $error("descriptor: allocation over a live entry");
+    end
+  end
+
+endmodule

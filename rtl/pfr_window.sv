@@ -1,0 +1,220 @@
+module pfr_window #(
+  parameter int DEPTH = 32
+) (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+
+  input  logic        update_valid,
+  input  logic [1:0]  update_kind,
+  input  logic [31:0] update_lpn,
+  input  logic [31:0] update_ppa,
+  input  logic [15:0] update_buffer,
+  input  logic [8:0]  update_age,
+  output logic        update_taken,
+  output logic        update_done,
+  output logic        update_rejected,
+  input  logic [8:0]  head_age,
+
+  output logic        map_valid,
+  output logic [1:0]  map_kind,
+  output logic [63:0] map_data,
+  input  logic        map_ready,
+
+  output logic [5:0]  window_count
+);
+
+  localparam logic [1:0] KIND_NORMAL = 2'd0;
+  localparam logic [1:0] KIND_STALE = 2'd1;
+  localparam logic [1:0] KIND_REDIRECTED = 2'd2;
+
+  logic             gated_clk;
+  logic             gate_enable;
+
+  logic [DEPTH-1:0] entry_valid;
+  logic [31:0]      entry_lpn [DEPTH];
+  logic [8:0]       entry_age [DEPTH];
+  logic [DEPTH-1:0] entry_match;
+  logic [DEPTH-1:0] entry_retire;
+  logic [DEPTH-1:0] entry_free_first;
+  logic [8:0]       entry_newer [DEPTH];
+  logic [8:0]       entry_behind [DEPTH];
+
+  // compare stage
+  logic        compare_valid;
+  logic [1:0]  compare_kind;
+  logic [31:0] compare_lpn;
+  logic [31:0] compare_ppa;
+  logic [15:0] compare_buffer;
+  logic [8:0]  compare_age;
+  logic [8:0]  compare_behind;
+  logic        superseded;
+  logic        is_head;
+  logic        window_full;
+  logic        dropped;
+  logic        advance;
+  logic        reject;
+  logic        insert;
+  logic [1:0]  out_kind;
+  logic [63:0] out_data;
+
+  // two-entry queue in front of the map port
+  logic [1:0]  queue_count;
+  logic [1:0]  queue_kind;
+  logic [63:0] queue_data;
+  logic        queue_room;
+  logic        port_take;
+
+  assign update_taken = update_valid && !compare_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      compare_valid <= 1'b0;
+    end else if (update_taken) begin
+      compare_valid <= 1'b1;
+    end else if (advance || reject) begin
+      compare_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_taken) begin
+      compare_kind <= update_kind;
+      compare_lpn <= update_lpn;
+      compare_ppa <= update_ppa;
+      compare_buffer <= update_buffer;
+      compare_age <= update_age;
+    end
+  end
+
+  // one-cycle compare against every valid entry
+  assign compare_behind = compare_age - head_age;
+
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      entry_newer[k] = entry_age[k] - compare_age;
+      entry_behind[k] = head_age - entry_age[k];
+      entry_match[k] = entry_valid[k] && (entry_lpn[k] == compare_lpn)
+        && (entry_age[k] != compare_age) && !entry_newer[k][8];
+      entry_retire[k] = entry_valid[k] && (entry_age[k] != head_age) && !entry_behind[k][8];
+    end
+    entry_free_first = '0;
+    for (int k = DEPTH - 1; k >= 0; k--) begin
+      if (!entry_valid[k]) begin
+        entry_free_first = '0;
+        entry_free_first[k] = 1'b1;
+      end
+    end
+  end
+
+  assign superseded = |entry_match;
+  assign is_head = (compare_age == head_age) || compare_behind[8];
+  assign window_full = &entry_valid;
+  assign dropped = superseded && (compare_kind == KIND_REDIRECTED);
+  assign queue_room = queue_count != 2'd2;
+  assign advance = compare_valid && (is_head || !window_full) && (dropped || queue_room);
+  // a full window hands a younger update back, so that the head's update can pass it
+  assign reject = compare_valid && !is_head && window_full;
+  assign insert = advance && !superseded && (compare_kind != KIND_STALE) && !is_head;
+
+  always_comb begin
+    if (compare_kind == KIND_REDIRECTED) begin
+      out_kind = KIND_REDIRECTED;
+      out_data = {compare_lpn, compare_ppa};
+    end else if (superseded || (compare_kind == KIND_STALE)) begin
+      out_kind = KIND_STALE;
+      out_data = {16'd0, compare_buffer, 32'd0};
+    end else begin
+      out_kind = KIND_NORMAL;
+      out_data = {16'd0, compare_buffer, compare_ppa};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      update_done <= 1'b0;
+      update_rejected <= 1'b0;
+    end else begin
+      update_done <= advance;
+      update_rejected <= reject;
+    end
+  end
+
+  // window entries: an entry leaves once the head is younger than it
+  assign gate_enable = reset || insert;
+
+  pfr_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_valid <= '0;
+    end else begin
+      for (int k = 0; k < DEPTH; k++) begin
+        if (insert && entry_free_first[k]) begin
+          entry_valid[k] <= 1'b1;
+        end else if (entry_retire[k]) begin
+          entry_valid[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int k = 0; k < DEPTH; k++) begin
+      if (insert && entry_free_first[k]) begin
+        entry_lpn[k] <= compare_lpn;
+        entry_age[k] <= compare_age;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      window_count <= 6'd0;
+    end else begin
+      window_count <= 6'($countones(entry_valid));
+    end
+  end
+
+  // map port
+  assign port_take = map_valid && map_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_count <= 2'd0;
+      map_valid <= 1'b0;
+    end else begin
+      queue_count <= queue_count + {1'b0, advance && !dropped} - {1'b0, port_take};
+      map_valid <= (queue_count + {1'b0, advance && !dropped} - {1'b0, port_take}) != 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((queue_count == 2'd0) || ((queue_count == 2'd1) && port_take)) begin
+      if (advance && !dropped) begin
+        map_kind <= out_kind;
+        map_data <= out_data;
+      end
+    end else if (port_take) begin
+      map_kind <= queue_kind;
+      map_data <= queue_data;
+    end
+    if (advance && !dropped && (((queue_count == 2'd1) && !port_take) || ((queue_count == 2'd2) && port_take))) begin
+      queue_kind <= out_kind;
+      queue_data <= out_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(insert && window_full))
+        else $error("window: insert into a full window");
+    end
+  end
+
+endmodule
