@@ -25,24 +25,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "ring_clk", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "pfr_tb",
-    "files": ["tb/pfr_tb.sv"],
+    "files": [
+      "tb/pfr_tb.sv"
+    ],
     "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": []
+    "data": [
+      "tests/cases/workload.hex",
+      "tests/cases/backpressure.hex",
+      "tests/cases/recovery.hex",
+      "tests/cases/errors.hex",
+      "tests/cases/window.hex",
+      "tests/cases/ring.hex",
+      "tests/cases/core_reset.hex",
+      "tests/cases/ring_reset.hex",
+      "tests/cases/abandon.hex"
+    ],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=recovery",
+      "+test=errors",
+      "+test=window",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=abandon"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/pfr_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32", "fakeram7_64x28"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/pfr_func.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/pfr_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -270,8 +270,9 @@ A page passes through these states:
      - no longer held
 
 A page is *held* while its DRAM buffer still holds its data, which is from allocation until release. A
-data page is *released* when it and every other page of its wordline group have passed. Release sends
-the page's map update, which returns its buffer. A released page that is a lower page and whose
+data page is *released* when it and every other page of its wordline group have passed. Release
+queues the page's map update, which returns its buffer once it is sent. Release does not wait for
+the update to be sent. A released page that is a lower page and whose
 pairing page has not yet been released becomes exposed. Otherwise it becomes free. An exposed page
 becomes free when its pairing page is released, or when the pairing page leaves the table by any
 other path (an abandoned rebuild, or no spare block). A parity page is released in the same way but
@@ -391,7 +392,8 @@ until every page of the group has been allocated and has its status, then:
    block's bit and writes the word back. If the bit is already set, it uses the spare entry that
    records the block, and a set bit without such an entry counts as no spare. Writing the spare entry
    first means a core reset between the two writes leaves a used entry and a clear bit, which the next
-   retirement of the block repairs. ``RETIRED`` counts blocks newly retired.
+   retirement of the block repairs. Without a spare entry the bit is still set. ``RETIRED`` counts
+blocks whose bit the walker sets.
 #. It reissues every held page of the group to the same die and page offset in the spare block, with a
    program command (kind 0), and updates the page's PPA. The group's statuses start again.
    The walker then goes on with the next failed group. It does not wait for rebuilds.
@@ -609,17 +611,20 @@ Each reset is synchronized in its own domain and acts synchronously.
      - everything in the core domain, ``CONTROL`` included
 
 While ``rst_n`` is asserted and for the synchronizer's latency after it ends, ``wr_ready`` and
-``rb_ready`` are low, ``egr_valid`` and ``map_valid`` are low, and statuses are ignored. While the
-core is in reset, the ring node answers accesses to core registers with an error response. While
+``rb_ready`` are low, ``egr_valid`` and ``map_valid`` are low, and statuses are ignored without an
+error. While the core is in reset, the ring node answers accesses to core registers with an error response. While
 ``ring_rst_n`` is asserted and for the synchronizer's latency of two ``ring_clk`` cycles after it
-ends, ``ring_out_valid`` is low and ring bytes are ignored.
+ends, ``ring_out_valid`` is low and ring bytes are ignored. The ring has no back-pressure, so the
+ring master must not send a byte in those two cycles. A byte sent then is lost and breaks the
+framing of its packet, and the node takes the bytes that follow as a new packet.
 
 A ring access crosses to ``clk`` by a request toggle and an acknowledge toggle, each through a
 two-stage synchronizer, with address and data held stable. Each reset is also synchronized into the
 other domain and clears that domain's half of the handshake. A core reset during a ring access
 completes the access with an error response, and a ring reset abandons it without a response. The
 core may already have performed an abandoned access once. Neither reset replays an access or performs
-one twice. The first access after either reset ends is served normally.
+one twice. A reset ends when its synchronizer releases the domain, two cycles of the domain's clock
+after the pin rises. The first access after either reset ends is served normally.
 
 ``rst_n`` is shared with the sequencers' egress and status logic and the decoder's read-back queue, so
 a core reset clears both sides of those interfaces together.

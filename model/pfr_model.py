@@ -1,0 +1,373 @@
+"""Transaction-level reference model of the PFR engine.
+
+The model follows the interface specification without cycle timing. Statuses are applied in the
+order in which programs are issued, and a failure is walked once every page of its group has its
+status. Outcomes that the specification leaves to timing (a normal or a stale update when two pages
+of one LPN race, a redirected update that a younger release may supersede) are given as a set of
+allowed outcomes unless a case pins them.
+"""
+
+MASK32 = 0xFFFFFFFF
+DIES = 8
+PAGE_BEATS = 512
+
+KIND_NORMAL = 0
+KIND_STALE = 1
+KIND_REDIRECT = 2
+
+ERR_ABANDONED = 1 << 0
+ERR_NO_SPARE = 1 << 1
+ERR_READ_TIMEOUT = 1 << 2
+ERR_READ_ERROR = 1 << 3
+ERR_UNRECOVERABLE = 1 << 4
+ERR_STATUS = 1 << 5
+ERR_FRAMING = 1 << 6
+
+
+def ppa_of(die, block, offset):
+    return (die << 18) | (block << 8) | offset
+
+
+def ppa_fields(ppa):
+    return (ppa >> 18) & 7, (ppa >> 8) & 0x3FF, ppa & 0xFF
+
+
+def bitmap_index(die, block):
+    bit = 1024 * die + block
+    return bit // 32, bit % 32
+
+
+def mix32(x):
+    x &= MASK32
+    x = (x * 0x85EBCA6B) & MASK32
+    x ^= x >> 13
+    x = (x * 0xC2B2AE35) & MASK32
+    x ^= x >> 16
+    return x
+
+
+def beat_data(buffer, beat):
+    """Beat data of a page held in DRAM buffer ``buffer``, as the testbench computes it."""
+    value = 0
+    for j in range(8):
+        word = mix32((buffer << 16) ^ (beat << 3) ^ j ^ 0x9E3779B9)
+        value |= word << (32 * j)
+    return value
+
+
+class Page:
+    def __init__(self, **fields):
+        self.lpn = 0
+        self.ppa = 0
+        self.buffer = 0
+        self.member = 0
+        self.width = 1
+        self.group = 0
+        self.group_size = 0
+        self.pair = 0
+        self.lower = False
+        self.parity = False
+        self.slot = 0
+        self.open = False
+        self.close = False
+        self.stripe = None
+        self.parity_group = 0
+        self.parity_group_size = 0
+        self.parity_pair = 0
+        self.parity_lower = False
+        self.pin_kind = None
+        self.pin_redirect = None
+        self.__dict__.update(fields)
+        self.age = None
+        self.serial = None
+        self.state = "waiting"
+        self.current_ppa = self.ppa
+        self.update = None
+        self.redirect = None
+        self.rebuilt = False
+        self.data_lost = False
+        self.pre_reset = False
+        self.abandoned = False
+
+    @property
+    def die(self):
+        return ppa_fields(self.current_ppa)[0]
+
+    def descriptor(self):
+        value = self.lpn & MASK32
+        value |= (self.ppa & MASK32) << 32
+        value |= (self.buffer & 0xFFFF) << 64
+        value |= (self.member & 7) << 80
+        value |= (self.width & 7) << 84
+        value |= (self.group & 0x3F) << 88
+        value |= (self.group_size & 3) << 94
+        value |= (self.pair & 0xFF) << 96
+        value |= int(self.lower) << 104
+        value |= (self.parity_group & 0x3F) << 105
+        value |= (self.parity_group_size & 3) << 111
+        value |= (self.parity_pair & 0xFF) << 113
+        value |= int(self.parity_lower) << 121
+        return value
+
+
+class Stripe:
+    def __init__(self, slot, die0, width, block, offset):
+        self.slot = slot
+        self.die0 = die0
+        self.width = width
+        self.block = block
+        self.offset = offset
+        self.members = []
+        self.parity = None
+
+    def pages(self):
+        return self.members + ([self.parity] if self.parity else [])
+
+
+class Engine:
+    """Applies the specification's rules to a list of allocations and a failure script."""
+
+    def __init__(self, spares, bitmap):
+        self.spares = {i: dict(entry) for i, entry in spares.items()}
+        self.bitmap = dict(bitmap)
+        self.errors = 0
+        self.retired = 0
+        self.abandoned = 0
+        self.allocations = []
+        self.relocations = {}
+        self.fail_counts = {}
+        self.read_errors = set()
+        self.read_silent = set()
+        self.rebuild_programs = []
+        self.unknown_bitmap = set()
+        self.unknown_spares = set()
+
+    # allocation
+
+    def allocate(self, page):
+        page.age = len(self.allocations) % 512
+        page.serial = len(self.allocations)
+        page.state = "programming"
+        self.allocations.append(page)
+
+    def lower_page(self, page):
+        if page.pair == 0 or page.pair > 192:
+            return None
+        index = page.serial - page.pair
+        if index < 0:
+            return None
+        return self.allocations[index]
+
+    def pairing_page(self, lower):
+        for page in self.allocations[lower.serial + 1:]:
+            if self.lower_page(page) is lower:
+                return page
+        return None
+
+    def group_of(self, page):
+        return [p for p in self.allocations
+                if p.group == page.group and abs(p.serial - page.serial) < 64
+                and ppa_fields(p.ppa)[0] == ppa_fields(page.ppa)[0]]
+
+    # statuses
+
+    def run(self):
+        queue = list(self.allocations)
+        walks = []
+        while queue or walks:
+            if queue:
+                page = queue.pop(0)
+                self.apply_status(page, queue, walks)
+                continue
+            group = walks.pop(0)
+            self.walk(group, queue, walks)
+        self.run_rebuilds(queue, walks)
+
+    def program_fails(self, ppa):
+        left = self.fail_counts.get(ppa, 0)
+        if left:
+            self.fail_counts[ppa] = left - 1
+            return True
+        return False
+
+    def apply_status(self, page, queue, walks):
+        if page.state in ("free", "lost"):
+            return
+        if page.state == "failed":
+            self.program_fails(page.current_ppa)
+            return
+        if self.program_fails(page.current_ppa):
+            group = self.group_of(page)
+            for p in group:
+                if p.state in ("programming", "passed"):
+                    p.state = "failed"
+            page.state = "failed"
+            if group not in walks:
+                walks.append(group)
+            return
+        if page.state == "rebuild_programming":
+            page.state = "passed_rebuilt"
+            self.finish_rebuilt(page)
+            return
+        page.state = "passed"
+        group = self.group_of(page)
+        if all(p.state == "passed" for p in group):
+            for p in group:
+                self.release(p)
+
+    def release(self, page):
+        if not page.parity:
+            if page.pin_kind is not None:
+                page.update = page.pin_kind
+            else:
+                page.update = KIND_NORMAL
+        partner = self.pairing_page(page) if page.lower else None
+        if page.lower and (partner is None or partner.state not in ("passed", "released")):
+            page.state = "exposed"
+        else:
+            page.state = "released"
+        lower = self.lower_page(page)
+        if lower is not None and lower.state == "exposed":
+            lower.state = "free"
+
+    def finish_rebuilt(self, page):
+        if not page.parity:
+            page.redirect = (page.lpn, page.current_ppa)
+        partner = self.pairing_page(page) if page.lower else None
+        if page.lower and (partner is None or partner.state not in ("passed", "released")):
+            page.state = "exposed"
+        else:
+            page.state = "released"
+        lower = self.lower_page(page)
+        if lower is not None and lower.state == "exposed":
+            lower.state = "free"
+
+    # recovery walker
+
+    def take_spare(self, die, block):
+        word, bit = bitmap_index(die, block)
+        value = self.bitmap.get(word, 0)
+        was_set = (value >> bit) & 1
+        self.bitmap[word] = value | (1 << bit)
+        if was_set:
+            for slot in range(8):
+                entry = self.spares[8 * die + slot]
+                if entry["valid"] and entry["used"] and entry["retired"] == block:
+                    return entry["block"]
+            return None
+        for slot in range(8):
+            entry = self.spares[8 * die + slot]
+            if entry["valid"] and not entry["used"]:
+                entry["used"] = True
+                entry["retired"] = block
+                self.retired += 1
+                return entry["block"]
+        return None
+
+    def walk(self, group, queue, walks):
+        die, block, _ = ppa_fields(group[0].current_ppa)
+        spare = self.take_spare(die, block)
+        if spare is None:
+            self.errors |= ERR_NO_SPARE
+            for page in group:
+                if page.parity:
+                    page.state = "free"
+                    page.data_lost = True
+                elif page.state == "failed":
+                    page.update = KIND_STALE
+                    page.state = "free"
+            for page in group:
+                lower = self.lower_page(page)
+                if lower is not None and lower.state == "exposed":
+                    lower.state = "free"
+                    lower.data_lost = True
+            return
+        for page in group:
+            if page.parity or page.state != "failed":
+                continue
+            _, _, offset = ppa_fields(page.current_ppa)
+            old = page.current_ppa
+            page.current_ppa = ppa_of(die, spare, offset)
+            self.relocations[old] = page.current_ppa
+            page.reissued = True
+            page.state = "programming"
+            queue.append(page)
+        for page in group:
+            lower = self.lower_page(page)
+            if lower is None:
+                continue
+            if lower.state in ("programming", "passed"):
+                lower_group = self.group_of(lower)
+                for p in lower_group:
+                    if p.state in ("programming", "passed"):
+                        p.state = "failed"
+                if lower_group not in walks:
+                    walks.append(lower_group)
+            elif lower.state == "exposed":
+                lower.state = "lost"
+                lower.spare_block = spare
+        for page in group:
+            if page.parity and page.state == "failed":
+                page.state = "lost"
+                page.spare_block = spare
+
+    def run_rebuilds(self, queue, walks):
+        while True:
+            lost = [p for p in self.allocations if p.state == "lost" and not getattr(p, "rebuild_done", False)]
+            if not lost:
+                return
+            page = lost[0]
+            page.rebuild_done = True
+            others = [p for p in page.stripe.pages() if p is not page]
+            if any(p.state == "lost" or p.data_lost for p in others):
+                self.errors |= ERR_UNRECOVERABLE
+                page.state = "free"
+                page.data_lost = True
+                for p in others:
+                    if p.state == "lost":
+                        p.state = "free"
+                        p.data_lost = True
+                        p.rebuild_done = True
+                continue
+            addresses = [self.relocations.get(p.ppa, p.current_ppa) for p in others]
+            if any(a in self.read_errors for a in addresses):
+                self.errors |= ERR_READ_ERROR
+                page.state = "free"
+                page.data_lost = True
+                continue
+            if any(a in self.read_silent for a in addresses):
+                self.errors |= ERR_READ_TIMEOUT
+                page.state = "free"
+                page.data_lost = True
+                continue
+            die, _, offset = ppa_fields(page.current_ppa)
+            old = page.current_ppa
+            page.current_ppa = ppa_of(die, page.spare_block, offset)
+            self.relocations[old] = page.current_ppa
+            page.rebuilt = True
+            page.state = "rebuild_programming"
+            page.reads = addresses
+            self.rebuild_programs.append(page)
+            queue.append(page)
+            while queue or walks:
+                if queue:
+                    self.apply_status(queue.pop(0), queue, walks)
+                else:
+                    self.walk(walks.pop(0), queue, walks)
+
+    # full-table rule
+
+    def apply_abandon(self):
+        for page in self.allocations:
+            if page.state == "exposed" and page.lower and self.pairing_page(page) is None:
+                tail = len(self.allocations) - page.serial
+                if tail >= 248:
+                    page.state = "free"
+                    page.abandoned = True
+                    self.abandoned += 1
+                    self.errors |= ERR_ABANDONED
+
+    # outcomes
+
+    def occupancy(self):
+        return sum(1 for p in self.allocations if p.state not in ("free", "released"))

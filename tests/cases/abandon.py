@@ -1,0 +1,25 @@
+from make_cases import *
+
+
+def build(case):
+    case.knob(KNOB_SEED, 91)
+    case.knob(6, 300)
+    case.knob(12, 100000)
+
+    # a lower page whose pairing page never comes, and one whose pairing page is held
+    case.stripe(0, 4, 1, 30, 0, parity_lower=False)
+    case.stripe(1, 6, 1, 31, 0, parity_lower=False)
+    case.wait(WAIT_QUIET)
+    case.knob(KNOB_HOLD_CHANNELS, 0x43)
+    case.stripe(2, 6, 1, 31, 1, parity_lower=False, tag=63, parity_tag=0)
+    case.knob(8, 3000)
+
+    # fill the table with held pages, which send no update, until the full-table rule frees the
+    # first head and the second head stalls the ingress; the stall releases the held channels
+    # and groups of four pages keep the held group tags under 64
+    for number in range(128):
+        group = number // 4
+        case.stripe(number % 4, 0, 1, 40 + number // 256, number % 256, lower=False,
+                    tag=(1 + 2 * group) % 64, parity_tag=(2 + 2 * group) % 64, group_size=3)
+    case.wait(WAIT_QUIET)
+    case.check_register(0x0104, 0x01, 0x7F)

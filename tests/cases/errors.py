@@ -1,0 +1,41 @@
+from make_cases import *
+
+
+def build(case):
+    case.knob(KNOB_SEED, 41)
+    case.init_retire([6], spares_per_die=0, blocks=(3,))
+    case.retired_alternate = 1
+    case.init_retire([0, 1, 2, 3], blocks=(4, 6, 8))
+    case.ring_write(0x0100, 1)
+    case.knob(6, 400)
+
+    # no spare block on die 6
+    case.stripe(0, 6, 1, 3, 0)
+    upper = case.stripe(1, 6, 1, 3, 1)
+    case.fail(upper.members[0].ppa)
+    case.wait(WAIT_QUIET)
+
+    # a stripe member returns with rb_error
+    lower = case.stripe(2, 0, 2, 4, 0)
+    upper = case.stripe(3, 0, 2, 4, 1)
+    case.fail(upper.members[0].ppa)
+    case.read_error(lower.members[1].ppa)
+    case.wait(WAIT_QUIET)
+
+    # a stripe member answers after the timeout
+    lower = case.stripe(0, 3, 2, 6, 0)
+    upper = case.stripe(1, 3, 2, 6, 1)
+    case.fail(upper.members[0].ppa)
+    case.read_silent(lower.members[1].ppa)
+    case.wait(WAIT_QUIET)
+
+    # two lost pages of one stripe
+    case.stripe(2, 1, 2, 8, 0)
+    upper = case.stripe(3, 1, 2, 8, 1)
+    case.fail(upper.members[0].ppa)
+    case.fail(upper.members[1].ppa)
+    case.wait(WAIT_QUIET)
+
+    case.stripe(0, 4, 3, 9, 0, lower=False)
+    case.wait(WAIT_QUIET)
+    case.check_register(0x0100, 1, 0xFF)
