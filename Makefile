@@ -1,0 +1,72 @@
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+DESIGN_JSON ?= design.json
+BUILD ?= build/pfr
+
+ORFS_WORK = $(abspath $(BUILD)/orfs)
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/pfr/base
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(ORFS_WORK) NUM_CORES=8 DESIGN_JSON=$(abspath $(DESIGN_JSON)) DONT_USE_CELLS='$(DONT_USE)'
+RTL_FILES := $(shell python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1])); print(" ".join(os.path.join(os.path.dirname(sys.argv[1]), f) for f in d["files"]))' $(DESIGN_JSON) 2>/dev/null)
+STAGE = $(OPENROAD) -no_init -no_splash -exit -threads 8
+
+export BUILD
+export FLOW_HOME
+
+.PHONY: synth floorplan pdn place cts route final check-floorplan early clean FORCE
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_1_floorplan.odb
+pdn: $(BUILD)/2_2_pdn.odb
+place: $(BUILD)/3_place.odb
+
+# stage keys change only with the content of a stage's inputs
+define stage_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.tmp
+	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
+endef
+
+$(BUILD)/synth.key: FORCE
+	$(call stage_key,flow/config.mk constraints/pfr_func.sdc $(DESIGN_JSON) $(RTL_FILES),$(DONT_USE))
+
+$(BUILD)/floorplan.key: $(BUILD)/synth.key FORCE
+	$(call stage_key,$< flow/common.tcl flow/floorplan.tcl flow/pins.tcl)
+
+$(BUILD)/pdn.key: $(BUILD)/floorplan.key FORCE
+	$(call stage_key,$< flow/pdn.tcl)
+
+$(BUILD)/place.key: $(BUILD)/pdn.key FORCE
+	$(call stage_key,$< flow/common.tcl flow/place.tcl flow/pins.tcl flow/scan.tcl constraints/pfr_func.sdc constraints/pfr_shift.sdc)
+
+$(BUILD)/1_synth.v: $(BUILD)/synth.key
+	rm -rf $(ORFS_WORK)
+	$(ORFS) synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_WORK)/reports/asap7/pfr/base/synth_stat.txt $(BUILD)/1_synth_stat.txt
+
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/floorplan.key $(BUILD)/1_synth.v
+	$(STAGE) flow/floorplan.tcl 2>&1 | tee $(BUILD)/2_1_floorplan.log
+
+$(BUILD)/2_2_pdn.odb: $(BUILD)/pdn.key $(BUILD)/2_1_floorplan.odb
+	$(STAGE) flow/pdn.tcl 2>&1 | tee $(BUILD)/2_2_pdn.log
+
+$(BUILD)/3_place.odb: $(BUILD)/place.key $(BUILD)/2_2_pdn.odb
+	$(STAGE) flow/place.tcl 2>&1 | tee $(BUILD)/3_place.log
+
+check-floorplan: $(BUILD)/3_place.odb
+	$(OPENROAD) -python -exit scripts/check_floorplan.py --db $< --synth $(BUILD)/1_synth.v
+
+early: $(BUILD)/3_place.odb
+	signoff run signoff/pfr.toml --early $<
+
+cts route final:
+	@echo "$@: stage not written yet" >&2; exit 1
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

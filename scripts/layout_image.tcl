@@ -1,0 +1,18 @@
+# QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash scripts/layout_image.tcl, with IMAGE_DB and IMAGE_PNG set
+read_db $::env(IMAGE_DB)
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/M7" visible true
+gui::set_display_controls "Nets/Power" visible true
+gui::set_display_controls "Nets/Ground" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Blockages/*" visible true
+gui::set_display_controls "Tracks/*" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+
+save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
+  -resolution [expr {[$die xMax] / double($dbu) / 1600.0}] $::env(IMAGE_PNG)
+exit

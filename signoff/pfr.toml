@@ -1,0 +1,145 @@
+include = "signoff/pfr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/pfr/1_synth.v"
+odb = "build/pfr/6_final.odb"
+gds = "build/pfr/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pfr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pfr_shift.sdc"]
+
+# budgets the specification leaves to the implementation: scan ports in both modes, and the
+# functional ports in shift mode, where they keep their functional budgets
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.364]
+output_ns = [0.0, 0.364]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "wr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = "rb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.410]
+output_ns = [0.0, 0.410]
+
+[[timing.port]]
+name = "st_*"
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = "egr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.365]
+output_ns = [0.0, 0.365]
+
+[[timing.port]]
+name = "map_*"
+modes = ["shift"]
+input_ns = [0.0, 0.410]
+output_ns = [0.0, 0.410]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into 16 chains after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "both resets are asynchronous at the pins and are sampled by a two-stage reset synchronizer in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_crossing.request_toggle", "u_ring.u_crossing.acknowledge"]
+reason = "request and acknowledge toggles of the ring access handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_reset_sync_ring.stage_second", "u_reset_sync_core.stage_second"]
+reason = "each domain's synchronized reset is synchronized again into the other domain to clear its half of the handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_write", "u_ring.address", "u_ring.write_data"]
+reason = "ring access fields are held stable from the request toggle until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_crossing.response_error", "u_ring.u_crossing.response_data"]
+reason = "the response changes only together with the acknowledge toggle, which the ring half samples through its synchronizer"
+
+# sources where chip M8 straps, 40 um apart, cross the M7 supply straps. scripts/power_sources.py
+# writes them from build/pfr/2_2_pdn.odb, and they are written again whenever the outline changes.
+[power]
+mode = "func"
+sources.VDD = [
+  ["M7", 5.948, 21.08], ["M7", 5.948, 61.08], ["M7", 5.948, 101.08], ["M7", 5.948, 141.08], ["M7", 5.948, 181.08], ["M7", 27.548, 21.08],
+  ["M7", 27.548, 61.08], ["M7", 27.548, 101.08], ["M7", 27.548, 141.08], ["M7", 27.548, 181.08], ["M7", 49.148, 21.08], ["M7", 49.148, 61.08],
+  ["M7", 49.148, 101.08], ["M7", 49.148, 141.08], ["M7", 49.148, 181.08], ["M7", 70.748, 21.08], ["M7", 70.748, 61.08], ["M7", 70.748, 101.08],
+  ["M7", 70.748, 141.08], ["M7", 70.748, 181.08], ["M7", 92.348, 21.08], ["M7", 92.348, 61.08], ["M7", 92.348, 101.08], ["M7", 92.348, 141.08],
+  ["M7", 92.348, 181.08], ["M7", 113.948, 21.08], ["M7", 113.948, 61.08], ["M7", 113.948, 101.08], ["M7", 113.948, 141.08], ["M7", 113.948, 181.08],
+  ["M7", 135.548, 21.08], ["M7", 135.548, 61.08], ["M7", 135.548, 101.08], ["M7", 135.548, 141.08], ["M7", 135.548, 181.08], ["M7", 157.148, 21.08],
+  ["M7", 157.148, 61.08], ["M7", 157.148, 101.08], ["M7", 157.148, 141.08], ["M7", 157.148, 181.08], ["M7", 178.748, 21.08], ["M7", 178.748, 61.08],
+  ["M7", 178.748, 101.08], ["M7", 178.748, 141.08], ["M7", 178.748, 181.08], ["M7", 200.348, 21.08], ["M7", 200.348, 61.08], ["M7", 200.348, 101.08],
+  ["M7", 200.348, 141.08], ["M7", 200.348, 181.08], ["M7", 221.948, 21.08], ["M7", 221.948, 61.08], ["M7", 221.948, 101.08], ["M7", 221.948, 141.08],
+  ["M7", 221.948, 181.08], ["M7", 243.548, 21.08], ["M7", 243.548, 61.08], ["M7", 243.548, 101.08], ["M7", 243.548, 141.08], ["M7", 243.548, 181.08],
+  ["M7", 265.148, 21.08], ["M7", 265.148, 61.08], ["M7", 265.148, 101.08], ["M7", 265.148, 141.08], ["M7", 265.148, 181.08], ["M7", 286.748, 21.08],
+  ["M7", 286.748, 61.08], ["M7", 286.748, 101.08], ["M7", 286.748, 141.08], ["M7", 286.748, 181.08], ["M7", 308.348, 21.08], ["M7", 308.348, 61.08],
+  ["M7", 308.348, 101.08], ["M7", 308.348, 141.08], ["M7", 308.348, 181.08], ["M7", 329.948, 21.08], ["M7", 329.948, 61.08], ["M7", 329.948, 101.08],
+  ["M7", 329.948, 141.08], ["M7", 329.948, 181.08], ["M7", 351.548, 21.08], ["M7", 351.548, 61.08], ["M7", 351.548, 101.08], ["M7", 351.548, 141.08],
+  ["M7", 351.548, 181.08], ["M7", 373.148, 21.08], ["M7", 373.148, 61.08], ["M7", 373.148, 101.08], ["M7", 373.148, 141.08], ["M7", 373.148, 181.08],
+  ["M7", 394.748, 21.08], ["M7", 394.748, 61.08], ["M7", 394.748, 101.08], ["M7", 394.748, 141.08], ["M7", 394.748, 181.08], ["M7", 416.348, 21.08],
+  ["M7", 416.348, 61.08], ["M7", 416.348, 101.08], ["M7", 416.348, 141.08], ["M7", 416.348, 181.08],
+]
+sources.VSS = [
+  ["M7", 4.86, 21.08], ["M7", 4.86, 61.08], ["M7", 4.86, 101.08], ["M7", 4.86, 141.08], ["M7", 4.86, 181.08], ["M7", 26.46, 21.08],
+  ["M7", 26.46, 61.08], ["M7", 26.46, 101.08], ["M7", 26.46, 141.08], ["M7", 26.46, 181.08], ["M7", 48.06, 21.08], ["M7", 48.06, 61.08],
+  ["M7", 48.06, 101.08], ["M7", 48.06, 141.08], ["M7", 48.06, 181.08], ["M7", 69.66, 21.08], ["M7", 69.66, 61.08], ["M7", 69.66, 101.08],
+  ["M7", 69.66, 141.08], ["M7", 69.66, 181.08], ["M7", 91.26, 21.08], ["M7", 91.26, 61.08], ["M7", 91.26, 101.08], ["M7", 91.26, 141.08],
+  ["M7", 91.26, 181.08], ["M7", 112.86, 21.08], ["M7", 112.86, 61.08], ["M7", 112.86, 101.08], ["M7", 112.86, 141.08], ["M7", 112.86, 181.08],
+  ["M7", 134.46, 21.08], ["M7", 134.46, 61.08], ["M7", 134.46, 101.08], ["M7", 134.46, 141.08], ["M7", 134.46, 181.08], ["M7", 156.06, 21.08],
+  ["M7", 156.06, 61.08], ["M7", 156.06, 101.08], ["M7", 156.06, 141.08], ["M7", 156.06, 181.08], ["M7", 177.66, 21.08], ["M7", 177.66, 61.08],
+  ["M7", 177.66, 101.08], ["M7", 177.66, 141.08], ["M7", 177.66, 181.08], ["M7", 199.26, 21.08], ["M7", 199.26, 61.08], ["M7", 199.26, 101.08],
+  ["M7", 199.26, 141.08], ["M7", 199.26, 181.08], ["M7", 220.86, 21.08], ["M7", 220.86, 61.08], ["M7", 220.86, 101.08], ["M7", 220.86, 141.08],
+  ["M7", 220.86, 181.08], ["M7", 242.46, 21.08], ["M7", 242.46, 61.08], ["M7", 242.46, 101.08], ["M7", 242.46, 141.08], ["M7", 242.46, 181.08],
+  ["M7", 264.06, 21.08], ["M7", 264.06, 61.08], ["M7", 264.06, 101.08], ["M7", 264.06, 141.08], ["M7", 264.06, 181.08], ["M7", 285.66, 21.08],
+  ["M7", 285.66, 61.08], ["M7", 285.66, 101.08], ["M7", 285.66, 141.08], ["M7", 285.66, 181.08], ["M7", 307.26, 21.08], ["M7", 307.26, 61.08],
+  ["M7", 307.26, 101.08], ["M7", 307.26, 141.08], ["M7", 307.26, 181.08], ["M7", 328.86, 21.08], ["M7", 328.86, 61.08], ["M7", 328.86, 101.08],
+  ["M7", 328.86, 141.08], ["M7", 328.86, 181.08], ["M7", 350.46, 21.08], ["M7", 350.46, 61.08], ["M7", 350.46, 101.08], ["M7", 350.46, 141.08],
+  ["M7", 350.46, 181.08], ["M7", 372.06, 21.08], ["M7", 372.06, 61.08], ["M7", 372.06, 101.08], ["M7", 372.06, 141.08], ["M7", 372.06, 181.08],
+  ["M7", 393.66, 21.08], ["M7", 393.66, 61.08], ["M7", 393.66, 101.08], ["M7", 393.66, 141.08], ["M7", 393.66, 181.08], ["M7", 415.26, 21.08],
+  ["M7", 415.26, 61.08], ["M7", 415.26, 101.08], ["M7", 415.26, 141.08], ["M7", 415.26, 181.08],
+]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
