@@ -17,7 +17,7 @@ STAGE = $(OPENROAD) -no_init -no_splash -exit -threads 8
 export BUILD
 export FLOW_HOME
 
-.PHONY: synth floorplan pdn place cts route final check-floorplan early clean FORCE
+.PHONY: synth floorplan pdn place cts route eco final clock-checks signoff check-floorplan early function model ci clean FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
 pdn: $(BUILD)/2_2_pdn.odb
@@ -61,10 +61,55 @@ check-floorplan: $(BUILD)/3_place.odb
 	$(OPENROAD) -python -exit scripts/check_floorplan.py --db $< --synth $(BUILD)/1_synth.v
 
 early: $(BUILD)/3_place.odb
-	signoff run signoff/pfr.toml --early $<
+	signoff run signoff/pfr.toml --early $< --out build/signoff/early
 
-cts route final:
-	@echo "$@: stage not written yet" >&2; exit 1
+# testbench, design file and lock on the sources alone
+function:
+	signoff run signoff/pfr.toml --only lock,design,bench --out build/signoff/function
+
+# Murphi models, outside CI
+model:
+	model/murphi/run
+
+# the README's test command
+ci: function check-floorplan early
+
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_3_eco.odb
+final: $(BUILD)/6_final.gds
+
+$(BUILD)/cts.key: $(BUILD)/place.key FORCE
+	$(call stage_key,$< flow/common.tcl flow/cts.tcl constraints/pfr_func.sdc)
+
+$(BUILD)/route.key: $(BUILD)/cts.key FORCE
+	$(call stage_key,$< flow/route.tcl)
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.key $(BUILD)/3_place.odb
+	$(STAGE) flow/cts.tcl 2>&1 | tee $(BUILD)/4_cts.log
+
+$(BUILD)/5_route.odb: $(BUILD)/route.key $(BUILD)/4_cts.odb
+	$(STAGE) flow/route.tcl 2>&1 | tee $(BUILD)/5_route.log
+
+# the last violations are mended on the routed database with signoff's own parasitics
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_route.odb flow/eco.tcl
+	SPEF_SS=build/signoff/pfr/parasitics/ss.spef SPEF_FF=build/signoff/pfr/parasitics/ff.spef \
+	  $(STAGE) flow/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log
+
+$(BUILD)/6_final.gds: $(BUILD)/5_route.odb $(wildcard $(BUILD)/5_3_eco.odb) flow/final.tcl
+	$(STAGE) flow/final.tcl 2>&1 | tee $(BUILD)/6_final.log
+
+clock-checks: $(BUILD)/6_final.gds
+	CHECK_DB=$(BUILD)/6_final.odb SPEF_SS=$(BUILD)/6_final.spef SPEF_FF=$(BUILD)/6_final.spef $(STAGE) scripts/clock_skew.tcl
+	CHECK_DB=$(BUILD)/6_final.odb SPEF_SS=$(BUILD)/6_final.spef SPEF_FF=$(BUILD)/6_final.spef $(STAGE) scripts/clock_insertion.tcl
+	CHECK_DB=$(BUILD)/6_final.odb $(STAGE) scripts/hold_buffers.tcl
+	CHECK_DB=$(BUILD)/6_final.odb $(STAGE) scripts/vt_mix.tcl
+	for corner in ss ff; do CORNER=$$corner CHECK_DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef \
+	  TABLE=$(BUILD)/macro_clock_$$corner.tsv $(STAGE) scripts/macro_clock_table.tcl || exit 1; done
+
+# every result from a clean checkout: layout, sign-off and the project's own checks
+signoff: $(BUILD)/6_final.gds clock-checks
+	signoff run signoff/pfr.toml --out build/signoff/pfr
 
 clean:
 	rm -rf $(BUILD)

@@ -1,0 +1,303 @@
+source flow/common.tcl
+read_db $build/3_place.odb
+set sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/pfr_func.sdc"}]
+read_sdc $sdc
+unset_case_analysis [get_ports scan_en]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+# bank channels
+set bank_channels {}
+set bank_west 1e9
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  lappend macro_clock_pins [$inst findITerm clk]
+  if {[$master getName] ne "fakeram_256x128"} continue
+  if {![regexp {bank\W*(\d).*slice\W*(\d)} [$inst getName] -> bank slice]} continue
+  set box [$inst getBBox]
+  dict set parity $bank $slice $box
+  set bank_west [expr {min($bank_west, [$box xMin] / double($dbu))}]
+}
+if {[dict size $parity] != 4} {
+  error "found [dict size $parity] parity banks, expected 4"
+}
+foreach bank [lsort -integer [dict keys $parity]] {
+  set south_left [dict get $parity $bank 0]
+  set south_right [dict get $parity $bank 1]
+  set north_left [dict get $parity $bank 2]
+  set x [expr {([$south_left xMax] + [$south_right xMin]) / 2.0 / $dbu}]
+  set y [expr {([$south_left yMax] + [$north_left yMin]) / 2.0 / $dbu}]
+  lappend bank_channels [list $x $y]
+}
+set middle_y [lindex $bank_channels 0 1]
+
+# tree buffers
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set tap_buffer BUFx16f_ASAP7_75t_SL
+
+proc add_buffer {name master input x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  $inst setLocation [expr {round($x * $dbu) - $width / 2}] [expr {round($y * $dbu) - $height / 2}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect [$block findNet $input]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $name
+}
+
+# trunk from the corner pin to the central driver
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set center_x [expr {$bank_west - 3.0}]
+set entry_x [expr {$core_x0 + 4.0}]
+set entry_y [expr {$core_y0 + 4.0}]
+
+set sinks {}
+foreach iterm [$port_net getITerms] {
+  set cell [[$iterm getInst] getMaster]
+  if {![$iterm isInputSignal] || !([$cell isBlock] || [$cell isSequential] || [string match ICG* [$cell getName]])} {
+    error "clk drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName], which is no register, gate or macro"
+  }
+  lappend sinks $iterm
+}
+foreach iterm $sinks { $iterm disconnect }
+
+add_buffer clk_trunk_0 $trunk_buffer [$port_net getName] $entry_x $entry_y
+add_buffer clk_trunk_1 $trunk_buffer clk_trunk_0 [expr {($entry_x + $center_x) / 2}] [expr {($entry_y + $middle_y) / 2}]
+add_buffer clk_center $trunk_buffer clk_trunk_1 $center_x $middle_y
+
+# east branch, an H-tree over the bank channels
+set channel_x [lmap channel $bank_channels {lindex $channel 0}]
+add_buffer clk_east $trunk_buffer clk_center [expr {([tcl::mathop::+ {*}$channel_x]) / 4}] $middle_y
+add_buffer clk_east_0 $trunk_buffer clk_east [expr {([lindex $channel_x 0] + [lindex $channel_x 1]) / 2}] $middle_y
+add_buffer clk_east_1 $trunk_buffer clk_east [expr {([lindex $channel_x 2] + [lindex $channel_x 3]) / 2}] $middle_y
+set taps {}
+foreach bank {0 1 2 3} {
+  lassign [lindex $bank_channels $bank] x y
+  lappend taps [add_buffer clk_bank_$bank $tap_buffer clk_east_[expr {$bank / 2}] $x $y] $x $y
+}
+
+# west branch to the control region's quadrants
+set west_x [expr {($core_x0 + $bank_west) / 2}]
+set quarter_x [expr {($bank_west - $core_x0) / 4}]
+set quarter_y [expr {($core_y1 - $core_y0) / 4}]
+add_buffer clk_west $trunk_buffer clk_center $west_x $middle_y
+add_buffer clk_west_0 $trunk_buffer clk_west [expr {$west_x - $quarter_x}] $middle_y
+add_buffer clk_west_1 $trunk_buffer clk_west [expr {$west_x + $quarter_x}] $middle_y
+foreach {index side_x side_y} {0 -1 -1  1 -1 1  2 1 -1  3 1 1} {
+  set x [expr {$west_x + $side_x * $quarter_x}]
+  set y [expr {($core_y0 + $core_y1) / 2 + $side_y * $quarter_y}]
+  lappend taps [add_buffer clk_control_$index $tap_buffer clk_west_[expr {$index / 2}] $x $y] $x $y
+}
+
+# trunk and branch wiring
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+set trunk_nets [list [$port_net getName] clk_trunk_0 clk_trunk_1 clk_center clk_east clk_east_0 clk_east_1 clk_west clk_west_0 clk_west_1]
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $net
+}
+
+proc nearest_tap {x y} {
+  global taps bank_west
+  set best ""
+  set best_distance 1e9
+  foreach {tap tap_x tap_y} $taps {
+    if {($x >= $bank_west) != [string match clk_bank_* $tap]} continue
+    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    if {$distance < $best_distance} {
+      set best $tap
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc location {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# clock gates sit at the center of their registers and hang on the tap itself
+set tree_nets {}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach load [$gated getITerms] {
+    if {![$load isInputSignal]} continue
+    lassign [location $load] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $iterm connect [$block findNet [nearest_tap $x $y]]
+  lappend tree_nets [$gated getName]
+}
+
+# free registers on a branch of their own below each tap, macro clock pins on a leaf of their own
+set free_buffer BUFx12f_ASAP7_75t_SL
+set macro_buffer BUFx8_ASAP7_75t_SL
+foreach {tap x y} $taps {
+  lappend tree_nets [add_buffer ${tap}_free $free_buffer $tap $x [expr {$y - 1.5}]]
+}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} continue
+  set tap [nearest_tap {*}[location $iterm]]
+  if {$iterm in $macro_clock_pins} {
+    set leaf ${tap}_macro
+    if {[$block findNet $leaf] eq "NULL"} {
+      lassign [location $iterm] x y
+      add_buffer $leaf $macro_buffer $tap $x $y
+    }
+    $iterm connect [$block findNet $leaf]
+  } else {
+    $iterm connect [$block findNet ${tap}_free]
+  }
+}
+lappend tree_nets [[[$block findBTerm ring_clk] getNet] getName]
+
+clock_tree_synthesis -clk_nets [join $tree_nets] \
+  -root_buf BUFx12f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 25 -apply_ndr none
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# registers and macros below a clock pin, through the tree's buffers
+proc branch_sinks {iterm} {
+  set found {}
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master] || [string match ICG* $master]} {
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} { lappend found {*}[branch_sinks $load] }
+      }
+    }
+  } else {
+    lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+  }
+  return $found
+}
+
+# latest rising arrival at slow corner, in ps
+proc latest_arrival {pins} {
+  sta::worst_slack_cmd max
+  set latest -1e9
+  foreach name $pins {
+    set pin [get_pins $name]
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\d+ ss \^max clk } [$path tag]]} {
+        set latest [expr {max($latest, [$path arrival] * 1e12)}]
+      }
+    }
+    $paths finish
+  }
+  return $latest
+}
+
+# branches to balance: clock gates, free branches and macro leaves of clk
+set branches {}
+foreach iterm [concat {*}[lmap {tap x y} $taps {[$block findNet $tap] getITerms}]] {
+  if {![$iterm isInputSignal]} continue
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  dict set branches $name [branch_sinks $iterm]
+}
+set target -1e9
+dict for {root pins} $branches {
+  if {![string match *_macro/A $root]} {
+    set target [expr {max($target, [latest_arrival $pins])}]
+  }
+}
+puts "latest register arrival at ss: [format %.1f $target] ps"
+
+# delay cells ahead of early branches; macro leaves aim a little before the registers to help the macros' input hold
+set delay_buffer BUFx2_ASAP7_75t_L
+set macro_advance 15.0
+set tolerance 12.0
+set delay_count 0
+dict for {root pins} $branches {
+  set aim [expr {[string match *_macro/A $root] ? $target - $macro_advance : $target}]
+  set arrival [latest_arrival $pins]
+  while {$aim - $arrival > $tolerance} {
+    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $root] \
+      -buffer_name clk_delay_$delay_count -net_name clk_delay_$delay_count
+    incr delay_count
+    estimate_parasitics -placement
+    set previous $arrival
+    set arrival [latest_arrival $pins]
+    if {$arrival <= $previous} {
+      error "a delay cell ahead of $root did not move its arrival"
+    }
+  }
+  puts "branch $root: [format %.1f [latest_arrival $pins]] ps"
+}
+puts "delay cells in the tree: $delay_count"
+
+# port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# setup and slew at both corners
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100
+
+# macro input hold, then the rest; delay cells are free for this step only
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+set hold_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getMTerm] getName] eq "clk"} continue
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set slack [get_property $pin slack_min]
+    if {$slack eq "INF" || $slack > 15.0} continue
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin -buffer_name hold_macro_$hold_count -net_name hold_macro_$hold_count
+    incr hold_count
+  }
+}
+puts "delay cells at macro inputs: $hold_count"
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 15 -allow_setup_violations
+set_dont_use [get_lib_cells HB*]
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
+report_clock_latency -clock clk
+write_db $build/4_cts.odb

@@ -1,0 +1,62 @@
+source flow/common.tcl
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+set sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/pfr_func.sdc"}]
+read_sdc $sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# parasitics of the routed database, as sign-off extracted them
+foreach corner {ss ff} {
+  read_spef -corner $corner $::env(SPEF_[string toupper $corner])
+}
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# unchanged cells stay where they are
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+
+repair_timing -setup -setup_margin 5
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+set_dont_use [get_lib_cells HB*]
+
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+
+# rip up every net whose pins were added, resized or moved
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+puts "eco: [dict size $touched] nets rerouted"
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+
+global_route -end_incremental
+detailed_route -droute_end_iter 64 \
+  -output_drc $build/5_3_eco_drc.rpt -verbose 1
+filler_placement {DECAP* FILLER*}
+global_connect
+write_db $build/5_3_eco.odb
+write_def $build/5_3_eco.def

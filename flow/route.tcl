@@ -1,0 +1,41 @@
+source flow/common.tcl
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+set sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/pfr_func.sdc"}]
+read_sdc $sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+
+# routing layers and capacity
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.20
+
+# global route; congestion stops the stage here
+global_route -congestion_iterations 50 -congestion_report_file $build/5_1_congestion.rpt -verbose
+write_guides $build/5_1_route.guide
+estimate_parasitics -global_routing
+foreach corner {ss ff} {
+  puts [format "global route %s: setup wns %.1f tns %.1f, hold wns %.1f" $corner \
+    [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+}
+write_db $build/5_1_grt.odb
+
+# antennas; the platform has no diode, so only jumpers can repair
+if {[check_antennas] > 0} {
+  repair_antennas -jumper_only
+}
+
+# fill before detailed routing
+filler_placement {DECAP* FILLER*}
+global_connect
+check_placement
+
+detailed_route -droute_end_iter 64 \
+  -output_drc $build/5_2_route_drc.rpt -verbose 1
+check_antennas
+write_db $build/5_route.odb
+write_def $build/5_route.def
