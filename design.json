@@ -63,7 +63,10 @@
       "tests/cases/ring.hex",
       "tests/cases/core_reset.hex",
       "tests/cases/ring_reset.hex",
-      "tests/cases/abandon.hex"
+      "tests/cases/abandon.hex",
+      "tests/cases/relocation.hex",
+      "tests/cases/stripe.hex",
+      "tests/cases/order.hex"
     ],
     "seconds": 30,
     "plusargs": [
@@ -75,7 +78,10 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=abandon"
+      "+test=abandon",
+      "+test=relocation",
+      "+test=stripe",
+      "+test=order"
     ]
   },
   "spec": "doc/interface.rst",

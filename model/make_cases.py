@@ -33,6 +33,8 @@ REC_EXPECT_REDIRECT = 0x0C
 REC_EXPECT_PROGRAM = 0x0D
 REC_EXPECT_REGISTER = 0x0E
 REC_MARK = 0x0F
+REC_READ_LATE = 0x10
+REC_EXPECT_MOVE = 0x11
 REC_END = 0xFF
 
 KNOB_EGRESS_STALL = 1
@@ -44,6 +46,12 @@ KNOB_HOLD_CHANNELS = 7
 KNOB_MEASURE = 9
 KNOB_SEED = 10
 KNOB_PAGE_GAP = 11
+KNOB_RELEASE_ON_STALL = 8
+KNOB_WATCHDOG = 12
+KNOB_RELEASE_ON_READ = 14
+KNOB_PIN_AGE = 15
+KNOB_MAP_ORDER = 16
+KNOB_EXPECT_READS = 17
 
 WAIT_CYCLES = 0
 WAIT_QUIET = 1
@@ -66,6 +74,7 @@ class Case:
         self.fail_counts = {}
         self.read_error_set = set()
         self.read_silent_set = set()
+        self.read_late = {}
         self.next_buffer = 0x0100
         self.next_lpn = 0x1000
         self.next_group = 0
@@ -75,10 +84,10 @@ class Case:
         self.segment = 0
         self.segments = [[]]
         self.checked_dies = set()
-        self.status_errors_possible = False
         self.core_accesses = 0
         self.bitmap_overrides = {}
-        self.retired_alternate = None
+        self.status_error_expected = False
+        self.allocations = 0
 
     # setup
 
@@ -129,14 +138,14 @@ class Case:
         self.ring(0x01, address, 0, expect, mask, **options)
 
     def reset(self, which, length=200, freeze_parity=False, freeze_read=False, programs=False,
-              ring_busy=False, victims=0, control=16):
+              ring_busy=False, victims=0, control=16, first_status=False):
         self.items.append(("reset", which, length, freeze_parity, freeze_read, programs, ring_busy,
-                           victims, control))
+                           victims, control, first_status))
         if which == "core":
+            self.status_error_expected = first_status
             self.segment += 1
             self.segments.append([])
             self.core_accesses = 1
-            self.status_errors_possible = True
         else:
             self.core_accesses += 1
 
@@ -153,6 +162,9 @@ class Case:
 
     def read_silent(self, ppa):
         self.read_silent_set.add(ppa)
+
+    def read_delay(self, ppa, cycles):
+        self.read_late[ppa] = cycles
 
     def check_register(self, address, value, mask=0xFFFFFFFF, alternate=None):
         self.register_checks.append((address, value, mask, alternate))
@@ -172,7 +184,7 @@ class Case:
 
     def stripe(self, slot, die0, width, block, offset, lpns=None, lower=None, group_with=None,
                gap=0, pins=None, parity_lower=None, victim=False, emit=True, partners=None,
-               redirect=None, tag=None, parity_tag=None, group_size=0):
+               redirect=None, tag=None, parity_tag=None, group_size=0, phase=0):
         """A stripe of ``width`` data pages and its parity page, sent member after member."""
         stripe = Stripe(slot, die0, width, block, offset)
         lower_flag = (offset % 2 == 0) if lower is None else lower
@@ -200,16 +212,18 @@ class Case:
                 page.pin_redirect = redirect[member]
             page.gap = gap if member == 0 else 0
             page.victim = victim
+            page.phase = phase
             if pins and member in pins:
                 page.pin_kind = pins[member]
             stripe.members.append(page)
             if emit:
                 self.items.append(("page", page))
                 self.segments[self.segment].append(page)
+                self.allocations += 2 if page.close else 1
         parity_die = (die0 + width) % 8
         parity = Page(lpn=0, ppa=ppa_of(parity_die, block, offset), buffer=0, member=width, width=width,
                       slot=slot, parity=True, stripe=stripe,
-                      lower=lower_flag if parity_lower is None else parity_lower)
+                      lower=lower_flag if parity_lower is None else parity_lower, phase=phase)
         if group_with is not None and group_with.parity is not None:
             parity.group = group_with.parity.group
             parity.group_size = 1
@@ -236,6 +250,7 @@ class Case:
                     page = stripe.members[member]
                     self.items.append(("page", page))
                     self.segments[self.segment].append(page)
+                    self.allocations += 2 if page.close else 1
 
     # model and output
 
@@ -311,6 +326,8 @@ class Case:
             record(REC_READ_ERROR, ppa)
         for ppa in sorted(self.read_silent_set):
             record(REC_READ_SILENT, ppa)
+        for ppa, cycles in sorted(self.read_late.items()):
+            record(REC_READ_LATE, ppa | (cycles << 32))
 
         for position, item in enumerate(self.items):
             kind = item[0]
@@ -342,7 +359,8 @@ class Case:
                 value |= (delay << 128) | (node << 160)
                 record(REC_RING, value)
             elif kind == "reset":
-                _, which, length, freeze_parity, freeze_read, programs, ring_busy, victims, control = item
+                (_, which, length, freeze_parity, freeze_read, programs, ring_busy, victims, control,
+                 first_status) = item
                 if which == "core":
                     victims = 0
                     for later in self.items[position + 1:]:
@@ -350,7 +368,8 @@ class Case:
                             break
                         victims += 1
                 value = int(which == "ring") | (int(freeze_parity) << 8) | (int(freeze_read) << 9)
-                value |= (int(programs) << 10) | (int(ring_busy) << 11) | (length << 32)
+                value |= (int(programs) << 10) | (int(ring_busy) << 11) | (int(first_status) << 12)
+                value |= length << 32
                 value |= (control << 64) | (victims << 96)
                 record(REC_RESET, value)
 
@@ -363,6 +382,9 @@ class Case:
                 if not page.parity:
                     ppa = page.current_ppa if getattr(page, "reissued", False) else 0
                     record(REC_EXPECT_BUFFER, page.buffer | (0b111 << 16) | (ppa << 32))
+        for page in live:
+            for target in page.moves[:-1]:
+                record(REC_EXPECT_MOVE, page.buffer | (target << 32))
         younger_lpn = {}
         for page in live:
             younger_lpn.setdefault(page.lpn, []).append(page)
@@ -381,8 +403,8 @@ class Case:
                 ppa = page.current_ppa if not page.rebuilt else ppa
             record(REC_EXPECT_BUFFER, page.buffer | (mask << 16) | (ppa << 32))
 
-        for page in engine.rebuild_programs:
-            value = page.current_ppa
+        for page, target in engine.rebuild_programs:
+            value = target
             if page.parity:
                 value |= page.ppa << 96
             else:
@@ -412,16 +434,12 @@ class Case:
             check = 0 if page.data_lost else 1
             record(REC_EXPECT_LPN, lpn | (ppa << 32) | (check << 64) | (page.buffer << 80))
 
-        errors_mask = 0x7F
-        if self.status_errors_possible:
-            errors_mask &= ~ERR_STATUS
-        record(REC_EXPECT_REGISTER, 0x0104 | (engine.errors << 32) | (errors_mask << 64))
+        errors = engine.errors
+        if self.status_error_expected:
+            errors |= ERR_STATUS
+        record(REC_EXPECT_REGISTER, 0x0104 | (errors << 32) | (0x7F << 64))
         record(REC_EXPECT_REGISTER, 0x0108 | (engine.abandoned << 32) | (0xFFFF << 64))
-        if self.retired_alternate is None:
-            record(REC_EXPECT_REGISTER, 0x010C | (engine.retired << 32) | (0xFFFF << 64))
-        else:
-            record(REC_EXPECT_REGISTER, 0x010C | (engine.retired << 32) | (0xFFFF << 64)
-                   | ((engine.retired + self.retired_alternate) << 96) | (1 << 128))
+        record(REC_EXPECT_REGISTER, 0x010C | (engine.retired << 32) | (0xFFFF << 64))
         record(REC_EXPECT_REGISTER, 0x0114 | (engine.occupancy() << 32) | (0x1FF << 64))
         if len(self.segments) == 1:
             for word, value in sorted(engine.bitmap.items()):
@@ -429,7 +447,12 @@ class Case:
                 if word in self.bitmap_overrides:
                     value, mask = self.bitmap_overrides[word]
                 record(REC_EXPECT_REGISTER, (0x1000 + 4 * word) | (value << 32) | (mask << 64))
+            # entries that the walker took, and the next free entry of each die, which it must not
             for index, entry in sorted(engine.spares.items()):
+                die_entries = [engine.spares[8 * (index // 8) + slot] for slot in range(8)]
+                unused = [e for e in die_entries if e["valid"] and not e["used"]]
+                if entry["used"] == self.spares[index]["used"] and (not unused or entry is not unused[0]):
+                    continue
                 value = (int(entry["valid"]) << 27) | (int(entry["used"]) << 26)
                 value |= (entry["block"] << 16) | (entry["retired"] << 6)
                 record(REC_EXPECT_REGISTER, (0x2000 + 4 * index) | (value << 32) | (0x0FFFFFC0 << 64))

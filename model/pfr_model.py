@@ -2,7 +2,9 @@
 
 The model follows the interface specification without cycle timing. Statuses are applied in the
 order in which programs are issued, and a failure is walked once every page of its group has its
-status. Outcomes that the specification leaves to timing (a normal or a stale update when two pages
+status. Pages of a later phase have their statuses applied only after the earlier phases have
+settled, rebuilds included, which stands for a scenario's timing where the order of failures
+matters. Outcomes that the specification leaves to timing (a normal or a stale update when two pages
 of one LPN race, a redirected update that a younger release may supersede) are given as a set of
 allowed outcomes unless a case pins them.
 """
@@ -88,6 +90,9 @@ class Page:
         self.data_lost = False
         self.pre_reset = False
         self.abandoned = False
+        self.phase = 0
+        self.released = False
+        self.moves = []
 
     @property
     def die(self):
@@ -135,6 +140,8 @@ class Engine:
         self.abandoned = 0
         self.allocations = []
         self.relocations = {}
+        self.record_ages = {}
+        self.overflow = None
         self.fail_counts = {}
         self.read_errors = set()
         self.read_silent = set()
@@ -165,23 +172,57 @@ class Engine:
         return None
 
     def group_of(self, page):
+        if page.rebuilt:
+            return [page]
         return [p for p in self.allocations
                 if p.group == page.group and abs(p.serial - page.serial) < 64
-                and ppa_fields(p.ppa)[0] == ppa_fields(page.ppa)[0]]
+                and ppa_fields(p.ppa)[0] == ppa_fields(page.ppa)[0] and not p.rebuilt]
+
+    def head(self):
+        for page in self.allocations:
+            if page.state not in ("free", "released"):
+                return page.serial
+        return len(self.allocations)
+
+    # relocation records, keyed by the original address
+
+    def age_records(self):
+        head = self.head()
+        for ppa in [k for k, first in self.record_ages.items() if first + 64 <= head]:
+            del self.relocations[ppa]
+            del self.record_ages[ppa]
+        if self.overflow is not None and self.overflow + 64 <= head:
+            self.overflow = None
+
+    def relocate(self, page, target):
+        first = page.stripe.members[0].serial if page.stripe and page.stripe.members else page.serial
+        self.age_records()
+        page.current_ppa = target
+        page.moves.append(target)
+        if page.ppa in self.relocations or len(self.relocations) < 16:
+            self.relocations[page.ppa] = target
+            self.record_ages[page.ppa] = first
+        elif self.overflow is None or first > self.overflow:
+            self.overflow = first
+
+    def read_address(self, page):
+        return self.relocations.get(page.ppa, page.ppa)
 
     # statuses
 
     def run(self):
-        queue = list(self.allocations)
         walks = []
+        for phase in sorted(set(p.phase for p in self.allocations)):
+            queue = [p for p in self.allocations if p.phase == phase]
+            self.settle(queue, walks)
+            self.run_rebuilds([], walks)
+
+    def settle(self, queue, walks):
         while queue or walks:
             if queue:
-                page = queue.pop(0)
-                self.apply_status(page, queue, walks)
-                continue
-            group = walks.pop(0)
-            self.walk(group, queue, walks)
-        self.run_rebuilds(queue, walks)
+                self.apply_status(queue.pop(0), queue, walks)
+            else:
+                self.walk(walks.pop(0), queue, walks)
 
     def program_fails(self, ppa):
         left = self.fail_counts.get(ppa, 0)
@@ -197,6 +238,10 @@ class Engine:
             self.program_fails(page.current_ppa)
             return
         if self.program_fails(page.current_ppa):
+            if page.state == "rebuild_programming":
+                page.state = "failed"
+                walks.append([page])
+                return
             group = self.group_of(page)
             for p in group:
                 if p.state in ("programming", "passed"):
@@ -221,11 +266,18 @@ class Engine:
                 page.update = page.pin_kind
             else:
                 page.update = KIND_NORMAL
+        self.settle_release(page)
+
+    def settle_release(self, page):
         partner = self.pairing_page(page) if page.lower else None
-        if page.lower and (partner is None or partner.state not in ("passed", "released")):
+        if page.lower and (partner is None or not partner.released):
             page.state = "exposed"
         else:
             page.state = "released"
+        page.released = True
+        self.end_exposure(page)
+
+    def end_exposure(self, page):
         lower = self.lower_page(page)
         if lower is not None and lower.state == "exposed":
             lower.state = "free"
@@ -233,14 +285,7 @@ class Engine:
     def finish_rebuilt(self, page):
         if not page.parity:
             page.redirect = (page.lpn, page.current_ppa)
-        partner = self.pairing_page(page) if page.lower else None
-        if page.lower and (partner is None or partner.state not in ("passed", "released")):
-            page.state = "exposed"
-        else:
-            page.state = "released"
-        lower = self.lower_page(page)
-        if lower is not None and lower.state == "exposed":
-            lower.state = "free"
+        self.settle_release(page)
 
     # recovery walker
 
@@ -249,6 +294,8 @@ class Engine:
         value = self.bitmap.get(word, 0)
         was_set = (value >> bit) & 1
         self.bitmap[word] = value | (1 << bit)
+        if not was_set:
+            self.retired += 1
         if was_set:
             for slot in range(8):
                 entry = self.spares[8 * die + slot]
@@ -260,7 +307,6 @@ class Engine:
             if entry["valid"] and not entry["used"]:
                 entry["used"] = True
                 entry["retired"] = block
-                self.retired += 1
                 return entry["block"]
         return None
 
@@ -270,7 +316,7 @@ class Engine:
         if spare is None:
             self.errors |= ERR_NO_SPARE
             for page in group:
-                if page.parity:
+                if page.parity or page.rebuilt:
                     page.state = "free"
                     page.data_lost = True
                 elif page.state == "failed":
@@ -283,12 +329,10 @@ class Engine:
                     lower.data_lost = True
             return
         for page in group:
-            if page.parity or page.state != "failed":
+            if page.parity or page.rebuilt or page.state != "failed":
                 continue
             _, _, offset = ppa_fields(page.current_ppa)
-            old = page.current_ppa
-            page.current_ppa = ppa_of(die, spare, offset)
-            self.relocations[old] = page.current_ppa
+            self.relocate(page, ppa_of(die, spare, offset))
             page.reissued = True
             page.state = "programming"
             queue.append(page)
@@ -307,8 +351,9 @@ class Engine:
                 lower.state = "lost"
                 lower.spare_block = spare
         for page in group:
-            if page.parity and page.state == "failed":
+            if (page.parity or page.rebuilt) and page.state == "failed":
                 page.state = "lost"
+                page.rebuild_done = False
                 page.spare_block = spare
 
     def run_rebuilds(self, queue, walks):
@@ -319,41 +364,39 @@ class Engine:
             page = lost[0]
             page.rebuild_done = True
             others = [p for p in page.stripe.pages() if p is not page]
-            if any(p.state == "lost" or p.data_lost for p in others):
+            self.age_records()
+            first = page.stripe.members[0].serial
+            near_overflow = self.overflow is not None and abs(first - self.overflow) < 64
+            if near_overflow or any(p.state == "lost" or p.data_lost for p in others):
                 self.errors |= ERR_UNRECOVERABLE
-                page.state = "free"
-                page.data_lost = True
+                self.abandon(page)
                 for p in others:
                     if p.state == "lost":
-                        p.state = "free"
-                        p.data_lost = True
-                        p.rebuild_done = True
+                        self.abandon(p)
                 continue
-            addresses = [self.relocations.get(p.ppa, p.current_ppa) for p in others]
+            addresses = [self.read_address(p) for p in others]
             if any(a in self.read_errors for a in addresses):
                 self.errors |= ERR_READ_ERROR
-                page.state = "free"
-                page.data_lost = True
+                self.abandon(page)
                 continue
             if any(a in self.read_silent for a in addresses):
                 self.errors |= ERR_READ_TIMEOUT
-                page.state = "free"
-                page.data_lost = True
+                self.abandon(page)
                 continue
             die, _, offset = ppa_fields(page.current_ppa)
-            old = page.current_ppa
-            page.current_ppa = ppa_of(die, page.spare_block, offset)
-            self.relocations[old] = page.current_ppa
+            self.relocate(page, ppa_of(die, page.spare_block, offset))
             page.rebuilt = True
             page.state = "rebuild_programming"
             page.reads = addresses
-            self.rebuild_programs.append(page)
+            self.rebuild_programs.append((page, page.current_ppa))
             queue.append(page)
-            while queue or walks:
-                if queue:
-                    self.apply_status(queue.pop(0), queue, walks)
-                else:
-                    self.walk(walks.pop(0), queue, walks)
+            self.settle(queue, walks)
+
+    def abandon(self, page):
+        page.state = "free"
+        page.data_lost = True
+        page.rebuild_done = True
+        self.end_exposure(page)
 
     # full-table rule
 
@@ -370,4 +413,4 @@ class Engine:
     # outcomes
 
     def occupancy(self):
-        return sum(1 for p in self.allocations if p.state not in ("free", "released"))
+        return len(self.allocations) - self.head()

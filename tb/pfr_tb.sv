@@ -21,6 +21,8 @@ module pfr_tb;
   localparam byte REC_EXPECT_PROGRAM = 8'h0D;
   localparam byte REC_EXPECT_REGISTER = 8'h0E;
   localparam byte REC_MARK = 8'h0F;
+  localparam byte REC_READ_LATE = 8'h10;
+  localparam byte REC_EXPECT_MOVE = 8'h11;
   localparam byte REC_END = 8'hFF;
 
   localparam int FLASH_PENDING_BUFFER = 0;
@@ -28,6 +30,7 @@ module pfr_tb;
   localparam int FLASH_STORE = 2;
   localparam int FLASH_DAMAGED = 3;
   localparam int FLASH_PENDING_STORE = 4;
+  localparam int FLASH_DISTURBED = 5;
 
   // ports
 
@@ -95,14 +98,15 @@ module pfr_tb;
   longint unsigned cycle = 0;
   longint unsigned ring_cycle = 0;
   int unsigned errors = 0;
-  int unsigned watchdog_cycles = 2000000;
+  int unsigned watchdog_cycles = 250000;
   logic [255:0] script [MAX_RECORDS];
   int unsigned record_count = 0;
   longint unsigned core_reset_edge = 0;
   longint unsigned ring_reset_edge = 0;
+  longint unsigned core_rise_cycle = 0;
+  longint unsigned ring_rise_cycle = 0;
   bit judge_core = 1'b0;
   bit verbose = 1'b0;
-  int unsigned ring_first_delay = 0;
   int unsigned core_resets = 0;
   bit judge_ring = 1'b0;
   logic [31:0] random_state = 32'h1234_5678;
@@ -117,6 +121,13 @@ module pfr_tb;
   logic [7:0] hold_channels = '0;
   int unsigned latency [8];
   int unsigned status_spacing = 8;
+  logic [7:0] release_on_read = '0;
+  bit pin_active = 1'b0;
+  int unsigned pin_age = 0;
+  bit map_order_active = 1'b0;
+  int unsigned map_order_skip = 0;
+  longint unsigned map_order_last = 0;
+  int unsigned reads_expected = 0;
 
   // page database, keyed by buffer handle
   int unsigned buffer_lpn [int unsigned];
@@ -127,6 +138,7 @@ module pfr_tb;
   bit buffer_returned [int unsigned];
   int unsigned buffer_mask [int unsigned];
   int unsigned buffer_expect_ppa [int unsigned];
+  bit buffer_move [longint unsigned];
   int unsigned ppa_buffer [int unsigned];
   int unsigned parity_age [int unsigned];
   longint unsigned page_serial = 0;
@@ -136,9 +148,11 @@ module pfr_tb;
   // flash model, keyed by PPA
   int unsigned flash_state [int unsigned];
   int unsigned flash_ref [int unsigned];
+  int unsigned passed_buffer [int unsigned];
   int unsigned fail_left [int unsigned];
   bit read_error_ppa [int unsigned];
   bit read_silent_ppa [int unsigned];
+  int unsigned read_late_ppa [int unsigned];
   logic [255:0] store [];
   int unsigned store_used = 0;
   int unsigned parity_store [int unsigned];
@@ -266,7 +280,8 @@ module pfr_tb;
   // quiet ports in reset
 
   always @(negedge clk) begin
-    if (!rst_n && judge_core && cycle > core_reset_edge + 4) begin
+    if (judge_core && ((!rst_n && cycle > core_reset_edge + 4)
+                       || (rst_n && core_resets != 0 && cycle <= core_rise_cycle + 1))) begin
       if (wr_ready !== 4'b0)
         fail("wr_ready high in core reset");
       if (rb_ready !== 1'b0)
@@ -274,7 +289,7 @@ module pfr_tb;
       if (egr_valid !== 1'b0)
         fail("egr_valid high in core reset");
       if (map_valid !== 1'b0)
-        fail("map_valid high in core reset");
+        fail("map_valid high in core reset or its synchronizer latency");
     end
     if (rst_n && judge_core) begin
       if ($isunknown({wr_ready, rb_ready, egr_valid, map_valid}))
@@ -283,8 +298,10 @@ module pfr_tb;
   end
 
   always @(negedge ring_clk) begin
-    if (!ring_rst_n && judge_ring && ring_cycle > ring_reset_edge + 3 && ring_out_valid !== 1'b0)
-      fail("ring_out_valid high in ring reset");
+    if (judge_ring && ((!ring_rst_n && ring_cycle > ring_reset_edge + 3)
+                       || (ring_rst_n && ring_cycle <= ring_rise_cycle + 1))
+        && ring_out_valid !== 1'b0)
+      fail("ring_out_valid high in ring reset or its synchronizer latency");
   end
 
   // write ingress
@@ -320,6 +337,8 @@ module pfr_tb;
 
   always @(negedge clk) begin
     if (release_on_stall != 0 && ingress_stalled && stall_cycles >= release_on_stall) begin
+      if (pin_active)
+        check_pinned_span();
       $display("BENCH note cycle %0d: ingress stalled %0d cycles, held channels %b released", cycle, stall_cycles, hold_channels);
       hold_channels = '0;
       release_on_stall = 0;
@@ -330,6 +349,20 @@ module pfr_tb;
                              mask: 0, expect_error: 0, either: 1, overrun: 0});
     end
   end
+
+  // the table is a ring, so the span from an exposed head bounds the ingress
+  task automatic check_pinned_span();
+    logic [31:0] value;
+    int unsigned span;
+    span = (age_counter + 512 - pin_age) % 512;
+    ring_read(16'h0114, value);
+    $display("BENCH note cycle %0d: stalled with span %0d from the exposed head, OCCUPANCY %h", cycle, span, value);
+    if (value[8:0] != span)
+      fail($sformatf("OCCUPANCY reads %0d entries in use, the span from the exposed head is %0d", value[8:0], span));
+    if (span > 256 || span < 240)
+      fail($sformatf("ingress stalled with a span of %0d from the exposed head", span));
+    pin_active = 1'b0;
+  endtask
 
   task automatic send_page(logic [255:0] record);
     logic [127:0] descriptor;
@@ -393,6 +426,8 @@ module pfr_tb;
           $display("TRACE %0d page buffer %h ppa %h slot %0d open %0d close %0d age %0d", cycle, buffer, ppa, slot,
                    record[128], record[129], age_counter);
         if (beat == 0) begin
+          if (pin_active && (age_counter + 512 - pin_age) % 512 >= 256)
+            fail($sformatf("page allocated at age %0d, into the entry of the exposed head at age %0d", age_counter, pin_age));
           register_page(descriptor, record);
           buffer_age[buffer] = age_counter;
           age_counter = (age_counter + 1) % 512;
@@ -479,6 +514,7 @@ module pfr_tb;
     int unsigned ppa;
     logic [7:0] tag;
     longint unsigned due;
+    longint unsigned sent;
   } read_t;
 
   read_t read_queue [$];
@@ -506,7 +542,8 @@ module pfr_tb;
         if (!buffer_lpn.exists(buffer)) begin
           fail($sformatf("program of unknown buffer %h to PPA %h", buffer, ppa));
         end else begin
-          if (ppa != buffer_ppa[buffer] && !(buffer_expect_ppa.exists(buffer) && ppa == buffer_expect_ppa[buffer]))
+          if (ppa != buffer_ppa[buffer] && !(buffer_expect_ppa.exists(buffer) && ppa == buffer_expect_ppa[buffer])
+              && !buffer_move.exists({buffer, ppa}))
             fail($sformatf("program of buffer %h to PPA %h, written for %h", buffer, ppa, buffer_ppa[buffer]));
           if (buffer_age.exists(buffer) && index != (buffer_age[buffer] & 8'hFF))
             fail($sformatf("program of buffer %h carries index %0d, age %0d", buffer, index, buffer_age[buffer]));
@@ -518,6 +555,7 @@ module pfr_tb;
         end
         flash_state[ppa] = FLASH_PENDING_BUFFER;
         flash_ref[ppa] = buffer;
+        passed_buffer.delete(ppa);
         if (fail_left.exists(ppa) && fail_left[ppa] > 0)
           ->fail_issued;
         entry.ppa = ppa;
@@ -566,17 +604,34 @@ module pfr_tb;
           fail($sformatf("read tag %h without bit 7", beat[55:48]));
         if (!flash_state.exists(ppa))
           fail($sformatf("rebuild reads PPA %h that was never programmed", ppa));
+        else if (flash_state[ppa] == FLASH_DISTURBED)
+          $display("BENCH note cycle %0d: rebuild reads PPA %h, disturbed by a failure that the walker has not yet taken",
+                   cycle, ppa);
         else if (flash_state[ppa] != FLASH_BUFFER && flash_state[ppa] != FLASH_STORE)
-          fail($sformatf("rebuild reads PPA %h in flash state %0d (not passed or damaged)", ppa, flash_state[ppa]));
-        foreach (read_queue[i])
+          fail($sformatf("rebuild reads PPA %h in flash state %0d (not passed, or failed)", ppa, flash_state[ppa]));
+        // reads of one rebuild leave together, so an outstanding read of the same sequence number
+        // sent long before belongs to an earlier rebuild
+        foreach (read_queue[i]) begin
           if (read_queue[i].tag == beat[55:48])
             fail($sformatf("read tag %h reused while outstanding", beat[55:48]));
+          else if (read_queue[i].tag[6:4] == beat[54:52] && read_queue[i].sent + 4000 < cycle)
+            fail($sformatf("read sequence %0d used again while tag %h, sent at cycle %0d, is outstanding",
+                           beat[54:52], read_queue[i].tag, read_queue[i].sent));
+        end
         request.ppa = ppa;
         request.tag = beat[55:48];
         request.due = cycle + read_latency;
+        request.sent = cycle;
         reads_issued++;
         if (read_silent_ppa.exists(ppa))
           request.due = cycle + 6000;
+        if (read_late_ppa.exists(ppa))
+          request.due = cycle + read_late_ppa[ppa];
+        if (release_on_read != 0) begin
+          $display("BENCH note cycle %0d: read of %h sent, held channels %b released", cycle, ppa, release_on_read);
+          hold_channels = hold_channels & ~release_on_read;
+          release_on_read = '0;
+        end
         read_queue.push_back(request);
       end
       default: fail("egress kind 3");
@@ -664,8 +719,10 @@ module pfr_tb;
           flash_state[entry.ppa] = FLASH_DAMAGED;
         end else begin
           status[8*c + 1 +: 7] = 7'h55;
-          if (flash_state[entry.ppa] == FLASH_PENDING_BUFFER)
+          if (flash_state[entry.ppa] == FLASH_PENDING_BUFFER) begin
             flash_state[entry.ppa] = FLASH_BUFFER;
+            passed_buffer[entry.ppa] = flash_ref[entry.ppa];
+          end
           else if (flash_state[entry.ppa] == FLASH_PENDING_STORE)
             flash_state[entry.ppa] = FLASH_STORE;
         end
@@ -683,7 +740,7 @@ module pfr_tb;
     buffer = ppa_buffer[ppa];
     lower = buffer_pair[buffer];
     if (lower != 32'hFFFF_FFFF && flash_state.exists(lower))
-      flash_state[lower] = FLASH_DAMAGED;
+      flash_state[lower] = FLASH_DISTURBED;
   endtask
 
   // ECC decoder read-back
@@ -756,6 +813,8 @@ module pfr_tb;
     map_count++;
     if (verbose)
       $display("TRACE %0d map kind %0d data %h", cycle, kind, data);
+    if (map_order_active)
+      check_map_order(kind, data);
     case (kind)
       2'd0, 2'd1: begin
         buffer = data[47:32];
@@ -779,7 +838,9 @@ module pfr_tb;
               && !(ftl_serial.exists(lpn) && ftl_serial[lpn] > buffer_serial[buffer]))
             fail($sformatf("stale update of buffer %h while LPN %h has no younger mapping", buffer, lpn));
         end else begin
-          if (!flash_state.exists(ppa) || flash_state[ppa] != FLASH_BUFFER || flash_ref[ppa] != buffer)
+          // a released page may be disturbed before its normal update leaves
+          if (!passed_buffer.exists(ppa) || passed_buffer[ppa] != buffer
+              || (flash_state[ppa] != FLASH_BUFFER && flash_state[ppa] != FLASH_DISTURBED))
             fail($sformatf("normal update of buffer %h to PPA %h, which does not hold it", buffer, ppa));
           if (ftl_serial.exists(lpn) && ftl_serial[lpn] > buffer_serial[buffer])
             fail($sformatf("normal update of buffer %h overwrites a younger mapping of LPN %h", buffer, lpn));
@@ -797,6 +858,8 @@ module pfr_tb;
         end
         buffer = redirect_buffer[lpn];
         redirect_seen[lpn]++;
+        if (!buffer_returned.exists(buffer) || !buffer_returned[buffer])
+          fail($sformatf("redirected update of LPN %h before the normal or stale update of its buffer %h", lpn, buffer));
         if (ftl_serial.exists(lpn) && ftl_serial[lpn] > buffer_serial[buffer])
           fail($sformatf("redirected update of LPN %h overwrites a younger mapping", lpn));
         ftl_ppa[lpn] = ppa;
@@ -805,6 +868,29 @@ module pfr_tb;
       end
       default: fail("map kind 3");
     endcase
+  endtask
+
+  // waiting updates leave oldest page first once the pipeline ahead of the port has drained
+  task automatic check_map_order(logic [1:0] kind, logic [63:0] data);
+    int unsigned buffer;
+    longint unsigned serial;
+    if (kind == 2'd2) begin
+      if (!redirect_buffer.exists(data[63:32]))
+        return;
+      buffer = redirect_buffer[data[63:32]];
+    end else begin
+      buffer = data[47:32];
+    end
+    if (!buffer_serial.exists(buffer))
+      return;
+    serial = buffer_serial[buffer];
+    if (map_order_skip != 0) begin
+      map_order_skip--;
+      return;
+    end
+    if (serial < map_order_last)
+      fail($sformatf("map update of buffer %h (page %0d) after a younger page's (page %0d)", buffer, serial, map_order_last));
+    map_order_last = serial;
   endtask
 
   always @(negedge clk) begin
@@ -1073,15 +1159,31 @@ module pfr_tb;
     while (cycle < core_reset_edge + length)
       @(negedge clk);
 
-    // every port is offered an access in the first cycle after the reset ends
+    // statuses in the two cycles of synchronizer latency are ignored without error, and every port
+    // is offered an access in the first cycle after the reset ends
     @(negedge clk);
     #(0.05);
     rst_n = 1'b1;
+    core_rise_cycle = cycle;
     st_valid = 8'hFF;
     st_status = '0;
     op = '{node: 8'h50, opcode: 8'h01, address: 16'h0100, data: 0, expect_data: 16, mask: 32'hFF,
            expect_error: 0, either: 0, overrun: 0};
     ring_queue.push_back(op);
+    @(negedge clk);
+    #(0.05);
+    st_valid = 8'hFF;
+    st_status = 64'h0101_0101_0101_0101;
+    if (record[12]) begin
+      @(negedge clk);
+      #(0.05);
+      st_valid = 8'hFF;
+      st_status = '0;
+    end else begin
+      op = '{node: 8'h50, opcode: 8'h01, address: 16'h0104, data: 0, expect_data: 0, mask: 32'h20,
+             expect_error: 0, either: 0, overrun: 0};
+      ring_queue.push_back(op);
+    end
   endtask
 
   task automatic wait_flag(ref bit flag, input string what);
@@ -1150,7 +1252,16 @@ module pfr_tb;
     @(posedge ring_clk);
     #(ring_half - 0.1);
     ring_rst_n = 1'b1;
-    repeat (ring_first_delay) @(negedge ring_clk);
+    ring_rise_cycle = ring_cycle;
+
+    // a byte in the second cycle falls in the synchronizer latency and must be lost, so the packet
+    // that starts in the third cycle is served normally
+    repeat (2) @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = 8'h50;
+    @(posedge ring_clk);
+    #(0.1);
+    ring_in_valid = 1'b0;
     ring_queue.push_back(op);
     do
       @(negedge clk);
@@ -1168,7 +1279,7 @@ module pfr_tb;
   task automatic wait_quiet();
     longint unsigned quiet;
     quiet = 0;
-    while (quiet < 1500) begin
+    while (quiet < 1000) begin
       @(negedge clk);
       if (total_outstanding() != 0 || read_active || read_queue.size() != 0 || egr_valid === 1'b1
           || map_valid === 1'b1 || egress_in_transfer)
@@ -1192,6 +1303,8 @@ module pfr_tb;
         REC_FAIL: fail_left[record[31:0]] = record[39:32];
         REC_READ_ERROR: read_error_ppa[record[31:0]] = 1'b1;
         REC_READ_SILENT: read_silent_ppa[record[31:0]] = 1'b1;
+        REC_READ_LATE: read_late_ppa[record[31:0]] = record[63:32];
+        REC_EXPECT_MOVE: buffer_move[{record[31:0], record[63:32]}] = 1'b1;
         REC_EXPECT_BUFFER: begin
           buffer_mask[record[15:0]] = record[18:16];
           if (record[63:32] != 0)
@@ -1214,6 +1327,10 @@ module pfr_tb;
     end
     record_count = index;
     $display("BENCH note %0d records from %s", record_count, script_path);
+    if (record_count == 0) begin
+      $display("BENCH FAIL no script %s", script_path);
+      $finish;
+    end
   endtask
 
   task automatic run_script();
@@ -1306,6 +1423,17 @@ module pfr_tb;
       8: release_on_stall = value;
       12: watchdog_cycles = value;
       13: status_spacing = value < 8 ? 8 : value;
+      14: release_on_read = value[7:0];
+      17: reads_expected = value;
+      15: begin
+        pin_active = value != 0;
+        pin_age = (value - 1) % 512;
+      end
+      16: begin
+        map_order_active = value != 0;
+        map_order_skip = value - 1;
+        map_order_last = 0;
+      end
       default: ;
     endcase
   endtask
@@ -1387,8 +1515,6 @@ module pfr_tb;
   initial begin : main
     logic [31:0] value;
     verbose = $test$plusargs("verbose");
-    if (!$value$plusargs("ring_first_delay=%d", ring_first_delay))
-      ring_first_delay = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     script_path = {"tests/cases/", test_name, ".hex"};
@@ -1433,6 +1559,8 @@ module pfr_tb;
 
     if (release_on_stall != 0)
       fail("the ingress never stalled long enough to release the held channels");
+    if (reads_issued < reads_expected)
+      fail($sformatf("%0d read commands, at least %0d expected", reads_issued, reads_expected));
     final_checks();
     ring_read(16'h0110, value);
     writeback_max = value[3:0];

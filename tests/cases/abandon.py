@@ -4,15 +4,20 @@ from make_cases import *
 def build(case):
     case.knob(KNOB_SEED, 91)
     case.knob(6, 300)
-    case.knob(12, 100000)
+    case.knob(KNOB_WATCHDOG, 100000)
 
     # a lower page whose pairing page never comes, and one whose pairing page is held
     case.stripe(0, 4, 1, 30, 0, parity_lower=False)
     case.stripe(1, 6, 1, 31, 0, parity_lower=False)
     case.wait(WAIT_QUIET)
     case.knob(KNOB_HOLD_CHANNELS, 0x43)
-    case.stripe(2, 6, 1, 31, 1, parity_lower=False, tag=63, parity_tag=0)
-    case.knob(8, 3000)
+    case.stripe(2, 6, 1, 31, 1, parity_lower=False, tag=63, parity_tag=0, group_size=1)
+    case.stripe(3, 6, 1, 31, 3, lower=False, parity_lower=False, tag=63, parity_tag=0, group_size=1)
+    case.knob(KNOB_RELEASE_ON_STALL, 3000)
+
+    # the second lower page, at age 2, then heads the table; no allocation may reach its entry, and
+    # OCCUPANCY counts every entry from it to the next age while the ingress is stalled
+    case.knob(KNOB_PIN_AGE, 2 + 1)
 
     # fill the table with held pages, which send no update, until the full-table rule frees the
     # first head and the second head stalls the ingress; the stall releases the held channels

@@ -30,7 +30,7 @@ def build(case):
     case.stripe(3, 3, 2, 20, 0, lower=False)
     case.ring_write(0x0100, 0x22)
     case.access_parity(odd=False)
-    case.reset("core", length=260, freeze_parity=True, programs=True, victims=True)
+    case.reset("core", length=260, freeze_parity=True, programs=True, victims=True, first_status=True)
     case.stripe(0, 5, 1, 21, 0, lower=False, victim=True)
 
     # traffic after both resets is complete and exact

@@ -12,7 +12,7 @@ def build(case):
     case.fail(second.members[0].ppa)
 
     # rebuild of a data page that waits for its stripe's parity page to pass
-    case.latency(6, 6000)
+    case.latency(6, 3000)
     lower = case.stripe(2, 4, 2, 7, 0)
     upper = case.stripe(3, 4, 2, 7, 1)
     case.fail(upper.members[1].ppa)

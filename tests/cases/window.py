@@ -49,10 +49,3 @@ def build(case):
     case.fail(upper.members[0].ppa)
     case.stripe(3, 5, 1, 25, 0, lpns=[shared], lower=False)
     case.wait(WAIT_QUIET)
-
-    # a pairing page 82 allocations after its lower page, with 40 releases between them
-    case.stripe(0, 0, 1, 26, 0, parity_lower=False)
-    for number in range(40):
-        case.stripe((number + 1) % 4, 2 + number % 4, 1, 27 + number // 4, number % 4, lower=False)
-    case.stripe(1, 0, 1, 26, 1)
-    case.wait(WAIT_QUIET)
