@@ -20,9 +20,6 @@ module pfr_descriptor (
   output logic [8:0]   occupancy,
   input  logic [3:0]   stripe_active,
 
-  input  logic         push_valid,
-  input  logic [7:0]   push_index,
-
   input  logic         status_valid,
   input  logic [7:0]   status_index,
   input  logic         status_failed,
@@ -50,13 +47,6 @@ module pfr_descriptor (
   output logic         query_group_ready,
   output logic         query_group_active,
 
-  input  logic [5:0]   group_mask_tag,
-  output logic [255:0] group_mask,
-  output logic [255:0] lost_mask,
-  input  logic [8:0]   check_stripe,
-  input  logic [7:0]   check_index,
-  output logic         check_pending,
-  output logic         check_lost,
 
   input  logic         walker_state_valid,
   input  logic [7:0]   walker_state_index,
@@ -71,8 +61,6 @@ module pfr_descriptor (
   input  logic         walker_group_valid,
   input  logic [1:0]   walker_group_op,
   input  logic [5:0]   walker_group_tag,
-  input  logic         walker_free_stripe_valid,
-  input  logic [8:0]   walker_free_stripe,
 
   input  logic         walker_mem_request,
   input  logic         walker_mem_write,
@@ -88,13 +76,11 @@ module pfr_descriptor (
 
   localparam logic [3:0] FREE = 4'd0;
   localparam logic [3:0] WAITING = 4'd1;
-  localparam logic [3:0] PROGRAMMING = 4'd2;
   localparam logic [3:0] PASSED = 4'd3;
   localparam logic [3:0] FAILED = 4'd4;
   localparam logic [3:0] LOST = 4'd5;
   localparam logic [3:0] EXPOSED = 4'd6;
   localparam logic [3:0] RELEASING = 4'd7;
-  localparam logic [3:0] SENDING = 4'd8;
 
   localparam logic [1:0] GROUP_START = 2'd0;
   localparam logic [1:0] GROUP_REISSUE = 2'd1;
@@ -109,15 +95,13 @@ module pfr_descriptor (
   logic [3:0]   state [256];
   logic [3:0]   state_next [256];
   logic [5:0]   tag [256];
-  logic [8:0]   stripe [256];
-  logic [255:0] parity;
+  logic [5:0]   offset [256];
   logic [255:0] lower;
   logic [255:0] pair_passed;
   logic [255:0] pair_allocated;
   logic [255:0] rebuilt;
   logic [255:0] stale;
   logic [255:0] disturbed;
-  logic [255:0] outstanding;
 
   // group table by tag
   logic [63:0]  group_active;
@@ -132,9 +116,18 @@ module pfr_descriptor (
   logic [8:0]   head;
   logic [8:0]   span;
   logic [255:0] live;
-  logic [4:0]   live_partial [16];
-  logic [3:0]   head_state;
+  logic [255:0] exposed;
   logic         head_advance;
+  logic         head_free;
+  logic         head_fresh;
+
+  // one-hot index decodes shared by every entry
+  logic [255:0] alloc_hit;
+  logic [255:0] lower_hit;
+  logic [255:0] stage_hit;
+  logic [255:0] central_hit;
+  logic [255:0] walker_hit;
+  logic [7:0]   stage_source;
   logic         abandon;
 
   // status apply pipeline
@@ -145,12 +138,15 @@ module pfr_descriptor (
   logic [5:0]   stage_tag;
   logic         stage_rebuilt;
   logic         stage_group_failed;
-  logic         broadcast_fail_valid;
-  logic [5:0]   broadcast_fail_tag;
-  logic         broadcast_release_valid;
-  logic [5:0]   broadcast_release_tag;
+  logic         fail_now;
+  logic         broadcast_valid;
+  logic         broadcast_fail;
+  logic [5:0]   broadcast_tag;
   logic         release_pick_valid;
   logic [5:0]   release_pick_tag;
+  logic         release_pick_load;
+  logic         stage_force;
+  logic [3:0]   stage_value;
 
   // release engine
   typedef enum logic [2:0] {
@@ -178,8 +174,17 @@ module pfr_descriptor (
   logic         release_pair_valid;
   logic         release_take;
   logic         release_finish;
+  logic [3:0]   release_value;
   logic         pair_apply;
+  logic         pair_free;
   logic [7:0]   pair_index;
+  logic         central_valid;
+  logic         central_write;
+  logic [7:0]   central_index;
+  logic [3:0]   central_value;
+  logic         abandon_now;
+  logic [7:0]   walker_index;
+  logic [8:0]   query_age_next;
   logic         release_mem_request;
   logic         release_mem_grant;
 
@@ -202,10 +207,24 @@ module pfr_descriptor (
   // ages and head
   assign head_age = head;
   assign span = alloc_age - head;
-  assign head_state = state[head[7:0]];
-  assign head_advance = (head_state == FREE) && (head != alloc_age);
+  // the head entry's state is looked up a cycle ahead, so the head moves at most every other cycle;
+  // a free entry between the head and the next age stays free, so the lookup cannot go stale
+  assign head_advance = head_free && head_fresh;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_free <= 1'b0;
+      head_fresh <= 1'b0;
+    end else begin
+      head_free <= !live[head[7:0]] && (head != alloc_age);
+      head_fresh <= !head_advance;
+    end
+  end
   assign abandon = !(|stripe_active) && (free_count < 9'd8) && (head != alloc_age)
-    && (head_state == EXPOSED) && !pair_allocated[head[7:0]];
+    && exposed[head[7:0]] && !pair_allocated[head[7:0]];
+
+  // the full-table rule waits a cycle when a release or a pairing page takes the central write
+  assign abandon_now = abandon && !release_finish && !pair_apply;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -221,25 +240,16 @@ module pfr_descriptor (
         head <= head + 9'd1;
       end
       free_count <= free_count - {8'd0, alloc_valid} + {8'd0, head_advance};
-      abandoned_event <= abandon;
+      abandoned_event <= abandon_now;
     end
   end
 
-  // entries not free, counted over two cycles
+  // table entries in use, the distance from the head to the next age
   always_ff @(posedge clk) begin
     if (reset) begin
       occupancy <= 9'd0;
-      for (int p = 0; p < 16; p++) begin
-        live_partial[p] <= 5'd0;
-      end
     end else begin
-      for (int p = 0; p < 16; p++) begin
-        live_partial[p] <= 5'($countones(live[16*p +: 16]));
-      end
-      occupancy <= 9'(live_partial[0]) + 9'(live_partial[1]) + 9'(live_partial[2]) + 9'(live_partial[3])
-        + 9'(live_partial[4]) + 9'(live_partial[5]) + 9'(live_partial[6]) + 9'(live_partial[7])
-        + 9'(live_partial[8]) + 9'(live_partial[9]) + 9'(live_partial[10]) + 9'(live_partial[11])
-        + 9'(live_partial[12]) + 9'(live_partial[13]) + 9'(live_partial[14]) + 9'(live_partial[15]);
+      occupancy <= span;
     end
   end
 
@@ -260,33 +270,52 @@ module pfr_descriptor (
     end
   end
 
+  assign stage_source = status_valid ? status_index : walker_fail_index;
+
   always_ff @(posedge clk) begin
-    if (status_valid) begin
-      stage_index <= status_index;
-      stage_failed <= status_failed;
-      stage_tag <= tag[status_index];
-      stage_rebuilt <= rebuilt[status_index];
-    end else begin
-      stage_index <= walker_fail_index;
-      stage_failed <= 1'b1;
-      stage_tag <= tag[walker_fail_index];
-      stage_rebuilt <= 1'b0;
-    end
+    stage_index <= stage_source;
+    stage_failed <= !status_valid || status_failed;
+    stage_tag <= tag[stage_source];
+    stage_rebuilt <= status_valid && rebuilt[stage_source];
   end
 
   assign stage_group_failed = group_failed[stage_tag];
+
+  assign fail_now = stage_valid && stage_failed && !stage_rebuilt;
+  assign stage_force = stage_rebuilt || stage_failed;
+
+  always_comb begin
+    if (stage_rebuilt) begin
+      stage_value = stage_failed ? LOST : RELEASING;
+    end else if (stage_failed) begin
+      stage_value = FAILED;
+    end else begin
+      stage_value = PASSED;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       fail_valid <= 1'b0;
       fail_index <= 8'd0;
-      broadcast_fail_valid <= 1'b0;
-      broadcast_fail_tag <= 6'd0;
     end else begin
-      fail_valid <= stage_valid && stage_failed && !stage_rebuilt && !stage_group_failed;
+      fail_valid <= fail_now && !stage_group_failed;
       fail_index <= stage_index;
-      broadcast_fail_valid <= stage_valid && stage_failed && !stage_rebuilt;
-      broadcast_fail_tag <= stage_tag;
+    end
+  end
+
+  // one tag broadcast a cycle, a failure ahead of a completed group
+  assign release_pick_load = !release_pick_valid || !fail_now;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      broadcast_valid <= 1'b0;
+      broadcast_fail <= 1'b0;
+      broadcast_tag <= 6'd0;
+    end else begin
+      broadcast_valid <= fail_now || release_pick_valid;
+      broadcast_fail <= fail_now;
+      broadcast_tag <= fail_now ? stage_tag : release_pick_tag;
     end
   end
 
@@ -304,17 +333,13 @@ module pfr_descriptor (
     if (reset) begin
       release_pick_valid <= 1'b0;
       release_pick_tag <= 6'd0;
-      broadcast_release_valid <= 1'b0;
-      broadcast_release_tag <= 6'd0;
-    end else begin
+    end else if (release_pick_load) begin
       release_pick_valid <= |group_complete;
       for (int g = 63; g >= 0; g--) begin
         if (group_complete[g]) begin
           release_pick_tag <= 6'(g);
         end
       end
-      broadcast_release_valid <= release_pick_valid;
-      broadcast_release_tag <= release_pick_tag;
     end
   end
 
@@ -379,7 +404,7 @@ module pfr_descriptor (
             default: ;
           endcase
         end
-        if (group_complete[g] && (group_complete & ((64'd1 << g) - 64'd1)) == 64'd0) begin
+        if (release_pick_load && group_complete[g] && (group_complete & ((64'd1 << g) - 64'd1)) == 64'd0) begin
           group_active[g] <= 1'b0;
         end
       end
@@ -390,56 +415,54 @@ module pfr_descriptor (
   assign release_finish = ((release_state == RELEASE_PAIR) && release_parity)
     || ((release_state == RELEASE_DONE) && update_done);
 
+  always_comb begin
+    if (disturbed[release_index]) begin
+      release_value = LOST;
+    end else if (lower[release_index] && !pair_passed[release_index]) begin
+      release_value = EXPOSED;
+    end else begin
+      release_value = FREE;
+    end
+  end
+
+  assign pair_free = pair_apply && exposed[pair_index];
+  assign central_valid = release_finish || pair_apply || abandon_now;
+  assign central_write = release_finish || pair_free || abandon_now;
+  assign central_index = release_finish ? release_index : (pair_apply ? pair_index : head[7:0]);
+  assign central_value = release_finish ? release_value : FREE;
+  assign walker_index = walker_state_valid ? walker_state_index : walker_disturb_index;
+
+  assign alloc_hit = alloc_valid ? (256'd1 << alloc_age[7:0]) : 256'd0;
+  assign lower_hit = (alloc_valid && alloc_pair_valid) ? (256'd1 << alloc_lower_index) : 256'd0;
+  assign stage_hit = stage_valid ? (256'd1 << stage_index) : 256'd0;
+  assign central_hit = central_valid ? (256'd1 << central_index) : 256'd0;
+  assign walker_hit = (walker_state_valid || walker_disturb_valid) ? (256'd1 << walker_index) : 256'd0;
+
   for (genvar j = 0; j < 256; j++) begin : entry
+    logic held;
+    logic tag_match;
+
+    assign held = !rebuilt[j] && ((state[j] == WAITING) || (state[j] == PASSED));
+    assign tag_match = broadcast_valid && (tag[j] == broadcast_tag);
+
     always_comb begin
       state_next[j] = state[j];
-      if (push_valid && (push_index == j) && (state[j] == WAITING)) begin
-        state_next[j] = PROGRAMMING;
+      if (stage_hit[j] && (stage_force || (state[j] == WAITING))) begin
+        state_next[j] = stage_value;
       end
-      if (stage_valid && (stage_index == j)) begin
-        if (stage_rebuilt) begin
-          state_next[j] = stage_failed ? LOST : RELEASING;
-        end else if (stage_failed) begin
-          state_next[j] = FAILED;
-        end else if (state[j] == PROGRAMMING) begin
-          state_next[j] = PASSED;
-        end
-      end
-      if (broadcast_release_valid && (tag[j] == broadcast_release_tag) && (state[j] == PASSED) && !rebuilt[j]) begin
-        state_next[j] = RELEASING;
-      end
-      if (broadcast_fail_valid && (tag[j] == broadcast_fail_tag) && !rebuilt[j]
-          && ((state[j] == WAITING) || (state[j] == PROGRAMMING) || (state[j] == PASSED))) begin
+      if (tag_match && broadcast_fail && held) begin
         state_next[j] = FAILED;
       end
-      if (release_take && (release_pick_index == j)) begin
-        state_next[j] = SENDING;
-      end
-      if ((release_state == RELEASE_DONE) && update_rejected && (release_index == j)) begin
+      if (tag_match && !broadcast_fail && !rebuilt[j] && (state[j] == PASSED)) begin
         state_next[j] = RELEASING;
       end
-      if (release_finish && (release_index == j)) begin
-        if (disturbed[j]) begin
-          state_next[j] = LOST;
-        end else if (lower[j] && !pair_passed[j]) begin
-          state_next[j] = EXPOSED;
-        end else begin
-          state_next[j] = FREE;
-        end
+      if (central_hit[j] && central_write) begin
+        state_next[j] = central_value;
       end
-      if (pair_apply && (pair_index == j) && (state[j] == EXPOSED)) begin
-        state_next[j] = FREE;
-      end
-      if (abandon && (head[7:0] == j)) begin
-        state_next[j] = FREE;
-      end
-      if (walker_free_stripe_valid && (state[j] == LOST) && (stripe[j] == walker_free_stripe)) begin
-        state_next[j] = FREE;
-      end
-      if (walker_state_valid && (walker_state_index == j)) begin
+      if (walker_hit[j] && walker_state_valid) begin
         state_next[j] = walker_state_value;
       end
-      if (alloc_valid && (alloc_age[7:0] == j)) begin
+      if (alloc_hit[j]) begin
         state_next[j] = WAITING;
       end
     end
@@ -452,92 +475,66 @@ module pfr_descriptor (
         rebuilt[j] <= 1'b0;
         stale[j] <= 1'b0;
         disturbed[j] <= 1'b0;
-        outstanding[j] <= 1'b0;
       end else begin
         state[j] <= state_next[j];
-        if (alloc_valid && (alloc_age[7:0] == j)) begin
+        if (alloc_hit[j]) begin
           pair_passed[j] <= 1'b0;
           pair_allocated[j] <= 1'b0;
           rebuilt[j] <= 1'b0;
           stale[j] <= 1'b0;
           disturbed[j] <= 1'b0;
         end else begin
-          if (alloc_valid && alloc_pair_valid && (alloc_lower_index == j)) begin
+          if (lower_hit[j]) begin
             pair_allocated[j] <= 1'b1;
           end
-          if (pair_apply && (pair_index == j)) begin
+          if (central_hit[j] && pair_apply && !release_finish) begin
             pair_passed[j] <= 1'b1;
           end
-          if (walker_state_valid && (walker_state_index == j)) begin
+          if (walker_hit[j]) begin
             if (walker_set_rebuilt) begin
               rebuilt[j] <= 1'b1;
             end
             if (walker_set_stale) begin
               stale[j] <= 1'b1;
             end
+            if (walker_disturb_valid) begin
+              disturbed[j] <= 1'b1;
+            end
           end
-          if (walker_disturb_valid && (walker_disturb_index == j)) begin
-            disturbed[j] <= 1'b1;
-          end
-          if (release_finish && (release_index == j)) begin
+          if (central_hit[j] && release_finish) begin
             disturbed[j] <= 1'b0;
           end
-        end
-        if (push_valid && (push_index == j)) begin
-          outstanding[j] <= 1'b1;
-        end else if (stage_valid && !stage_walker && (stage_index == j)) begin
-          outstanding[j] <= 1'b0;
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (alloc_valid && (alloc_age[7:0] == j)) begin
+      if (alloc_hit[j]) begin
         tag[j] <= alloc_group;
-        stripe[j] <= alloc_stripe;
-        parity[j] <= alloc_parity;
+        offset[j] <= 6'(alloc_age - alloc_stripe);
         lower[j] <= alloc_lower;
       end
     end
 
     assign releasing_mask[j] = state[j] == RELEASING;
-    assign lost_mask[j] = state[j] == LOST;
     assign live[j] = state[j] != FREE;
-    assign group_mask[j] = (tag[j] == group_mask_tag) && ((state[j] == FAILED) || (state[j] == PASSED)) && !rebuilt[j];
+    assign exposed[j] = state[j] == EXPOSED;
   end
 
   // walker queries
+  assign query_age_next = {head[8] ^ (query_index < head[7:0]), query_index};
+
   always_ff @(posedge clk) begin
     query_state <= state[query_index];
     query_tag <= tag[query_index];
-    query_stripe <= stripe[query_index];
+    query_stripe <= query_age_next - 9'(offset[query_index]);
     query_rebuilt <= rebuilt[query_index];
-    query_age <= {head[8] ^ (query_index < head[7:0]), query_index};
+    query_age <= query_age_next;
     query_in_table <= ((query_index - head[7:0]) < span[7:0]) || span[8];
     query_group_active <= group_active[query_tag];
     query_group_ready <= group_active[query_tag] && !group_walking[query_tag]
       && (group_allocated[query_tag] == group_target[query_tag])
       && (group_returned[query_tag] == group_allocated[query_tag]);
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      check_pending <= 1'b0;
-      check_lost <= 1'b0;
-    end else begin
-      check_pending <= 1'b0;
-      check_lost <= 1'b0;
-      for (int j = 0; j < 256; j++) begin
-        if ((stripe[j] == check_stripe) && (check_index != 8'(j))) begin
-          if ((state[j] == WAITING) || (state[j] == PROGRAMMING) || (state[j] == FAILED)) begin
-            check_pending <= 1'b1;
-          end
-          if (state[j] == LOST) begin
-            check_lost <= 1'b1;
-          end
-        end
-      end
-    end
   end
 
   // release engine, oldest releasing page first
@@ -568,7 +565,7 @@ module pfr_descriptor (
   end
 
   assign release_take = (release_state == RELEASE_IDLE) && release_found
-    && (state[release_pick_index] == RELEASING);
+    && releasing_mask[release_pick_index];
   assign release_mem_request = release_state == RELEASE_MEMORY;
 
   always_ff @(posedge clk) begin
@@ -624,11 +621,13 @@ module pfr_descriptor (
     if (release_take) begin
       release_index <= release_pick_index;
       release_age <= {head[8] ^ (release_pick_index < head[7:0]), release_pick_index};
-      release_rebuilt <= rebuilt[release_pick_index];
-      release_parity <= parity[release_pick_index];
-      release_stale <= stale[release_pick_index];
+    end
+    if (release_state == RELEASE_WAIT) begin
+      release_rebuilt <= rebuilt[release_index];
+      release_stale <= stale[release_index];
     end
     if (release_state == RELEASE_READ) begin
+      release_parity <= mem_rdata_b[60];
       update_lpn <= mem_rdata_a[31:0];
       update_ppa <= mem_rdata_a[63:32];
       update_buffer <= mem_rdata_b[15:0];
@@ -732,11 +731,11 @@ module pfr_descriptor (
   // invariants
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(push_valid && outstanding[push_index]))
-        else $error("descriptor: page %0d joins a second status list", push_index);
+      assert (!(release_finish && pair_apply))
+        else $error("descriptor: release and pairing page write in one cycle");
       assert (!(alloc_valid && (free_count == 9'd0)))
         else $error("descriptor: allocation into a full table");
-      assert (!(alloc_valid && (state[alloc_age[7:0]] != FREE)))
+      assert (!(alloc_valid && live[alloc_age[7:0]]))
         else $error("descriptor: allocation over a live entry");
     end
   end

@@ -227,19 +227,19 @@ module pfr_ingress (
     end
   end
 
+  // the port registers load every cycle and only port_valid qualifies them, so that the pins drive
+  // no load enables
   always_ff @(posedge clk) begin
-    if (|take) begin
-      port_slot <= wr_stripe;
-      port_count <= beat_count[wr_stripe];
-      port_first <= count_zero[wr_stripe];
-      port_last <= count_last[wr_stripe];
-      port_opening <= pin_opening;
-      port_init <= count_zero[wr_stripe] ? !slot_open[wr_stripe] : page_init[wr_stripe];
-      port_close <= count_zero[wr_stripe] ? wr_close : page_close[wr_stripe];
-      port_stamp <= time_now;
-      port_data <= wr_data;
-      port_desc <= wr_desc;
-    end
+    port_slot <= wr_stripe;
+    port_count <= beat_count[wr_stripe];
+    port_first <= count_zero[wr_stripe];
+    port_last <= count_last[wr_stripe];
+    port_opening <= pin_opening;
+    port_init <= count_zero[wr_stripe] ? !slot_open[wr_stripe] : page_init[wr_stripe];
+    port_close <= count_zero[wr_stripe] ? wr_close : page_close[wr_stripe];
+    port_stamp <= time_now;
+    port_data <= wr_data;
+    port_desc <= wr_desc;
   end
 
   assign framing_error = port_framing;
@@ -365,12 +365,10 @@ module pfr_ingress (
   end
 
   always_ff @(posedge clk) begin
-    if (rb_valid && rb_ready) begin
-      rb_beat_tag <= rb_tag;
-      rb_beat_last <= rb_last;
-      rb_beat_error <= rb_error;
-      rb_port_data <= rb_data;
-    end
+    rb_beat_tag <= rb_tag;
+    rb_beat_last <= rb_last;
+    rb_beat_error <= rb_error;
+    rb_port_data <= rb_data;
     if (rb_accept) begin
       rebuild_bank <= rb_accept_bank;
       rebuild_row <= rb_accept_row;

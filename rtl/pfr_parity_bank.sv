@@ -37,7 +37,6 @@ module pfr_parity_bank (
   logic [1:0]   hold_init;
   logic [1:0]   hold_timed;
   logic [3:0]   hold_stamp [2];
-  logic [255:0] hold_data [2];
 
   logic [8:0]   read_count;
   logic         read_issue;
@@ -55,7 +54,7 @@ module pfr_parity_bank (
   logic [3:0]   elapsed [2];
 
   // data registers run on a gated clock
-  assign gate_enable = reset || beat_valid || (|entry_valid) || capture_valid;
+  assign gate_enable = reset || beat_valid || capture_valid;
 
   pfr_clock_gate u_clock_gate (
     .clk         (clk),
@@ -91,12 +90,11 @@ module pfr_parity_bank (
       end
     end
 
+    // the write-back takes its data from the entry register, which the next beat of this half can
+    // overwrite no earlier than the write cycle's closing edge
     always_ff @(posedge gated_clk) begin
       if (beat_valid && (beat_half == h[0])) begin
         entry_data[h] <= beat_data;
-      end
-      if (entry_valid[h]) begin
-        hold_data[h] <= entry_data[h];
       end
     end
 
@@ -146,7 +144,7 @@ module pfr_parity_bank (
     assign macro_ce[k] = entry_valid[H] || hold_valid[H] || (read_issue && (read_half == H[0]));
     assign macro_we[k] = hold_valid[H];
     assign macro_addr[k] = hold_valid[H] ? hold_row[H] : (entry_valid[H] ? entry_row[H] : read_row);
-    assign macro_wdata[k] = hold_init[H] ? hold_data[H][LOW +: 128] : (hold_data[H][LOW +: 128] ^ macro_rdata[k]);
+    assign macro_wdata[k] = hold_init[H] ? entry_data[H][LOW +: 128] : (entry_data[H][LOW +: 128] ^ macro_rdata[k]);
 
     pfr_sram_256x128 u_sram (
       .clk   (clk),

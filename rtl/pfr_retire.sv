@@ -27,6 +27,7 @@ module pfr_retire (
     SPARE_WAIT,
     SPARE_DATA,
     SPARE_WRITE,
+    BITMAP_WRITE,
     FINISH,
     ACCESS_WAIT,
     ACCESS_DATA
@@ -123,9 +124,6 @@ module pfr_retire (
         end
         BITMAP_DATA: begin
           was_set <= bitmap_rdata[block[4:0]];
-          retire_new <= !bitmap_rdata[block[4:0]];
-          bitmap_ce <= 1'b1;
-          bitmap_we <= 1'b1;
           bitmap_wdata <= bitmap_rdata | (32'd1 << block[4:0]);
           state <= SPARE_ISSUE;
         end
@@ -143,16 +141,25 @@ module pfr_retire (
             found_entry <= spares_rdata;
             state <= was_set ? FINISH : SPARE_WRITE;
           end else if (slot == 3'd7) begin
-            state <= FINISH;
+            state <= was_set ? FINISH : BITMAP_WRITE;
           end else begin
             slot <= slot + 3'd1;
             state <= SPARE_ISSUE;
           end
         end
+
+        // the spare entry is written before the bitmap bit, so a reset between the two leaves a used
+        // entry and a clear bit, which the next retirement of the block repairs
         SPARE_WRITE: begin
           spares_ce <= 1'b1;
           spares_we <= 1'b1;
           spares_wdata <= {1'b1, 1'b1, found_entry[25:16], block, found_entry[5:0]};
+          state <= BITMAP_WRITE;
+        end
+        BITMAP_WRITE: begin
+          bitmap_ce <= 1'b1;
+          bitmap_we <= 1'b1;
+          retire_new <= 1'b1;
           state <= FINISH;
         end
         FINISH: begin

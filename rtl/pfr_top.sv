@@ -171,13 +171,6 @@ module pfr_top #(
   logic         query_in_table;
   logic         query_group_ready;
   logic         query_group_active;
-  logic [5:0]   group_mask_tag;
-  logic [255:0] group_mask;
-  logic [255:0] lost_mask;
-  logic [8:0]   check_stripe;
-  logic [7:0]   check_index;
-  logic         check_pending;
-  logic         check_lost;
   logic         walker_state_valid;
   logic [7:0]   walker_state_index;
   logic [3:0]   walker_state_value;
@@ -191,8 +184,6 @@ module pfr_top #(
   logic         walker_group_valid;
   logic [1:0]   walker_group_op;
   logic [5:0]   walker_group_tag;
-  logic         walker_free_stripe_valid;
-  logic [8:0]   walker_free_stripe;
   logic         walker_mem_request;
   logic         walker_mem_write;
   logic [7:0]   walker_mem_index;
@@ -416,8 +407,6 @@ module pfr_top #(
     .head_age                 (head_age),
     .occupancy                (occupancy),
     .stripe_active            (stripe_active),
-    .push_valid               (push_valid),
-    .push_index               (push_index),
     .status_valid             (apply_valid),
     .status_index             (apply_index),
     .status_failed            (apply_failed),
@@ -441,13 +430,6 @@ module pfr_top #(
     .query_in_table           (query_in_table),
     .query_group_ready        (query_group_ready),
     .query_group_active       (query_group_active),
-    .group_mask_tag           (group_mask_tag),
-    .group_mask               (group_mask),
-    .lost_mask                (lost_mask),
-    .check_stripe             (check_stripe),
-    .check_index              (check_index),
-    .check_pending            (check_pending),
-    .check_lost               (check_lost),
     .walker_state_valid       (walker_state_valid),
     .walker_state_index       (walker_state_index),
     .walker_state_value       (walker_state_value),
@@ -461,8 +443,6 @@ module pfr_top #(
     .walker_group_valid       (walker_group_valid),
     .walker_group_op          (walker_group_op),
     .walker_group_tag         (walker_group_tag),
-    .walker_free_stripe_valid (walker_free_stripe_valid),
-    .walker_free_stripe       (walker_free_stripe),
     .walker_mem_request       (walker_mem_request),
     .walker_mem_write         (walker_mem_write),
     .walker_mem_index         (walker_mem_index),
@@ -503,13 +483,6 @@ module pfr_top #(
     .query_in_table           (query_in_table),
     .query_group_ready        (query_group_ready),
     .query_group_active       (query_group_active),
-    .group_mask_tag           (group_mask_tag),
-    .group_mask               (group_mask),
-    .lost_mask                (lost_mask),
-    .check_stripe             (check_stripe),
-    .check_index              (check_index),
-    .check_pending            (check_pending),
-    .check_lost               (check_lost),
     .head_age                 (head_age),
     .walker_state_valid       (walker_state_valid),
     .walker_state_index       (walker_state_index),
@@ -524,8 +497,6 @@ module pfr_top #(
     .walker_group_valid       (walker_group_valid),
     .walker_group_op          (walker_group_op),
     .walker_group_tag         (walker_group_tag),
-    .walker_free_stripe_valid (walker_free_stripe_valid),
-    .walker_free_stripe       (walker_free_stripe),
     .walker_mem_request       (walker_mem_request),
     .walker_mem_write         (walker_mem_write),
     .walker_mem_index         (walker_mem_index),

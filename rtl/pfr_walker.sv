@@ -15,13 +15,6 @@ module pfr_walker (
   input  logic         query_in_table,
   input  logic         query_group_ready,
   input  logic         query_group_active,
-  output logic [5:0]   group_mask_tag,
-  input  logic [255:0] group_mask,
-  input  logic [255:0] lost_mask,
-  output logic [8:0]   check_stripe,
-  output logic [7:0]   check_index,
-  input  logic         check_pending,
-  input  logic         check_lost,
   input  logic [8:0]   head_age,
 
   output logic         walker_state_valid,
@@ -37,8 +30,6 @@ module pfr_walker (
   output logic         walker_group_valid,
   output logic [1:0]   walker_group_op,
   output logic [5:0]   walker_group_tag,
-  output logic         walker_free_stripe_valid,
-  output logic [8:0]   walker_free_stripe,
 
   output logic         walker_mem_request,
   output logic         walker_mem_write,
@@ -95,13 +86,11 @@ module pfr_walker (
 
   localparam logic [3:0] FREE = 4'd0;
   localparam logic [3:0] WAITING = 4'd1;
-  localparam logic [3:0] PROGRAMMING = 4'd2;
   localparam logic [3:0] PASSED = 4'd3;
   localparam logic [3:0] FAILED = 4'd4;
   localparam logic [3:0] LOST = 4'd5;
   localparam logic [3:0] EXPOSED = 4'd6;
   localparam logic [3:0] RELEASING = 4'd7;
-  localparam logic [3:0] SENDING = 4'd8;
 
   localparam logic [1:0] GROUP_START = 2'd0;
   localparam logic [1:0] GROUP_REISSUE = 2'd1;
@@ -115,9 +104,7 @@ module pfr_walker (
     G_READ_WAIT,
     G_RETIRE_WAIT,
     G_START,
-    G_SNAP,
-    G_PICK_WAIT,
-    G_PICK,
+    G_SCAN,
     P_QUERY,
     P_READ,
     P_READ_WAIT,
@@ -130,25 +117,28 @@ module pfr_walker (
     P_DISTURB_ACT,
     P_FAIL,
     G_END,
-    L_QUERY,
+    L_SCAN,
     L_CHECK,
     L_EVALUATE,
     L_READ,
     L_READ_WAIT,
-    L_RETIRE_WAIT,
-    L_WRITE,
-    L_RELOCATE,
     L_CLAIM,
     L_ISSUE,
     L_ISSUE_WAIT,
-    L_WAIT,
-    L_FINISH,
-    L_ABORT
+    R_CHECK,
+    R_EVALUATE,
+    R_READ,
+    R_READ_WAIT,
+    R_RETIRE_WAIT,
+    R_WRITE,
+    R_RELOCATE,
+    R_FINISH,
+    R_ABORT,
+    R_RETREAT
   } walker_state_t;
 
   walker_state_t state;
   logic [1:0]    delay;
-  logic [1:0]    quiet;
   logic          prefer_lost;
 
   // failure queue, one entry a failed group at most
@@ -158,21 +148,30 @@ module pfr_walker (
   logic [6:0]    queue_count;
   logic          queue_pop;
 
+  // sequential scan of table entries through the query port
+  logic          scan_run;
+  logic [7:0]    scan_base;
+  logic [8:0]    scan_offset;
+  logic [8:0]    scan_limit;
+  logic [1:0]    probe_valid;
+  logic [8:0]    probe_offset [2];
+  logic          probe_hit;
+  logic          scan_flush;
+  logic          failure_seen;
+  logic [7:0]    lost_resume_base;
+  logic [8:0]    lost_resume_offset;
+  logic [7:0]    probe_index;
+  logic          scan_done;
+  logic          check_pending;
+  logic          check_lost;
+
   // group walk
   logic [5:0]    group_tag;
   logic          spare_ok;
   logic [9:0]    spare_block;
-  logic [255:0]  snapshot;
-  logic          snapshot_found;
-  logic [7:0]    snapshot_index;
   logic [7:0]    page_index;
   logic [8:0]    page_age;
   logic [8:0]    page_stripe;
-
-  // lost pages
-  logic          lost_found;
-  logic [7:0]    lost_index;
-  logic [7:0]    lost_pointer;
   logic          stripe_open;
 
   // page fields read from the descriptor macros
@@ -191,7 +190,7 @@ module pfr_walker (
   logic          page_parity;
   logic [31:0]   new_ppa;
 
-  // relocation records
+  // relocation records and the overflow register
   logic [15:0]   record_valid;
   logic [2:0]    record_die [16];
   logic [9:0]    record_block [16];
@@ -206,15 +205,29 @@ module pfr_walker (
   logic [15:0]   lookup_match;
   logic [9:0]    lookup_block;
   logic [8:0]    record_distance [16];
+  logic          overflow_valid;
+  logic [8:0]    overflow_age;
+  logic          overflow_set;
+  logic [8:0]    overflow_behind;
+  logic [8:0]    overflow_ahead;
+  logic          overflow_near;
 
-  // rebuild reads
+  // rebuild in the background
   logic [1:0]    bank;
   logic [2:0]    sequence_number;
+  logic [3:0]    sequence_reads [8];
+  logic          sequence_issue;
+  logic          sequence_answer;
+  logic [8:0]    stream_count;
   logic [3:0]    member;
   logic [2:0]    read_die;
   logic [7:0]    expected;
   logic [7:0]    received;
   logic          rebuild_active;
+  logic          rebuild_waiting;
+  logic          rebuild_restart;
+  logic [7:0]    rebuild_page;
+  logic [8:0]    rebuild_stripe;
   logic          page_active;
   logic [7:0]    page_tag;
   logic [8:0]    page_count;
@@ -224,6 +237,7 @@ module pfr_walker (
   logic          timed_out;
   logic          tag_ok;
   logic [2:0]    tag_member;
+  logic          rebuild_arrived;
 
   // failure queue
   assign queue_pop = (state == G_QUERY) && (delay == 2'd0) && (query_group_ready || !query_group_active);
@@ -250,24 +264,34 @@ module pfr_walker (
     end
   end
 
-  // candidate pickers
-  pfr_pick u_snapshot_pick (
-    .clk     (clk),
-    .reset   (reset),
-    .request (snapshot),
-    .base    (8'd0),
-    .found   (snapshot_found),
-    .index   (snapshot_index)
-  );
+  // one index a cycle, each answer two cycles later
+  assign probe_index = scan_base + probe_offset[1][7:0];
+  assign scan_done = !scan_run && (probe_valid == 2'd0);
 
-  pfr_pick u_lost_pick (
-    .clk     (clk),
-    .reset   (reset),
-    .request (lost_mask),
-    .base    (lost_pointer),
-    .found   (lost_found),
-    .index   (lost_index)
-  );
+  always_comb begin
+    case (state)
+      G_SCAN: probe_hit = (query_tag == group_tag) && !query_rebuilt
+        && ((query_state == FAILED) || (query_state == PASSED));
+      L_SCAN: probe_hit = query_state == LOST;
+      default: probe_hit = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      probe_valid <= 2'd0;
+    end else begin
+      probe_valid[0] <= scan_run && !scan_flush;
+      probe_valid[1] <= probe_valid[0] && !scan_flush;
+    end
+  end
+
+  assign scan_flush = ((state == G_SCAN) || (state == L_SCAN)) && probe_valid[1] && probe_hit;
+
+  always_ff @(posedge clk) begin
+    probe_offset[0] <= scan_offset;
+    probe_offset[1] <= probe_offset[0];
+  end
 
   always_comb begin
     stripe_open = 1'b0;
@@ -307,7 +331,7 @@ module pfr_walker (
     end
   end
 
-  assign record_insert = ((state == P_RELOCATE) || (state == L_RELOCATE)) && record_room;
+  assign record_insert = ((state == P_RELOCATE) || (state == R_RELOCATE)) && record_room;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -323,8 +347,28 @@ module pfr_walker (
     end
   end
 
+  // a page relocated without a record marks its stripe's neighbourhood as unsafe to rebuild
+  assign overflow_set = ((state == P_RELOCATE) || (state == R_RELOCATE)) && !record_room;
+  assign overflow_behind = page_stripe - overflow_age;
+  assign overflow_ahead = overflow_age - page_stripe;
+  assign overflow_near = overflow_valid && ((overflow_behind < 9'd64) || (overflow_ahead < 9'd64));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      overflow_valid <= 1'b0;
+      overflow_age <= 9'd0;
+    end else if (overflow_set) begin
+      overflow_valid <= 1'b1;
+      if (!overflow_valid || !overflow_behind[8]) begin
+        overflow_age <= page_stripe;
+      end
+    end else if (overflow_valid && (head_age == overflow_age + 9'd64)) begin
+      overflow_valid <= 1'b0;
+    end
+  end
+
   // walker datapath on a gated clock
-  assign capture = walker_mem_rvalid && ((state == P_READ_WAIT) || (state == L_READ_WAIT));
+  assign capture = walker_mem_rvalid && ((state == P_READ_WAIT) || (state == L_READ_WAIT) || (state == R_READ_WAIT));
   assign gate_enable = reset || capture || record_insert;
 
   pfr_clock_gate u_clock_gate (
@@ -367,9 +411,9 @@ module pfr_walker (
 
   always_comb begin
     if (page_active) begin
-      rb_accept = rb_beat_valid && rebuild_active && (rb_beat_tag == page_tag);
+      rb_accept = rb_beat_valid && rebuild_waiting && (rb_beat_tag == page_tag);
     end else begin
-      rb_accept = rb_beat_valid && rebuild_active && tag_ok;
+      rb_accept = rb_beat_valid && rebuild_waiting && tag_ok;
     end
     rb_accept_bank = bank;
     rb_accept_row = page_count[8:1];
@@ -378,7 +422,7 @@ module pfr_walker (
   end
 
   always_ff @(posedge clk) begin
-    if (reset || !rebuild_active) begin
+    if (reset || !rebuild_waiting) begin
       page_active <= 1'b0;
       page_count <= 9'd0;
       received <= 8'd0;
@@ -403,7 +447,7 @@ module pfr_walker (
   end
 
   always_ff @(posedge clk) begin
-    if (reset || !rebuild_active || (expected == 8'd0)) begin
+    if (reset || !rebuild_waiting || (expected == 8'd0)) begin
       timer <= 18'd0;
     end else if (timer != 18'h3ffff) begin
       timer <= timer + 18'd1;
@@ -411,22 +455,67 @@ module pfr_walker (
   end
 
   assign timed_out = (timeout != 8'd0) && (timer[17:10] >= timeout);
+  assign rebuild_arrived = (received == expected) && !page_active;
+
+  // reads in flight per sequence number, so that a number is used again only when all are answered
+  assign sequence_issue = (state == L_ISSUE_WAIT) && command_taken;
+  assign sequence_answer = rb_beat_valid && (stream_count == 9'd511) && rb_beat_tag[7] && !rb_beat_tag[3];
+
+  // read-back pages arrive whole, so every 512th beat ends a page whatever its tag
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stream_count <= 9'd0;
+    end else if (rb_beat_valid) begin
+      stream_count <= stream_count + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int q = 0; q < 8; q++) begin
+        sequence_reads[q] <= 4'd0;
+      end
+    end else begin
+      for (int q = 0; q < 8; q++) begin
+        if ((sequence_issue && (sequence_number == 3'(q))) && !(sequence_answer && (rb_beat_tag[6:4] == 3'(q)))) begin
+          sequence_reads[q] <= sequence_reads[q] + 4'd1;
+        end else if (!(sequence_issue && (sequence_number == 3'(q))) && sequence_answer
+                     && (rb_beat_tag[6:4] == 3'(q)) && (sequence_reads[q] != 4'd0)) begin
+          sequence_reads[q] <= sequence_reads[q] - 4'd1;
+        end
+      end
+    end
+  end
+
+  // a failure queued while a rebuild is being set up may disturb its stripe, so the reads wait for it
+  always_ff @(posedge clk) begin
+    if (reset || (state == L_CHECK)) begin
+      failure_seen <= 1'b0;
+    end else if (fail_valid) begin
+      failure_seen <= 1'b1;
+    end
+  end
 
   // walker sequence
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= IDLE;
       delay <= 2'd0;
-      quiet <= 2'd0;
       prefer_lost <= 1'b0;
-      lost_pointer <= 8'd0;
-      snapshot <= '0;
+      scan_run <= 1'b0;
+      scan_base <= 8'd0;
+      scan_offset <= 9'd0;
+      scan_limit <= 9'd0;
+      check_pending <= 1'b0;
+      check_lost <= 1'b0;
       walker_mem_request <= 1'b0;
       walker_mem_write <= 1'b0;
       retire_request <= 1'b0;
       command_valid <= 1'b0;
       claim_request <= 1'b0;
       rebuild_active <= 1'b0;
+      rebuild_waiting <= 1'b0;
+      rebuild_restart <= 1'b0;
       sequence_number <= 3'd0;
       walker_state_valid <= 1'b0;
       walker_set_rebuilt <= 1'b0;
@@ -434,7 +523,6 @@ module pfr_walker (
       walker_disturb_valid <= 1'b0;
       walker_fail_valid <= 1'b0;
       walker_group_valid <= 1'b0;
-      walker_free_stripe_valid <= 1'b0;
       rebuild_finish <= 1'b0;
       rebuild_abort <= 1'b0;
       error_no_spare <= 1'b0;
@@ -449,7 +537,6 @@ module pfr_walker (
       walker_set_stale <= 1'b0;
       walker_disturb_valid <= 1'b0;
       walker_group_valid <= 1'b0;
-      walker_free_stripe_valid <= 1'b0;
       rebuild_finish <= 1'b0;
       rebuild_abort <= 1'b0;
       error_no_spare <= 1'b0;
@@ -459,23 +546,49 @@ module pfr_walker (
       if (delay != 2'd0) begin
         delay <= delay - 2'd1;
       end
-      if (walker_state_valid || walker_free_stripe_valid) begin
-        quiet <= 2'd0;
-      end else if (quiet != 2'd3) begin
-        quiet <= quiet + 2'd1;
+
+      if (scan_run) begin
+        query_index <= scan_base + scan_offset[7:0];
+        scan_offset <= scan_offset + 9'd1;
+        if (scan_offset + 9'd1 == scan_limit) begin
+          scan_run <= 1'b0;
+        end
       end
 
       case (state)
         IDLE: begin
-          if ((queue_count != 7'd0) && !prefer_lost) begin
+          if (rebuild_waiting && (read_failed || timed_out || rebuild_restart || rebuild_arrived)) begin
+            page_index <= rebuild_page;
+            page_stripe <= rebuild_stripe;
+            rebuild_waiting <= 1'b0;
+            if (read_failed) begin
+              error_read_error <= 1'b1;
+              state <= R_ABORT;
+            end else if (timed_out) begin
+              error_read_timeout <= 1'b1;
+              state <= R_ABORT;
+            end else if (rebuild_restart) begin
+              state <= R_RETREAT;
+            end else begin
+              scan_base <= rebuild_stripe[7:0];
+              scan_offset <= 9'd0;
+              scan_limit <= 9'd64;
+              scan_run <= 1'b1;
+              check_pending <= 1'b0;
+              check_lost <= 1'b0;
+              state <= R_CHECK;
+            end
+          end else if ((queue_count != 7'd0) && !prefer_lost) begin
             query_index <= queue_memory[queue_read];
             delay <= 2'd3;
             state <= G_QUERY;
-          end else if (lost_found && (quiet == 2'd3)) begin
-            query_index <= lost_index;
-            delay <= 2'd3;
+          end else if (!rebuild_active) begin
             prefer_lost <= 1'b0;
-            state <= L_QUERY;
+            scan_base <= head_age[7:0];
+            scan_offset <= 9'd0;
+            scan_limit <= 9'd256;
+            scan_run <= 1'b1;
+            state <= L_SCAN;
           end else begin
             prefer_lost <= 1'b0;
           end
@@ -525,30 +638,21 @@ module pfr_walker (
           walker_group_valid <= 1'b1;
           walker_group_op <= GROUP_START;
           walker_group_tag <= group_tag;
-          group_mask_tag <= group_tag;
-          delay <= 2'd1;
-          state <= G_SNAP;
+          scan_base <= 8'd0;
+          scan_offset <= 9'd0;
+          scan_limit <= 9'd256;
+          scan_run <= 1'b1;
+          state <= G_SCAN;
         end
-        G_SNAP: begin
-          if (delay == 2'd0) begin
-            snapshot <= group_mask;
-            delay <= 2'd3;
-            state <= G_PICK_WAIT;
-          end
-        end
-        G_PICK_WAIT: begin
-          if (delay == 2'd0) begin
-            state <= G_PICK;
-          end
-        end
-        G_PICK: begin
-          if (snapshot_found && snapshot[snapshot_index]) begin
-            snapshot[snapshot_index] <= 1'b0;
-            page_index <= snapshot_index;
-            query_index <= snapshot_index;
+        G_SCAN: begin
+          if (probe_valid[1] && probe_hit) begin
+            scan_run <= 1'b0;
+            scan_offset <= probe_offset[1] + 9'd1;
+            page_index <= probe_index;
+            query_index <= probe_index;
             delay <= 2'd3;
             state <= P_QUERY;
-          end else if (!(|snapshot)) begin
+          end else if (scan_done) begin
             state <= G_END;
           end
         end
@@ -574,6 +678,9 @@ module pfr_walker (
           end
         end
         P_ACT: begin
+          if (rebuild_active && (page_stripe == rebuild_stripe)) begin
+            rebuild_restart <= 1'b1;
+          end
           if (!spare_ok) begin
             walker_state_valid <= 1'b1;
             walker_state_index <= page_index;
@@ -600,15 +707,13 @@ module pfr_walker (
           end
         end
         P_RELOCATE: begin
-          if (record_room) begin
-            command_valid <= 1'b1;
-            command_kind <= 2'd0;
-            command_ppa <= new_ppa;
-            command_buffer <= page_buffer;
-            command_tag <= 8'd0;
-            command_index <= page_index;
-            state <= P_COMMAND_WAIT;
-          end
+          command_valid <= 1'b1;
+          command_kind <= 2'd0;
+          command_ppa <= new_ppa;
+          command_buffer <= page_buffer;
+          command_tag <= 8'd0;
+          command_index <= page_index;
+          state <= P_COMMAND_WAIT;
         end
         P_COMMAND_WAIT: begin
           if (command_taken) begin
@@ -630,8 +735,8 @@ module pfr_walker (
             delay <= 2'd3;
             state <= P_DISTURB_QUERY;
           end else begin
-            delay <= 2'd3;
-            state <= G_PICK_WAIT;
+            scan_run <= scan_offset != scan_limit;
+            state <= G_SCAN;
           end
         end
         P_DISTURB_QUERY: begin
@@ -640,22 +745,26 @@ module pfr_walker (
           end
         end
         P_DISTURB_ACT: begin
-          delay <= 2'd3;
-          state <= G_PICK_WAIT;
+          scan_run <= scan_offset != scan_limit;
+          state <= G_SCAN;
           if (!query_in_table || query_rebuilt) begin
-            state <= G_PICK_WAIT;
-          end else if ((query_state == WAITING) || (query_state == PROGRAMMING)
+            state <= G_SCAN;
+          end else if ((query_state == WAITING)
                        || (query_state == PASSED) || (query_state == FAILED)) begin
             if (query_tag != group_tag) begin
               walker_fail_index <= query_index;
               walker_fail_valid <= 1'b1;
+              scan_run <= 1'b0;
               state <= P_FAIL;
             end
           end else if (query_state == EXPOSED) begin
             walker_state_valid <= 1'b1;
             walker_state_index <= query_index;
             walker_state_value <= spare_ok ? LOST : FREE;
-          end else if ((query_state == RELEASING) || (query_state == SENDING)) begin
+            if (rebuild_active && (query_stripe == rebuild_stripe)) begin
+              rebuild_restart <= 1'b1;
+            end
+          end else if (query_state == RELEASING) begin
             walker_disturb_valid <= 1'b1;
             walker_disturb_index <= query_index;
           end
@@ -663,8 +772,8 @@ module pfr_walker (
         P_FAIL: begin
           if (walker_fail_ready) begin
             walker_fail_valid <= 1'b0;
-            delay <= 2'd3;
-            state <= G_PICK_WAIT;
+            scan_run <= scan_offset != scan_limit;
+            state <= G_SCAN;
           end
         end
         G_END: begin
@@ -674,42 +783,65 @@ module pfr_walker (
           state <= IDLE;
         end
 
-        // lost page: rebuild once its stripe has closed and every other page has passed
-        L_QUERY: begin
-          if (delay == 2'd0) begin
-            if (query_state == LOST) begin
-              page_index <= query_index;
-              page_stripe <= query_stripe;
-              check_stripe <= query_stripe;
-              check_index <= query_index;
-              delay <= 2'd3;
-              state <= L_CHECK;
-            end else begin
-              state <= IDLE;
-            end
+        // lost pages, oldest first, rebuilt once the stripe has closed and every other page has passed
+        L_SCAN: begin
+          if (probe_valid[1] && probe_hit) begin
+            scan_run <= 1'b0;
+            scan_offset <= probe_offset[1] + 9'd1;
+            page_index <= probe_index;
+            page_stripe <= query_stripe;
+            state <= L_CHECK;
+          end else if (scan_done) begin
+            state <= IDLE;
           end
         end
         L_CHECK: begin
-          if (delay == 2'd0) begin
+          if (scan_done) begin
+            lost_resume_base <= scan_base;
+            lost_resume_offset <= scan_offset;
+            scan_base <= page_stripe[7:0];
+            scan_offset <= 9'd0;
+            scan_limit <= 9'd64;
+            scan_run <= 1'b1;
+            check_pending <= 1'b0;
+            check_lost <= 1'b0;
             state <= L_EVALUATE;
           end
         end
         L_EVALUATE: begin
-          if (check_lost) begin
-            walker_free_stripe_valid <= 1'b1;
-            walker_free_stripe <= page_stripe;
-            error_unrecoverable <= 1'b1;
-            state <= IDLE;
-          end else if (stripe_open || check_pending) begin
-            lost_pointer <= page_index + 8'd1;
-            state <= IDLE;
-          end else begin
-            walker_mem_index <= page_index;
-            walker_mem_request <= 1'b1;
-            walker_mem_write <= 1'b0;
-            state <= L_READ;
+          if (probe_valid[1] && (probe_index != page_index) && (query_stripe == page_stripe)) begin
+            if ((query_state == WAITING) || (query_state == FAILED)) begin
+              check_pending <= 1'b1;
+            end
+            if (query_state == LOST) begin
+              check_lost <= 1'b1;
+              walker_state_valid <= 1'b1;
+              walker_state_index <= probe_index;
+              walker_state_value <= FREE;
+            end
+          end
+          if (scan_done && !walker_state_valid) begin
+            if (check_lost || overflow_near) begin
+              error_unrecoverable <= 1'b1;
+              walker_state_valid <= 1'b1;
+              walker_state_index <= page_index;
+              walker_state_value <= FREE;
+              state <= IDLE;
+            end else if (stripe_open || check_pending || (sequence_reads[sequence_number] != 4'd0)) begin
+              scan_base <= lost_resume_base;
+              scan_offset <= lost_resume_offset;
+              scan_limit <= 9'd256;
+              scan_run <= lost_resume_offset != 9'd256;
+              state <= L_SCAN;
+            end else begin
+              walker_mem_index <= page_index;
+              walker_mem_request <= 1'b1;
+              walker_mem_write <= 1'b0;
+              state <= L_READ;
+            end
           end
         end
+
         L_READ: begin
           if (walker_mem_grant) begin
             walker_mem_request <= 1'b0;
@@ -718,50 +850,24 @@ module pfr_walker (
         end
         L_READ_WAIT: begin
           if (walker_mem_rvalid) begin
-            retire_die <= mem_rdata_a[52:50];
-            retire_block <= mem_rdata_a[49:40];
-            retire_request <= 1'b1;
-            state <= L_RETIRE_WAIT;
-          end
-        end
-        L_RETIRE_WAIT: begin
-          retire_request <= 1'b0;
-          if (retire_done) begin
-            spare_ok <= retire_ok;
-            spare_block <= retire_spare;
-            if (retire_ok) begin
-              state <= L_WRITE;
-            end else begin
-              error_no_spare <= 1'b1;
-              walker_state_valid <= 1'b1;
-              walker_state_index <= page_index;
-              walker_state_value <= FREE;
-              state <= IDLE;
-            end
-          end
-        end
-        L_WRITE: begin
-          if (!walker_mem_request && !walker_mem_grant) begin
-            walker_mem_index <= page_index;
-            walker_mem_wdata <= {new_ppa, page_lpn};
-            walker_mem_request <= 1'b1;
-            walker_mem_write <= 1'b1;
-          end else if (walker_mem_grant) begin
-            walker_mem_request <= 1'b0;
-            state <= L_RELOCATE;
-          end
-        end
-        L_RELOCATE: begin
-          if (record_room) begin
             claim_request <= 1'b1;
             state <= L_CLAIM;
           end
         end
         L_CLAIM: begin
-          if (claim_grant) begin
+          if (claim_grant && (failure_seen || fail_valid)) begin
+            claim_request <= 1'b0;
+            rebuild_abort <= 1'b1;
+            rebuild_target <= claim_bank;
+            state <= IDLE;
+          end else if (claim_grant) begin
             claim_request <= 1'b0;
             bank <= claim_bank;
             rebuild_active <= 1'b1;
+            rebuild_waiting <= 1'b1;
+            rebuild_restart <= 1'b0;
+            rebuild_page <= page_index;
+            rebuild_stripe <= page_stripe;
             expected <= 8'd0;
             member <= 4'd0;
             read_die <= page_die - page_member;
@@ -770,7 +876,7 @@ module pfr_walker (
         end
         L_ISSUE: begin
           if (member > {1'b0, page_width}) begin
-            state <= L_WAIT;
+            state <= IDLE;
           end else if (member[2:0] == page_member) begin
             member <= member + 4'd1;
             read_die <= read_die + 3'd1;
@@ -793,18 +899,79 @@ module pfr_walker (
             state <= L_ISSUE;
           end
         end
-        L_WAIT: begin
-          if (read_failed) begin
-            error_read_error <= 1'b1;
-            state <= L_ABORT;
-          end else if (timed_out) begin
-            error_read_timeout <= 1'b1;
-            state <= L_ABORT;
-          end else if ((received == expected) && !page_active) begin
-            state <= L_FINISH;
+
+        // all reads in, stripe checked again before the page is relocated
+        R_CHECK: begin
+          if (probe_valid[1] && (probe_index != page_index) && (query_stripe == page_stripe)) begin
+            if ((query_state == WAITING) || (query_state == FAILED)) begin
+              check_pending <= 1'b1;
+            end
+            if (query_state == LOST) begin
+              check_lost <= 1'b1;
+              walker_state_valid <= 1'b1;
+              walker_state_index <= probe_index;
+              walker_state_value <= FREE;
+            end
+          end
+          if (scan_done && !walker_state_valid) begin
+            state <= R_EVALUATE;
           end
         end
-        L_FINISH: begin
+        R_EVALUATE: begin
+          if (check_lost || overflow_near) begin
+            error_unrecoverable <= 1'b1;
+            state <= R_ABORT;
+          end else if (check_pending) begin
+            state <= R_RETREAT;
+          end else begin
+            walker_mem_index <= page_index;
+            walker_mem_request <= 1'b1;
+            walker_mem_write <= 1'b0;
+            state <= R_READ;
+          end
+        end
+        R_READ: begin
+          if (walker_mem_grant) begin
+            walker_mem_request <= 1'b0;
+            state <= R_READ_WAIT;
+          end
+        end
+        R_READ_WAIT: begin
+          if (walker_mem_rvalid) begin
+            retire_die <= mem_rdata_a[52:50];
+            retire_block <= mem_rdata_a[49:40];
+            retire_request <= 1'b1;
+            state <= R_RETIRE_WAIT;
+          end
+        end
+        R_RETIRE_WAIT: begin
+          retire_request <= 1'b0;
+          if (retire_done) begin
+            spare_ok <= retire_ok;
+            spare_block <= retire_spare;
+            if (retire_ok) begin
+              state <= R_WRITE;
+            end else begin
+              error_no_spare <= 1'b1;
+              state <= R_ABORT;
+            end
+          end
+        end
+        R_WRITE: begin
+          if (!walker_mem_request && !walker_mem_grant) begin
+            walker_mem_index <= page_index;
+            walker_mem_wdata <= {new_ppa, page_lpn};
+            walker_mem_request <= 1'b1;
+            walker_mem_write <= 1'b1;
+          end else if (walker_mem_grant) begin
+            walker_mem_request <= 1'b0;
+            state <= R_RELOCATE;
+          end
+        end
+        R_RELOCATE: begin
+          state <= R_FINISH;
+        end
+        R_FINISH: begin
           rebuild_finish <= 1'b1;
           rebuild_target <= bank;
           rebuild_ppa <= new_ppa;
@@ -817,12 +984,21 @@ module pfr_walker (
           sequence_number <= sequence_number + 3'd1;
           state <= IDLE;
         end
-        L_ABORT: begin
+        R_ABORT: begin
           rebuild_abort <= 1'b1;
           rebuild_target <= bank;
           walker_state_valid <= 1'b1;
           walker_state_index <= page_index;
           walker_state_value <= FREE;
+          rebuild_active <= 1'b0;
+          sequence_number <= sequence_number + 3'd1;
+          state <= IDLE;
+        end
+
+        // a page of the stripe failed while the reads were out, so the page waits again
+        R_RETREAT: begin
+          rebuild_abort <= 1'b1;
+          rebuild_target <= bank;
           rebuild_active <= 1'b0;
           sequence_number <= sequence_number + 3'd1;
           state <= IDLE;

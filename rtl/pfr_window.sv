@@ -47,13 +47,14 @@ module pfr_window #(
   logic [31:0] compare_ppa;
   logic [15:0] compare_buffer;
   logic [8:0]  compare_age;
-  logic [8:0]  compare_behind;
   logic        superseded;
   logic        is_head;
   logic        window_full;
   logic        dropped;
   logic        advance;
   logic        reject;
+  logic        enter;
+  logic        update_head;
   logic        insert;
   logic [1:0]  out_kind;
   logic [63:0] out_data;
@@ -65,20 +66,25 @@ module pfr_window #(
   logic        queue_room;
   logic        port_take;
 
+  // a full window turns back every update but the head's before the compare, so that the head's
+  // update is never held behind one that cannot enter
   assign update_taken = update_valid && !compare_valid;
+  assign update_head = (update_age == head_age) || (9'(update_age - head_age) >= 9'd256);
+  assign enter = update_taken && (update_head || !window_full);
+  assign reject = update_taken && !enter;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       compare_valid <= 1'b0;
-    end else if (update_taken) begin
+    end else if (enter) begin
       compare_valid <= 1'b1;
-    end else if (advance || reject) begin
+    end else if (advance) begin
       compare_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (update_taken) begin
+    if (enter) begin
       compare_kind <= update_kind;
       compare_lpn <= update_lpn;
       compare_ppa <= update_ppa;
@@ -88,7 +94,6 @@ module pfr_window #(
   end
 
   // one-cycle compare against every valid entry
-  assign compare_behind = compare_age - head_age;
 
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
@@ -108,13 +113,11 @@ module pfr_window #(
   end
 
   assign superseded = |entry_match;
-  assign is_head = (compare_age == head_age) || compare_behind[8];
+  assign is_head = (compare_age == head_age) || (9'(compare_age - head_age) >= 9'd256);
   assign window_full = &entry_valid;
   assign dropped = superseded && (compare_kind == KIND_REDIRECTED);
   assign queue_room = queue_count != 2'd2;
   assign advance = compare_valid && (is_head || !window_full) && (dropped || queue_room);
-  // a full window hands a younger update back, so that the head's update can pass it
-  assign reject = compare_valid && !is_head && window_full;
   assign insert = advance && !superseded && (compare_kind != KIND_STALE) && !is_head;
 
   always_comb begin
