@@ -17,7 +17,7 @@ STAGE = $(OPENROAD) -no_init -no_splash -exit -threads 8
 export BUILD
 export FLOW_HOME
 
-.PHONY: synth floorplan pdn place cts route eco final clock-checks signoff check-floorplan early function model ci clean FORCE
+.PHONY: synth floorplan pdn place cts route eco final clock-checks views signoff check-floorplan early function model ci clean FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
 pdn: $(BUILD)/2_2_pdn.odb
@@ -107,8 +107,13 @@ clock-checks: $(BUILD)/6_final.gds
 	for corner in ss ff; do CORNER=$$corner CHECK_DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef \
 	  TABLE=$(BUILD)/macro_clock_$$corner.tsv $(STAGE) scripts/macro_clock_table.tcl || exit 1; done
 
+# hand-off views, each timing view in a session of its own
+views: $(BUILD)/6_final.gds
+	CORNER=ss $(STAGE) flow/views.tcl 2>&1 | tee $(BUILD)/views_ss.log
+	CORNER=ff $(STAGE) flow/views.tcl 2>&1 | tee $(BUILD)/views_ff.log
+
 # every result from a clean checkout: layout, sign-off and the project's own checks
-signoff: $(BUILD)/6_final.gds clock-checks
+signoff: $(BUILD)/6_final.gds clock-checks views
 	signoff run signoff/pfr.toml --out build/signoff/pfr
 
 clean:

@@ -26,8 +26,8 @@ foreach corner {ss ff} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # GDS with the cells as instances; the technology file lists its LEFs relative to the DEF's folder
-set lefs [list $platform/lef/asap7_tech_1x_201209.lef \
-  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set lefs [list $platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 foreach macro $macro_masters {
   lappend lefs $platform/lef/$macro.lef
 }
@@ -36,6 +36,7 @@ exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
   --lef-files {*}$lefs --reference-dir $build
 set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
 exec klayout -zz -rd design_name=pfr_top -rd in_def=$build/6_final.def \
-  -rd in_files=[join [list $platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds]] \
+  -rd in_files=[join [list $platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_R_220121a.gds \
+    $platform/gds/asap7sc7p5t_28_SL_220121a.gds]] \
   -rd seal_file= -rd layer_map= -rd out_file=$build/6_final.gds -rd tech_file=$build/klayout.lyt \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
