@@ -8,10 +8,7 @@ set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
 set_case_analysis 1 [get_ports scan_en]
 
 # drive and load
-# timing views for the chip leave the driver out, because write_timing_model would count it into every arc
-if {![info exists ::timing_view]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # on-chip variation

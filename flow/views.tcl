@@ -30,9 +30,18 @@ if {$corner eq "ss"} {
   }
 }
 
+# the view's SDC leaves out the port driver, which write_timing_model would count into every arc
 set ::clock_tree_built 1
-set ::timing_view 1
-read_sdc constraints/pfr_func.sdc
+set source [open constraints/pfr_func.sdc]
+set view_sdc [open $build/views/pfr_top_view_$corner.sdc w]
+foreach line [split [read $source] "\n"] {
+  if {![string match "set_driving_cell *" $line]} {
+    puts $view_sdc $line
+  }
+}
+close $source
+close $view_sdc
+read_sdc $build/views/pfr_top_view_$corner.sdc
 set_propagated_clock [all_clocks]
 read_spef $build/6_final.spef
 write_timing_model -library_name pfr_top_$corner $build/views/pfr_top_$corner.lib
