@@ -99,10 +99,12 @@ special handling.
 
 The macros of each half alternate between a read slot and a write slot on a free-running phase bit,
 one access per cycle. A beat waits in the bank input register for its half's read slot, for one
-cycle at most. At the read slot the macros read the row and the beat moves to a hold register. At
-the next edge, the write slot, the macros write the row with their read data XORed with the
-beat, or with the beat alone when the page initializes the bank. Beats of one half arrive at least
-two cycles apart. The waits therefore do not accumulate, and a bank absorbs one beat a cycle.
+cycle at most. At the read slot the macros read the row. At the next edge, the write slot, the
+macros write the row with their read data XORed with the beat, which is still in the input
+register, or with the beat alone when the page initializes the bank. Beats of one half arrive at
+least two cycles apart, so the input register is free again by the time the next beat of its half
+arrives. The waits therefore do not accumulate, and a bank absorbs one beat a cycle. An assertion
+checks the spacing.
 
 The read data go from the macro output through the XOR straight into the same macro's write data
 input, inside the bank channel. This direct path replaces separate 512-bit read and write registers,
@@ -170,7 +172,7 @@ assumes it. Cycle 0 is the clock edge at which the beat is accepted.
    * - 3 or 4
      - read slot
      - macros of the half
-     - row read, beat moved to the hold register
+     - row read, beat held in the input register
    * - 4 or 5
      - write slot
      - macros of the half
@@ -193,9 +195,14 @@ then freed. The head is the oldest page that is not free. A full table frees an 
 when its pairing page has not been allocated, which means the write path has broken its pairing
 rule.
 
-The state of each entry is kept in flops so that the walker and the release engine can scan all
-entries in parallel. The descriptor words are read from the macros only at release, reissue and
-rebuild. The exact behaviour is in *PFR engine interface*, sections *Page allocation and ages*,
+The state of each entry is kept in flops. Work that the sustained rate needs is done on all
+entries at once: a group's completion or failure is broadcast by its tag, and the release engine
+picks the oldest releasing page. Each index source (allocation, status, release, walker) is decoded
+once and shared by the 256 entries. Rare work is done one entry a cycle: the walker scans the live
+span for the pages of a failed group, for the oldest lost page and for the other pages of a stripe,
+so a group walk takes at least 256 cycles. The head moves at most every other cycle, because the
+head entry's state is looked up a cycle ahead. The descriptor words are read from the macros only at
+release, reissue and rebuild. The exact behaviour is in *PFR engine interface*, sections *Page allocation and ages*,
 *Write ingress* and *Full table*.
 
 Recovery
