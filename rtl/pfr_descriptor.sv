@@ -17,6 +17,7 @@ module pfr_descriptor (
   output logic [8:0]   alloc_age,
   output logic [8:0]   free_count,
   output logic [8:0]   head_age,
+  output logic         head_step,
   output logic [8:0]   occupancy,
   input  logic [3:0]   stripe_active,
 
@@ -139,6 +140,7 @@ module pfr_descriptor (
   logic         stage_rebuilt;
   logic         stage_group_failed;
   logic         fail_now;
+  logic         rebuilt_fail;
   logic         broadcast_valid;
   logic         broadcast_fail;
   logic [5:0]   broadcast_tag;
@@ -206,6 +208,7 @@ module pfr_descriptor (
 
   // ages and head
   assign head_age = head;
+  assign head_step = head_advance;
   assign span = alloc_age - head;
   // the head entry's state is looked up a cycle ahead, so the head moves at most every other cycle;
   // a free entry between the head and the next age stays free, so the lookup cannot go stale
@@ -281,12 +284,14 @@ module pfr_descriptor (
 
   assign stage_group_failed = group_failed[stage_tag];
 
+  // a rebuilt page that fails is recovered alone, so its group tag is neither failed nor broadcast
   assign fail_now = stage_valid && stage_failed && !stage_rebuilt;
+  assign rebuilt_fail = stage_valid && stage_failed && stage_rebuilt;
   assign stage_force = stage_rebuilt || stage_failed;
 
   always_comb begin
     if (stage_rebuilt) begin
-      stage_value = stage_failed ? LOST : RELEASING;
+      stage_value = stage_failed ? FAILED : RELEASING;
     end else if (stage_failed) begin
       stage_value = FAILED;
     end else begin
@@ -297,11 +302,13 @@ module pfr_descriptor (
   always_ff @(posedge clk) begin
     if (reset) begin
       fail_valid <= 1'b0;
-      fail_index <= 8'd0;
     end else begin
-      fail_valid <= fail_now && !stage_group_failed;
-      fail_index <= stage_index;
+      fail_valid <= (fail_now && !stage_group_failed) || rebuilt_fail;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    fail_index <= stage_index;
   end
 
   // one tag broadcast a cycle, a failure ahead of a completed group
@@ -310,13 +317,14 @@ module pfr_descriptor (
   always_ff @(posedge clk) begin
     if (reset) begin
       broadcast_valid <= 1'b0;
-      broadcast_fail <= 1'b0;
-      broadcast_tag <= 6'd0;
     end else begin
       broadcast_valid <= fail_now || release_pick_valid;
-      broadcast_fail <= fail_now;
-      broadcast_tag <= fail_now ? stage_tag : release_pick_tag;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    broadcast_fail <= fail_now;
+    broadcast_tag <= fail_now ? stage_tag : release_pick_tag;
   end
 
   // group table
@@ -332,7 +340,6 @@ module pfr_descriptor (
   always_ff @(posedge clk) begin
     if (reset) begin
       release_pick_valid <= 1'b0;
-      release_pick_tag <= 6'd0;
     end else if (release_pick_load) begin
       release_pick_valid <= |group_complete;
       for (int g = 63; g >= 0; g--) begin

@@ -82,11 +82,18 @@ module pfr_egress (
   logic         fifo_pop;
   logic         request_next;
 
-  // port register
+  // two-entry output stage
+  logic [1:0]   out_valid;
+  logic [255:0] out_data [2];
+  logic [2:0]   out_channel [2];
+  logic [1:0]   out_kind [2];
+  logic [1:0]   out_last;
+  logic [1:0]   out_command;
+  logic [7:0]   out_index [2];
+  logic [1:0]   out_bank [2];
+  logic         out_write;
+  logic         out_read;
   logic         out_free;
-  logic         out_command;
-  logic [7:0]   out_index;
-  logic [1:0]   out_bank;
   logic         out_load_command;
   logic         out_load_data;
   logic         out_take;
@@ -141,11 +148,13 @@ module pfr_egress (
   always_ff @(posedge clk) begin
     if (reset) begin
       send_start <= 1'b0;
-      send_bank <= 2'd0;
     end else begin
       send_start <= stage_load && (choose_rebuilt || choose_parity);
-      send_bank <= chosen_bank;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    send_bank <= chosen_bank;
   end
 
   always_ff @(posedge clk) begin
@@ -174,16 +183,20 @@ module pfr_egress (
 
   // a bank page streams through the fifo once its command is staged
   always_ff @(posedge clk) begin
+    if (stage_load && (choose_rebuilt || choose_parity)) begin
+      transfer_bank <= chosen_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (reset) begin
       stage_valid <= 1'b0;
       transfer_active <= 1'b0;
-      transfer_bank <= 2'd0;
     end else begin
       if (stage_load) begin
         stage_valid <= 1'b1;
         if (choose_rebuilt || choose_parity) begin
           transfer_active <= 1'b1;
-          transfer_bank <= chosen_bank;
         end
       end else if (out_load_command) begin
         stage_valid <= 1'b0;
@@ -197,14 +210,16 @@ module pfr_egress (
   assign request_next = transfer_active && (requested != 10'd512) && ((fifo_count + outstanding) < 4'd8);
 
   always_ff @(posedge clk) begin
+    read_bank <= transfer_bank;
+  end
+
+  always_ff @(posedge clk) begin
     if (reset) begin
       read_request <= 1'b0;
-      read_bank <= 2'd0;
       requested <= 10'd0;
       outstanding <= 4'd0;
     end else begin
       read_request <= request_next;
-      read_bank <= transfer_bank;
       if (stage_load) begin
         requested <= 10'd0;
       end else if (request_next) begin
@@ -238,43 +253,74 @@ module pfr_egress (
     end
   end
 
-  // port register, loaded whenever it is empty or being taken
-  assign out_free = !egr_valid || egr_ready;
+  // The output stage loads only an entry that is empty at the start of the cycle, and egr_ready moves
+  // only the entry valids and the read pointer. Two entries alternate, so a beat can leave every cycle.
+  assign out_free = !out_valid[out_write];
   assign out_take = egr_valid && egr_ready;
   assign out_load_command = out_free && stage_valid;
-  assign out_load_data = out_free && !out_load_command && transfer_active && !stage_valid && (fifo_count != 4'd0);
+  assign out_load_data = out_free && !stage_valid && transfer_active && (fifo_count != 4'd0);
+
+  assign egr_valid = out_valid[out_read];
+  assign egr_data = out_data[out_read];
+  assign egr_channel = out_channel[out_read];
+  assign egr_kind = out_kind[out_read];
+  assign egr_last = out_last[out_read];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      egr_valid <= 1'b0;
-      egr_last <= 1'b0;
-      egr_kind <= 2'd0;
-      egr_channel <= 3'd0;
-      egr_data <= '0;
-      out_command <= 1'b0;
-      out_index <= 8'd0;
-      out_bank <= 2'd0;
+      out_valid <= 2'd0;
+      out_write <= 1'b0;
+      out_read <= 1'b0;
       delivered <= 10'd0;
     end else begin
+      for (int k = 0; k < 2; k++) begin
+        if ((out_load_command || out_load_data) && (out_write == k[0])) begin
+          out_valid[k] <= 1'b1;
+        end else if (out_take && (out_read == k[0])) begin
+          out_valid[k] <= 1'b0;
+        end
+      end
+      if (out_load_command || out_load_data) begin
+        out_write <= !out_write;
+      end
+      if (out_take) begin
+        out_read <= !out_read;
+      end
       if (out_load_command) begin
-        egr_valid <= 1'b1;
-        egr_kind <= stage_kind;
-        egr_channel <= stage_ppa[20:18];
-        egr_last <= stage_kind != KIND_PROGRAM_DATA;
-        egr_data <= {192'd0, stage_index, stage_tag, stage_buffer, stage_ppa};
-        out_command <= stage_kind != KIND_READ;
-        out_index <= stage_index;
         delivered <= 10'd0;
       end else if (out_load_data) begin
-        egr_valid <= 1'b1;
-        egr_kind <= KIND_PROGRAM_DATA;
-        egr_last <= delivered == 10'd511;
-        egr_data <= fifo_data[fifo_read];
-        out_command <= 1'b0;
-        out_bank <= transfer_bank;
         delivered <= delivered + 10'd1;
-      end else if (out_take) begin
-        egr_valid <= 1'b0;
+      end
+    end
+  end
+
+  // kind, channel and last are reset so that no port control is unknown before the first transfer
+  for (genvar k = 0; k < 2; k++) begin : entry
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        out_channel[k] <= 3'd0;
+        out_kind[k] <= 2'd0;
+        out_last[k] <= 1'b0;
+      end else if (out_load_command && (out_write == 1'(k))) begin
+        out_channel[k] <= stage_ppa[20:18];
+        out_kind[k] <= stage_kind;
+        out_last[k] <= stage_kind != KIND_PROGRAM_DATA;
+      end else if (out_load_data && (out_write == 1'(k))) begin
+        out_channel[k] <= out_channel[1 - k];
+        out_kind[k] <= KIND_PROGRAM_DATA;
+        out_last[k] <= delivered == 10'd511;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (out_load_command && (out_write == 1'(k))) begin
+        out_data[k] <= {192'd0, stage_index, stage_tag, stage_buffer, stage_ppa};
+        out_command[k] <= stage_kind != KIND_READ;
+        out_index[k] <= stage_index;
+      end else if (out_load_data && (out_write == 1'(k))) begin
+        out_data[k] <= fifo_data[fifo_read];
+        out_command[k] <= 1'b0;
+        out_bank[k] <= transfer_bank;
       end
     end
   end
@@ -283,17 +329,17 @@ module pfr_egress (
   always_ff @(posedge clk) begin
     if (reset) begin
       push_valid <= 1'b0;
-      push_channel <= 3'd0;
-      push_index <= 8'd0;
       send_done <= 1'b0;
-      send_done_bank <= 2'd0;
     end else begin
-      push_valid <= out_take && out_command;
-      push_channel <= egr_channel;
-      push_index <= out_index;
-      send_done <= out_take && !out_command && egr_last && (egr_kind == KIND_PROGRAM_DATA);
-      send_done_bank <= out_bank;
+      push_valid <= out_take && out_command[out_read];
+      send_done <= out_take && !out_command[out_read] && egr_last && (egr_kind == KIND_PROGRAM_DATA);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    push_channel <= egr_channel;
+    push_index <= out_index[out_read];
+    send_done_bank <= out_bank[out_read];
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module pfr_ingress (
   input  logic         clk,
   input  logic         reset,
+  input  logic         ready_reset,
 
   input  logic         wr_valid,
   output logic [3:0]   wr_ready,
@@ -85,9 +86,12 @@ module pfr_ingress (
   logic [3:0]   starts_stripe;
   logic [3:0]   closes_stripe;
   logic [3:0]   slot_open_next;
-  logic [3:0]   mid_page_next;
-  logic [3:0]   ready_next;
-  logic         pin_first;
+  logic [3:0]   in_page;
+  logic [3:0]   between_ready;
+  logic [3:0]   between_next;
+  logic [3:0]   may_start;
+  logic         start_possible;
+  logic         open_possible;
   logic         pin_opening;
   logic         entries_ok;
   logic         queue_ok;
@@ -138,41 +142,62 @@ module pfr_ingress (
       starts_stripe[s] = take[s] && count_zero[s] && !slot_open[s];
       closes_stripe[s] = take[s] && count_last[s] && page_close[s];
       slot_open_next[s] = (slot_open[s] || starts_stripe[s]) && !closes_stripe[s];
-      mid_page_next[s] = (!count_zero[s] && !(take[s] && count_last[s])) || (take[s] && count_zero[s]);
     end
   end
 
-  assign pin_first = |(take & count_zero);
+  // Ready is the OR of two registers and never sees the pins. Within a page the beat counter holds it
+  // high. Between pages the registered ready decides, and it allows for a page start in the current
+  // cycle on any slot whose ready is high, because the pins are not looked at.
+  assign wr_ready = in_page | between_ready;
+  assign may_start = between_ready & ~in_page;
+  assign start_possible = |may_start;
+  assign open_possible = |(may_start & ~slot_open);
   assign port_open_pending = port_valid && port_first && port_opening;
   assign pin_opening = |starts_stripe;
 
-  // ready allows for an open at the pin and one in the port register
   always_comb begin
-    if (pin_opening) begin
+    if (open_possible) begin
       entries_ok = port_open_pending ? available_ge24 : available_ge16;
     end else begin
       entries_ok = port_open_pending ? available_ge16 : available_ge8;
     end
-    case ({pin_first, port_valid && port_first})
+    case ({start_possible, port_valid && port_first})
       2'b00: queue_ok = queue_count <= 4'(QUEUE_DEPTH - 1);
       2'b11: queue_ok = queue_count <= 4'(QUEUE_DEPTH - 3);
       default: queue_ok = queue_count <= 4'(QUEUE_DEPTH - 2);
     endcase
     for (int s = 0; s < 4; s++) begin
-      ready_next[s] = mid_page_next[s]
-        || (queue_ok && (slot_open_next[s] || (bank_free[s] && !claim_request && entries_ok)));
+      if (in_page[s]) begin
+        between_next[s] = count_last[s] && !page_close[s] && queue_ok;
+      end else begin
+        between_next[s] = queue_ok && (slot_open[s] || (bank_free[s] && !claim_request && entries_ok));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      wr_ready <= 4'd0;
-      rb_ready <= 1'b0;
+      in_page <= 4'd0;
+      between_ready <= 4'd0;
       time_now <= 4'd0;
     end else begin
-      wr_ready <= ready_next;
-      rb_ready <= 1'b1;
+      for (int s = 0; s < 4; s++) begin
+        if (take[s]) begin
+          in_page[s] <= !count_last[s];
+        end
+      end
+      between_ready <= between_next;
       time_now <= time_now + 4'd1;
+    end
+  end
+
+  // read-back ready takes the synchronizer's output rather than the unit's reset copy, so that it
+  // rises in the first cycle after the reset ends
+  always_ff @(posedge clk) begin
+    if (ready_reset) begin
+      rb_ready <= 1'b0;
+    end else begin
+      rb_ready <= 1'b1;
     end
   end
 
@@ -284,14 +309,10 @@ module pfr_ingress (
     if (reset) begin
       reserved <= 9'd0;
       stripe_active <= 4'd0;
-      for (int s = 0; s < 4; s++) begin
-        slot_stripe[s] <= 9'd0;
-      end
     end else begin
       if (data_alloc && port_opening) begin
         reserved <= reserved + {6'd0, port_width};
         stripe_active[port_slot] <= 1'b1;
-        slot_stripe[port_slot] <= alloc_age;
       end else if (alloc_valid && (reserved != 9'd0)) begin
         reserved <= reserved - 9'd1;
       end
@@ -302,6 +323,9 @@ module pfr_ingress (
   end
 
   always_ff @(posedge clk) begin
+    if (data_alloc && port_opening) begin
+      slot_stripe[port_slot] <= alloc_age;
+    end
     if (data_alloc) begin
       close_ppa[port_slot] <= port_desc[63:32];
       close_member[port_slot] <= port_desc[82:80];

@@ -1,6 +1,7 @@
 module pfr_parity (
   input  logic         clk,
   input  logic         reset,
+  input  logic [3:0]   bank_reset,
   input  logic         scan_en,
   input  logic [3:0]   time_now,
 
@@ -111,12 +112,11 @@ module pfr_parity (
   always_ff @(posedge clk) begin
     if (reset) begin
       claim_grant <= 1'b0;
-      claim_bank <= 2'd0;
     end else begin
       claim_grant <= grant_now;
-      if (grant_now) begin
-        claim_bank <= grant_index;
-      end
+    end
+    if (grant_now) begin
+      claim_bank <= grant_index;
     end
   end
 
@@ -174,10 +174,7 @@ module pfr_parity (
     end
 
     always_ff @(posedge clk) begin
-      if (reset) begin
-        ppa[b] <= 32'd0;
-        index[b] <= 8'd0;
-      end else if (parity_valid && (parity_bank == b)) begin
+      if (parity_valid && (parity_bank == b)) begin
         ppa[b] <= parity_ppa;
         index[b] <= parity_index;
       end else if (rebuild_finish && (rebuild_target == b)) begin
@@ -207,7 +204,7 @@ module pfr_parity (
 
     pfr_parity_bank u_bank (
       .clk             (clk),
-      .reset           (reset),
+      .reset           (bank_reset[b]),
       .scan_en         (scan_en),
       .time_now        (time_now),
       .beat_valid      (beat_valid[b]),
@@ -264,11 +261,10 @@ module pfr_parity (
   always_ff @(posedge clk) begin
     if (reset) begin
       writeback_valid <= 1'b0;
-      writeback_time <= 4'd0;
     end else begin
       writeback_valid <= |bank_writeback_valid;
-      writeback_time <= writeback_maximum;
     end
+    writeback_time <= writeback_maximum;
   end
 
 endmodule

@@ -160,11 +160,10 @@ module pfr_parity_bank (
   always_ff @(posedge clk) begin
     if (reset) begin
       writeback_valid <= 1'b0;
-      writeback_time <= 4'd0;
     end else begin
       writeback_valid <= (hold_valid[0] && hold_timed[0]) || (hold_valid[1] && hold_timed[1]);
-      writeback_time <= (hold_valid[1] && hold_timed[1]) ? elapsed[1] : elapsed[0];
     end
+    writeback_time <= (hold_valid[1] && hold_timed[1]) ? elapsed[1] : elapsed[0];
   end
 
   assign busy = (|entry_valid) || (|hold_valid) || read_issue || capture_valid;

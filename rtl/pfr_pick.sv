@@ -82,11 +82,10 @@ module pfr_pick (
   always_ff @(posedge clk) begin
     if (reset) begin
       found <= 1'b0;
-      index <= 8'd0;
     end else begin
       found <= found_next;
-      index <= index_next;
     end
+    index <= index_next;
   end
 
 endmodule

@@ -82,23 +82,27 @@ module pfr_registers (
   always_ff @(posedge clk) begin
     if (reset) begin
       reg_done <= 1'b0;
-      reg_error <= 1'b0;
-      reg_read_data <= 32'd0;
       access_request <= 1'b0;
     end else begin
       reg_done <= 1'b0;
       if (reg_request && !is_bitmap && !is_spare) begin
         reg_done <= 1'b1;
-        reg_error <= !is_core;
-        reg_read_data <= is_core ? core_read_data : 32'd0;
       end else if (reg_request) begin
         access_request <= 1'b1;
       end else if (access_request && access_done) begin
         access_request <= 1'b0;
         reg_done <= 1'b1;
-        reg_error <= 1'b0;
-        reg_read_data <= access_rdata;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reg_request && !is_bitmap && !is_spare) begin
+      reg_error <= !is_core;
+      reg_read_data <= is_core ? core_read_data : 32'd0;
+    end else if (!reg_request && access_request && access_done) begin
+      reg_error <= 1'b0;
+      reg_read_data <= access_rdata;
     end
   end
 

@@ -41,15 +41,10 @@ module pfr_status (
   logic [7:0]  pop_index;
   logic        pop_failed;
 
+  // The port register has no reset, because the slots behind it ignore it while they are in reset.
+  // A status in the first cycle after the synchronizer releases the core is then still taken.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      port_valid <= 8'd0;
-    end else begin
-      port_valid <= st_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    port_valid <= st_valid;
     for (int c = 0; c < 8; c++) begin
       port_failed[c] <= st_status[8*c];
     end
@@ -172,13 +167,14 @@ module pfr_status (
   always_ff @(posedge clk) begin
     if (reset) begin
       apply_valid <= 1'b0;
-      apply_index <= 8'd0;
-      apply_failed <= 1'b0;
     end else begin
       apply_valid <= pop_valid;
-      apply_index <= pop_index;
-      apply_failed <= pop_failed;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    apply_index <= pop_index;
+    apply_failed <= pop_failed;
   end
 
 endmodule

@@ -49,6 +49,17 @@ module pfr_top #(
 );
 
   logic         core_reset;
+  (* keep *) logic reset_ring;
+  (* keep *) logic reset_registers;
+  (* keep *) logic reset_ingress;
+  (* keep *) logic reset_parity;
+  (* keep *) logic [3:0] reset_bank;
+  (* keep *) logic reset_descriptor;
+  (* keep *) logic reset_status;
+  (* keep *) logic reset_walker;
+  (* keep *) logic reset_retire;
+  (* keep *) logic reset_window;
+  (* keep *) logic reset_egress;
 
   // ring and register bus
   logic         reg_request;
@@ -139,6 +150,7 @@ module pfr_top #(
   logic [8:0]   alloc_age;
   logic [8:0]   free_count;
   logic [8:0]   head_age;
+  logic         head_step;
   logic [8:0]   occupancy;
   logic         push_valid;
   logic [2:0]   push_channel;
@@ -222,6 +234,65 @@ module pfr_top #(
     .reset         (core_reset)
   );
 
+  // Each unit and each parity bank takes its own registered copy of the core reset, so that no single
+  // net reaches every reset flop. The keep attributes stop synthesis from merging the copies.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_ring <= core_reset;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_registers <= core_reset;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_ingress <= core_reset;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_parity <= core_reset;
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : bank_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      reset_bank[b] <= core_reset;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_descriptor <= core_reset;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_status <= core_reset;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_walker <= core_reset;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_retire <= core_reset;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_window <= core_reset;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_egress <= core_reset;
+  end
+
   pfr_ring u_ring (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
@@ -230,7 +301,7 @@ module pfr_top #(
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
     .clk            (clk),
-    .core_reset     (core_reset),
+    .core_reset     (reset_ring),
     .reg_request    (reg_request),
     .reg_write      (reg_write),
     .reg_address    (reg_address),
@@ -242,7 +313,7 @@ module pfr_top #(
 
   pfr_registers u_registers (
     .clk                 (clk),
-    .reset               (core_reset),
+    .reset               (reset_registers),
     .reg_request         (reg_request),
     .reg_write           (reg_write),
     .reg_address         (reg_address),
@@ -274,7 +345,8 @@ module pfr_top #(
 
   pfr_ingress u_ingress (
     .clk              (clk),
-    .reset            (core_reset),
+    .reset            (reset_ingress),
+    .ready_reset      (core_reset),
     .wr_valid         (wr_valid),
     .wr_ready         (wr_ready),
     .wr_data          (wr_data),
@@ -340,7 +412,8 @@ module pfr_top #(
 
   pfr_parity u_parity (
     .clk                (clk),
-    .reset              (core_reset),
+    .reset              (reset_parity),
+    .bank_reset         (reset_bank),
     .scan_en            (scan_en),
     .time_now           (time_now),
     .stream_valid       (stream_valid),
@@ -389,7 +462,7 @@ module pfr_top #(
 
   pfr_descriptor u_descriptor (
     .clk                      (clk),
-    .reset                    (core_reset),
+    .reset                    (reset_descriptor),
     .alloc_valid              (alloc_valid),
     .alloc_parity             (alloc_parity),
     .alloc_lpn                (alloc_lpn),
@@ -405,6 +478,7 @@ module pfr_top #(
     .alloc_age                (alloc_age),
     .free_count               (free_count),
     .head_age                 (head_age),
+    .head_step                (head_step),
     .occupancy                (occupancy),
     .stripe_active            (stripe_active),
     .status_valid             (apply_valid),
@@ -456,7 +530,7 @@ module pfr_top #(
 
   pfr_status u_status (
     .clk          (clk),
-    .reset        (core_reset),
+    .reset        (reset_status),
     .st_valid     (st_valid),
     .st_status    (st_status),
     .push_valid   (push_valid),
@@ -470,7 +544,7 @@ module pfr_top #(
 
   pfr_walker u_walker (
     .clk                      (clk),
-    .reset                    (core_reset),
+    .reset                    (reset_walker),
     .scan_en                  (scan_en),
     .fail_valid               (fail_valid),
     .fail_index               (fail_index),
@@ -546,7 +620,7 @@ module pfr_top #(
 
   pfr_retire u_retire (
     .clk            (clk),
-    .reset          (core_reset),
+    .reset          (reset_retire),
     .retire_request (retire_request),
     .retire_die     (retire_die),
     .retire_block   (retire_block),
@@ -567,7 +641,7 @@ module pfr_top #(
     .DEPTH (WINDOW_DEPTH)
   ) u_window (
     .clk             (clk),
-    .reset           (core_reset),
+    .reset           (reset_window),
     .scan_en         (scan_en),
     .update_valid    (update_valid),
     .update_kind     (update_kind),
@@ -579,6 +653,7 @@ module pfr_top #(
     .update_done     (update_done),
     .update_rejected (update_rejected),
     .head_age        (head_age),
+    .head_step       (head_step),
     .map_valid       (map_valid),
     .map_kind        (map_kind),
     .map_data        (map_data),
@@ -588,7 +663,7 @@ module pfr_top #(
 
   pfr_egress u_egress (
     .clk                (clk),
-    .reset              (core_reset),
+    .reset              (reset_egress),
     .egr_valid          (egr_valid),
     .egr_data           (egr_data),
     .egr_channel        (egr_channel),

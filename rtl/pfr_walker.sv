@@ -86,6 +86,7 @@ module pfr_walker (
 
   localparam logic [3:0] FREE = 4'd0;
   localparam logic [3:0] WAITING = 4'd1;
+  localparam logic [3:0] DROPPING = 4'd2;
   localparam logic [3:0] PASSED = 4'd3;
   localparam logic [3:0] FAILED = 4'd4;
   localparam logic [3:0] LOST = 4'd5;
@@ -134,7 +135,13 @@ module pfr_walker (
     R_RELOCATE,
     R_FINISH,
     R_ABORT,
-    R_RETREAT
+    R_RETREAT,
+    D_READ,
+    D_READ_WAIT,
+    D_PAIR,
+    D_PAIR_QUERY,
+    D_PAIR_ACT,
+    D_FREE
   } walker_state_t;
 
   walker_state_t state;
@@ -167,6 +174,7 @@ module pfr_walker (
 
   // group walk
   logic [5:0]    group_tag;
+  logic          single;
   logic          spare_ok;
   logic [9:0]    spare_block;
   logic [7:0]    page_index;
@@ -240,7 +248,8 @@ module pfr_walker (
   logic          rebuild_arrived;
 
   // failure queue
-  assign queue_pop = (state == G_QUERY) && (delay == 2'd0) && (query_group_ready || !query_group_active);
+  assign queue_pop = (state == G_QUERY) && (delay == 2'd0)
+    && (query_rebuilt || query_group_ready || !query_group_active);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -272,7 +281,7 @@ module pfr_walker (
     case (state)
       G_SCAN: probe_hit = (query_tag == group_tag) && !query_rebuilt
         && ((query_state == FAILED) || (query_state == PASSED));
-      L_SCAN: probe_hit = query_state == LOST;
+      L_SCAN: probe_hit = (query_state == LOST) || (query_state == DROPPING);
       default: probe_hit = 1'b0;
     endcase
   end
@@ -368,7 +377,8 @@ module pfr_walker (
   end
 
   // walker datapath on a gated clock
-  assign capture = walker_mem_rvalid && ((state == P_READ_WAIT) || (state == L_READ_WAIT) || (state == R_READ_WAIT));
+  assign capture = walker_mem_rvalid && ((state == P_READ_WAIT) || (state == L_READ_WAIT)
+    || (state == R_READ_WAIT) || (state == D_READ_WAIT));
   assign gate_enable = reset || capture || record_insert;
 
   pfr_clock_gate u_clock_gate (
@@ -530,7 +540,7 @@ module pfr_walker (
       error_read_error <= 1'b0;
       error_unrecoverable <= 1'b0;
       spare_ok <= 1'b0;
-      spare_block <= 10'd0;
+      single <= 1'b0;
     end else begin
       walker_state_valid <= 1'b0;
       walker_set_rebuilt <= 1'b0;
@@ -597,7 +607,14 @@ module pfr_walker (
         // failed group: retire its block, then walk its pages
         G_QUERY: begin
           if (delay == 2'd0) begin
-            if (!query_group_active) begin
+            single <= query_rebuilt;
+            if (query_rebuilt) begin
+              page_index <= query_index;
+              walker_mem_index <= query_index;
+              walker_mem_request <= query_state == FAILED;
+              walker_mem_write <= 1'b0;
+              state <= (query_state == FAILED) ? G_READ : IDLE;
+            end else if (!query_group_active) begin
               state <= IDLE;
             end else if (query_group_ready) begin
               group_tag <= query_tag;
@@ -635,14 +652,22 @@ module pfr_walker (
           end
         end
         G_START: begin
-          walker_group_valid <= 1'b1;
-          walker_group_op <= GROUP_START;
-          walker_group_tag <= group_tag;
-          scan_base <= 8'd0;
-          scan_offset <= 9'd0;
-          scan_limit <= 9'd256;
-          scan_run <= 1'b1;
-          state <= G_SCAN;
+          if (single) begin
+            query_index <= page_index;
+            delay <= 2'd3;
+            scan_offset <= 9'd0;
+            scan_limit <= 9'd0;
+            state <= P_QUERY;
+          end else begin
+            walker_group_valid <= 1'b1;
+            walker_group_op <= GROUP_START;
+            walker_group_tag <= group_tag;
+            scan_base <= 8'd0;
+            scan_offset <= 9'd0;
+            scan_limit <= 9'd256;
+            scan_run <= 1'b1;
+            state <= G_SCAN;
+          end
         end
         G_SCAN: begin
           if (probe_valid[1] && probe_hit) begin
@@ -684,10 +709,10 @@ module pfr_walker (
           if (!spare_ok) begin
             walker_state_valid <= 1'b1;
             walker_state_index <= page_index;
-            walker_state_value <= page_parity ? FREE : RELEASING;
-            walker_set_stale <= !page_parity;
+            walker_state_value <= (page_parity || single) ? FREE : RELEASING;
+            walker_set_stale <= !page_parity && !single;
             state <= P_DISTURB;
-          end else if (page_parity) begin
+          end else if (page_parity || single) begin
             walker_state_valid <= 1'b1;
             walker_state_index <= page_index;
             walker_state_value <= LOST;
@@ -747,11 +772,11 @@ module pfr_walker (
         P_DISTURB_ACT: begin
           scan_run <= scan_offset != scan_limit;
           state <= G_SCAN;
-          if (!query_in_table || query_rebuilt) begin
+          if (!query_in_table) begin
             state <= G_SCAN;
-          end else if ((query_state == WAITING)
-                       || (query_state == PASSED) || (query_state == FAILED)) begin
-            if (query_tag != group_tag) begin
+          end else if (!query_rebuilt && ((query_state == WAITING)
+                       || (query_state == PASSED) || (query_state == FAILED))) begin
+            if ((query_tag != group_tag) || single) begin
               walker_fail_index <= query_index;
               walker_fail_valid <= 1'b1;
               scan_run <= 1'b0;
@@ -777,7 +802,7 @@ module pfr_walker (
           end
         end
         G_END: begin
-          walker_group_valid <= 1'b1;
+          walker_group_valid <= !single;
           walker_group_op <= spare_ok ? GROUP_END : GROUP_DROP;
           walker_group_tag <= group_tag;
           state <= IDLE;
@@ -790,7 +815,15 @@ module pfr_walker (
             scan_offset <= probe_offset[1] + 9'd1;
             page_index <= probe_index;
             page_stripe <= query_stripe;
-            state <= L_CHECK;
+            page_age <= query_age;
+            if (query_state == DROPPING) begin
+              walker_mem_index <= probe_index;
+              walker_mem_request <= 1'b1;
+              walker_mem_write <= 1'b0;
+              state <= D_READ;
+            end else begin
+              state <= L_CHECK;
+            end
           end else if (scan_done) begin
             state <= IDLE;
           end
@@ -813,11 +846,11 @@ module pfr_walker (
             if ((query_state == WAITING) || (query_state == FAILED)) begin
               check_pending <= 1'b1;
             end
-            if (query_state == LOST) begin
+            if ((query_state == LOST) || (query_state == DROPPING)) begin
               check_lost <= 1'b1;
-              walker_state_valid <= 1'b1;
+              walker_state_valid <= query_state == LOST;
               walker_state_index <= probe_index;
-              walker_state_value <= FREE;
+              walker_state_value <= DROPPING;
             end
           end
           if (scan_done && !walker_state_valid) begin
@@ -825,7 +858,7 @@ module pfr_walker (
               error_unrecoverable <= 1'b1;
               walker_state_valid <= 1'b1;
               walker_state_index <= page_index;
-              walker_state_value <= FREE;
+              walker_state_value <= DROPPING;
               state <= IDLE;
             end else if (stripe_open || check_pending || (sequence_reads[sequence_number] != 4'd0)) begin
               scan_base <= lost_resume_base;
@@ -906,11 +939,11 @@ module pfr_walker (
             if ((query_state == WAITING) || (query_state == FAILED)) begin
               check_pending <= 1'b1;
             end
-            if (query_state == LOST) begin
+            if ((query_state == LOST) || (query_state == DROPPING)) begin
               check_lost <= 1'b1;
-              walker_state_valid <= 1'b1;
+              walker_state_valid <= query_state == LOST;
               walker_state_index <= probe_index;
-              walker_state_value <= FREE;
+              walker_state_value <= DROPPING;
             end
           end
           if (scan_done && !walker_state_valid) begin
@@ -989,7 +1022,7 @@ module pfr_walker (
           rebuild_target <= bank;
           walker_state_valid <= 1'b1;
           walker_state_index <= page_index;
-          walker_state_value <= FREE;
+          walker_state_value <= DROPPING;
           rebuild_active <= 1'b0;
           sequence_number <= sequence_number + 3'd1;
           state <= IDLE;
@@ -1001,6 +1034,45 @@ module pfr_walker (
           rebuild_target <= bank;
           rebuild_active <= 1'b0;
           sequence_number <= sequence_number + 3'd1;
+          state <= IDLE;
+        end
+
+        // an abandoned page leaves the table, and with it the exposure of the lower page it pairs with
+        D_READ: begin
+          if (walker_mem_grant) begin
+            walker_mem_request <= 1'b0;
+            state <= D_READ_WAIT;
+          end
+        end
+        D_READ_WAIT: begin
+          if (walker_mem_rvalid) begin
+            state <= D_PAIR;
+          end
+        end
+        D_PAIR: begin
+          if ((page_pair != 8'd0) && (page_pair <= 8'd192) && ({1'b0, page_pair} <= 9'(page_age - head_age))) begin
+            query_index <= page_index - page_pair;
+            delay <= 2'd3;
+            state <= D_PAIR_QUERY;
+          end else begin
+            state <= D_FREE;
+          end
+        end
+        D_PAIR_QUERY: begin
+          if (delay == 2'd0) begin
+            state <= D_PAIR_ACT;
+          end
+        end
+        D_PAIR_ACT: begin
+          walker_state_valid <= query_in_table && (query_state == EXPOSED);
+          walker_state_index <= query_index;
+          walker_state_value <= FREE;
+          state <= D_FREE;
+        end
+        D_FREE: begin
+          walker_state_valid <= 1'b1;
+          walker_state_index <= page_index;
+          walker_state_value <= FREE;
           state <= IDLE;
         end
         default: state <= IDLE;

@@ -15,6 +15,7 @@ module pfr_window #(
   output logic        update_done,
   output logic        update_rejected,
   input  logic [8:0]  head_age,
+  input  logic        head_step,
 
   output logic        map_valid,
   output logic [1:0]  map_kind,
@@ -37,6 +38,10 @@ module pfr_window #(
   logic [DEPTH-1:0] entry_match;
   logic [DEPTH-1:0] entry_retire;
   logic [DEPTH-1:0] entry_free_first;
+  logic [DEPTH-1:0] entry_write;
+  logic [DEPTH-1:0] entry_younger;
+  logic [DEPTH-1:0] entry_younger_next;
+  logic [8:0]       entry_age_next [DEPTH];
   logic [8:0]       entry_newer [DEPTH];
   logic [8:0]       entry_behind [DEPTH];
 
@@ -49,6 +54,9 @@ module pfr_window #(
   logic [8:0]  compare_age;
   logic        superseded;
   logic        is_head;
+  logic        is_head_next;
+  logic [8:0]  compare_age_next;
+  logic [8:0]  head_next;
   logic        window_full;
   logic        dropped;
   logic        advance;
@@ -59,10 +67,13 @@ module pfr_window #(
   logic [1:0]  out_kind;
   logic [63:0] out_data;
 
-  // two-entry queue in front of the map port
-  logic [1:0]  queue_count;
-  logic [1:0]  queue_kind;
-  logic [63:0] queue_data;
+  // two-entry output stage of the map port
+  logic [1:0]  port_valid;
+  logic [1:0]  port_kind [2];
+  logic [63:0] port_data [2];
+  logic        port_write;
+  logic        port_read;
+  logic        port_publish;
   logic        queue_room;
   logic        port_take;
 
@@ -93,16 +104,13 @@ module pfr_window #(
     end
   end
 
-  // one-cycle compare against every valid entry
+  // The age half of the compare is worked out a cycle ahead, against the ages that the compare
+  // stage and the entries will hold, so that only the LPN compare lies before the insert.
+  assign compare_age_next = enter ? update_age : compare_age;
+  assign head_next = head_age + {8'd0, head_step};
+  assign is_head_next = (compare_age_next == head_next) || (9'(compare_age_next - head_next) >= 9'd256);
 
   always_comb begin
-    for (int k = 0; k < DEPTH; k++) begin
-      entry_newer[k] = entry_age[k] - compare_age;
-      entry_behind[k] = head_age - entry_age[k];
-      entry_match[k] = entry_valid[k] && (entry_lpn[k] == compare_lpn)
-        && (entry_age[k] != compare_age) && !entry_newer[k][8];
-      entry_retire[k] = entry_valid[k] && (entry_age[k] != head_age) && !entry_behind[k][8];
-    end
     entry_free_first = '0;
     for (int k = DEPTH - 1; k >= 0; k--) begin
       if (!entry_valid[k]) begin
@@ -110,13 +118,32 @@ module pfr_window #(
         entry_free_first[k] = 1'b1;
       end
     end
+    for (int k = 0; k < DEPTH; k++) begin
+      entry_write[k] = compare_valid && entry_free_first[k];
+      entry_age_next[k] = entry_write[k] ? compare_age : entry_age[k];
+      entry_newer[k] = entry_age_next[k] - compare_age_next;
+      entry_younger_next[k] = (entry_age_next[k] != compare_age_next) && !entry_newer[k][8];
+      entry_behind[k] = head_age - entry_age[k];
+      entry_retire[k] = entry_valid[k] && (entry_age[k] != head_age) && !entry_behind[k][8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_younger <= entry_younger_next;
+    is_head <= is_head_next;
+  end
+
+  // one-cycle LPN compare against every valid entry
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      entry_match[k] = entry_valid[k] && entry_younger[k] && (entry_lpn[k] == compare_lpn);
+    end
   end
 
   assign superseded = |entry_match;
-  assign is_head = (compare_age == head_age) || (9'(compare_age - head_age) >= 9'd256);
   assign window_full = &entry_valid;
   assign dropped = superseded && (compare_kind == KIND_REDIRECTED);
-  assign queue_room = queue_count != 2'd2;
+  assign queue_room = !port_valid[port_write];
   assign advance = compare_valid && (is_head || !window_full) && (dropped || queue_room);
   assign insert = advance && !superseded && (compare_kind != KIND_STALE) && !is_head;
 
@@ -143,8 +170,9 @@ module pfr_window #(
     end
   end
 
-  // window entries: an entry leaves once the head is younger than it
-  assign gate_enable = reset || insert;
+  // Window entries: an entry leaves once the head is younger than it. The compare stage is written
+  // into the first free entry every cycle, and only the valid bit waits for the compare's result.
+  assign gate_enable = reset || compare_valid;
 
   pfr_clock_gate u_clock_gate (
     .clk         (clk),
@@ -169,7 +197,7 @@ module pfr_window #(
 
   always_ff @(posedge gated_clk) begin
     for (int k = 0; k < DEPTH; k++) begin
-      if (insert && entry_free_first[k]) begin
+      if (entry_write[k]) begin
         entry_lpn[k] <= compare_lpn;
         entry_age[k] <= compare_age;
       end
@@ -184,32 +212,49 @@ module pfr_window #(
     end
   end
 
-  // map port
+  // Map port: the free entry takes the compare stage's output every cycle, and map_ready moves only the
+  // entry valids and the read pointer.
+  assign port_publish = advance && !dropped;
   assign port_take = map_valid && map_ready;
+  assign map_valid = port_valid[port_read];
+  assign map_kind = port_kind[port_read];
+  assign map_data = port_data[port_read];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      queue_count <= 2'd0;
-      map_valid <= 1'b0;
+      port_valid <= 2'd0;
+      port_write <= 1'b0;
+      port_read <= 1'b0;
     end else begin
-      queue_count <= queue_count + {1'b0, advance && !dropped} - {1'b0, port_take};
-      map_valid <= (queue_count + {1'b0, advance && !dropped} - {1'b0, port_take}) != 2'd0;
+      for (int k = 0; k < 2; k++) begin
+        if (port_publish && (port_write == k[0])) begin
+          port_valid[k] <= 1'b1;
+        end else if (port_take && (port_read == k[0])) begin
+          port_valid[k] <= 1'b0;
+        end
+      end
+      if (port_publish) begin
+        port_write <= !port_write;
+      end
+      if (port_take) begin
+        port_read <= !port_read;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if ((queue_count == 2'd0) || ((queue_count == 2'd1) && port_take)) begin
-      if (advance && !dropped) begin
-        map_kind <= out_kind;
-        map_data <= out_data;
+  for (genvar k = 0; k < 2; k++) begin : port_entry
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        port_kind[k] <= KIND_NORMAL;
+      end else if (compare_valid && queue_room && (port_write == 1'(k))) begin
+        port_kind[k] <= out_kind;
       end
-    end else if (port_take) begin
-      map_kind <= queue_kind;
-      map_data <= queue_data;
     end
-    if (advance && !dropped && (((queue_count == 2'd1) && !port_take) || ((queue_count == 2'd2) && port_take))) begin
-      queue_kind <= out_kind;
-      queue_data <= out_data;
+
+    always_ff @(posedge clk) begin
+      if (compare_valid && queue_room && (port_write == 1'(k))) begin
+        port_data[k] <= out_data;
+      end
     end
   end
 
