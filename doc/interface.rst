@@ -9,7 +9,8 @@ clocking are in *PFR engine plan*.
 Clocks and ports
 ----------------
 
-Every data port is registered inside the block. No output depends combinationally on an input.
+Every data port is registered inside the block. An output comes from flops through at most one
+multiplexer or OR gate, and no output depends combinationally on an input.
 
 .. list-table::
    :header-rows: 1
@@ -287,8 +288,8 @@ A page crosses the ingress as 512 consecutive accepted beats of one stripe slot.
 ``k`` of the page (0 to 511) is row ``k/2`` of the page, bits 255:0 for even ``k`` and bits 511:256
 for odd ``k``.
 
-A beat is accepted when ``wr_valid`` and ``wr_ready[wr_stripe]`` are both high. ``wr_ready`` is a
-register, so each ready bit is decided a cycle ahead and allows for a beat in the current cycle.
+A beat is accepted when ``wr_valid`` and ``wr_ready[wr_stripe]`` are both high. Each ready bit is
+decided from registers a cycle ahead, never from the pins, and allows for a beat in the current cycle.
 Within a page, the ready of the page's stripe slot stays high, so a page never stalls once it has
 started. ``wr_ready[s]`` is high between pages when all of these hold:
 
@@ -623,8 +624,9 @@ two-stage synchronizer, with address and data held stable. Each reset is also sy
 other domain and clears that domain's half of the handshake. A core reset during a ring access
 completes the access with an error response, and a ring reset abandons it without a response. The
 core may already have performed an abandoned access once. Neither reset replays an access or performs
-one twice. A reset ends when its synchronizer releases the domain, two cycles of the domain's clock
-after the pin rises. The first access after either reset ends is served normally.
+one twice. A reset ends when its domain leaves it, at most three ``clk`` cycles after ``rst_n`` rises
+(two synchronizer stages and the units' own reset copies) and two ``ring_clk`` cycles after
+``ring_rst_n`` rises. The first access after either reset ends is served normally.
 
 ``rst_n`` is shared with the sequencers' egress and status logic and the decoder's read-back queue, so
 a core reset clears both sides of those interfaces together.
