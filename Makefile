@@ -17,7 +17,7 @@ STAGE = $(OPENROAD) -no_init -no_splash -exit -threads 8
 export BUILD
 export FLOW_HOME
 
-.PHONY: synth floorplan pdn place cts route eco final clock-checks views signoff check-floorplan early function model ci clean FORCE
+.PHONY: synth floorplan pdn place cts route eco final clock-checks views own-checks signoff check-floorplan early function model ci clean FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
 pdn: $(BUILD)/2_2_pdn.odb
@@ -63,9 +63,9 @@ check-floorplan: $(BUILD)/3_place.odb
 early: $(BUILD)/3_place.odb
 	signoff run signoff/pfr.toml --early $< --out build/signoff/early
 
-# testbench, design file and lock on the sources alone
+# testbench, mutants, design file and lock on the sources alone
 function:
-	signoff run signoff/pfr.toml --only lock,design,bench --out build/signoff/function
+	signoff run signoff/pfr.toml --only lock,design,bench,mutants --out build/signoff/function
 
 # Murphi models, outside CI
 model:
@@ -108,12 +108,18 @@ clock-checks: $(BUILD)/6_final.gds
 	  TABLE=$(BUILD)/macro_clock_$$corner.tsv $(STAGE) scripts/macro_clock_table.tcl || exit 1; done
 
 # hand-off views, each timing view in a session of its own
-views: $(BUILD)/6_final.gds
+views: $(BUILD)/6_final.gds clock-checks
 	CORNER=ss $(STAGE) flow/views.tcl 2>&1 | tee $(BUILD)/views_ss.log
 	CORNER=ff $(STAGE) flow/views.tcl 2>&1 | tee $(BUILD)/views_ff.log
+	cp $(BUILD)/macro_clock_ss.tsv $(BUILD)/macro_clock_ff.tsv $(BUILD)/views/
 
 # every result from a clean checkout: layout, sign-off and the project's own checks
-signoff: $(BUILD)/6_final.gds clock-checks views
+# the project's own checks on the final netlist
+own-checks: $(BUILD)/6_final.gds check-floorplan
+	python3 scripts/shift_sim.py --netlist $(BUILD)/6_final.v --chains $(BUILD)/3_scan_chains.txt
+	python3 scripts/xcheck_reset.py --netlist $(BUILD)/6_final.v
+
+signoff: views own-checks
 	signoff run signoff/pfr.toml --out build/signoff/pfr
 
 clean:

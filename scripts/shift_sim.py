@@ -18,8 +18,8 @@ def fail(message):
 
 
 parser = argparse.ArgumentParser(description=__doc__)
-parser.add_argument("--netlist", default="build/pfr/final.v")
-parser.add_argument("--chains", default="build/pfr/scan_chains.json", help="stitching record")
+parser.add_argument("--netlist", default="build/pfr/6_final.v")
+parser.add_argument("--chains", default="build/pfr/3_scan_chains.txt", help="stitching record")
 parser.add_argument("--top", default="pfr_top")
 parser.add_argument("--expect-chains", type=int, default=16)
 parser.add_argument("--scan-enable", default="scan_en")
@@ -31,8 +31,18 @@ for path in (arguments.netlist, arguments.chains):
     if not os.path.exists(path):
         fail("missing %s" % path)
 netlist = open(arguments.netlist).read()
-record = json.load(open(arguments.chains))
-chains = record.get("chains")
+# the flow's record has a line a chain: chain INDEX CLOCK LENGTH CELL...
+if arguments.chains.endswith(".json"):
+    chains = json.load(open(arguments.chains)).get("chains")
+else:
+    chains = []
+    for line in open(arguments.chains):
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] != "chain" or len(fields) < 4 or int(fields[3]) != len(fields) - 4:
+            fail("unparsed line in %s: %s" % (arguments.chains, line.strip()[:80]))
+        chains.append({"index": int(fields[1]), "clock": fields[2], "cells": fields[4:]})
 if not chains or len(chains) != arguments.expect_chains:
     fail("the stitching record has %d chains, expected %d" % (len(chains or []), arguments.expect_chains))
 
