@@ -45,7 +45,7 @@ First review
      - serious
      - The parity page gets a descriptor on the closing page's last beat. Pages join their channel's
        issue order when their command beat leaves the egress.
-     - ``+test=failure``
+     - ``+test=backpressure``
    * - R5
      - An update that the window drops never returns its DRAM buffer, one leak for each overwrite.
      - serious
@@ -77,14 +77,14 @@ First review
      - serious
      - The bank rule of R2. The write path issues a pairing program within 192 allocations, and a
        full table frees such a head and flags it.
-     - protocol model deadlock check, ``+test=pairing``
+     - protocol model deadlock check, ``+test=abandon``
    * - R10
      - Rebuilding a disturbed parity page in its own bank programs zeros and sends a map update for
        a page with no LPN.
      - serious
      - Every rebuild starts from an empty bank and XORs the other pages of the stripe. Parity pages
        send no map update.
-     - protocol model data check, ``+test=rebuild``
+     - protocol model data check, ``+test=recovery``
    * - R11
      - Clock gates closed during reset left gated registers, such as the window valid bits, unreset.
      - minor
@@ -145,21 +145,21 @@ specification.
      - serious
      - An exposed head is freed only if its pairing page has not been allocated. Otherwise the
        ingress stays stalled.
-     - ``+test=pairing``
+     - ``+test=abandon``
    * - 2
      - A rebuild reads a stripe member whose program has just failed, or a page that the decoder
        cannot correct, and programs and maps the XOR as good data.
      - serious
      - A rebuild waits until every other page of its stripe has passed. ``rb_error`` on the last
        beat abandons the rebuild.
-     - ``+test=rebuild``
+     - ``+test=errors``, ``+test=stripe``
    * - 3
      - After a retirement only some pages of the block move, but a block remap sends rebuild reads
        of the unmoved pages to the spare block, where they were never written.
      - serious
      - Relocations are recorded by page in a table of 16 entries. Pages without a record are read
        at their original address.
-     - ``+test=rebuild``
+     - ``+test=recovery``, ``+test=stripe``
    * - 4
      - A rebuilt page's redirected update is superseded by a younger write and turned into a stale
        update, which returns a buffer already returned at release and now in use by another page.
@@ -173,7 +173,7 @@ specification.
      - serious
      - A stripe opens only when entries for all its members and its parity page can be reserved,
        beyond those reserved for the other open stripes.
-     - ``+test=rebuild``
+     - ``+test=abandon``
    * - 6
      - A ring reset returns a changed stripe geometry to its default under traffic, and a later
        rebuild reads the wrong pages.
@@ -204,13 +204,13 @@ the same way, by reading and arithmetic only.
      - serious
      - The walker never waits for a record. A page relocated without one leaves its stripe age in
        an overflow register, and rebuilds near that age are abandoned as unrecoverable.
-     - ``+test=rebuild``
+     - ``+test=relocation``
    * - C2
      - Free entries were counted as a number, but the table is a ring indexed by age. An old
        exposed head with free entries behind it lets stripes open into indices that are in use.
      - serious
      - Room is 256 minus the distance from the head to the next age.
-     - ``+test=pairing``
+     - ``+test=abandon``
    * - C3
      - An exposed head's pairing page is allocated but the rest of its group is not, and the table
        lacks room for the stripe that would carry it. Neither the pair nor the full-table rule can
@@ -218,28 +218,28 @@ the same way, by reading and arithmetic only.
      - serious
      - The write path must allocate the pairing page's whole group within 192 allocations of the
        lower page, which leaves room to open its stripes.
-     - ``+test=pairing``
+     - ``+test=abandon``
    * - C4
      - A rebuild waits for a stripe-mate to pass, while the stripe-mate's failed group waits behind
        it in the walker's queue.
      - serious
      - Lost pages wait in the table. The walker goes on with failed groups and starts the oldest
        lost page whose conditions hold between them.
-     - ``+test=rebuild``, protocol model
+     - ``+test=stripe``, protocol model
    * - C5
      - An abandoned rebuild's read returns late and matches a later rebuild's tag, which then
        programs wrong data.
      - serious
      - A read sequence is used again only after all its reads are answered. Every read must be
        answered exactly once.
-     - ``+test=failure``
+     - ``+test=errors``
    * - C6
      - A relocated page fails again. The block to retire was not stated, and its record still
        pointed at the failed copy.
      - serious
      - The block of the current PPA is retired. Records are keyed by the original address and
        their target is overwritten on each move.
-     - ``+test=rebuild``
+     - ``+test=stripe``
    * - C7
      - The rule for dropping a relocation record was ambiguous in 9-bit age arithmetic when the
        head jumps.

@@ -619,22 +619,30 @@ twelve runs, selected by plusargs, which take under 40 seconds together.
      - ``wr_valid`` held high for at least 16,384 cycles, every bank opened, closed and reused at
        least twice, with a status latency longer than one stripe
    * - ``+test=backpressure``
-     - ``egr_ready`` and ``map_ready`` stalls, and one bank busy while the other stripes stream
-   * - ``+test=failure``
-     - program failures, reissue and block retirement, parity programs interleaved on one channel
-   * - ``+test=rebuild``
-     - rebuilds of data and parity pages, relocated pages, ``rb_error`` and read-back time-out
+     - stalls on every port, one bank busy while the other stripes stream, parity programs
+       interleaved on one channel with one failing
+   * - ``+test=recovery``
+     - reissue, retirement, rebuilds of data and parity pages, a page read in a retired block that
+       was not relocated, and every group tag
+   * - ``+test=errors``
+     - no spare block, ``rb_error``, read-back time-out, two lost pages in one stripe, late reads
    * - ``+test=window``
      - updates to one LPN out of age order under ``map_ready`` stalls, and the return of each buffer
        once
-   * - ``+test=pairing``
-     - late and missing pairing pages and the full-table rule
    * - ``+test=ring``
      - all registers, packets for other nodes, and ring accesses to the bitmap during a retirement
    * - ``+test=core_reset``
      - ``rst_n`` alone in mid-traffic, and an access in the first cycle after it ends
    * - ``+test=ring_reset``
      - ``ring_rst_n`` alone in mid-traffic, and an access in the first cycle after it ends
+   * - ``+test=abandon``
+     - missing pairing pages and the full-table rule, ring room with an old exposed head
+   * - ``+test=relocation``
+     - a full relocation table while the head's group fails
+   * - ``+test=stripe``
+     - rebuilds that wait for, or restart after, failures of their stripe-mates
+   * - ``+test=order``
+     - the head's update past a full window, and the order of waiting updates
 
 The workload prints ``FIGURE sustained_beats_pct``, 100 times the beats accepted over the cycles,
 which must be 100, and ``FIGURE parity_writeback_max_cycles``, which must be 8 or less.
