@@ -39,8 +39,11 @@ $(BUILD)/floorplan.key: $(BUILD)/synth.key FORCE
 $(BUILD)/pdn.key: $(BUILD)/floorplan.key FORCE
 	$(call stage_key,$< flow/pdn.tcl)
 
-$(BUILD)/place.key: $(BUILD)/pdn.key FORCE
-	$(call stage_key,$< flow/common.tcl flow/place.tcl flow/pins.tcl flow/scan.tcl constraints/pfr_func.sdc constraints/pfr_shift.sdc)
+$(BUILD)/global.key: $(BUILD)/pdn.key FORCE
+	$(call stage_key,$< flow/common.tcl flow/global_place.tcl flow/pins.tcl flow/scan.tcl constraints/pfr_func.sdc)
+
+$(BUILD)/place.key: $(BUILD)/global.key FORCE
+	$(call stage_key,$< flow/common.tcl flow/place.tcl constraints/pfr_func.sdc constraints/pfr_shift.sdc)
 
 $(BUILD)/1_synth.v: $(BUILD)/synth.key
 	rm -rf $(ORFS_WORK)
@@ -54,7 +57,10 @@ $(BUILD)/2_1_floorplan.odb: $(BUILD)/floorplan.key $(BUILD)/1_synth.v
 $(BUILD)/2_2_pdn.odb: $(BUILD)/pdn.key $(BUILD)/2_1_floorplan.odb
 	$(STAGE) flow/pdn.tcl 2>&1 | tee $(BUILD)/2_2_pdn.log
 
-$(BUILD)/3_place.odb: $(BUILD)/place.key $(BUILD)/2_2_pdn.odb
+$(BUILD)/3_1_global.odb: $(BUILD)/global.key $(BUILD)/2_2_pdn.odb
+	$(STAGE) flow/global_place.tcl 2>&1 | tee $(BUILD)/3_1_global.log
+
+$(BUILD)/3_place.odb: $(BUILD)/place.key $(BUILD)/3_1_global.odb
 	$(STAGE) flow/place.tcl 2>&1 | tee $(BUILD)/3_place.log
 
 check-floorplan: $(BUILD)/3_place.odb

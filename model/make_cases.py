@@ -184,7 +184,7 @@ class Case:
 
     def stripe(self, slot, die0, width, block, offset, lpns=None, lower=None, group_with=None,
                gap=0, pins=None, parity_lower=None, victim=False, emit=True, partners=None,
-               redirect=None, tag=None, parity_tag=None, group_size=0, phase=0):
+               redirect=None, tag=None, parity_tag=None, group_size=0, parity_group_size=None, phase=0):
         """A stripe of ``width`` data pages and its parity page, sent member after member."""
         stripe = Stripe(slot, die0, width, block, offset)
         lower_flag = (offset % 2 == 0) if lower is None else lower
@@ -231,7 +231,7 @@ class Case:
             group_with.members[-1].parity_group_size = 1
         elif parity_tag is not None:
             parity.group = parity_tag
-            parity.group_size = group_size
+            parity.group_size = group_size if parity_group_size is None else parity_group_size
         else:
             parity.group = self.group()
         parity.victim = victim
@@ -244,13 +244,19 @@ class Case:
     def emit_interleaved(self, stripes):
         """Sends the pages of several stripes alternately, one whole page at a time."""
         longest = max(len(s.members) for s in stripes)
+        order = []
         for member in range(longest):
             for stripe in stripes:
                 if member < len(stripe.members):
-                    page = stripe.members[member]
-                    self.items.append(("page", page))
-                    self.segments[self.segment].append(page)
-                    self.allocations += 2 if page.close else 1
+                    order.append(stripe.members[member])
+        self.emit(order)
+
+    def emit(self, pages):
+        """Sends pages of stripes built with emit=False, in the given order."""
+        for page in pages:
+            self.items.append(("page", page))
+            self.segments[self.segment].append(page)
+            self.allocations += 2 if page.close else 1
 
     # model and output
 

@@ -349,6 +349,7 @@ class Engine:
                     walks.append(lower_group)
             elif lower.state == "exposed":
                 lower.state = "lost"
+                lower.rebuild_done = False
                 lower.spare_block = spare
         for page in group:
             if (page.parity or page.rebuilt) and page.state == "failed":

@@ -34,3 +34,32 @@ def build(case):
     later = case.stripe(1, 1, 2, 12, 3)
     case.fail(later.members[0].ppa)
     case.wait(WAIT_QUIET)
+
+    # every group tag once on a parity page that fails alone in its group, so that its walk reissues
+    # nothing and the tag is free again after it, and the rebuild ends on rb_error; the stripes use
+    # slots 1 to 3, which leaves bank 0 free for the rebuilds
+    case.init_retire([3, 6, 7], blocks=(20, 21))
+    case.mark(1)
+    for number in range(64):
+        stripe = case.stripe(1 + number % 3, 7, 1, 20, number, lower=False, tag=2 * (number // 2),
+                             group_size=1, parity_tag=(number + 32) % 64, parity_group_size=0,
+                             phase=1)
+        case.fail(stripe.parity.ppa)
+        case.read_error(stripe.members[0].ppa)
+    case.wait(WAIT_QUIET)
+
+    # every tag again on two data pages, of which the later fails, so that each walk reissues two;
+    # the tags start at 35 so that none comes back to die 0 within 64 allocations of its parity walk,
+    # and the parity groups take odd tags that no data group holds at the time
+    case.mark(2)
+    parity_tags = [1, 9, 15, 23, 29, 37, 43, 49, 57, 3]
+    for pair in range(10):
+        width = 7 if pair < 9 else 1
+        case.next_group = 7 * ((pair + 5) % 9) if pair < 9 else 63
+        first = case.stripe((2 * pair) % 4, 0, width, 21, 2 * pair, lower=False,
+                            parity_tag=parity_tags[pair], phase=2)
+        second = case.stripe((2 * pair + 1) % 4, 0, width, 21, 2 * pair + 1, lower=False,
+                             group_with=first, phase=2)
+        for page in second.members:
+            case.fail(page.ppa)
+    case.wait(WAIT_QUIET)
