@@ -126,10 +126,13 @@ module pfr_descriptor (
   logic [255:0] alloc_hit;
   logic [255:0] lower_hit;
   logic [255:0] stage_hit;
-  logic [255:0] central_hit;
+  logic [255:0] head_hit;
+  logic [255:0] release_hit;
+  logic [255:0] pair_hit;
   logic [255:0] walker_hit;
   logic [7:0]   stage_source;
   logic         abandon;
+  logic         abandon_gate;
 
   // status apply pipeline
   logic         stage_valid;
@@ -176,14 +179,9 @@ module pfr_descriptor (
   logic         release_pair_valid;
   logic         release_take;
   logic         release_finish;
-  logic [3:0]   release_value;
   logic         pair_apply;
-  logic         pair_free;
+  logic         pair_only;
   logic [7:0]   pair_index;
-  logic         central_valid;
-  logic         central_write;
-  logic [7:0]   central_index;
-  logic [3:0]   central_value;
   logic         abandon_now;
   logic [7:0]   walker_index;
   logic [8:0]   query_age_next;
@@ -223,6 +221,8 @@ module pfr_descriptor (
       head_fresh <= !head_advance;
     end
   end
+  assign abandon_gate = !(|stripe_active) && (free_count < 9'd8) && (head != alloc_age)
+    && !release_finish && !pair_apply;
   assign abandon = !(|stripe_active) && (free_count < 9'd8) && (head != alloc_age)
     && exposed[head[7:0]] && !pair_allocated[head[7:0]];
 
@@ -233,6 +233,7 @@ module pfr_descriptor (
     if (reset) begin
       alloc_age <= 9'd0;
       head <= 9'd0;
+      head_hit <= 256'd1;
       free_count <= 9'd256;
       abandoned_event <= 1'b0;
     end else begin
@@ -241,6 +242,7 @@ module pfr_descriptor (
       end
       if (head_advance) begin
         head <= head + 9'd1;
+        head_hit <= {head_hit[254:0], head_hit[255]};
       end
       free_count <= free_count - {8'd0, alloc_valid} + {8'd0, head_advance};
       abandoned_event <= abandon_now;
@@ -422,35 +424,41 @@ module pfr_descriptor (
   assign release_finish = ((release_state == RELEASE_PAIR) && release_parity)
     || ((release_state == RELEASE_DONE) && update_done);
 
-  always_comb begin
-    if (disturbed[release_index]) begin
-      release_value = LOST;
-    end else if (lower[release_index] && !pair_passed[release_index]) begin
-      release_value = EXPOSED;
-    end else begin
-      release_value = FREE;
-    end
-  end
-
-  assign pair_free = pair_apply && exposed[pair_index];
-  assign central_valid = release_finish || pair_apply || abandon_now;
-  assign central_write = release_finish || pair_free || abandon_now;
-  assign central_index = release_finish ? release_index : (pair_apply ? pair_index : head[7:0]);
-  assign central_value = release_finish ? release_value : FREE;
+  assign pair_only = pair_apply && !release_finish;
   assign walker_index = walker_state_valid ? walker_state_index : walker_disturb_index;
 
   assign alloc_hit = alloc_valid ? (256'd1 << alloc_age[7:0]) : 256'd0;
   assign lower_hit = (alloc_valid && alloc_pair_valid) ? (256'd1 << alloc_lower_index) : 256'd0;
   assign stage_hit = stage_valid ? (256'd1 << stage_index) : 256'd0;
-  assign central_hit = central_valid ? (256'd1 << central_index) : 256'd0;
   assign walker_hit = (walker_state_valid || walker_disturb_valid) ? (256'd1 << walker_index) : 256'd0;
 
   for (genvar j = 0; j < 256; j++) begin : entry
     logic held;
     logic tag_match;
+    logic release_write;
+    logic central_write;
+    logic [3:0] release_value;
 
     assign held = !rebuilt[j] && ((state[j] == WAITING) || (state[j] == PASSED));
     assign tag_match = broadcast_valid && (tag[j] == broadcast_tag);
+
+    // the release, pairing page and full-table writes are selected by one-hot registers, and each entry
+    // works out its own release value, so that no 256:1 read or index decode sits before the state
+    assign release_write = release_finish && release_hit[j];
+    assign central_write = release_write || (pair_apply && pair_hit[j] && exposed[j])
+      || (abandon_gate && head_hit[j] && exposed[j] && !pair_allocated[j]);
+
+    always_comb begin
+      if (!release_write) begin
+        release_value = FREE;
+      end else if (disturbed[j]) begin
+        release_value = LOST;
+      end else if (lower[j] && !pair_passed[j]) begin
+        release_value = EXPOSED;
+      end else begin
+        release_value = FREE;
+      end
+    end
 
     always_comb begin
       state_next[j] = state[j];
@@ -463,8 +471,8 @@ module pfr_descriptor (
       if (tag_match && !broadcast_fail && !rebuilt[j] && (state[j] == PASSED)) begin
         state_next[j] = RELEASING;
       end
-      if (central_hit[j] && central_write) begin
-        state_next[j] = central_value;
+      if (central_write) begin
+        state_next[j] = release_value;
       end
       if (walker_hit[j] && walker_state_valid) begin
         state_next[j] = walker_state_value;
@@ -494,7 +502,7 @@ module pfr_descriptor (
           if (lower_hit[j]) begin
             pair_allocated[j] <= 1'b1;
           end
-          if (central_hit[j] && pair_apply && !release_finish) begin
+          if (pair_only && pair_hit[j]) begin
             pair_passed[j] <= 1'b1;
           end
           if (walker_hit[j]) begin
@@ -508,7 +516,7 @@ module pfr_descriptor (
               disturbed[j] <= 1'b1;
             end
           end
-          if (central_hit[j] && release_finish) begin
+          if (release_write) begin
             disturbed[j] <= 1'b0;
           end
         end
@@ -627,6 +635,7 @@ module pfr_descriptor (
   always_ff @(posedge clk) begin
     if (release_take) begin
       release_index <= release_pick_index;
+      release_hit <= 256'd1 << release_pick_index;
       release_age <= {head[8] ^ (release_pick_index < head[7:0]), release_pick_index};
     end
     if (release_state == RELEASE_WAIT) begin
@@ -649,6 +658,7 @@ module pfr_descriptor (
     end
     if (release_state == RELEASE_PAIR) begin
       pair_index <= release_index - release_pair;
+      pair_hit <= 256'd1 << (release_index - release_pair);
     end
   end
 
@@ -738,6 +748,12 @@ module pfr_descriptor (
   // invariants
   always_ff @(posedge clk) begin
     if (!reset) begin
+      assert (!((head_advance || abandon_now) && (head_hit != (256'd1 << head[7:0]))))
+        else $error("descriptor: head one-hot out of step");
+      assert (!((release_state != RELEASE_IDLE) && (release_hit != (256'd1 << release_index))))
+        else $error("descriptor: release one-hot out of step");
+      assert (!(pair_apply && (pair_hit != (256'd1 << pair_index))))
+        else $error("descriptor: pairing page one-hot out of step");
       assert (!(release_finish && pair_apply))
         else $error("descriptor: release and pairing page write in one cycle");
       assert (!(alloc_valid && (free_count == 9'd0)))
