@@ -13,6 +13,7 @@ gui::set_display_controls "Blockages/*" visible true
 gui::set_display_controls "Tracks/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
 save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
-  -resolution [expr {[$die xMax] / double($dbu) / 1600.0}] $::env(IMAGE_PNG)
+  -resolution [expr {[$die xMax] / double($dbu) / double($width)}] $::env(IMAGE_PNG)
 exit

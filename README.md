@@ -6,60 +6,75 @@ or rebuilds pages after a program failure, retires failed blocks, and sends dura
 mappings to the flash translation layer. It is one flat ASAP7 block (`pfr_top`, sign-off level `pfr`)
 at 1.1 GHz with 20 fakeram macros.
 
-![layout](doc/layout.png)
+![Placed design of commit d1ebd8b: control logic in the west, the four parity banks in the east](doc/layout.png)
 
-**Status: not signed off.** The RTL and testbench are complete and the testbench passes; the layout has
-not yet reached a routed database of the current RTL. Figures below come from commit `COMMIT`, unless a
-row names another.
+**Not signed off.** The RTL passes its testbench and mutant bars, and the design is placed within
+35 ps of the clock period. The clock tree has been built and globally routed only on an earlier RTL,
+and no routed database, GDS or whole sign-off run exists yet. Figures come from commit `d1ebd8b`
+unless the run column names another.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained ingress rate | 100% of cycles | 100.00% | bench `+test=workload` |
 | parity write-back | 8 cycles at most | 4 cycles (`WB_MAX`) | bench `+test=workload` |
-| core clock, setup at SS | 909 ps | open | |
-| skew, every `clk` sink incl. macro pins | 80 ps at SS and FF | open | |
-| insertion delay from the corner pin | 350 ps | open | |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | `runs/mutants.rst`, commit c8899c7 |
+| setup at SS, 909 ps | no negative slack | WNS -34.3 ps, TNS -2,347 ps, placed, ideal clocks | `runs/placement_port_paths.rst` |
+| hold at FF | no negative slack | -10.4 ps, placed, ideal clocks; repaired in the clock stage | `runs/placement_port_paths.rst` |
+| skew, every `clk` sink incl. macro pins | 80 ps at SS and FF | 55.7 ps SS, 29.6 ps FF, estimated wires | `runs/clock_tree.rst`, commit 031def8 |
+| insertion delay from the corner pin | 350 ps | 464.8 ps, estimated wires (missed) | `runs/clock_tree.rst`, commit 031def8 |
 | hold buffers | under 10% of cell area | open | |
-| SLVT share | 35% of cells at most | open | |
+| SLVT share | 35% of cells at most | 7.2% of 142,264 cells, placed | `runs/placement_port_paths.rst` |
 | static IR drop | 3% per rail | not run | |
-| outline | 2:1, 53% starting utilization | open | |
-| macro area | 24,315 um2 | 24,315 um2 | floorplan |
-| cells | about 50,000 (estimate) | open | |
+| outline | 2:1, 53% starting utilization | core 398.52 x 199.26 um at 52.96%, die 402.84 x 201.42 um | floorplan stage |
+| macro area | 24,315 um2 | 24,315 um2 | floorplan stage |
+| cells | about 50,000 (estimate) | 141,482 after synthesis, synthesis buffers included | synthesis stage |
 
 ## Closed and open
 
 Closed:
-- specification (*PFR engine interface*), plan with floorplan and clocking (*PFR engine plan*), design
-  review tables (*Design review*), integration notes;
+- the specification (*PFR engine interface*), the plan with its floorplan and clocking (*PFR engine
+  plan*), the design review with the plan's two reviews (*Design review*), and the integration notes;
 - Murphi models of the protocol and of the bank and window pipelines (`make model`, outside CI);
 - RTL of every unit, and a twelve-run self-checking testbench written from the specification against
-  a Python reference model: all runs pass in `signoff run signoff/pfr.toml --only lock,design,bench`.
+  a Python reference model: `signoff run signoff/pfr.toml --only lock,design,bench,mutants` passes
+  the bench and the mutant bars;
+- the flow through placement, the floorplan check (82 of 82 items) and the early sign-off run (lock,
+  taps, sdc, constrained, exceptions) on the placed design.
 
-Open (each is listed in `signoff/pending` with its figure once measured):
-- the layout of the current RTL past placement, and every layout, timing and deck check of sign-off;
-- the cell count, about twice the plan's estimate;
-- RTL items listed under *Known gaps* below.
+Open, each listed in `signoff/pending`:
+- setup at placement (-34.3 ps, in the descriptor's group table and query port) and everything after
+  placement on the current RTL: clock tree, routing, GDS, views and the whole sign-off run;
+- insertion delay, 465 ps against 350 on the earlier RTL's tree;
+- the cell count, about 2.8 times the plan's estimate of 50,000, which also sets the outline;
+- coverage, which joins CI at RTL freeze; RTL is not frozen.
 
 ## Known gaps
 
+- A rebuild whose pairing page's rebuild is abandoned, and a rebuilt page whose program fails, are
+  handled by the RTL as the interface states, but only the second case is exercised by a run.
+- Three mutants that no port can show survive with the reasons in `runs/mutants.rst`, so the margin
+  over all modules is zero.
+- A core reset between the two writes of a retirement is not tested.
+- The scan shift simulation has not run, because no stitched final netlist exists yet.
+
 ## Building
 
-Tools: the machine's `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts
-with the ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, and
-`rumur` (Debian package) for `make model`.
+Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS signs off),
+OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus
+Verilog, KLayout, Python 3, and `rumur` (Debian package) for `make model`.
 
 | command | result |
 |---|---|
 | `.ci/run` | the test command: `make ci` |
-| `make ci` | lock, design and testbench checks, synthesis and the flow through placement, the floorplan check and the early sign-off run |
-| `make place`, `make cts`, `make route`, `make final` | one stage each, a database under `build/pfr/` after each |
-| `make views` | GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC under `build/pfr/views/` |
+| `make ci` | lock, design, testbench and mutant checks, synthesis and the flow through placement, the floorplan check and the early sign-off run |
+| `make synth`, `make place`, `make cts`, `make route`, `make final` | one stage each, a database under `build/pfr/` after each; a stage reruns when its inputs' content changes |
+| `make views` | GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC and the macro clock tables under `build/pfr/views/` |
 | `make signoff` | every stage from a clean checkout, the project's own checks and the whole sign-off run |
 | `make model` | the Murphi models |
 
 `build/` may be a link to a cache folder; nothing under it is committed.
 
-## Layout of the repository
+## Repository
 
 | folder | contents |
 |---|---|
