@@ -157,25 +157,30 @@ foreach iterm $sinks {
   lappend tree_nets [$gated getName]
 }
 
-# free registers on a branch of their own below each tap, macro clock pins on a leaf of their own
+# free registers on a branch of their own below each tap, macro clock pins on a leaf of their own. The macro
+# leaf stands at the centre of its pins: placed at one pin, it clocked the other tier's macros 60 ps apart.
 set free_buffer BUFx12f_ASAP7_75t_SL
-set macro_buffer BUFx8_ASAP7_75t_SL
+set macro_buffer BUFx12f_ASAP7_75t_SL
 foreach {tap x y} $taps {
   lappend tree_nets [add_buffer ${tap}_free $free_buffer $tap $x [expr {$y - 1.5}]]
 }
+set macro_leaves {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
   if {[string match ICG* [[$inst getMaster] getName]]} continue
   set tap [nearest_tap {*}[location $iterm]]
   if {$iterm in $macro_clock_pins} {
-    set leaf ${tap}_macro
-    if {[$block findNet $leaf] eq "NULL"} {
-      lassign [location $iterm] x y
-      add_buffer $leaf $macro_buffer $tap $x $y
-    }
-    $iterm connect [$block findNet $leaf]
+    dict lappend macro_leaves $tap $iterm
   } else {
     $iterm connect [$block findNet ${tap}_free]
+  }
+}
+dict for {tap pins} $macro_leaves {
+  set x [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex [location $pin] 0}]] / [llength $pins]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex [location $pin] 1}]] / [llength $pins]}]
+  add_buffer ${tap}_macro $macro_buffer $tap $x $y
+  foreach pin $pins {
+    $pin connect [$block findNet ${tap}_macro]
   }
 }
 lappend tree_nets [[[$block findBTerm ring_clk] getNet] getName]
@@ -239,25 +244,31 @@ dict for {root pins} $branches {
 }
 puts "latest register arrival at ss: [format %.1f $target] ps"
 
-# delay cells ahead of early branches; macro leaves aim a little before the registers to help the macros' input hold
+# delay cells ahead of early branches; macro leaves aim a little before the registers to help the macros' input hold.
+# Each pass adds the cells that a branch's gap calls for at about 25 ps a cell and then times the tree once,
+# because timing it after every single cell took a minute a cell at this size.
 set delay_buffer BUFx2_ASAP7_75t_L
 set macro_advance 15.0
 set tolerance 12.0
+set cell_delay 25.0
 set delay_count 0
-dict for {root pins} $branches {
-  set aim [expr {[string match *_macro/A $root] ? $target - $macro_advance : $target}]
-  set arrival [latest_arrival $pins]
-  while {$aim - $arrival > $tolerance} {
-    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $root] \
-      -buffer_name clk_delay_$delay_count -net_name clk_delay_$delay_count
-    incr delay_count
-    estimate_parasitics -placement
-    set previous $arrival
-    set arrival [latest_arrival $pins]
-    if {$arrival <= $previous} {
-      error "a delay cell ahead of $root did not move its arrival"
+for {set pass 0} {$pass < 4} {incr pass} {
+  set added 0
+  dict for {root pins} $branches {
+    set aim [expr {[string match *_macro/A $root] ? $target - $macro_advance : $target}]
+    set gap [expr {$aim - [latest_arrival $pins]}]
+    if {$gap <= $tolerance} continue
+    for {set i 0} {$i < max(1, int($gap / $cell_delay))} {incr i} {
+      insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $root] \
+        -buffer_name clk_delay_$delay_count -net_name clk_delay_$delay_count
+      incr delay_count
+      incr added
     }
   }
+  if {$added == 0} break
+  estimate_parasitics -placement
+}
+dict for {root pins} $branches {
   puts "branch $root: [format %.1f [latest_arrival $pins]] ps"
 }
 puts "delay cells in the tree: $delay_count"
@@ -271,11 +282,11 @@ estimate_parasitics -placement
 
 # setup and slew at both corners
 repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin 0 -repair_tns 5
 
 # macro input hold, then the rest; delay cells are free for this step only
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-set hold_count 0
+set hold_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
@@ -284,9 +295,13 @@ foreach inst [$block getInsts] {
     set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
     set slack [get_property $pin slack_min]
     if {$slack eq "INF" || $slack > 15.0} continue
-    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin -buffer_name hold_macro_$hold_count -net_name hold_macro_$hold_count
-    incr hold_count
+    lappend hold_pins $pin
   }
+}
+set hold_count 0
+foreach pin $hold_pins {
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin -buffer_name hold_macro_$hold_count -net_name hold_macro_$hold_count
+  incr hold_count
 }
 puts "delay cells at macro inputs: $hold_count"
 estimate_parasitics -placement
@@ -296,8 +311,11 @@ set_dont_use [get_lib_cells HB*]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-report_tns
-report_wns
-report_worst_slack -min
+foreach corner {ss ff} {
+  puts [format "cts %s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $corner \
+    [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+    [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+}
+report_checks -scenes ss -path_delay max -format full_clock_expanded
 report_clock_latency -clock clk
 write_db $build/4_cts.odb

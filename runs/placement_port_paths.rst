@@ -41,7 +41,7 @@ registers alone, and puts two-entry output stages on the egress and map ports.
      - -10.3 ps
      - -10.3 ps
      - -10.4 ps
-   * - design area, macros included
+   * - design area, macros and taps included
      - 44,525 um2
      - 44,788 um2
      - 45,082 um2

@@ -1,0 +1,102 @@
+Runs
+====
+
+One line for each layout run that decided something. Setup is at SS and hold at FF, both from the
+stage's own report (ideal clocks up to placement, propagated clocks from the clock tree on, placement
+or global-route parasitics before extraction). Overflow is the global router's total, and cell area
+counts standard cells without taps or fill. The commit is that of the synthesized netlist. A dash
+marks a figure that the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS SS (ps)
+     - TNS SS (ps)
+     - worst hold FF (ps)
+     - overflow
+     - DRC count
+     - cell area (um2)
+   * - *Placement run time*, before
+     - f369643
+     - global placement, stopped after 38 min
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - cut-down placement, no timing repair
+     - f369643
+     - placement
+     - -1,327.7
+     - -4,722,811
+     - -10.5
+     - -
+     - -
+     - -
+   * - *Wide nets at placement*, trees above 1,000 loads
+     - 031def8
+     - placement repair, stopped after 55 min
+     - -95.7
+     - -233,200
+     - -
+     - -
+     - -
+     - -
+   * - *Wide nets at placement*, trees above 32 loads
+     - 031def8
+     - placement
+     - -104.0
+     - -17,031
+     - -10.3
+     - -
+     - -
+     - 19,932
+   * - *Clock tree and global route*, macro leaf at one pin
+     - 031def8
+     - clock tree trial before repair
+     - -687.2
+     - -
+     - -50.2
+     - -
+     - -
+     - -
+   * - *Clock tree and global route*
+     - 031def8
+     - clock tree
+     - -235.0
+     - -14,431
+     - 9.6
+     - -
+     - -
+     - 20,785
+   * - *Clock tree and global route*
+     - 031def8
+     - global route, stopped before detailed routing
+     - -227.5
+     - -40,437
+     - -8.9
+     - 0
+     - -
+     - 20,785
+   * - *Placement with timing repair, before and after the reset copies*
+     - c8899c7
+     - placement
+     - -39.8
+     - -591
+     - -10.3
+     - -
+     - -
+     - 20,194
+   * - *Placement with timing repair, before and after the reset copies*
+     - d1ebd8b
+     - placement
+     - -34.3
+     - -2,347
+     - -10.4
+     - -
+     - -
+     - 20,487
