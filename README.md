@@ -22,8 +22,9 @@ unless the run column names another.
 | hold at FF | no negative slack | -10.4 ps, placed, ideal clocks; repaired in the clock stage | `runs/placement_port_paths.rst` |
 | skew, every `clk` sink incl. macro pins | 80 ps at SS and FF | 55.7 ps SS, 29.6 ps FF, estimated wires | `runs/clock_tree.rst`, commit 031def8 |
 | insertion delay from the corner pin | 350 ps | 464.8 ps, estimated wires (missed) | `runs/clock_tree.rst`, commit 031def8 |
-| hold buffers | under 10% of cell area | open | |
+| hold buffers | under 10% of cell area | 2.45% (7,392 cells, 508.8 um2) | `runs/clock_tree.rst`, commit 031def8 |
 | SLVT share | 35% of cells at most | 7.2% of 142,264 cells, placed | `runs/placement_port_paths.rst` |
+| global route | no overflow | 0 after clearing 1,706 | `runs/clock_tree.rst`, commit 031def8 |
 | static IR drop | 3% per rail | not run | |
 | outline | 2:1, 53% starting utilization | core 398.52 x 199.26 um at 52.96%, die 402.84 x 201.42 um | floorplan stage |
 | macro area | 24,315 um2 | 24,315 um2 | floorplan stage |
