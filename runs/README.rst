@@ -100,3 +100,12 @@ marks a figure that the stage does not give.
      - -
      - -
      - 20,487
+   * - *Clock insertion delay*, trunk on M6 and M7
+     - 031def8
+     - global route trial, not repaired
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -

@@ -53,8 +53,8 @@ itself, which ended with::
 Hold buffers are 2.45% of cell area (7,392 cells, 508.8 of 20,785.2 um2) and SLVT cells 10.1% of
 cells. Insertion delay misses the limit by this estimate. At SS the latest register sees 176 ps to
 the central driver through the trunk's three buffers, 118 ps through the branch and 143 ps below the
-tap, against the plan's 115, 125 and 95 ps. The trunk is routed on M6 and M7 at double width, which
-the estimate does not model, so the routed figure is still to be measured.
+tap, against the plan's 115, 125 and 95 ps. The trunk was meant to be routed on M6 and M7 at double width,
+but the global route put it on M4 and M5 at single width (see *Clock insertion delay*).
 
 Setup at SS fell from -104.0 ps after placement to -235.0 ps. The worst path runs from
 ``wr_stripe[1]`` to ``wr_ready[3]``, and hold repair put three buffers (about 90 ps) on that input,
