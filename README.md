@@ -21,7 +21,7 @@ unless the run column names another.
 | setup at SS, 909 ps | no negative slack | WNS -34.3 ps, TNS -2,347 ps, placed, ideal clocks | `runs/placement_port_paths.rst` |
 | hold at FF | no negative slack | -10.4 ps, placed, ideal clocks; repaired in the clock stage | `runs/placement_port_paths.rst` |
 | skew, every `clk` sink incl. macro pins | 80 ps at SS and FF | 55.7 ps SS, 29.6 ps FF, estimated wires | `runs/clock_tree.rst`, commit 031def8 |
-| insertion delay from the corner pin | 350 ps | 464.8 ps, estimated wires (missed) | `runs/clock_tree.rst`, commit 031def8 |
+| insertion delay from the corner pin | 350 ps | 464.8 ps, estimated wires; 397.9 ps at global route with the trunk on M6 and M7 (missed) | `runs/clock_tree.rst`, `runs/insertion_delay.rst`, commit 031def8 |
 | hold buffers | under 10% of cell area | 2.45% (7,392 cells, 508.8 um2) | `runs/clock_tree.rst`, commit 031def8 |
 | SLVT share | 35% of cells at most | 7.2% of 142,264 cells, placed | `runs/placement_port_paths.rst` |
 | global route | no overflow | 0 after clearing 1,706 | `runs/clock_tree.rst`, commit 031def8 |
@@ -45,7 +45,8 @@ Closed:
 Open, each listed in `signoff/pending`:
 - setup at placement (-34.3 ps, in the descriptor's group table and query port) and everything after
   placement on the current RTL: clock tree, routing, GDS, views and the whole sign-off run;
-- insertion delay, 465 ps against 350 on the earlier RTL's tree;
+- insertion delay, 398 ps against 350 on the earlier RTL's tree at global route, with the rest in the
+  control region's local trees;
 - the cell count, about 2.8 times the plan's estimate of 50,000, which also sets the outline;
 - coverage, which joins CI at RTL freeze; RTL is not frozen.
 
@@ -56,7 +57,14 @@ Open, each listed in `signoff/pending`:
 - Three mutants that no port can show survive with the reasons in `runs/mutants.rst`, so the margin
   over all modules is zero.
 - A core reset between the two writes of a retirement is not tested.
-- The scan shift simulation has not run, because no stitched final netlist exists yet.
+- The scan shift simulation and the four-state check have not run on a netlist, because no final
+  netlist exists yet.
+- `WINDOW_DEPTH` stays at the planned 32. At 16 the design would come nearer the 50,000-cell
+  estimate by about 4,500 cells, but the order run's full-window case is written for 32.
+- The `[power]` source points in `signoff/pfr.toml` were written for an earlier outline and must be
+  written again with `scripts/power_sources.py` at RTL freeze.
+- `make ci` takes about 75 minutes (mutants 16, synthesis 11, placement about 40), over the 20 minutes
+  aimed at.
 
 ## Building
 
