@@ -37,8 +37,9 @@ Closed:
   plan*), the design review with the plan's two reviews (*Design review*), and the integration notes;
 - Murphi models of the protocol and of the bank and window pipelines (`make model`, outside CI);
 - RTL of every unit, and a twelve-run self-checking testbench written from the specification against
-  a Python reference model: `signoff run signoff/pfr.toml --only lock,design,bench,mutants` passes
-  the bench and the mutant bars;
+  a Python reference model: `signoff run signoff/pfr.toml --only lock,design,bench` passes on
+  d1ebd8b, and the mutant bars were met on c8899c7 (the last change touched only the descriptor and
+  has not had its own mutant run);
 - the flow through placement, the floorplan check (82 of 82 items) and the early sign-off run (lock,
   taps, sdc, constrained, exceptions) on the placed design.
 
