@@ -109,3 +109,12 @@ marks a figure that the stage does not give.
      - 0
      - -
      - -
+   * - *Clock tree on the current RTL*
+     - d1ebd8b
+     - clock tree
+     - -139.4
+     - -6,199
+     - 9.1
+     - -
+     - -
+     - 21,650

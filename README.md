@@ -9,8 +9,9 @@ at 1.1 GHz with 20 fakeram macros.
 ![Placed design of commit d1ebd8b: control logic in the west, the four parity banks in the east](doc/layout.png)
 
 **Not signed off.** The RTL passes its testbench and mutant bars, and the design is placed within
-35 ps of the clock period. The clock tree has been built and globally routed only on an earlier RTL,
-and no routed database, GDS or whole sign-off run exists yet. Figures come from commit `d1ebd8b`
+35 ps of the clock period. Its clock tree misses the skew and insertion limits and leaves setup 139 ps
+short; an earlier RTL's tree was globally routed without overflow. No routed database, GDS or whole
+sign-off run exists yet. Figures come from commit `d1ebd8b`
 unless the run column names another.
 
 | target | specification | measured | run |
@@ -19,11 +20,12 @@ unless the run column names another.
 | parity write-back | 8 cycles at most | 4 cycles (`WB_MAX`) | bench `+test=workload` |
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | `runs/mutants.rst`, commit c8899c7 |
 | setup at SS, 909 ps | no negative slack | WNS -34.3 ps, TNS -2,347 ps, placed, ideal clocks | `runs/placement_port_paths.rst` |
-| hold at FF | no negative slack | -10.4 ps, placed, ideal clocks; repaired in the clock stage | `runs/placement_port_paths.rst` |
-| skew, every `clk` sink incl. macro pins | 80 ps at SS and FF | 55.7 ps SS, 29.6 ps FF, estimated wires | `runs/clock_tree.rst`, commit 031def8 |
-| insertion delay from the corner pin | 350 ps | 464.8 ps, estimated wires; 397.9 ps at global route with the trunk on M6 and M7 (missed) | `runs/clock_tree.rst`, `runs/insertion_delay.rst`, commit 031def8 |
-| hold buffers | under 10% of cell area | 2.45% (7,392 cells, 508.8 um2) | `runs/clock_tree.rst`, commit 031def8 |
-| SLVT share | 35% of cells at most | 7.2% of 142,264 cells, placed | `runs/placement_port_paths.rst` |
+| setup at SS after the clock tree | no negative slack | WNS -139.4 ps, TNS -6,199 ps | `runs/clock_tree_current.rst` |
+| hold at FF | no negative slack | 9.1 ps after the clock tree (-10.4 ps placed) | `runs/clock_tree_current.rst` |
+| skew, every `clk` sink incl. macro pins | 80 ps at SS and FF | 104.3 ps SS, 71.6 ps FF, estimated wires (missed); 55.7 and 29.6 ps on commit 031def8 | `runs/clock_tree_current.rst` |
+| insertion delay from the corner pin | 350 ps | 552.8 ps, estimated wires (missed); on commit 031def8 464.8 ps, and 397.9 ps at global route with the trunk on M6 and M7 | `runs/clock_tree_current.rst`, `runs/insertion_delay.rst` |
+| hold buffers | under 10% of cell area | 3.65% (11,287 cells, 789.6 um2) | `runs/clock_tree_current.rst` |
+| SLVT share | 35% of cells at most | 8.5% of 155,656 cells after the clock tree | `runs/clock_tree_current.rst` |
 | global route | no overflow | 0 after clearing 1,706 | `runs/clock_tree.rst`, commit 031def8 |
 | static IR drop | 3% per rail | not run | |
 | outline | 2:1, 53% starting utilization | core 398.52 x 199.26 um at 52.96%, die 402.84 x 201.42 um | floorplan stage |
@@ -45,9 +47,9 @@ Closed:
 
 Open, each listed in `signoff/pending`:
 - setup at placement (-34.3 ps, in the descriptor's group table and query port) and everything after
-  placement on the current RTL: clock tree, routing, GDS, views and the whole sign-off run;
-- insertion delay, 398 ps against 350 on the earlier RTL's tree at global route, with the rest in the
-  control region's local trees;
+  the clock tree on the current RTL: routing, GDS, views and the whole sign-off run;
+- the clock tree: insertion 553 ps and skew 104 ps at SS on the current RTL (398 ps of insertion at
+  global route on the earlier RTL's tree with the trunk on M6 and M7), and setup 139 ps short after it;
 - the cell count, about 2.8 times the plan's estimate of 50,000, which also sets the outline;
 - coverage, which joins CI at RTL freeze; RTL is not frozen.
 
