@@ -42,3 +42,14 @@ The margin over all modules is zero. Survivors that stay, with the reason:
   releases the exposed head's LPN, which was not done.
 
 The twelve runs took 37.1 s together in the bench check of the second run, against 40 s allowed.
+
+A third run on commit d1ebd8b (folder ``build/signoff/mut3``), after the descriptor's write ports were
+selected by one-hot registers, caught 25 of 30 over all modules, one short of the bar::
+
+   FAIL  mutants      1 of 2 items passed, 1141 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+The new survivor is the release value of one entry (``u_descriptor.entry[68].release_value[1]``
+inverted), which the per-entry release logic of that commit brought into the draw; window entry 28
+survives again. Both change what the map port sends for one entry and are owed a better test. The
+control draw passed. The bench's runs took 41 s in all, which sign-off notes as over 40 s.

@@ -8,7 +8,7 @@ at 1.1 GHz with 20 fakeram macros.
 
 ![Placed design of commit d1ebd8b: control logic in the west, the four parity banks in the east](doc/layout.png)
 
-**Not signed off.** The RTL passes its testbench and mutant bars, and the design is placed within
+**Not signed off.** The RTL passes its testbench, misses the mutant bar by one mutant, and the design is placed within
 35 ps of the clock period. Its clock tree misses the skew and insertion limits and leaves setup 139 ps
 short; an earlier RTL's tree was globally routed without overflow. No routed database, GDS or whole
 sign-off run exists yet. Figures come from commit `d1ebd8b`
@@ -18,7 +18,7 @@ unless the run column names another.
 |---|---|---|---|
 | sustained ingress rate | 100% of cycles | 100.00% | bench `+test=workload` |
 | parity write-back | 8 cycles at most | 4 cycles (`WB_MAX`) | bench `+test=workload` |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | `runs/mutants.rst`, commit c8899c7 |
+| mutants caught | 26 of 30, 14 of 20 | 25 of 30 (missed by one), control passed; 26 of 30 and 16 of 20 on c8899c7 | `runs/mutants.rst` |
 | setup at SS, 909 ps | no negative slack | WNS -34.3 ps, TNS -2,347 ps, placed, ideal clocks | `runs/placement_port_paths.rst` |
 | setup at SS after the clock tree | no negative slack | WNS -139.4 ps, TNS -6,199 ps | `runs/clock_tree_current.rst` |
 | hold at FF | no negative slack | 9.1 ps after the clock tree (-10.4 ps placed) | `runs/clock_tree_current.rst` |
@@ -40,12 +40,13 @@ Closed:
 - Murphi models of the protocol and of the bank and window pipelines (`make model`, outside CI);
 - RTL of every unit, and a twelve-run self-checking testbench written from the specification against
   a Python reference model: `signoff run signoff/pfr.toml --only lock,design,bench` passes on
-  d1ebd8b, and the mutant bars were met on c8899c7 (the last change touched only the descriptor and
-  has not had its own mutant run);
+  d1ebd8b;
 - the flow through placement, the floorplan check (82 of 82 items) and the early sign-off run (lock,
   taps, sdc, constrained, exceptions) on the placed design.
 
 Open, each listed in `signoff/pending`:
+- mutants: 25 of 30 over all modules on d1ebd8b against a bar of 26 (26 on c8899c7); the two
+  survivors that the testbench can show are owed better tests;
 - setup at placement (-34.3 ps, in the descriptor's group table and query port) and everything after
   the clock tree on the current RTL: routing, GDS, views and the whole sign-off run;
 - the clock tree: insertion 553 ps and skew 104 ps at SS on the current RTL (398 ps of insertion at
@@ -57,8 +58,7 @@ Open, each listed in `signoff/pending`:
 
 - A rebuild whose pairing page's rebuild is abandoned, and a rebuilt page whose program fails, are
   handled by the RTL as the interface states, but only the second case is exercised by a run.
-- Three mutants that no port can show survive with the reasons in `runs/mutants.rst`, so the margin
-  over all modules is zero.
+- Three mutants that no port can show survive with the reasons in `runs/mutants.rst`.
 - A core reset between the two writes of a retirement is not tested.
 - The scan shift simulation and the four-state check have not run on a netlist, because no final
   netlist exists yet.
