@@ -8,11 +8,11 @@ at 1.1 GHz with 20 fakeram macros.
 
 ![Placed design of commit d1ebd8b: control logic in the west, the four parity banks in the east](doc/layout.png)
 
-**Not signed off.** The RTL passes its testbench, misses the mutant bar by one mutant, and the design is placed within
-35 ps of the clock period. Its clock tree misses the skew and insertion limits and leaves setup 139 ps
-short; an earlier RTL's tree was globally routed without overflow. No routed database, GDS or whole
-sign-off run exists yet. Figures come from commit `d1ebd8b`
-unless the run column names another.
+**Not signed off.** The RTL passes its testbench and misses the mutant bar by one mutant. The design
+is placed within 35 ps of the clock period, and its clock tree misses the skew and insertion limits
+and leaves setup 139 ps short. An earlier RTL's tree was globally routed without overflow. No routed
+database, GDS or whole sign-off run exists yet. Figures come from commit `d1ebd8b` unless the run
+column names another.
 
 | target | specification | measured | run |
 |---|---|---|---|
