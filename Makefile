@@ -23,10 +23,10 @@ floorplan: $(BUILD)/2_1_floorplan.odb
 pdn: $(BUILD)/2_2_pdn.odb
 place: $(BUILD)/3_place.odb
 
-# stage keys change only with the content of a stage's inputs
+# stage keys change only with the content of a stage's inputs, not their paths or dates
 define stage_key
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.tmp
+	@{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $@.tmp
 	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
 endef
 
@@ -126,7 +126,7 @@ own-checks: $(BUILD)/6_final.gds check-floorplan
 	python3 scripts/xcheck_reset.py --netlist $(BUILD)/6_final.v
 
 signoff: views own-checks
-	signoff run signoff/pfr.toml --out build/signoff/pfr
+	signoff run signoff/pfr.toml -D build=$(BUILD) --out build/signoff/pfr
 
 clean:
 	rm -rf $(BUILD)

@@ -1,10 +1,13 @@
 include = "signoff/pfr.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build/pfr"
+
 [files]
-synth = "build/pfr/1_synth.v"
-odb = "build/pfr/6_final.odb"
-gds = "build/pfr/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -88,8 +91,8 @@ scheme = "qualified"
 from = ["u_ring.u_crossing.response_error", "u_ring.u_crossing.response_data"]
 reason = "the response changes only together with the acknowledge toggle, which the ring half samples through its synchronizer"
 
-# sources where chip M8 straps, 40 um apart, cross the M7 supply straps. scripts/power_sources.py
-# writes them from build/pfr/2_2_pdn.odb, and they are written again whenever the outline changes.
+# sources where chip M8 straps, 40 um apart, cross the M7 supply straps; scripts/power_sources.py
+# wrote them from the grid of commit d1ebd8b (core 398.52 x 199.26 um)
 [power]
 mode = "func"
 sources.VDD = [
@@ -108,8 +111,7 @@ sources.VDD = [
   ["M7", 308.348, 101.08], ["M7", 308.348, 141.08], ["M7", 308.348, 181.08], ["M7", 329.948, 21.08], ["M7", 329.948, 61.08], ["M7", 329.948, 101.08],
   ["M7", 329.948, 141.08], ["M7", 329.948, 181.08], ["M7", 351.548, 21.08], ["M7", 351.548, 61.08], ["M7", 351.548, 101.08], ["M7", 351.548, 141.08],
   ["M7", 351.548, 181.08], ["M7", 373.148, 21.08], ["M7", 373.148, 61.08], ["M7", 373.148, 101.08], ["M7", 373.148, 141.08], ["M7", 373.148, 181.08],
-  ["M7", 394.748, 21.08], ["M7", 394.748, 61.08], ["M7", 394.748, 101.08], ["M7", 394.748, 141.08], ["M7", 394.748, 181.08], ["M7", 416.348, 21.08],
-  ["M7", 416.348, 61.08], ["M7", 416.348, 101.08], ["M7", 416.348, 141.08], ["M7", 416.348, 181.08],
+  ["M7", 394.748, 21.08], ["M7", 394.748, 61.08], ["M7", 394.748, 101.08], ["M7", 394.748, 141.08], ["M7", 394.748, 181.08],
 ]
 sources.VSS = [
   ["M7", 4.86, 21.08], ["M7", 4.86, 61.08], ["M7", 4.86, 101.08], ["M7", 4.86, 141.08], ["M7", 4.86, 181.08], ["M7", 26.46, 21.08],
@@ -127,8 +129,7 @@ sources.VSS = [
   ["M7", 307.26, 101.08], ["M7", 307.26, 141.08], ["M7", 307.26, 181.08], ["M7", 328.86, 21.08], ["M7", 328.86, 61.08], ["M7", 328.86, 101.08],
   ["M7", 328.86, 141.08], ["M7", 328.86, 181.08], ["M7", 350.46, 21.08], ["M7", 350.46, 61.08], ["M7", 350.46, 101.08], ["M7", 350.46, 141.08],
   ["M7", 350.46, 181.08], ["M7", 372.06, 21.08], ["M7", 372.06, 61.08], ["M7", 372.06, 101.08], ["M7", 372.06, 141.08], ["M7", 372.06, 181.08],
-  ["M7", 393.66, 21.08], ["M7", 393.66, 61.08], ["M7", 393.66, 101.08], ["M7", 393.66, 141.08], ["M7", 393.66, 181.08], ["M7", 415.26, 21.08],
-  ["M7", 415.26, 61.08], ["M7", 415.26, 101.08], ["M7", 415.26, 141.08], ["M7", 415.26, 181.08],
+  ["M7", 393.66, 21.08], ["M7", 393.66, 61.08], ["M7", 393.66, 101.08], ["M7", 393.66, 141.08], ["M7", 393.66, 181.08],
 ]
 
 [[macro]]
