@@ -4,8 +4,9 @@ import argparse
 import json
 import os
 import re
-import subprocess
+import shutil
 import sys
+import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import cell_models  # noqa: E402
@@ -31,8 +32,13 @@ parser.add_argument("--outputs", default="wr_ready:clk,rb_ready:clk,egr_valid:cl
 parser.add_argument("--resets", default="rst_n:clk,ring_rst_n:ring_clk", help="active-low resets and their clocks")
 parser.add_argument("--periods", default="clk:0.909,ring_clk:10.0", help="clock periods in ns")
 parser.add_argument("--work", default="build/xcheck_reset")
-parser.add_argument("--timeout", type=int, default=3600)
+parser.add_argument("--timeout", type=int, default=600, help="seconds for compile and simulation together")
 arguments = parser.parse_args()
+start = time.time()
+
+for tool in ["iverilog", "vvp"] + (["yosys"] if arguments.netlist is None else []):
+    if shutil.which(tool) is None:
+        fail("%s not found on PATH" % tool)
 
 if arguments.design:
     if not os.path.exists(arguments.design):
@@ -57,22 +63,41 @@ if arguments.rtl:
     for path in cell_models.macro_models("\n".join(" %s x" % name for name in cell_models.MACRO_MODELS), os.path.join(arguments.work, "macros")):
         if path.endswith(".v"):
             script.append("read_verilog -lib %s" % path)
-    script += ["read_verilog -lib -sv rtl/fakeram7_64x28.sv",
+    script += ["read_verilog -lib -sv %s" % cell_models.MACRO_MODELS["fakeram7_64x28"],
                "read_slang %s --top %s" % (" ".join(design), arguments.top),
                "hierarchy -top %s" % arguments.top, "proc", "flatten", "opt_clean",
                "write_verilog -noattr %s" % os.path.join(arguments.work, "elaborated.v")]
     open(os.path.join(arguments.work, "elaborate.ys"), "w").write("\n".join(script) + "\n")
-    elaborate = subprocess.run(["yosys", "-q", "-l", os.path.join(arguments.work, "elaborate.log"),
-                                os.path.join(arguments.work, "elaborate.ys")], capture_output=True, text=True)
-    if elaborate.returncode != 0:
-        fail("yosys: %s" % (elaborate.stdout + elaborate.stderr).strip()[-2000:])
+    elaborate = cell_models.run(["yosys", "-q", "-l", os.path.join(arguments.work, "elaborate.log"),
+                                 os.path.join(arguments.work, "elaborate.ys")], arguments.timeout)
+    if elaborate is None:
+        fail("yosys took longer than %d s" % arguments.timeout)
+    if elaborate[0] != 0:
+        fail("yosys: %s" % (elaborate[1] + elaborate[2]).strip()[-2000:])
     netlist_path = os.path.join(arguments.work, "elaborated.v")
+    netlist = open(netlist_path).read()
+    try:
+        ports = cell_models.top_ports(netlist, arguments.top)
+    except cell_models.ModelError as error:
+        fail(str(error))
+    cells = None
 else:
     if not os.path.exists(arguments.netlist):
         fail("missing %s" % arguments.netlist)
-    netlist_path = arguments.netlist
-netlist = open(netlist_path).read()
-ports = cell_models.top_ports(netlist, arguments.top)
+    try:
+        cells = cell_models.Netlist(arguments.netlist, arguments.top)
+    except cell_models.ModelError as error:
+        fail(str(error))
+    clashes = cells.check_port_names()
+    if clashes:
+        fail("a port is shorted to another net of the same name: %s" % "; ".join(clashes))
+    netlist_path = os.path.join(arguments.work, "netlist.v")
+    try:
+        cells.write_for_icarus(netlist_path)
+    except cell_models.ModelError as error:
+        fail(str(error))
+    netlist = cells.text
+    ports = cells.ports
 for name in [name for name, _ in outputs + resets] + list(periods):
     if name not in ports:
         fail("port %s not in %s" % (name, arguments.top))
@@ -146,23 +171,34 @@ lines.append("endmodule")
 bench = os.path.join(arguments.work, "xcheck_tb.v")
 open(bench, "w").write("\n".join(lines) + "\n")
 
-sources = [bench, netlist_path] + cell_models.macro_models(netlist, os.path.join(arguments.work, "macros")) + cell_models.write_cell_models(os.path.join(arguments.work, "cells"))
-binary = os.path.join(arguments.work, "xcheck_tb.vvp")
-build = subprocess.run(["iverilog", "-g2012", "-o", binary, "-s", "xcheck_tb"] + sources, capture_output=True, text=True)
-if build.returncode != 0:
-    fail("iverilog: %s" % build.stderr.strip()[-2000:])
 try:
-    run = subprocess.run(["vvp", "-n", binary], capture_output=True, text=True, timeout=arguments.timeout)
-except subprocess.TimeoutExpired:
-    fail("simulation timed out after %d s" % arguments.timeout)
-if run.returncode != 0 or "P end" not in run.stdout:
-    fail("vvp did not finish: %s" % (run.stdout + run.stderr).strip()[-2000:])
+    models = cell_models.macro_models(netlist, os.path.join(arguments.work, "macros"))
+    models += cell_models.write_cell_models(os.path.join(arguments.work, "cells"))
+except cell_models.ModelError as error:
+    fail(str(error))
+if cells is not None:
+    missing = sorted(cells.masters() - cell_models.defined_modules(models))
+    if missing:
+        fail("no model for %d cell types: %s" % (len(missing), " ".join(missing[:8])))
+binary = os.path.join(arguments.work, "xcheck_tb.vvp")
+build = cell_models.run(["iverilog", "-g2012", "-o", binary, "-s", "xcheck_tb", bench, netlist_path] + models,
+                        arguments.timeout - (time.time() - start))
+if build is None:
+    fail("compile took longer than %d s" % arguments.timeout)
+if build[0] != 0:
+    fail("iverilog: %s" % build[2].strip()[-2000:])
+run = cell_models.run(["vvp", "-n", binary], arguments.timeout - (time.time() - start))
+if run is None:
+    fail("compile and simulation took longer than %d s" % arguments.timeout)
+returncode, stdout, stderr = run
+if returncode != 0 or "P end" not in stdout:
+    fail("vvp did not finish: %s" % (stdout + stderr).strip()[-2000:])
 
 phase = ""
 unknown = {}
 not_low = {}
 samples = {}
-for line in run.stdout.splitlines():
+for line in stdout.splitlines():
     fields = line.split()
     if not fields:
         continue
@@ -172,8 +208,10 @@ for line in run.stdout.splitlines():
         unknown.setdefault(fields[2], []).append((phase, fields[1]))
     elif fields[0] == "L":
         not_low.setdefault(fields[2], []).append((phase, fields[1]))
-    elif fields[0] == "N":
+    elif fields[0] == "N" and len(fields) == 3 and fields[2].isdigit():
         samples[fields[1]] = int(fields[2])
+    elif not re.search(r"\$finish called at", line):
+        fail("unparsed line in the simulation output: %s" % line[:120])
 
 failed = False
 for name, clock in outputs:
@@ -183,10 +221,10 @@ for name, clock in outputs:
         status = "not sampled"
     elif name in unknown or name in not_low:
         first = (unknown.get(name) or not_low.get(name))[0]
-        status = "%d unknown, %d high in reset, first in %s at %s ps" % (
+        status = "%d unknown, %d not low in reset, first in %s at %s ps" % (
             len(unknown.get(name, [])), len(not_low.get(name, [])), first[0], first[1])
     failed = failed or status != "ok"
     print("%-16s %-9s %7d samples: %s" % (name, clock, count, status))
 if failed:
-    fail("a control output is unknown after reset, or not low during its reset")
-print("XCHECK PASS: %s" % ", ".join(name for name, _ in outputs))
+    fail("a control output is unknown after reset, or not low during its reset (%.0f s)" % (time.time() - start))
+print("XCHECK PASS: %s, %.0f s" % (", ".join(name for name, _ in outputs), time.time() - start))
