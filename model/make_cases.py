@@ -290,6 +290,9 @@ class Case:
 
     def build_model(self):
         engines = []
+
+        # the retire macros keep their contents through a core reset
+        spares, bitmap = self.spares, self.bitmap
         for number, pages in enumerate(self.segments):
             live = [p for p in pages if not p.victim]
             for page in pages:
@@ -301,13 +304,14 @@ class Case:
             if number < len(self.segments) - 1:
                 for page in order:
                     page.pre_reset = True
-                early = Engine(self.spares, self.bitmap)
+                early = Engine(spares, bitmap)
                 early.fail_counts = dict(self.fail_counts)
                 for page in order:
                     early.allocate(page)
                 early.run()
+                spares, bitmap = early.spares, early.bitmap
                 continue
-            engine = Engine(self.spares, self.bitmap)
+            engine = Engine(spares, bitmap)
             engine.fail_counts = dict(self.fail_counts)
             engine.read_errors = set(self.read_error_set)
             engine.read_silent = set(self.read_silent_set)
@@ -420,11 +424,12 @@ class Case:
                 racers = [p for p in younger_lpn[page.lpn] if p.serial > page.serial]
                 if page.pin_redirect is not None:
                     flags = 0b01 if page.pin_redirect else 0b00
+                elif page.redirect_dropped:
+                    flags = 0b00
                 else:
                     flags = 0b10 if racers else 0b01
-                if flags:
-                    record(REC_EXPECT_REDIRECT, page.lpn | (page.current_ppa << 32) | (flags << 64)
-                           | (page.buffer << 80))
+                record(REC_EXPECT_REDIRECT, page.lpn | (page.current_ppa << 32) | (flags << 64)
+                       | (page.buffer << 80))
 
         final = {}
         for page in live:

@@ -6,7 +6,8 @@ status. Pages of a later phase have their statuses applied only after the earlie
 settled, rebuilds included, which stands for a scenario's timing where the order of failures
 matters. Outcomes that the specification leaves to timing (a normal or a stale update when two pages
 of one LPN race, a redirected update that a younger release may supersede) are given as a set of
-allowed outcomes unless a case pins them.
+allowed outcomes unless a case pins them. A redirected update is dropped for certain when a younger
+page of its LPN was mapped in an earlier phase.
 """
 
 MASK32 = 0xFFFFFFFF
@@ -79,6 +80,7 @@ class Page:
         self.parity_lower = False
         self.pin_kind = None
         self.pin_redirect = None
+        self.phase = 0
         self.__dict__.update(fields)
         self.age = None
         self.serial = None
@@ -90,7 +92,9 @@ class Page:
         self.data_lost = False
         self.pre_reset = False
         self.abandoned = False
-        self.phase = 0
+        self.update_phase = None
+        self.redirect_phase = None
+        self.redirect_dropped = False
         self.released = False
         self.moves = []
 
@@ -148,6 +152,7 @@ class Engine:
         self.rebuild_programs = []
         self.unknown_bitmap = set()
         self.unknown_spares = set()
+        self.phase = 0
 
     # allocation
 
@@ -213,16 +218,21 @@ class Engine:
     def run(self):
         walks = []
         for phase in sorted(set(p.phase for p in self.allocations)):
+            self.phase = phase
             queue = [p for p in self.allocations if p.phase == phase]
             self.settle(queue, walks)
             self.run_rebuilds([], walks)
 
+    # the walker waits until every page of the group has its status, which a page of a later phase
+    # has not, and later failures wait behind it
     def settle(self, queue, walks):
         while queue or walks:
             if queue:
                 self.apply_status(queue.pop(0), queue, walks)
-            else:
+            elif all(p.phase <= self.phase for p in walks[0]):
                 self.walk(walks.pop(0), queue, walks)
+            else:
+                return
 
     def program_fails(self, ppa):
         left = self.fail_counts.get(ppa, 0)
@@ -266,6 +276,7 @@ class Engine:
                 page.update = page.pin_kind
             else:
                 page.update = KIND_NORMAL
+            page.update_phase = self.phase
         self.settle_release(page)
 
     def settle_release(self, page):
@@ -285,7 +296,17 @@ class Engine:
     def finish_rebuilt(self, page):
         if not page.parity:
             page.redirect = (page.lpn, page.current_ppa)
+            page.redirect_phase = self.phase
+            page.redirect_dropped = any(self.mapped_before(p) for p in self.allocations[page.serial + 1:]
+                                        if p.lpn == page.lpn and not p.parity)
         self.settle_release(page)
+
+    # a younger mapping of an earlier phase has passed the compare and still holds its window entry,
+    # because the rebuilt page keeps the head at or before its own age until its update is compared
+    def mapped_before(self, page):
+        if page.update == KIND_NORMAL and page.update_phase < self.phase:
+            return True
+        return page.redirect is not None and not page.redirect_dropped and page.redirect_phase < self.phase
 
     # recovery walker
 

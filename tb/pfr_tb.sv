@@ -1276,17 +1276,21 @@ module pfr_tb;
     return total;
   endfunction
 
+  // quiet cycles are counted all the time, so that a wait that follows another ends at once
+  longint unsigned quiet_cycles = 0;
+
+  always @(negedge clk) begin
+    if (total_outstanding() != 0 || read_active || read_queue.size() != 0 || egr_valid === 1'b1
+        || map_valid === 1'b1 || egress_in_transfer || wr_valid)
+      quiet_cycles = 0;
+    else
+      quiet_cycles++;
+  end
+
   task automatic wait_quiet();
-    longint unsigned quiet;
-    quiet = 0;
-    while (quiet < 1000) begin
+    do
       @(negedge clk);
-      if (total_outstanding() != 0 || read_active || read_queue.size() != 0 || egr_valid === 1'b1
-          || map_valid === 1'b1 || egress_in_transfer)
-        quiet = 0;
-      else
-        quiet++;
-    end
+    while (quiet_cycles < 1000);
   endtask
 
   // script

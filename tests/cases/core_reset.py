@@ -33,10 +33,12 @@ def build(case):
     case.reset("core", length=260, freeze_parity=True, programs=True, victims=True, first_status=True)
     case.stripe(0, 5, 1, 21, 0, lower=False, victim=True)
 
-    # traffic after both resets is complete and exact
+    # traffic after both resets is complete and exact, and its rebuild must not be disturbed by the
+    # read-back that the first reset cut short
     case.stripe(1, 0, 3, 22, 0)
     case.stripe(2, 4, 3, 22, 0)
-    case.stripe(3, 0, 3, 22, 1)
+    upper = case.stripe(3, 0, 3, 22, 1)
     case.stripe(0, 4, 3, 22, 1)
+    case.fail(upper.members[2].ppa)
     case.wait(WAIT_QUIET)
     case.check_register(0x0100, 16, 0xFF)

@@ -8,25 +8,38 @@ def build(case):
 
     # an exposed head, then 34 younger pages released into the window, which fills; the head's
     # pairing page, 70 allocations after it, fails, and the head's rebuild waits for its parity page
-    # (held on channel 1), so the head's redirected update must leave while the window is full
+    # (held on channel 1), so the head's redirected update must pass the compare while the window is
+    # full; the 29th younger page carries the head's LPN, so the update meets it in window entry 28
+    # and is dropped
     case.knob(KNOB_HOLD_CHANNELS, 0x02)
     start = case.allocations
-    case.stripe(0, 0, 1, 10, 0, parity_lower=False)
+    head = case.stripe(0, 0, 1, 10, 0, parity_lower=False)
     for number in range(34):
         pair = number // 2
-        case.stripe(number % 4, 2 + pair % 4, 1, 11, number, lower=False, tag=8 + 2 * pair,
-                    parity_tag=9 + 2 * pair, group_size=1)
+        lpns = [head.members[0].lpn] if number == 28 else None
+        offset = number + 1 if number == 33 else number
+        if number == 33:
+            exposed_age = case.allocations
+        case.stripe(number % 4, 2 + pair % 4, 1, 11, offset, lpns=lpns, lower=number == 33,
+                    parity_lower=False, tag=8 + 2 * pair, parity_tag=9 + 2 * pair, group_size=1)
     case.next_group = 44
-    upper = case.stripe(1, 0, 1, 10, 1)
+    upper = case.stripe(1, 0, 1, 10, 1, phase=1)
     case.fail(upper.members[0].ppa)
     case.wait(WAIT_CYCLES, 2000)
     case.ring_read(0x0114, (32 << 16) | (case.allocations - start), 0x3F01FF)
     case.knob(KNOB_HOLD_CHANNELS, 0)
     case.wait(WAIT_QUIET)
 
-    # a lower page disturbed while its normal update waits behind map_ready sends it before its
-    # redirected update
+    # the last younger page, at age 68, is a lower page released once the window drains, so it is
+    # exposed until its pairing page is released
+    case.ring_read(0x0114, case.allocations - exposed_age, 0x1FF)
+
+    # a lower page disturbed while its normal update still waits for the compare, behind two
+    # updates that fill the map port under map_ready held low, sends that update before its
+    # redirected update; the first of the two is the pairing page of the exposed page at age 68
     case.knob(KNOB_MAP_STALL, 256)
+    case.stripe(1, 2, 1, 11, 35)
+    case.stripe(0, 6, 1, 13, 0, lower=False)
     case.stripe(2, 2, 1, 12, 0, parity_lower=False)
     upper = case.stripe(3, 2, 1, 12, 1)
     case.fail(upper.members[0].ppa)

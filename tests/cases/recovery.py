@@ -11,6 +11,13 @@ def build(case):
     second = case.stripe(1, 0, 3, 5, 3, lower=False, group_with=first)
     case.fail(second.members[0].ppa)
 
+    # a lower page that has passed but is still held is disturbed by its pairing page's failure and
+    # fails its own group, whose other page is allocated only after that
+    lower = case.stripe(2, 4, 1, 5, 0, parity_lower=False)
+    upper = case.stripe(3, 4, 1, 5, 1)
+    case.fail(upper.members[0].ppa)
+    case.stripe(0, 4, 1, 5, 2, lower=False, partners={0: lower.members[0]}, gap=600, phase=1)
+
     # rebuild of a data page that waits for its stripe's parity page to pass
     case.latency(6, 3000)
     lower = case.stripe(2, 4, 2, 7, 0)
@@ -19,11 +26,15 @@ def build(case):
     case.wait(WAIT_QUIET)
     case.latency(6, 400)
 
-    # rebuild of a failing parity page and of the parity page it disturbs
+    # a failing parity page disturbs the parity page it pairs with, which is rebuilt and exposed
+    # again; the failing page's own rebuild is then abandoned on rb_error, which must end that
+    # exposure
     case.stripe(0, 1, 3, 9, 0)
     pairing = case.stripe(1, 1, 3, 9, 1)
     case.fail(pairing.parity.ppa)
+    case.read_error(pairing.members[2].ppa)
     case.wait(WAIT_QUIET)
+    case.ring_read(0x0114, 0, 0x1FF)
 
     # die 2 block 12 is retired at offset 1, then a rebuild reads its offset 2 in place
     case.stripe(2, 2, 2, 12, 0)
@@ -38,7 +49,7 @@ def build(case):
     # every group tag once on a parity page that fails alone in its group, so that its walk reissues
     # nothing and the tag is free again after it, and the rebuild ends on rb_error; the stripes use
     # slots 1 to 3, which leaves bank 0 free for the rebuilds
-    case.init_retire([3, 6, 7], blocks=(20, 21))
+    case.init_retire([3, 6], blocks=(20, 21))
     case.mark(1)
     for number in range(64):
         stripe = case.stripe(1 + number % 3, 7, 1, 20, number, lower=False, tag=2 * (number // 2),

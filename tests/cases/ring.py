@@ -5,7 +5,8 @@ def build(case):
     case.knob(KNOB_SEED, 61)
     case.init_retire([4], blocks=(40, 72, 104))
 
-    # registers of both domains
+    # registers of both domains; a write to ID is ignored
+    case.ring_write(0x0000, 0x1234_5678)
     case.ring_read(0x0000, 0x50465231)
     case.ring_read(0x0004, 0, 0x3)
     case.ring_read(0x0100, 16, 0xFF)
