@@ -134,45 +134,135 @@ proc location {iterm} {
   return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-# clock gates sit at the center of their registers and hang on the tap itself
-set tree_nets {}
-foreach iterm $sinks {
-  set inst [$iterm getInst]
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set gated [[$inst findITerm GCLK] getNet]
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
-  foreach load [$gated getITerms] {
-    if {![$load isInputSignal]} continue
-    lassign [location $load] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr count
-  }
-  set x [expr {$sum_x / $count}]
-  set y [expr {$sum_y / $count}]
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $iterm connect [$block findNet [nearest_tap $x $y]]
-  lappend tree_nets [$gated getName]
+# Each clock gate is cloned once for every tap region that its registers fall in, so that a gate's
+# tree is no wider than a tap's. One walker gate over 746 registers in two quadrants built a tree
+# 200 ps deep and made its registers the latest of the block (500 ps, against 350 to 460 elsewhere).
+# A clone sits at the centre of its registers, shares the gate's enable and test enable, and hangs on
+# the branch buffer above the taps, where the gate's delay stands in for a tap's.
+set branch_buffers {}
+foreach name {clk_east_0 clk_east_1 clk_west_0 clk_west_1} {
+  lassign [[$block findInst $name] getLocation] x y
+  lappend branch_buffers $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
 }
 
-# free registers on a branch of their own below each tap, macro clock pins on a leaf of their own. The macro
-# leaf stands at the centre of its pins: placed at one pin, it clocked the other tier's macros 60 ps apart.
+proc region {x y} {
+  global taps
+  set tap [nearest_tap $x $y]
+  if {![string match clk_control_* $tap]} {
+    return $tap
+  }
+  set tap_index [expr {[lsearch -exact $taps $tap] + 1}]
+  set tap_x [lindex $taps $tap_index]
+  set tap_y [lindex $taps [expr {$tap_index + 1}]]
+  return ${tap}_[expr {($x >= $tap_x) * 2 + ($y >= $tap_y)}]
+}
+
+proc centre {pins} {
+  set x [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex [location $pin] 0}]] / [llength $pins]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex [location $pin] 1}]] / [llength $pins]}]
+  return [list $x $y]
+}
+
+set smallest_clone 16
+set tree_nets {}
+set clone_count 0
+foreach iterm $sinks {
+  set gate [$iterm getInst]
+  set master [$gate getMaster]
+  if {![string match ICG* [$master getName]]} continue
+  set gated [[$gate findITerm GCLK] getNet]
+  set groups {}
+  foreach load [$gated getITerms] {
+    if {[$load isInputSignal]} { dict lappend groups [region {*}[location $load]] $load }
+  }
+
+  # regions with few registers join the nearest larger one
+  set large [dict filter $groups script {key pins} {expr {[llength $pins] >= $smallest_clone}}]
+  if {[dict size $large] == 0} {
+    set large [dict create all [concat {*}[dict values $groups]]]
+  }
+  dict for {key pins} $groups {
+    if {[dict exists $large $key]} continue
+    lassign [centre $pins] x y
+    set best ""
+    set best_distance 1e9
+    dict for {other other_pins} $large {
+      lassign [centre $other_pins] other_x other_y
+      set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    dict lappend large $best {*}$pins
+  }
+
+  # the largest region keeps the gate itself
+  set sizes [lmap {key pins} $large {list [llength $pins] $key}]
+  set index 0
+  foreach size [lsort -integer -decreasing -index 0 $sizes] {
+    set pins [dict get $large [lindex $size 1]]
+    if {$index == 0} {
+      set clone $gate
+      set clone_net $gated
+    } else {
+      set clone [odb::dbInst_create $block $master "[$gate getName]_clone_$index"]
+      [$clone findITerm ENA] connect [[$gate findITerm ENA] getNet]
+      [$clone findITerm SE] connect [[$gate findITerm SE] getNet]
+      set clone_net [odb::dbNet_create $block "[$gated getName]_clone_$index"]
+      $clone_net setSigType CLOCK
+      [$clone findITerm GCLK] connect $clone_net
+      foreach pin $pins {
+        $pin disconnect
+        $pin connect $clone_net
+      }
+      $clone setPlacementStatus PLACED
+      incr clone_count
+    }
+    lassign [centre $pins] x y
+    $clone setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    set best ""
+    set best_distance 1e9
+    foreach {name branch_x branch_y} $branch_buffers {
+      if {($x >= $bank_west) != [string match clk_east_* $name]} continue
+      set distance [expr {abs($x - $branch_x) + abs($y - $branch_y)}]
+      if {$distance < $best_distance} {
+        set best $name
+        set best_distance $distance
+      }
+    }
+    set clock_pin [$clone findITerm CLK]
+    if {[$clock_pin getNet] ne "NULL"} { $clock_pin disconnect }
+    $clock_pin connect [$block findNet $best]
+    lappend tree_nets [$clone_net getName]
+    incr index
+  }
+}
+puts "clock gate clones: $clone_count"
+
+# A control tap serves 3,300 to 4,800 registers, and one tree below it was five levels deep, so its
+# registers are split by the tap's quadrants into four free branches, each with a buffer at its centre.
 set free_buffer BUFx12f_ASAP7_75t_SL
 set macro_buffer BUFx12f_ASAP7_75t_SL
-foreach {tap x y} $taps {
-  lappend tree_nets [add_buffer ${tap}_free $free_buffer $tap $x [expr {$y - 1.5}]]
-}
 set macro_leaves {}
+set free_groups {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
   if {[string match ICG* [[$inst getMaster] getName]]} continue
-  set tap [nearest_tap {*}[location $iterm]]
+  lassign [location $iterm] x y
+  set tap [nearest_tap $x $y]
   if {$iterm in $macro_clock_pins} {
     dict lappend macro_leaves $tap $iterm
-  } else {
-    $iterm connect [$block findNet ${tap}_free]
+    continue
+  }
+  regsub {^(clk_[a-z]+_\d)} [region $x $y] {\1_free} group
+  dict lappend free_groups $group $iterm
+}
+dict for {group pins} $free_groups {
+  regexp {^(clk_[a-z]+_\d)_free} $group -> tap
+  lappend tree_nets [add_buffer $group $free_buffer $tap {*}[centre $pins]]
+  foreach pin $pins {
+    $pin connect [$block findNet $group]
   }
 }
 dict for {tap pins} $macro_leaves {
@@ -230,27 +320,33 @@ proc latest_arrival {pins} {
 }
 
 # branches to balance: clock gates, free branches and macro leaves of clk
+set tap_names [lmap {tap x y} $taps {set tap}]
 set branches {}
-foreach iterm [concat {*}[lmap {tap x y} $taps {[$block findNet $tap] getITerms}]] {
-  if {![$iterm isInputSignal]} continue
-  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  dict set branches $name [branch_sinks $iterm]
+foreach net [concat $tap_names [lmap {name x y} $branch_buffers {set name}]] {
+  foreach iterm [[$block findNet $net] getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getInst] getName] in $tap_names} continue
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    dict set branches $name [branch_sinks $iterm]
+  }
 }
 set target -1e9
 dict for {root pins} $branches {
+  set arrival [latest_arrival $pins]
+  puts "branch $root before balancing: [format %.1f $arrival] ps"
   if {![string match *_macro/A $root]} {
-    set target [expr {max($target, [latest_arrival $pins])}]
+    set target [expr {max($target, $arrival)}]
   }
 }
 puts "latest register arrival at ss: [format %.1f $target] ps"
 
 # delay cells ahead of early branches; macro leaves aim a little before the registers to help the macros' input hold.
-# Each pass adds the cells that a branch's gap calls for at about 25 ps a cell and then times the tree once,
-# because timing it after every single cell took a minute a cell at this size.
+# Each pass adds the cells that a branch's gap calls for at about 20 ps a cell (BUFx2 at SS, as measured
+# in the tree of commit d1ebd8b) and then times the tree once, because timing it after every single
+# cell took a minute a cell at this size.
 set delay_buffer BUFx2_ASAP7_75t_L
 set macro_advance 15.0
 set tolerance 12.0
-set cell_delay 25.0
+set cell_delay 20.0
 set delay_count 0
 for {set pass 0} {$pass < 4} {incr pass} {
   set added 0

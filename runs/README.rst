@@ -118,3 +118,12 @@ marks a figure that the stage does not give.
      - -
      - -
      - 21,650
+   * - *Clock gate branches and split control taps*
+     - d1ebd8b
+     - clock tree
+     - -131.2
+     - -5,173
+     - 13.4
+     - -
+     - -
+     - 21,640
