@@ -69,9 +69,9 @@ check-floorplan: $(BUILD)/3_place.odb
 early: $(BUILD)/3_place.odb
 	signoff run signoff/pfr.toml --early $< --out build/signoff/early
 
-# testbench, mutants, design file and lock on the sources alone
+# testbench, mutants, coverage, design file and lock on the sources alone
 function:
-	signoff run signoff/pfr.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/pfr.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # Murphi models, outside CI
 model:

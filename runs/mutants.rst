@@ -53,3 +53,18 @@ The new survivor is the release value of one entry (``u_descriptor.entry[68].rel
 inverted), which the per-entry release logic of that commit brought into the draw; window entry 28
 survives again. Both change what the map port sends for one entry and are owed a better test. The
 control draw passed. The bench's runs took 41 s in all, which sign-off notes as over 40 s.
+
+A fourth run, on commit 6c33dcb (folder ``build/signoff/function``, with coverage), followed the
+better tests for window entry 28 and entry 68's release value::
+
+   PASS  bench        16 of 16 items passed, 62 s
+   PASS  coverage     8 of 8 items passed, 76 s
+   PASS  mutants      2 of 2 items passed, 643 s
+
+It caught 27 of 30 over all modules and 18 of 20 in control logic (one more of each proved
+equivalent). The survivors are the read count's bit 3 and ``query_in_table`` bit 2 from the list
+above, the reset value of one entry's ``pair_passed``, which allocation always overwrites before it is
+read, and two in control logic: a rebuild claim aborted by a failure that arrives within a window of
+a few cycles (``u_walker.rebuild_waiting``), and ``group_failed`` left set when a group is allocated
+again (``u_descriptor.group_failed``). Coverage reached 98.5% of lines and 97.2% of branches, with
+five unreachable branches excluded in ``signoff/coverage.toml``.

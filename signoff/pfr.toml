@@ -1,5 +1,6 @@
-include = "signoff/pfr.limits.toml"
+include = ["signoff/pfr.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
+patience = 4                   # a flat block of 150,000 cells; the equivalence and deck runs take over an hour
 
 [vars]
 build = "build/pfr"
