@@ -264,3 +264,45 @@ Checked and found sound in this review: the direct read-XOR-write budget (about 
 derates), the write-back schedule of at most 5 cycles over gaps, lone beats, init pages and page
 changes, registers in the core domain, geometry in each descriptor, reservations at stripe open,
 ``rb_error``, the full-table condition, dropped redirected updates and the window's age arithmetic.
+
+Figures for R13 and R15
+-----------------------
+
+The clock stage of run *Clock gate branches and split control taps* (commit d1ebd8b, placement
+parasitics, clock wires estimated at M5's resistance) gave these figures. No routed figure exists yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - figure
+     - limit or budget
+     - result
+   * - R13, skew over every ``clk`` sink, macro clock pins included
+     - 61.5 ps at SS, 37.6 ps at FF
+     - 80 ps
+     - met
+   * - R13, hold at FF after the clock stage
+     - 13.4 ps, with 2,256 delay cells at macro inputs
+     - no negative slack
+     - met
+   * - R13, hold buffer area
+     - 3.56% of cell area
+     - under 10%
+     - met
+   * - R15, insertion delay from the corner pin at SS
+     - 472.4 ps
+     - 350 ps (budget 335 ps)
+     - missed
+   * - R15, corner pin to a control tap
+     - about 294 ps
+     - 240 ps for trunk and branch
+     - missed
+   * - R15, tap to the latest register
+     - about 166 ps
+     - 95 ps
+     - missed
+
+The insertion budget of R15 is not met. The local trees below the control taps are four levels deep
+where the budget allowed about three, and the trunk's estimate uses M5's resistance where the trunk
+routes on M6 and M7 at double width.

@@ -435,6 +435,11 @@ ring node in the northwest. The two descriptor macros stand on the south edge an
 spare list macros at the north edge, each against the west side of bank 0. Fences are used only
 where placement fails to keep a unit near its pins.
 
+Every macro's pins lie on M4 at its edge, under the macro's own obstruction from M1 to M4, so the
+router reaches them only along M4 from outside. Each macro is therefore moved by up to 36 nm, toward
+the middle of the core, until its pins are centred on M4 tracks (48 nm pitch, 12 nm offset). The
+south tier then stands up to 36 nm above the core's bottom edge.
+
 Pins
 ~~~~
 
@@ -530,6 +535,13 @@ estimated cell area, against the limit of 10% for hold buffers.
 ``ring_clk`` has a small separate tree in the northwest. Clock gates (``pfr_clock_gate``, with
 ``scan_en`` as test enable) gate each bank's pipeline registers, the window entries and the walker's
 datapath.
+
+A clock gate hangs on the branch buffer above the taps, so that its own delay takes the place of a
+tap's. The layout clones each gate once for every tap region that its registers fall in, and every
+clone shares the gate's enable and test enable. Each control tap serves several thousand registers,
+so its registers are split by the tap's quadrants into four branches. Delay cells ahead of the early
+branches balance every branch to the latest, with the macro leaves aimed 15 ps early to help the
+macros' input hold.
 
 Power grid
 ----------

@@ -13,7 +13,7 @@ link_design pfr_top
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# core size from the synthesized area at 53% utilization, twice as wide as tall
+# synthesized area against the core, which is twice as wide as tall
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -27,7 +27,8 @@ foreach inst [$block getInsts] {
 }
 set row_height 0.27
 set site_width 0.054
-set core_height [expr {round(sqrt(($cell_area + $macro_area) / 0.53 / 2.0) / $row_height) * $row_height}]
+# The outline was fixed at RTL freeze, where the synthesized area gave 52.96% (commit d1ebd8b).
+set core_height 199.26
 set core_width [expr {2 * $core_height}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \
@@ -50,15 +51,26 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
 
-# macros go on placement sites, in core coordinates
+# Macros go on placement sites, in core coordinates, and then move up to 36 nm toward the core's
+# middle so that their M4 pins are centred on M4 tracks. Pins between tracks stopped the detailed
+# router at every macro it reached (DRT-0255).
 proc place_fixed {inst x y orient} {
-  global margin_x margin_y site_width row_height dbu
+  global margin_x margin_y site_width row_height dbu core_height
   set x [expr {$margin_x + floor($x / $site_width + 1e-6) * $site_width}]
   set y [expr {$margin_y + floor($y / $row_height + 1e-6) * $row_height}]
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  set pin [$inst findITerm "rd_out\[0\]"]
+  set centre [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]
+  set track_pitch [expr {round(0.048 * $dbu)}]
+  set track_offset [expr {round(0.012 * $dbu)}]
+  set shift [expr {($track_offset - $centre) % $track_pitch}]
+  if {$shift > 0 && $y > $margin_y + $core_height / 2} {
+    set shift [expr {$shift - $track_pitch}]
+  }
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu) + $shift}]
   $inst setPlacementStatus FIRM
-  puts [format "floorplan: %-60s %-4s at %8.3f %8.3f" [$inst getName] $orient $x $y]
+  puts [format "floorplan: %-60s %-4s at %8.3f %8.3f" [$inst getName] $orient $x [expr {$y + $shift / double($dbu)}]]
 }
 
 set parity {}

@@ -16,6 +16,8 @@ WEST_PREFIXES = ("clk", "rst_n", "ring_", "wr_", "rb_", "scan_")
 SOUTH_PREFIXES = ("st_", "egr_")
 NORTH_PREFIXES = ("map_",)
 HALO_UM = 2.0
+M4_TRACK_OFFSET_NM = 12
+M4_TRACK_PITCH_NM = 48
 ALLOWED_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 
 results = []
@@ -96,17 +98,19 @@ def check_macros(block, dbu):
         box = inst.getBBox()
         orient = inst.getOrient()
         placed = inst.getPlacementStatus() in ("FIRM", "FIXED", "LOCKED")
-        on_grid = (box.xMin() % grid == 0 and box.yMin() % grid == 0
-                   and (box.xMin() - core.xMin()) % site == 0 and (box.yMin() - core.yMin()) % row == 0)
+        pin = inst.findITerm("rd_out[0]").getBBox()
+        pin_centre = (pin.yMin() + pin.yMax()) // 2
+        on_grid = (box.xMin() % grid == 0 and box.yMin() % grid == 0 and (box.xMin() - core.xMin()) % site == 0
+                   and (pin_centre - M4_TRACK_OFFSET_NM * dbu // 1000) % (M4_TRACK_PITCH_NM * dbu // 1000) == 0)
         inside = (box.xMin() >= core.xMin() and box.xMax() <= core.xMax()
                   and box.yMin() >= core.yMin() and box.yMax() <= core.yMax())
-        check(f"macro {name} fixed on sites inside the core", placed and on_grid and inside,
-              f"{inst.getPlacementStatus()} at {box.xMin() / dbu:.3f} {box.yMin() / dbu:.3f}")
+        check(f"macro {name} fixed on sites, pins on M4 tracks, inside the core", placed and on_grid and inside,
+              f"{inst.getPlacementStatus()} at {box.xMin() / dbu:.3f} {box.yMin() / dbu:.3f}, pin centre {pin_centre / dbu:.3f}")
         if master == "fakeram_256x128":
             found = re.search(r"bank\W*(\d).*slice\W*(\d)", name)
             bank, slice_ = int(found.group(1)), int(found.group(2))
             check(f"parity {bank}.{slice_} orientation", orient == PARITY_ORIENT[slice_], orient)
-            at_edge = box.yMin() == core.yMin() if slice_ < 2 else core.yMax() - box.yMax() < row
+            at_edge = box.yMin() - core.yMin() < row if slice_ < 2 else core.yMax() - box.yMax() < row
             check(f"parity {bank}.{slice_} on its edge", at_edge)
             columns.setdefault(bank, []).append((slice_, box))
         elif master == "fakeram_256x64":
