@@ -366,6 +366,8 @@ With macro area :math:`A_m` and synthesized cell area :math:`A_c`, the core heig
 
 With the estimate of about 7,000 um2 of cells, this gives 344 x 172 um. The outline is set at the
 first synthesis, from its cell area, and is fixed at RTL freeze. The utilization is not changed.
+At freeze (the RTL of commit d1ebd8b) the synthesized cells and macros set the core at
+398.52 x 199.26 um, 52.96% utilized, and the die at 402.84 x 201.42 um with a margin of four rows.
 
 The parity tiers need at least 170 um of core height, two 84 um macros with 2 um between them. From
 the formula, that needs :math:`A_c \geq 2 \times 170^2 \times 0.53 - 24{,}315`, about 6,300 um2 of
