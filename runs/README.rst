@@ -127,3 +127,39 @@ marks a figure that the stage does not give.
      - -
      - -
      - 21,640
+   * - *Detailed routing at the control region's macros*, first route
+     - d1ebd8b
+     - detailed route, stopped by DRT-0255
+     - -111.8
+     - -9,242
+     - 0.6
+     - 0
+     - -
+     - -
+   * - *Detailed routing at the control region's macros*, pin channels
+     - d1ebd8b
+     - detailed route, stopped by DRT-0255
+     - -107.0
+     - -11,259
+     - -6.6
+     - 0
+     - -
+     - -
+   * - *Detailed routing at the control region's macros*, four macros on M4 tracks
+     - d1ebd8b
+     - detailed route, stopped by DRT-0255 at bank 3
+     - -108.0
+     - -10,239
+     - -3.4
+     - 0
+     - -
+     - -
+   * - *Detailed routing at the control region's macros*, rebuild with pins on M4 tracks
+     - d1ebd8b
+     - placement
+     - -45.5
+     - -3,869
+     - -10.7
+     - -
+     - -
+     - -
