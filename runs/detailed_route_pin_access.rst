@@ -75,7 +75,58 @@ pins are centred on M4 tracks, and the floorplan check holds every macro to that
 placement of commit d1ebd8b it fails all 20). The pin channel was taken out of the route stage again,
 since it did not help.
 
-A trial (``build/trial``) moved all 20 macros of the clock-tree database of *Clock gate branches
-and split control taps* in the same way with a script outside the flow and routed them; a full
-rebuild with the new floorplan was started in ``build/pfr``. Their results are in *First routed
-pass*.
+Rebuild and trial
+-----------------
+
+``make signoff`` was started from synthesis in ``build/pfr`` with the new floorplan (flow of commit
+68e5a24, RTL of commit d1ebd8b). The floorplan stage placed the south tier at 1.104 um and the north
+tier at 116.088 um, and the floorplan check passed 82 of 82 items on the placed design. The stages
+gave, with clock wires estimated at M5's resistance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - earlier placement (``build/cts3``)
+     - rebuild (``build/pfr``)
+     - limit
+   * - setup WNS at SS, placed
+     - -34.3 ps
+     - -45.5 ps
+     -
+   * - setup WNS and TNS at SS after the clock tree
+     - -131.2 ps, -5,173 ps
+     - -75.9 ps, -956 ps
+     -
+   * - hold WNS at FF after the clock tree
+     - 13.4 ps
+     - 6.7 ps
+     -
+   * - skew at SS and FF
+     - 61.5 ps, 37.6 ps
+     - 47.5 ps, 31.3 ps
+     - 80 ps
+   * - insertion delay at SS
+     - 472.4 ps
+     - 486.6 ps
+     - 350 ps
+   * - hold buffers
+     - 3.56%
+     - 3.98%
+     - 10%
+   * - SLVT cells
+     - 8.4%
+     - 8.4% of 156,470
+     - 35%
+
+Its routing stage had not finished when this record was written.
+
+A trial (``build/trial``) moved all 20 macros of the ``build/cts3`` clock-tree database onto the M4
+grid with a script outside the flow, and routed it. Global routing ended without overflow after 50
+extra iterations, against 10 before, and its timing read -1,415.8 ps at SS and -792.1 ps at FF on a
+few endpoints, which was not diagnosed. Detailed routing then passed every macro without DRT-0255::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       Completing 20% with 7644 violations.
+       Completing 30% with 8290 violations.

@@ -10,9 +10,11 @@ at 1.1 GHz with 20 fakeram macros.
 
 **Not signed off.** The RTL is frozen (the RTL of commit `d1ebd8b`), and its testbench, mutant and
 coverage checks pass. The clock tree meets the skew limit with estimated wires and misses the
-insertion limit by 122 ps. Detailed routing has not finished: it stopped at every macro whose pins
+insertion limit by 137 ps. Detailed routing has not finished: it stopped at every macro whose pins
 lay between M4 tracks, and the floorplan now centres them on tracks. No routed database, GDS or
-whole sign-off run exists yet. Figures come from the commit or run that the last column names.
+whole sign-off run exists yet. Figures come from the commit or run that the last column names;
+"rebuild" is `make signoff` in `build/pfr` on commit 68e5a24 (RTL of d1ebd8b), which had reached
+routing when this was written.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -20,14 +22,14 @@ whole sign-off run exists yet. Figures come from the commit or run that the last
 | parity write-back | 8 cycles at most | 4 cycles (`WB_MAX`) | bench `+test=workload`, commit 6c33dcb |
 | mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `runs/mutants.rst`, commit 6c33dcb |
 | coverage | 90% of lines and branches | 98.5% and 97.2%, five branches excluded | `runs/mutants.rst`, commit 6c33dcb |
-| setup at SS, 909 ps | no negative slack | WNS -34.3 ps, TNS -2,347 ps, placed, ideal clocks | `runs/placement_port_paths.rst` |
-| setup at SS after the clock tree | no negative slack | WNS -131.2 ps, TNS -5,173 ps; -107.0 ps at global route | `runs/clock_gate_clones.rst` |
-| hold at FF | no negative slack | 13.4 ps after the clock tree; -6.6 ps at global route | `runs/clock_gate_clones.rst` |
-| skew, every `clk` sink incl. macro pins | 80 ps at SS and FF | 61.5 ps SS, 37.6 ps FF, estimated wires | `runs/clock_gate_clones.rst` |
-| insertion delay from the corner pin | 350 ps | 472.4 ps, estimated wires (missed) | `runs/clock_gate_clones.rst` |
-| hold buffers | under 10% of cell area | 3.56% (11,022 cells, 770.6 um2) | `runs/clock_gate_clones.rst` |
-| SLVT share | 35% of cells at most | 8.4% of 155,425 cells after the clock tree | `runs/clock_gate_clones.rst` |
-| global route | no overflow | 0 | `runs/detailed_route_pin_access.rst` |
+| setup at SS, 909 ps | no negative slack | WNS -45.5 ps, TNS -3,869 ps, placed, ideal clocks | `runs/detailed_route_pin_access.rst`, rebuild |
+| setup at SS after the clock tree | no negative slack | WNS -75.9 ps, TNS -956 ps | `runs/detailed_route_pin_access.rst`, rebuild |
+| hold at FF | no negative slack | 6.7 ps after the clock tree | `runs/detailed_route_pin_access.rst`, rebuild |
+| skew, every `clk` sink incl. macro pins | 80 ps at SS and FF | 47.5 ps SS, 31.3 ps FF, estimated wires | `runs/detailed_route_pin_access.rst`, rebuild |
+| insertion delay from the corner pin | 350 ps | 486.6 ps, estimated wires (missed) | `runs/detailed_route_pin_access.rst`, rebuild; `runs/clock_gate_clones.rst` |
+| hold buffers | under 10% of cell area | 3.98% (12,311 cells, 863.5 um2) | `runs/detailed_route_pin_access.rst`, rebuild |
+| SLVT share | 35% of cells at most | 8.4% of 156,470 cells after the clock tree | `runs/detailed_route_pin_access.rst`, rebuild |
+| global route | no overflow | 0 on the earlier placement | `runs/detailed_route_pin_access.rst` |
 | detailed route, DRC | no violation | not finished (DRT-0255 at macro pins) | `runs/detailed_route_pin_access.rst` |
 | static IR drop | 3% per rail | not run | |
 | outline, fixed at RTL freeze | 2:1, 53% starting utilization | core 398.52 x 199.26 um at 52.96%, die 402.84 x 201.42 um (81,140 um2) | floorplan stage, commit d1ebd8b |
@@ -53,9 +55,9 @@ Closed:
 Open, each listed in `signoff/pending`:
 - detailed routing, the GDS, the hand-off views and the whole sign-off run; a rebuild with the pins
   on M4 tracks was started in the session that wrote this, and did not finish within it;
-- insertion delay, 472 ps against 350 with estimated wires, the gap that holds closure back most;
-- setup after the clock tree (-131 ps at SS), mostly in the descriptor's group table, the walker's
-  query port and clock gate enables;
+- insertion delay, 487 ps against 350 with estimated wires, the gap that holds closure back most;
+- setup after the clock tree (-76 ps at SS), led by the write ingress path from `wr_stripe` into the
+  beat counters, a fanout tree and eight logic levels behind a 455 ps input budget;
 - the cell count, about 2.8 times the plan's estimate of 50,000, which also set the outline.
 
 ## Known gaps
