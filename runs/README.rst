@@ -163,3 +163,21 @@ marks a figure that the stage does not give.
      - -
      - -
      - -
+   * - *Detailed routing at the control region's macros*, rebuild with pins on M4 tracks
+     - d1ebd8b
+     - clock tree
+     - -75.9
+     - -956
+     - 6.7
+     - -
+     - -
+     - 21,703
+   * - *Detailed routing at the control region's macros*, rebuild with pins on M4 tracks
+     - d1ebd8b
+     - global route
+     - -53.8
+     - -16,367
+     - 7.3
+     - 0
+     - -
+     - -

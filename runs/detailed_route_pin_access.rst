@@ -119,7 +119,9 @@ gave, with clock wires estimated at M5's resistance:
      - 8.4% of 156,470
      - 35%
 
-Its routing stage had not finished when this record was written.
+Global routing of the rebuild ended without overflow (1,714,690 um of wire), with setup -53.8 ps
+(TNS -16,367 ps) at SS and hold 7.3 ps at FF on global-route parasitics. Its detailed routing had
+not finished when this record was written.
 
 A trial (``build/trial``) moved all 20 macros of the ``build/cts3`` clock-tree database onto the M4
 grid with a script outside the flow, and routed it. Global routing ended without overflow after 50

@@ -29,7 +29,7 @@ routing when this was written.
 | insertion delay from the corner pin | 350 ps | 486.6 ps, estimated wires (missed) | `runs/detailed_route_pin_access.rst`, rebuild; `runs/clock_gate_clones.rst` |
 | hold buffers | under 10% of cell area | 3.98% (12,311 cells, 863.5 um2) | `runs/detailed_route_pin_access.rst`, rebuild |
 | SLVT share | 35% of cells at most | 8.4% of 156,470 cells after the clock tree | `runs/detailed_route_pin_access.rst`, rebuild |
-| global route | no overflow | 0 on the earlier placement | `runs/detailed_route_pin_access.rst` |
+| global route | no overflow | 0; setup -53.8 ps at SS, hold 7.3 ps at FF | `runs/detailed_route_pin_access.rst`, rebuild |
 | detailed route, DRC | no violation | not finished (DRT-0255 at macro pins) | `runs/detailed_route_pin_access.rst` |
 | static IR drop | 3% per rail | not run | |
 | outline, fixed at RTL freeze | 2:1, 53% starting utilization | core 398.52 x 199.26 um at 52.96%, die 402.84 x 201.42 um (81,140 um2) | floorplan stage, commit d1ebd8b |
