@@ -1,4 +1,6 @@
 # QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash scripts/layout_image.tcl, with IMAGE_DB and IMAGE_PNG set
+# doc/layout.png is drawn at the default 1600 px and reduced to 800 px (convert -resize 800x), because
+# at 800 px the viewer leaves out cells smaller than a pixel.
 read_db $::env(IMAGE_DB)
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]

@@ -6,7 +6,7 @@ or rebuilds pages after a program failure, retires failed blocks, and sends dura
 mappings to the flash translation layer. It is one flat ASAP7 block (`pfr_top`, sign-off level `pfr`)
 at 1.1 GHz with 20 fakeram macros.
 
-![Placed design of commit d1ebd8b: control logic in the west, the four parity banks in the east](doc/layout.png)
+![Clock-tree stage of the rebuild (flow of commit 68e5a24, RTL of d1ebd8b): control logic in the west, the four parity banks in the east](doc/layout.png)
 
 **Not signed off.** The RTL is frozen (the RTL of commit `d1ebd8b`), and its testbench, mutant and
 coverage checks pass. The clock tree meets the skew limit with estimated wires and misses the
