@@ -132,3 +132,8 @@ few endpoints, which was not diagnosed. Detailed routing then passed every macro
        Completing 10% with 0 violations.
        Completing 20% with 7644 violations.
        Completing 30% with 8290 violations.
+       Completing 70% with 16652 violations.
+
+The kernel stopped the trial there for lack of memory (``Out of memory: Killed process ...
+(openroad.bin) ... anon-rss:26574600kB``), since it and the rebuild's detailed routing each held
+about 26 GB of the machine's 47. Two detailed routes of this block do not fit side by side.
