@@ -120,8 +120,15 @@ gave, with clock wires estimated at M5's resistance:
      - 35%
 
 Global routing of the rebuild ended without overflow (1,714,690 um of wire), with setup -53.8 ps
-(TNS -16,367 ps) at SS and hold 7.3 ps at FF on global-route parasitics. Its detailed routing had
-not finished when this record was written.
+(TNS -16,367 ps) at SS and hold 7.3 ps at FF on global-route parasitics. Its detailed routing ran
+its first pass in about 35 minutes with no DRT-0255 and held 26 to 28 GB::
+
+   Completing 100% with 26744 violations.
+   [INFO DRT-0199]   Number of violations = 42225.
+   [INFO DRT-0195] Start 1st optimization iteration.
+
+It had not finished when this record was written. The early sign-off run on the rebuild's placed
+design passed lock, taps, exceptions, constrained and sdc.
 
 A trial (``build/trial``) moved all 20 macros of the ``build/cts3`` clock-tree database onto the M4
 grid with a script outside the flow, and routed it. Global routing ended without overflow after 50

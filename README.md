@@ -30,13 +30,13 @@ routing when this was written.
 | hold buffers | under 10% of cell area | 3.98% (12,311 cells, 863.5 um2) | `runs/detailed_route_pin_access.rst`, rebuild |
 | SLVT share | 35% of cells at most | 8.4% of 156,470 cells after the clock tree | `runs/detailed_route_pin_access.rst`, rebuild |
 | global route | no overflow | 0; setup -53.8 ps at SS, hold 7.3 ps at FF | `runs/detailed_route_pin_access.rst`, rebuild |
-| detailed route, DRC | no violation | not finished (DRT-0255 at macro pins) | `runs/detailed_route_pin_access.rst` |
+| detailed route, DRC | no violation | not finished; 42,225 violations after the first of 64 passes, none of them DRT-0255 | `runs/detailed_route_pin_access.rst`, rebuild |
 | static IR drop | 3% per rail | not run | |
 | outline, fixed at RTL freeze | 2:1, 53% starting utilization | core 398.52 x 199.26 um at 52.96%, die 402.84 x 201.42 um (81,140 um2) | floorplan stage, commit d1ebd8b |
 | macro area | 24,315 um2 | 24,315 um2 | floorplan stage |
 | cells | about 50,000 (estimate) | 141,482 after synthesis, synthesis buffers included | synthesis stage, commit d1ebd8b |
 
-The block is one flat level, so its flat timing is its own timing: no other level's paths are in it.
+The block is one flat level, so its flat timing is its own, and no other level's paths enter it.
 
 ## Closed and open
 
@@ -48,9 +48,9 @@ Closed:
 - RTL of every unit, frozen, and a twelve-run self-checking testbench written from the specification
   against a Python reference model: `signoff run signoff/pfr.toml --only lock,design,bench,mutants,coverage`
   passes on commit 6c33dcb, and CI runs it;
-- the flow through the clock tree, the floorplan check and the early sign-off run on the placed
-  design; the scan shift simulation and the four-state reset check, each run on the clock-tree
-  netlist.
+- the flow through the clock tree and global routing, the floorplan check (82 of 82) and the early
+  sign-off run (lock, taps, exceptions, constrained, sdc) on the rebuild's placed design; the scan
+  shift simulation and the four-state reset check, each run on the clock-tree netlist.
 
 Open, each listed in `signoff/pending`:
 - detailed routing, the GDS, the hand-off views and the whole sign-off run; a rebuild with the pins
