@@ -266,19 +266,19 @@ A page passes through these states:
    * - lost
      - no longer held and disturbed or failed, waiting for a rebuild
    * - exposed
-     - released, a lower page whose pairing page has not yet passed
+     - released, a lower page whose pairing page has not yet been released
    * - free
      - no longer held
 
 A page is *held* while its DRAM buffer still holds its data, which is from allocation until release. A
 data page is *released* when it and every other page of its wordline group have passed. Release
 queues the page's map update, which returns its buffer once it is sent. Release does not wait for
-the update to be sent. A released page that is a lower page and whose
-pairing page has not yet been released becomes exposed. Otherwise it becomes free. An exposed page
-becomes free when its pairing page is released, or when the pairing page leaves the table by any
-other path (an abandoned rebuild, or no spare block). A parity page is released in the same way but
-sends no map update. A page is never freed while one of its map updates is still waiting for the
-window compare.
+the update to be sent. A released page becomes free, unless it is a lower page whose pairing page has
+not yet been released, in which case it becomes exposed. An exposed page becomes free when its
+pairing page is released. For this rule a pairing page that leaves the table by any other path (an
+abandoned rebuild, or no spare block) counts as released, whether it leaves before or after the lower
+page is released. A parity page is released in the same way but sends no map update. A page is never
+freed while one of its map updates is still waiting for the window compare.
 
 Write ingress
 -------------
@@ -428,7 +428,7 @@ pages are accumulated in any order, and the first one initializes the bank. When
 the bank is programmed (kind 1) to the spare block at ``X``'s page offset, ``X``'s PPA is updated, the
 bank is freed after the transfer, and ``X`` returns to programming as a group of its own. When the
 rebuilt program passes, a data page sends a redirected map update and a parity page sends nothing.
-``X`` then becomes exposed again if its own pairing page has not been released, else free. If the
+``X`` then becomes exposed or free as a released page does (see `Page allocation and ages`_). If the
 rebuilt program fails, ``X`` alone is failed and recovered like any group.
 
 If a page of ``X``'s stripe fails while the rebuild's reads are outstanding, the rebuild goes back to

@@ -8,6 +8,7 @@ stimulus. Every line of a script is one 256-bit record for $readmemh.
 
 import importlib.util
 import pathlib
+import re
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
@@ -63,6 +64,18 @@ RING_BACKGROUND = 1
 RING_ON_FAIL = 2
 
 SPARE_BASE_BLOCK = 1000
+
+
+def window_depth():
+    """The default WINDOW_DEPTH of pfr_top, which the scenarios follow."""
+    source = ROOT / "rtl" / "pfr_top.sv"
+    found = re.search(r"parameter\s+int\s+WINDOW_DEPTH\s*=\s*(\d+)", source.read_text())
+    if found is None:
+        sys.exit("make_cases.py: no default WINDOW_DEPTH in %s" % source)
+    return int(found.group(1))
+
+
+WINDOW_DEPTH = window_depth()
 
 
 class Case:

@@ -279,9 +279,12 @@ class Engine:
             page.update_phase = self.phase
         self.settle_release(page)
 
+    # a pairing page that has already left the table by another path (an abandoned rebuild, or no
+    # spare) frees the page at once, so the outcome does not hang on which of the two comes first
     def settle_release(self, page):
         partner = self.pairing_page(page) if page.lower else None
-        if page.lower and (partner is None or not partner.released):
+        pending = partner is None or (not partner.released and partner.state != "free")
+        if page.lower and pending:
             page.state = "exposed"
         else:
             page.state = "released"

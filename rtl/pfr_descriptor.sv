@@ -54,6 +54,7 @@ module pfr_descriptor (
   input  logic [3:0]   walker_state_value,
   input  logic         walker_set_rebuilt,
   input  logic         walker_set_stale,
+  input  logic         walker_pair_left,
   input  logic         walker_disturb_valid,
   input  logic [7:0]   walker_disturb_index,
   input  logic         walker_fail_valid,
@@ -425,17 +426,19 @@ module pfr_descriptor (
     || ((release_state == RELEASE_DONE) && update_done);
 
   assign pair_only = pair_apply && !release_finish;
-  assign walker_index = walker_state_valid ? walker_state_index : walker_disturb_index;
+  assign walker_index = (walker_state_valid || walker_pair_left) ? walker_state_index : walker_disturb_index;
 
   assign alloc_hit = alloc_valid ? (256'd1 << alloc_age[7:0]) : 256'd0;
   assign lower_hit = (alloc_valid && alloc_pair_valid) ? (256'd1 << alloc_lower_index) : 256'd0;
   assign stage_hit = stage_valid ? (256'd1 << stage_index) : 256'd0;
-  assign walker_hit = (walker_state_valid || walker_disturb_valid) ? (256'd1 << walker_index) : 256'd0;
+  assign walker_hit = (walker_state_valid || walker_pair_left || walker_disturb_valid)
+    ? (256'd1 << walker_index) : 256'd0;
 
   for (genvar j = 0; j < 256; j++) begin : entry
     logic held;
     logic tag_match;
     logic release_write;
+    logic pair_left;
     logic central_write;
     logic [3:0] release_value;
 
@@ -445,15 +448,16 @@ module pfr_descriptor (
     // the release, pairing page and full-table writes are selected by one-hot registers, and each entry
     // works out its own release value, so that no 256:1 read or index decode sits before the state
     assign release_write = release_finish && release_hit[j];
+    assign pair_left = walker_pair_left && walker_hit[j];
     assign central_write = release_write || (pair_apply && pair_hit[j] && exposed[j])
-      || (abandon_gate && head_hit[j] && exposed[j] && !pair_allocated[j]);
+      || (pair_left && exposed[j]) || (abandon_gate && head_hit[j] && exposed[j] && !pair_allocated[j]);
 
     always_comb begin
       if (!release_write) begin
         release_value = FREE;
       end else if (disturbed[j]) begin
         release_value = LOST;
-      end else if (lower[j] && !pair_passed[j]) begin
+      end else if (lower[j] && !pair_passed[j] && !pair_left) begin
         release_value = EXPOSED;
       end else begin
         release_value = FREE;
@@ -502,7 +506,7 @@ module pfr_descriptor (
           if (lower_hit[j]) begin
             pair_allocated[j] <= 1'b1;
           end
-          if (pair_only && pair_hit[j]) begin
+          if ((pair_only && pair_hit[j]) || pair_left) begin
             pair_passed[j] <= 1'b1;
           end
           if (walker_hit[j]) begin

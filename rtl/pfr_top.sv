@@ -1,5 +1,5 @@
 module pfr_top #(
-  parameter int WINDOW_DEPTH = 32
+  parameter int WINDOW_DEPTH = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -188,6 +188,7 @@ module pfr_top #(
   logic [3:0]   walker_state_value;
   logic         walker_set_rebuilt;
   logic         walker_set_stale;
+  logic         walker_pair_left;
   logic         walker_disturb_valid;
   logic [7:0]   walker_disturb_index;
   logic         walker_fail_valid;
@@ -509,6 +510,7 @@ module pfr_top #(
     .walker_state_value       (walker_state_value),
     .walker_set_rebuilt       (walker_set_rebuilt),
     .walker_set_stale         (walker_set_stale),
+    .walker_pair_left         (walker_pair_left),
     .walker_disturb_valid     (walker_disturb_valid),
     .walker_disturb_index     (walker_disturb_index),
     .walker_fail_valid        (walker_fail_valid),
@@ -563,6 +565,7 @@ module pfr_top #(
     .walker_state_value       (walker_state_value),
     .walker_set_rebuilt       (walker_set_rebuilt),
     .walker_set_stale         (walker_set_stale),
+    .walker_pair_left         (walker_pair_left),
     .walker_disturb_valid     (walker_disturb_valid),
     .walker_disturb_index     (walker_disturb_index),
     .walker_fail_valid        (walker_fail_valid),

@@ -22,6 +22,7 @@ module pfr_walker (
   output logic [3:0]   walker_state_value,
   output logic         walker_set_rebuilt,
   output logic         walker_set_stale,
+  output logic         walker_pair_left,
   output logic         walker_disturb_valid,
   output logic [7:0]   walker_disturb_index,
   output logic         walker_fail_valid,
@@ -530,6 +531,7 @@ module pfr_walker (
       walker_state_valid <= 1'b0;
       walker_set_rebuilt <= 1'b0;
       walker_set_stale <= 1'b0;
+      walker_pair_left <= 1'b0;
       walker_disturb_valid <= 1'b0;
       walker_fail_valid <= 1'b0;
       walker_group_valid <= 1'b0;
@@ -545,6 +547,7 @@ module pfr_walker (
       walker_state_valid <= 1'b0;
       walker_set_rebuilt <= 1'b0;
       walker_set_stale <= 1'b0;
+      walker_pair_left <= 1'b0;
       walker_disturb_valid <= 1'b0;
       walker_group_valid <= 1'b0;
       rebuild_finish <= 1'b0;
@@ -769,9 +772,13 @@ module pfr_walker (
             state <= P_DISTURB_ACT;
           end
         end
+        // a page that leaves the table for lack of a spare ends its lower page's exposure, now or when
+        // the lower page is released
         P_DISTURB_ACT: begin
           scan_run <= scan_offset != scan_limit;
           state <= G_SCAN;
+          walker_state_index <= query_index;
+          walker_pair_left <= query_in_table && !spare_ok && (page_parity || single);
           if (!query_in_table) begin
             state <= G_SCAN;
           end else if (!query_rebuilt && ((query_state == WAITING)
@@ -784,7 +791,6 @@ module pfr_walker (
             end
           end else if (query_state == EXPOSED) begin
             walker_state_valid <= 1'b1;
-            walker_state_index <= query_index;
             walker_state_value <= spare_ok ? LOST : FREE;
             if (rebuild_active && (query_stripe == rebuild_stripe)) begin
               rebuild_restart <= 1'b1;
@@ -1064,9 +1070,8 @@ module pfr_walker (
           end
         end
         D_PAIR_ACT: begin
-          walker_state_valid <= query_in_table && (query_state == EXPOSED);
+          walker_pair_left <= query_in_table;
           walker_state_index <= query_index;
-          walker_state_value <= FREE;
           state <= D_FREE;
         end
         D_FREE: begin

@@ -6,39 +6,46 @@ def build(case):
     case.init_retire([0, 2], blocks=(10, 12))
     case.knob(6, 300)
 
-    # an exposed head, then 34 younger pages released into the window, which fills; the head's
-    # pairing page, 70 allocations after it, fails, and the head's rebuild waits for its parity page
+    # an exposed head, then WINDOW_DEPTH + 2 younger pages released into the window, which fills;
+    # the head's pairing page fails after them, and the head's rebuild waits for its parity page
     # (held on channel 1), so the head's redirected update must pass the compare while the window is
-    # full; the 29th younger page carries the head's LPN, so the update meets it in window entry 28
-    # and is dropped
+    # full; the younger page that takes window entry WINDOW_DEPTH - 4 carries the head's LPN, so the
+    # update meets it there and is dropped
     case.knob(KNOB_HOLD_CHANNELS, 0x02)
+    last = WINDOW_DEPTH + 1
+    exposed_offset = 2 * ((WINDOW_DEPTH + 3) // 2)
     start = case.allocations
     head = case.stripe(0, 0, 1, 10, 0, parity_lower=False)
-    for number in range(34):
+    younger = []
+    for number in range(last + 1):
         pair = number // 2
-        lpns = [head.members[0].lpn] if number == 28 else None
-        offset = number + 1 if number == 33 else number
-        if number == 33:
+        lpns = [head.members[0].lpn] if number == WINDOW_DEPTH - 4 else None
+        offset = exposed_offset if number == last else number
+        if number == last:
             exposed_age = case.allocations
-        case.stripe(number % 4, 2 + pair % 4, 1, 11, offset, lpns=lpns, lower=number == 33,
-                    parity_lower=False, tag=8 + 2 * pair, parity_tag=9 + 2 * pair, group_size=1)
-    case.next_group = 44
+
+        # pages go in groups of two, and an odd depth leaves the last one alone in its group
+        size = 1 if number ^ 1 <= last else 0
+        stripe = case.stripe(number % 4, 2 + pair % 4, 1, 11, offset, lpns=lpns, lower=number == last,
+                             parity_lower=False, tag=8 + 2 * pair, parity_tag=9 + 2 * pair, group_size=size)
+        younger.append(stripe)
+    case.next_group = 12 + 2 * (last // 2)
     upper = case.stripe(1, 0, 1, 10, 1, phase=1)
     case.fail(upper.members[0].ppa)
     case.wait(WAIT_CYCLES, 2000)
-    case.ring_read(0x0114, (32 << 16) | (case.allocations - start), 0x3F01FF)
+    case.ring_read(0x0114, (WINDOW_DEPTH << 16) | (case.allocations - start), 0x3F01FF)
     case.knob(KNOB_HOLD_CHANNELS, 0)
     case.wait(WAIT_QUIET)
 
-    # the last younger page, at age 68, is a lower page released once the window drains, so it is
-    # exposed until its pairing page is released
+    # the last younger page is a lower page released once the window drains, so it is exposed until
+    # its pairing page is released
     case.ring_read(0x0114, case.allocations - exposed_age, 0x1FF)
 
     # a lower page disturbed while its normal update still waits for the compare, behind two
     # updates that fill the map port under map_ready held low, sends that update before its
-    # redirected update; the first of the two is the pairing page of the exposed page at age 68
+    # redirected update; the first of the two is the pairing page of the last younger page
     case.knob(KNOB_MAP_STALL, 256)
-    case.stripe(1, 2, 1, 11, 35)
+    case.stripe(1, younger[-1].die0, 1, 11, exposed_offset + 1)
     case.stripe(0, 6, 1, 13, 0, lower=False)
     case.stripe(2, 2, 1, 12, 0, parity_lower=False)
     upper = case.stripe(3, 2, 1, 12, 1)

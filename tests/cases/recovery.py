@@ -36,6 +36,18 @@ def build(case):
     case.wait(WAIT_QUIET)
     case.ring_read(0x0114, 0, 0x1FF)
 
+    # the same with channel 4 answering after 3,000 cycles, so that the pairing parity page's rebuild
+    # is abandoned while the lower parity page's rebuilt program still waits for its status; the
+    # pairing page has then left the table, and the lower page must be freed when that program passes
+    case.latency(4, 3000)
+    case.stripe(0, 1, 3, 11, 0)
+    pairing = case.stripe(1, 1, 3, 11, 1)
+    case.fail(pairing.parity.ppa)
+    case.read_error(pairing.members[0].ppa)
+    case.wait(WAIT_QUIET)
+    case.ring_read(0x0114, 0, 0x1FF)
+    case.latency(4, 400)
+
     # die 2 block 12 is retired at offset 1, then a rebuild reads its offset 2 in place
     case.stripe(2, 2, 2, 12, 0)
     retiring = case.stripe(3, 2, 2, 12, 1)
