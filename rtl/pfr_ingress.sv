@@ -83,9 +83,15 @@ module pfr_ingress (
   logic [3:0]   take;
   logic [3:0]   count_zero;
   logic [3:0]   count_last;
-  logic [3:0]   starts_stripe;
-  logic [3:0]   closes_stripe;
-  logic [3:0]   slot_open_next;
+
+  // terms from registers alone, kept as nets because synthesis otherwise folds the late ingress pins
+  // into their logic
+  (* keep *) logic [8:0] count_now [4];
+  (* keep *) logic [3:0] count_before_last;
+  (* keep *) logic [3:0] slot_starts;
+  (* keep *) logic [3:0] slot_open_after;
+  (* keep *) logic [3:0] init_value;
+
   logic [3:0]   in_page;
   logic [3:0]   between_ready;
   logic [3:0]   between_next;
@@ -132,16 +138,23 @@ module pfr_ingress (
   logic         rb_port_valid;
   logic [255:0] rb_port_data;
 
+  // the beat counters lag the port register by one beat so that no pin reaches them, and count_now
+  // adds that beat back
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      count_now[s] = beat_count[s] + {8'd0, port_valid && (port_slot == s[1:0])};
+      count_before_last[s] = count_now[s] == 9'd510;
+      slot_starts[s] = count_zero[s] && !slot_open[s];
+      slot_open_after[s] = (slot_open[s] || count_zero[s]) && !(count_last[s] && page_close[s]);
+      init_value[s] = count_zero[s] ? !slot_open[s] : page_init[s];
+    end
+  end
+
   // beat acceptance, counted per slot
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      count_zero[s] = beat_count[s] == 9'd0;
-      count_last[s] = beat_count[s] == 9'd511;
       accept[s] = wr_valid && wr_ready[s] && (wr_stripe == s[1:0]);
       take[s] = accept[s] && (!count_zero[s] || wr_first);
-      starts_stripe[s] = take[s] && count_zero[s] && !slot_open[s];
-      closes_stripe[s] = take[s] && count_last[s] && page_close[s];
-      slot_open_next[s] = (slot_open[s] || starts_stripe[s]) && !closes_stripe[s];
     end
   end
 
@@ -153,7 +166,7 @@ module pfr_ingress (
   assign start_possible = |may_start;
   assign open_possible = |(may_start & ~slot_open);
   assign port_open_pending = port_valid && port_first && port_opening;
-  assign pin_opening = |starts_stripe;
+  assign pin_opening = |(take & slot_starts);
 
   always_comb begin
     if (open_possible) begin
@@ -203,25 +216,30 @@ module pfr_ingress (
 
   assign claim_allowed = ~slot_open & ~wr_ready;
 
+  // the count's zero and last flags are registers of their own, so that no compare follows the pins
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int s = 0; s < 4; s++) begin
         beat_count[s] <= 9'd0;
       end
+      count_zero <= 4'hf;
+      count_last <= 4'd0;
       slot_open <= 4'd0;
       page_init <= 4'd0;
       page_close <= 4'd0;
     end else begin
       for (int s = 0; s < 4; s++) begin
+        beat_count[s] <= count_now[s];
         if (take[s]) begin
-          beat_count[s] <= beat_count[s] + 9'd1;
+          count_zero[s] <= count_last[s];
+          count_last[s] <= count_before_last[s];
+          slot_open[s] <= slot_open_after[s];
         end
         if (take[s] && count_zero[s]) begin
           page_init[s] <= !slot_open[s];
           page_close[s] <= wr_close;
         end
       end
-      slot_open <= slot_open_next;
     end
   end
 
@@ -256,11 +274,11 @@ module pfr_ingress (
   // no load enables
   always_ff @(posedge clk) begin
     port_slot <= wr_stripe;
-    port_count <= beat_count[wr_stripe];
+    port_count <= count_now[wr_stripe];
     port_first <= count_zero[wr_stripe];
     port_last <= count_last[wr_stripe];
     port_opening <= pin_opening;
-    port_init <= count_zero[wr_stripe] ? !slot_open[wr_stripe] : page_init[wr_stripe];
+    port_init <= init_value[wr_stripe];
     port_close <= count_zero[wr_stripe] ? wr_close : page_close[wr_stripe];
     port_stamp <= time_now;
     port_data <= wr_data;
