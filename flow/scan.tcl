@@ -99,6 +99,11 @@ proc drive_scan_out {name net} {
       $port disconnect
       $port connect $net
       remove_unloaded_ties $old
+
+      # a tie net that still drives logic keeps the port's name, which write_verilog joins to the port
+      if {[$block findNet $name] ne "NULL" && [[$block findNet $name] getBTerms] eq ""} {
+        [$block findNet $name] rename "${name}_tie"
+      }
       return
     }
   }
