@@ -137,12 +137,23 @@ proc location {iterm} {
 # Each clock gate is cloned once for every tap region that its registers fall in, so that a gate's
 # tree is no wider than a tap's. One walker gate over 746 registers in two quadrants built a tree
 # 200 ps deep and made its registers the latest of the block (500 ps, against 350 to 460 elsewhere).
-# A clone sits at the centre of its registers, shares the gate's enable and test enable, and hangs on
-# the branch buffer above the taps, where the gate's delay stands in for a tap's.
-set branch_buffers {}
-foreach name {clk_east_0 clk_east_1 clk_west_0 clk_west_1} {
-  lassign [[$block findInst $name] getLocation] x y
-  lappend branch_buffers $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+# A clone sits at the centre of its registers and shares the gate's enable and test enable.
+# In the bank region the gates and the macro leaf hang on the branch buffer above the tap, where their
+# own delay stands in for the tap's, and the tap drives the bank's free registers alone. In the
+# control region they hang on a second buffer beside the tap. On the branch buffer their wires made
+# two control taps 15 to 20 ps later than the other two, and on the tap itself they did the same to
+# its free branches.
+proc hang_point {tap} {
+  global taps tap_buffer
+  regexp {(\d)$} $tap -> index
+  if {[string match clk_bank_* $tap]} {
+    return clk_east_[expr {$index / 2}]
+  }
+  if {[[ord::get_db_block] findInst ${tap}_gates] eq "NULL"} {
+    lassign [lrange $taps [expr {[lsearch -exact $taps $tap] + 1}] end] x y
+    add_buffer ${tap}_gates $tap_buffer clk_west_[expr {$index / 2}] $x $y
+  }
+  return ${tap}_gates
 }
 
 proc region {x y} {
@@ -168,8 +179,12 @@ set tree_nets {}
 set clone_count 0
 foreach iterm $sinks {
   set gate [$iterm getInst]
-  set master [$gate getMaster]
-  if {![string match ICG* [$master getName]]} continue
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+
+  # gates drive the first level of their tree directly, so they take the fastest threshold voltage
+  set master [[ord::get_db] findMaster [regsub {_[A-Z]+$} [[$gate getMaster] getName] _SL]]
+  $gate swapMaster $master
+
   set gated [[$gate findITerm GCLK] getNet]
   set groups {}
   foreach load [$gated getITerms] {
@@ -221,19 +236,9 @@ foreach iterm $sinks {
     }
     lassign [centre $pins] x y
     $clone setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    set best ""
-    set best_distance 1e9
-    foreach {name branch_x branch_y} $branch_buffers {
-      if {($x >= $bank_west) != [string match clk_east_* $name]} continue
-      set distance [expr {abs($x - $branch_x) + abs($y - $branch_y)}]
-      if {$distance < $best_distance} {
-        set best $name
-        set best_distance $distance
-      }
-    }
     set clock_pin [$clone findITerm CLK]
     if {[$clock_pin getNet] ne "NULL"} { $clock_pin disconnect }
-    $clock_pin connect [$block findNet $best]
+    $clock_pin connect [$block findNet [hang_point [nearest_tap $x $y]]]
     lappend tree_nets [$clone_net getName]
     incr index
   }
@@ -255,30 +260,61 @@ foreach iterm $sinks {
     dict lappend macro_leaves $tap $iterm
     continue
   }
-  regsub {^(clk_[a-z]+_\d)} [region $x $y] {\1_free} group
+  regsub {^(clk_control_\d)} [region $x $y] {\1_free} group
   dict lappend free_groups $group $iterm
 }
 dict for {group pins} $free_groups {
-  regexp {^(clk_[a-z]+_\d)_free} $group -> tap
-  lappend tree_nets [add_buffer $group $free_buffer $tap {*}[centre $pins]]
+  if {[string match clk_bank_* $group]} {
+    lappend tree_nets $group
+  } else {
+    regexp {^(clk_control_\d)_free} $group -> tap
+    lappend tree_nets [add_buffer $group $free_buffer $tap {*}[centre $pins]]
+  }
   foreach pin $pins {
     $pin connect [$block findNet $group]
   }
 }
 dict for {tap pins} $macro_leaves {
-  set x [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex [location $pin] 0}]] / [llength $pins]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex [location $pin] 1}]] / [llength $pins]}]
-  add_buffer ${tap}_macro $macro_buffer $tap $x $y
+  add_buffer ${tap}_macro $macro_buffer [hang_point $tap] {*}[centre $pins]
   foreach pin $pins {
     $pin connect [$block findNet ${tap}_macro]
   }
 }
-lappend tree_nets [[[$block findBTerm ring_clk] getNet] getName]
 
-clock_tree_synthesis -clk_nets [join $tree_nets] \
+clock_tree_synthesis -clk_nets [join [concat $tree_nets [[[$block findBTerm ring_clk] getNet] getName]]] \
   -root_buf BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 25 -apply_ndr none
+
+# The tree builder moves the driver of each net to the root of its tree, which took the bank taps 10 to
+# 22 um off the channel mid-points of the H-tree, so they go back.
+foreach {tap x y} $taps {
+  set inst [$block findInst $tap]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  $inst setLocation [expr {round($x * $dbu) - $width / 2}] [expr {round($y * $dbu) - $height / 2}]
+}
+
+# The tree builder starts each net with a root buffer beside the net's driver. It is taken out, and the
+# driver takes the first level, which took about 15 ps off each free branch and 8 to 10 ps off each gate.
+set root_count 0
+foreach name $tree_nets {
+  set net [$block findNet $name]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} continue
+  set root [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$root getMaster] getName]]} continue
+  set root_net [[$root findITerm Y] getNet]
+  set first_level [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  odb::dbInst_destroy $root
+  foreach iterm $first_level {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbNet_destroy $root_net
+  incr root_count
+}
+puts "root buffers taken out: $root_count"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -319,12 +355,12 @@ proc latest_arrival {pins} {
   return $latest
 }
 
-# branches to balance: clock gates, free branches and macro leaves of clk
-set tap_names [lmap {tap x y} $taps {set tap}]
+# branches to balance: everything hung on a branch buffer or a control tap and its second buffer
+set control_taps [lmap inst [$block getInsts] {expr {[regexp {^clk_control_\d(_gates)?$} [$inst getName]] ? [$inst getName] : [continue]}}]
 set branches {}
-foreach net [concat $tap_names [lmap {name x y} $branch_buffers {set name}]] {
+foreach net [concat {clk_east_0 clk_east_1 clk_west_0 clk_west_1} $control_taps] {
   foreach iterm [[$block findNet $net] getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getInst] getName] in $tap_names} continue
+    if {![$iterm isInputSignal] || [[$iterm getInst] getName] in $control_taps} continue
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     dict set branches $name [branch_sinks $iterm]
   }
@@ -340,23 +376,35 @@ dict for {root pins} $branches {
 puts "latest register arrival at ss: [format %.1f $target] ps"
 
 # delay cells ahead of early branches; macro leaves aim a little before the registers to help the macros' input hold.
-# Each pass adds the cells that a branch's gap calls for at about 20 ps a cell (BUFx2 at SS, as measured
-# in the tree of commit d1ebd8b) and then times the tree once, because timing it after every single
-# cell took a minute a cell at this size.
+# A first pass adds a cell for every 20 ps of a branch's gap beyond 15 ps (BUFx2 at SS), and later passes
+# one more where the gap still exceeds three quarters of what the branch's own cells gave, or 30 ps on a
+# branch without one. The first cell carries the branch's input wire, and one in front of a gate drives
+# its 6 fF clock pin, so such cells took 27 to 43 ps. The tree is timed once a pass, because timing it
+# after every single cell took a minute a cell at this size.
 set delay_buffer BUFx2_ASAP7_75t_L
 set macro_advance 15.0
-set tolerance 12.0
 set cell_delay 20.0
 set delay_count 0
-for {set pass 0} {$pass < 4} {incr pass} {
+set cells {}
+set unbalanced {}
+for {set pass 0} {$pass < 8} {incr pass} {
   set added 0
   dict for {root pins} $branches {
     set aim [expr {[string match *_macro/A $root] ? $target - $macro_advance : $target}]
-    set gap [expr {$aim - [latest_arrival $pins]}]
-    if {$gap <= $tolerance} continue
-    for {set i 0} {$i < max(1, int($gap / $cell_delay))} {incr i} {
+    set arrival [latest_arrival $pins]
+    if {$pass == 0} {
+      dict set unbalanced $root $arrival
+      set count [expr {max(0, int(($aim - $arrival - 15.0) / $cell_delay))}]
+    } elseif {[dict exists $cells $root]} {
+      set step [expr {($arrival - [dict get $unbalanced $root]) / [dict get $cells $root]}]
+      set count [expr {$aim - $arrival > 0.75 * $step}]
+    } else {
+      set count [expr {$aim - $arrival > 30.0}]
+    }
+    for {set i 0} {$i < $count} {incr i} {
       insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $root] \
         -buffer_name clk_delay_$delay_count -net_name clk_delay_$delay_count
+      dict incr cells $root
       incr delay_count
       incr added
     }
