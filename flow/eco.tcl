@@ -1,5 +1,8 @@
 source flow/common.tcl
 read_db $build/5_route.odb
+
+# names as the final stage writes them, which the parasitics use
+source flow/names.tcl
 set ::clock_tree_built 1
 set sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/pfr_func.sdc"}]
 read_sdc $sdc
@@ -7,11 +10,20 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.20
 
 # parasitics of the routed database, as sign-off extracted them
 foreach corner {ss ff} {
   read_spef -corner $corner $::env(SPEF_[string toupper $corner])
+}
+
+foreach corner {ss ff} {
+  puts [format "eco start %s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $corner \
+    [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+    [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
 }
 
 set block [ord::get_db_block]
@@ -32,6 +44,12 @@ repair_timing -setup -setup_margin 5
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 set_dont_use [get_lib_cells HB*]
+
+foreach corner {ss ff} {
+  puts [format "eco repaired %s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $corner \
+    [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+    [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+}
 
 detailed_placement
 foreach inst [$block getInsts] {

@@ -2,25 +2,7 @@ source flow/common.tcl
 set routed [expr {[file exists $build/5_3_eco.odb] ? "$build/5_3_eco.odb" : "$build/5_route.odb"}]
 read_db $routed
 
-# Verilog names one object per name. The scan stage leaves the tie-low net that once drove scan_out[0]
-# under the port's name, which write_verilog joined to the port, and buffers named like their output
-# net made instance and wire names clash.
-set block [ord::get_db_block]
-foreach port [$block getBTerms] {
-  set net [$block findNet [$port getName]]
-  if {$net ne "NULL" && $net ne [$port getNet]} {
-    $net rename "[$port getName]_tie"
-    puts "final: net [$port getName] is not on its port, renamed [$net getName]"
-  }
-}
-set renamed 0
-foreach inst [$block getInsts] {
-  if {[$block findNet [$inst getName]] ne "NULL"} {
-    $inst rename "[$inst getName]_cell"
-    incr renamed
-  }
-}
-puts "final: $renamed cells renamed away from net names"
+source flow/names.tcl
 
 # database, DEF and netlist before extraction, which drops the router's patches
 write_db $build/6_final.odb
