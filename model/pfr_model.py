@@ -312,7 +312,10 @@ class Engine:
 
     def take_spare(self, die, block):
         word, bit = bitmap_index(die, block)
-        value = self.bitmap.get(word, 0)
+        if word not in self.bitmap:
+            raise ValueError(f"bitmap word {word} (die {die}, block {block}) is retired into before software "
+                             "writes it, and its content is undefined")
+        value = self.bitmap[word]
         was_set = (value >> bit) & 1
         self.bitmap[word] = value | (1 << bit)
         if not was_set:

@@ -79,8 +79,8 @@ reason = "request and acknowledge toggles of the ring access handshake, each thr
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.u_reset_sync_ring.stage_second", "u_reset_sync_core.stage_second"]
-reason = "each domain's synchronized reset is synchronized again into the other domain to clear its half of the handshake"
+from = ["u_ring.u_reset_sync_ring.stage_second", "reset_ring"]
+reason = "each domain's synchronized reset is synchronized again into the other domain to clear its half of the handshake; the core's leaves through its registered copy reset_ring"
 
 [[crossing]]
 scheme = "qualified"

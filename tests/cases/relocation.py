@@ -3,7 +3,7 @@ from make_cases import *
 
 def build(case):
     case.knob(KNOB_SEED, 101)
-    case.init_retire([2], blocks=(40,))
+    case.init_retire([2], blocks=(40, 70))
     case.init_retire([5], blocks=(50, 52))
     case.init_retire([3], blocks=(70,))
     case.knob(6, 300)
