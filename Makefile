@@ -17,7 +17,7 @@ STAGE = $(OPENROAD) -no_init -no_splash -exit -threads 8
 export BUILD
 export FLOW_HOME
 
-.PHONY: synth floorplan pdn place cts route eco final clock-checks views own-checks signoff check-floorplan early function model ci clean FORCE
+.PHONY: synth floorplan pdn place cts route eco final clock-checks macro-tables views own-checks signoff check-floorplan early function model ci clean FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
 pdn: $(BUILD)/2_2_pdn.odb
@@ -97,36 +97,49 @@ $(BUILD)/4_cts.odb: $(BUILD)/cts.key $(BUILD)/3_place.odb
 $(BUILD)/5_route.odb: $(BUILD)/route.key $(BUILD)/4_cts.odb
 	$(STAGE) flow/route.tcl 2>&1 | tee $(BUILD)/5_route.log
 
-# the last violations are mended on the routed database with signoff's own parasitics
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_route.odb flow/eco.tcl
-	SPEF_SS=build/signoff/pfr/parasitics/ss.spef SPEF_FF=build/signoff/pfr/parasitics/ff.spef \
-	  $(STAGE) flow/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log
-
-$(BUILD)/6_final.gds: $(BUILD)/5_route.odb $(wildcard $(BUILD)/5_3_eco.odb) flow/final.tcl
+$(BUILD)/6_final.gds: $(BUILD)/5_route.odb flow/final.tcl flow/names.tcl
 	$(STAGE) flow/final.tcl 2>&1 | tee $(BUILD)/6_final.log
 
+# repair of the last violations on the routed database with its own parasitics; not yet part of the
+# chain, since its timing repair stops in OpenROAD on a routed database (runs/first_full_pass.rst)
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_route.odb flow/eco.tcl flow/names.tcl
+	$(STAGE) flow/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log
+
+# the project's clock checks on the final database; each runs, and the target fails if any missed
 clock-checks: $(BUILD)/6_final.gds
-	CHECK_DB=$(BUILD)/6_final.odb SPEF_SS=$(BUILD)/6_final.spef SPEF_FF=$(BUILD)/6_final.spef $(STAGE) scripts/clock_skew.tcl
-	CHECK_DB=$(BUILD)/6_final.odb SPEF_SS=$(BUILD)/6_final.spef SPEF_FF=$(BUILD)/6_final.spef $(STAGE) scripts/clock_insertion.tcl
-	CHECK_DB=$(BUILD)/6_final.odb $(STAGE) scripts/hold_buffers.tcl
-	CHECK_DB=$(BUILD)/6_final.odb $(STAGE) scripts/vt_mix.tcl
+	status=0; \
+	CHECK_DB=$(BUILD)/6_final.odb SPEF_SS=$(BUILD)/6_final.spef SPEF_FF=$(BUILD)/6_final.spef $(STAGE) scripts/clock_skew.tcl || status=1; \
+	CHECK_DB=$(BUILD)/6_final.odb SPEF_SS=$(BUILD)/6_final.spef SPEF_FF=$(BUILD)/6_final.spef $(STAGE) scripts/clock_insertion.tcl || status=1; \
+	CHECK_DB=$(BUILD)/6_final.odb $(STAGE) scripts/hold_buffers.tcl || status=1; \
+	CHECK_DB=$(BUILD)/6_final.odb $(STAGE) scripts/vt_mix.tcl || status=1; \
+	exit $$status
+
+# clock arrival and worst hold slack at every macro, a hand-off table
+macro-tables: $(BUILD)/macro_clock_ss.tsv
+$(BUILD)/macro_clock_ss.tsv: $(BUILD)/6_final.gds scripts/macro_clock_table.tcl
 	for corner in ss ff; do CORNER=$$corner CHECK_DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef \
 	  TABLE=$(BUILD)/macro_clock_$$corner.tsv $(STAGE) scripts/macro_clock_table.tcl || exit 1; done
 
 # hand-off views, each timing view in a session of its own
-views: $(BUILD)/6_final.gds clock-checks
+views: $(BUILD)/6_final.gds macro-tables
 	CORNER=ss $(STAGE) flow/views.tcl 2>&1 | tee $(BUILD)/views_ss.log
 	CORNER=ff $(STAGE) flow/views.tcl 2>&1 | tee $(BUILD)/views_ff.log
 	cp $(BUILD)/macro_clock_ss.tsv $(BUILD)/macro_clock_ff.tsv $(BUILD)/views/
 
-# every result from a clean checkout: layout, sign-off and the project's own checks
 # the project's own checks on the final netlist
 own-checks: $(BUILD)/6_final.gds check-floorplan
-	python3 scripts/shift_sim.py --netlist $(BUILD)/6_final.v --chains $(BUILD)/3_scan_chains.txt
-	python3 scripts/xcheck_reset.py --netlist $(BUILD)/6_final.v
+	status=0; \
+	python3 scripts/shift_sim.py --netlist $(BUILD)/6_final.v --chains $(BUILD)/3_scan_chains.txt || status=1; \
+	python3 scripts/xcheck_reset.py --netlist $(BUILD)/6_final.v || status=1; \
+	exit $$status
 
-signoff: views own-checks
-	signoff run signoff/pfr.toml -D build=$(BUILD) --out build/signoff/pfr
+# every result from a clean checkout: layout, views, the project's own checks and the whole sign-off
+# run, which runs even where an own check missed; the target fails if anything failed
+signoff: $(BUILD)/6_final.gds
+	status=0; \
+	$(MAKE) --no-print-directory -k views clock-checks own-checks || status=1; \
+	signoff run signoff/pfr.toml -D build=$(BUILD) --out build/signoff/pfr || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

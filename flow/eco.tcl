@@ -1,7 +1,7 @@
 source flow/common.tcl
 read_db $build/5_route.odb
 
-# names as the final stage writes them, which the parasitics use
+# names as the final stage writes them
 source flow/names.tcl
 set ::clock_tree_built 1
 set sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/pfr_func.sdc"}]
@@ -15,9 +15,15 @@ set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.20
 
-# parasitics of the routed database, as sign-off extracted them
+# parasitics of the routed database, as the final stage extracts them; timing sees them only once read
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_3_eco_routed.spef
+
+# repair estimates the nets it changes from placement; from global routes it stops on the routed
+# database's missing guides (RSZ-0074), and read_spef then overrides every net it names
+estimate_parasitics -placement
 foreach corner {ss ff} {
-  read_spef -corner $corner $::env(SPEF_[string toupper $corner])
+  read_spef -corner $corner $build/5_3_eco_routed.spef
 }
 
 foreach corner {ss ff} {

@@ -1,6 +1,5 @@
 source flow/common.tcl
-set routed [expr {[file exists $build/5_3_eco.odb] ? "$build/5_3_eco.odb" : "$build/5_route.odb"}]
-read_db $routed
+read_db $build/5_route.odb
 
 source flow/names.tcl
 
@@ -18,6 +17,11 @@ source $platform/setRC.tcl
 # parasitics, one rule set for both corners
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
+
+# timing sees the extracted parasitics only once they are read back
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/6_final.spef
+}
 foreach corner {ss ff} {
   report_checks -scenes $corner -path_delay max -group_path_count 3 -fields {slew cap fanout}
   report_checks -scenes $corner -path_delay min -group_path_count 3
