@@ -106,8 +106,9 @@ foreach {index side_x side_y} {0 -1 -1  1 -1 1  2 1 -1  3 1 1} {
   lappend taps [add_buffer clk_control_$index $tap_buffer clk_west_[expr {$index / 2}] $x $y] $x $y
 }
 
-# trunk and branch wiring
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# trunk and branch wiring at double spacing and three times the minimum width, since the rules forbid
+# an even multiple of it on M6 and M7 (M6.W.3, M7.W.3 on the routed first pass)
+create_ndr -name clock_trunk -width {M6:M7 *3} -spacing {M6:M7 *2}
 set trunk_nets [list [$port_net getName] clk_trunk_0 clk_trunk_1 clk_center clk_east clk_east_0 clk_east_1 clk_west clk_west_0 clk_west_1]
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net
