@@ -496,8 +496,8 @@ of two tracks between pins. The pin positions are listed in *PFR engine integrat
 Clock
 -----
 
-``clk`` enters at the southwest corner. A designed trunk on M6 and M7, with double width and
-spacing, runs from the pin to a central driver at the boundary between the two regions. From there
+``clk`` enters at the southwest corner. A designed trunk on M6 and M7, with double spacing and
+three times the minimum width, runs from the pin to a central driver at the boundary between the two regions. From there
 a balanced east branch forms an H-tree over the mid-points of the four bank channels, and a west
 branch reaches the taps of the control region. Clock tree synthesis builds only the local trees
 below the taps.
@@ -538,12 +538,17 @@ estimated cell area, against the limit of 10% for hold buffers.
 ``scan_en`` as test enable) gate each bank's pipeline registers, the window entries and the walker's
 datapath.
 
-A clock gate hangs on the branch buffer above the taps, so that its own delay takes the place of a
-tap's. The layout clones each gate once for every tap region that its registers fall in, and every
-clone shares the gate's enable and test enable. Each control tap serves several thousand registers,
-so its registers are split by the tap's quadrants into four branches. Delay cells ahead of the early
-branches balance every branch to the latest, with the macro leaves aimed 15 ps early to help the
-macros' input hold.
+The trunk is wider than double because the rules forbid an even multiple of the minimum width on M6
+and M7. In the bank region a clock gate and the macro leaf hang on the branch buffer above the tap,
+so that their own delay takes the place of the tap's, and the tap drives the bank's other registers.
+In the control region they hang on a second buffer beside each tap, which keeps their wires off the
+branch buffers and off the tap's own branches. The layout clones each gate once for every tap region
+that its registers fall in, and every clone shares the gate's enable and test enable. Each control
+tap serves several thousand registers, so its registers are split by the tap's quadrants into four
+branches. The tree builder's root buffer on each of these nets is taken out, so that the tap, branch
+buffer or gate drives the first level itself. Delay cells ahead of the early branches balance every
+branch to the latest, each branch by the delay its own cells were measured to add, with the macro
+leaves aimed 15 ps early to help the macros' input hold.
 
 Power grid
 ----------
