@@ -67,3 +67,25 @@ def build(case):
     case.knob(KNOB_MAP_STALL, 0)
     case.wait(WAIT_QUIET)
     case.knob(KNOB_MAP_ORDER, 0)
+
+    # a lower page at table entry 68 that is released before its pairing page is allocated, so it
+    # stays exposed and holds the head until that page is released
+    case.knob(6, 300)
+
+    # single pages up to that entry, and one stripe of two for an odd gap
+    gap = (68 - case.allocations) % 256
+    filler = 0
+    while gap:
+        width = 2 if gap % 2 else 1
+        case.stripe(filler % 4, filler % 8, width, 15, filler, lower=False, parity_lower=False)
+        gap = (gap - width - 1) % 256
+        filler += 1
+
+    exposed_age = case.allocations
+    exposed = case.stripe(0, 1, 1, 16, 0, lower=True, parity_lower=False)
+    case.wait(WAIT_QUIET)
+    case.ring_read(0x0114, case.allocations - exposed_age, 0x1FF)
+
+    case.stripe(1, exposed.die0, 1, 16, 1)
+    case.wait(WAIT_QUIET)
+    case.ring_read(0x0114, 0, 0x1FF)
