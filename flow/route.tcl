@@ -10,7 +10,7 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 
 # routing layers and capacity
 # clock nets that drive no register, the trunk and the tree above the leaves, route on M6 and M7,
-# where the trunk's double-width rule applies; on M4 and M5 they took single width and 90 ps more
+# where the trunk's wide rule applies; on M4 and M5 they took single width and 90 ps more
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
@@ -18,12 +18,36 @@ set_global_routing_layer_adjustment M4-M7 0.20
 
 # global route; congestion stops the stage here
 global_route -congestion_iterations 50 -congestion_report_file $build/5_1_congestion.rpt -verbose
-write_guides $build/5_1_route.guide
 estimate_parasitics -global_routing
 foreach corner {ss ff} {
   puts [format "global route %s: setup wns %.1f tns %.1f, hold wns %.1f" $corner \
     [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] [worst_slack -min -scene $corner]]
 }
+
+# Repair on global-route parasitics. The routed first pass had 587 pins over the slow corner's slew
+# limit and 356 setup misses to -55 ps that the clock-tree stage's estimates had not shown, so slew
+# and capacitance are repaired with a margin for what extraction adds.
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_1_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -repair_tns 50
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 15 -allow_setup_violations
+set_dont_use [get_lib_cells HB*]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_1_congestion_timing.rpt
+
+estimate_parasitics -global_routing
+foreach corner {ss ff} {
+  puts [format "global route repaired %s: setup wns %.1f tns %.1f, hold wns %.1f" $corner \
+    [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+}
+report_check_types -max_slew -max_capacitance -violators
+write_guides $build/5_1_route.guide
 write_db $build/5_1_grt.odb
 
 # antennas; the platform has no diode, so only jumpers can repair
