@@ -154,7 +154,7 @@ multiplexer or OR gate, and no output depends combinationally on an input.
      - scan chains 0 to 15, chain 15 on ``ring_clk`` (``scan_out`` is low until the chains are
        stitched)
 
-The sizing parameter ``WINDOW_DEPTH`` (16 to 48) sets the number of younger-write window entries.
+The sizing parameter ``WINDOW_DEPTH`` (16 to 48, default 16) sets the number of younger-write window entries.
 
 Every valid/ready port moves a beat in a cycle in which both are high. Every output valid is held,
 with its data unchanged, until it is taken.
