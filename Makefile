@@ -138,7 +138,7 @@ own-checks: $(BUILD)/6_final.gds check-floorplan
 signoff: $(BUILD)/6_final.gds
 	status=0; \
 	$(MAKE) --no-print-directory -k views clock-checks own-checks || status=1; \
-	signoff run signoff/pfr.toml -D build=$(BUILD) --out build/signoff/$(notdir $(BUILD)) || status=1; \
+	signoff run signoff/pfr.toml -D build=$(BUILD) --out build/signoff/$(notdir $(BUILD)) --record || status=1; \
 	exit $$status
 
 clean:

@@ -67,6 +67,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into 16 chains after global placement"
 
+[[allow]]
+what = "unread_input"
+names = [
+  "st_status[1]", "st_status[2]", "st_status[3]", "st_status[4]", "st_status[5]", "st_status[6]", "st_status[7]", "st_status[9]",
+  "st_status[10]", "st_status[11]", "st_status[12]", "st_status[13]", "st_status[14]", "st_status[15]", "st_status[17]", "st_status[18]",
+  "st_status[19]", "st_status[20]", "st_status[21]", "st_status[22]", "st_status[23]", "st_status[25]", "st_status[26]", "st_status[27]",
+  "st_status[28]", "st_status[29]", "st_status[30]", "st_status[31]", "st_status[33]", "st_status[34]", "st_status[35]", "st_status[36]",
+  "st_status[37]", "st_status[38]", "st_status[39]", "st_status[41]", "st_status[42]", "st_status[43]", "st_status[44]", "st_status[45]",
+  "st_status[46]", "st_status[47]", "st_status[49]", "st_status[50]", "st_status[51]", "st_status[52]", "st_status[53]", "st_status[54]",
+  "st_status[55]", "st_status[57]", "st_status[58]", "st_status[59]", "st_status[60]", "st_status[61]", "st_status[62]", "st_status[63]",
+]
+reason = "bits 7:1 of each channel's status byte are ignored; the interface's program status section reads bit 0 alone"
+
+[[allow]]
+what = "unread_input"
+names = ["wr_desc[83]", "wr_desc[87]", "wr_desc[122]", "wr_desc[123]", "wr_desc[124]", "wr_desc[125]", "wr_desc[126]", "wr_desc[127]"]
+reason = "reserved bits of the write descriptor in the interface's descriptor table"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
