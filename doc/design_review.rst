@@ -268,8 +268,11 @@ changes, registers in the core domain, geometry in each descriptor, reservations
 Figures for R13 and R15
 -----------------------
 
-The clock stage of run *Clock gate branches and split control taps* (commit d1ebd8b, placement
-parasitics, clock wires estimated at M5's resistance) gave these figures. No routed figure exists yet.
+The routed first pass (``build/pfr``, RTL of commit d1ebd8b, record *First full pass to GDS*) gave
+these figures with the final stage's extracted parasitics and, for slack, sign-off's own extraction.
+The split of the insertion delay comes from the clock stage of run *Clock gate branches and split
+control taps*, with clock wires estimated at M5's resistance, since it was not measured on the routed
+database.
 
 .. list-table::
    :header-rows: 1
@@ -279,30 +282,34 @@ parasitics, clock wires estimated at M5's resistance) gave these figures. No rou
      - limit or budget
      - result
    * - R13, skew over every ``clk`` sink, macro clock pins included
-     - 61.5 ps at SS, 37.6 ps at FF
+     - 57.8 ps at SS, 38.4 ps at FF
      - 80 ps
      - met
-   * - R13, hold at FF after the clock stage
-     - 13.4 ps, with 2,256 delay cells at macro inputs
+   * - R13, hold at the macros (macro clock table)
+     - worst 57.7 ps at SS, 7.5 ps at FF
      - no negative slack
      - met
+   * - R13, hold over the block
+     - -8.7 ps at SS, -4.0 ps at FF, on three input-port endpoints, none at a macro
+     - no negative slack
+     - missed
    * - R13, hold buffer area
-     - 3.56% of cell area
+     - 3.98% of cell area
      - under 10%
      - met
    * - R15, insertion delay from the corner pin at SS
-     - 472.4 ps
+     - 431.1 ps routed (486.6 ps estimated at M5 on the same tree)
      - 350 ps (budget 335 ps)
      - missed
-   * - R15, corner pin to a control tap
+   * - R15, corner pin to a control tap, estimated
      - about 294 ps
      - 240 ps for trunk and branch
      - missed
-   * - R15, tap to the latest register
+   * - R15, tap to the latest register, estimated
      - about 166 ps
      - 95 ps
      - missed
 
 The insertion budget of R15 is not met. The local trees below the control taps are four levels deep
-where the budget allowed about three, and the trunk's estimate uses M5's resistance where the trunk
-routes on M6 and M7 at double width.
+where the budget allowed about three. Routed on M6 and M7, the same tree came out 55 ps faster than
+its estimate at M5.

@@ -3,7 +3,8 @@ Runs
 
 One line for each layout run that decided something. Setup is at SS and hold at FF, both from the
 stage's own report (ideal clocks up to placement, propagated clocks from the clock tree on, placement
-or global-route parasitics before extraction). Overflow is the global router's total, and cell area
+or global-route parasitics before extraction, and sign-off's own extraction for a routed run). The
+DRC count is sign-off's, in the rules that it judges. Overflow is the global router's total, and cell area
 counts standard cells without taps or fill. The commit is that of the synthesized netlist. A dash
 marks a figure that the stage does not give.
 
@@ -181,3 +182,12 @@ marks a figure that the stage does not give.
      - 0
      - -
      - -
+   * - *First full pass to GDS*, detailed route and final stage
+     - d1ebd8b
+     - GDS and views
+     - -55.1
+     - -3,353
+     - -4.0
+     - 0
+     - 24
+     - 21,703

@@ -1,4 +1,5 @@
-# QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash scripts/layout_image.tcl, with IMAGE_DB and IMAGE_PNG set
+# QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash scripts/layout_image.tcl, with IMAGE_DB and IMAGE_PNG set,
+# and IMAGE_LAYERS for the routing layers shown (M7 by default)
 # doc/layout.png is drawn at the default 1600 px and reduced to 800 px (convert -resize 800x), because
 # at 800 px the viewer leaves out cells smaller than a pixel.
 read_db $::env(IMAGE_DB)
@@ -6,7 +7,9 @@ set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
 gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M7" visible true
+foreach layer [expr {[info exists ::env(IMAGE_LAYERS)] ? $::env(IMAGE_LAYERS) : "M7"}] {
+  gui::set_display_controls "Layers/$layer" visible true
+}
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Instances/*" visible true
