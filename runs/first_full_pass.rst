@@ -138,11 +138,19 @@ bench, coverage and mutants passed as well. What failed on the design:
      - listed with the interface sections that leave them unread (commit e07bc60)
    * - rtl
      - ``read_slang: yosys exited with -9``: the kernel stopped it for memory while the ECO trial ran
-       beside the sign-off run
-     - run again
+       beside the sign-off run; run again alone, it failed: 1,723 registers of the RTL and 1,729 of
+       the final netlist found no partner, and the random runs then differed on 327 of 344 outputs
+     - synthesis names the flops of a register array as one wide word
+       (``u_descriptor.group_passed[0][0]`` to ``[0][191]`` for ``group_passed[63:0][2:0]``, likewise
+       the bank entries and the walker's relocation records), so they cannot be paired with the
+       RTL's; open, for synthesis to keep the array's element names
    * - record
      - no row in ``runs/signoff.csv``
      - ``make signoff`` now records
+
+The rerun of gatesim, crossings, structure and rtl on the same database with the fixes of commits
+d4fcfae and e07bc60 (``--only rtl,gatesim,crossings,structure --out build/signoff/pfr-rerun``)
+passed gatesim (every run on both netlists), crossings and structure; rtl failed as above.
 
 Power on the sustained workload is 150.7 mW at TT, 97.9 mW of it in the macros. DRC counts 24
 markers in judged rules. LVS, which traces metal and vias to the cells' pins since the kit has no

@@ -6,35 +6,41 @@ or rebuilds pages after a program failure, retires failed blocks, and sends dura
 mappings to the flash translation layer. It is one flat ASAP7 block (`pfr_top`, sign-off level `pfr`)
 at 1.1 GHz with 20 fakeram macros.
 
-![Clock-tree stage of the rebuild (flow of commit 68e5a24, RTL of d1ebd8b): control logic in the west, the four parity banks in the east](doc/layout.png)
+![Routed first pass (build/pfr, RTL of commit d1ebd8b): control logic in the west, the four parity banks in the east; M6 and M7 wiring and the supply straps shown](doc/layout.png)
 
-**Not signed off.** The RTL is frozen (the RTL of commit `d1ebd8b`), and its testbench, mutant and
-coverage checks pass. The clock tree meets the skew limit with estimated wires and misses the
-insertion limit by 137 ps. Detailed routing has not finished: it stopped at every macro whose pins
-lay between M4 tracks, and the floorplan now centres them on tracks. No routed database, GDS or
-whole sign-off run exists yet. Figures come from the commit or run that the last column names;
-"rebuild" is `make signoff` in `build/pfr` on commit 68e5a24 (RTL of d1ebd8b), which had reached
-routing when this was written.
+**Not signed off.** The first pass is routed and streamed to GDS with hand-off views, and the whole
+sign-off run has judged it. Routing, LVS, antenna, equivalence, gate-level simulation, the power grid,
+placement and the constraints pass. Setup misses by 55 ps at SS, hold by at most 9 ps on three input-port endpoints,
+slew on 587 pins, clock slew on 15 `ring_clk` sinks, IR drop by 0.36 points, two DRC rules on the
+clock trunk, and insertion delay by 81 ps, and the RTL-to-netlist check cannot pair the
+registers of the RTL's arrays. Figures come from the run that the last column names.
+"First pass" is `make signoff` in `build/pfr`: the RTL of commit d1ebd8b, the flow of commit 68e5a24
+through detailed routing, the final stage of commit 5650ef6, and the whole sign-off run with the
+configuration of that commit (`runs/first_full_pass.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained ingress rate | 100% of cycles | 100.00% | bench `+test=workload`, commit 6c33dcb |
-| parity write-back | 8 cycles at most | 4 cycles (`WB_MAX`) | bench `+test=workload`, commit 6c33dcb |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `runs/mutants.rst`, commit 6c33dcb |
-| coverage | 90% of lines and branches | 98.5% and 97.2%, five branches excluded | `runs/mutants.rst`, commit 6c33dcb |
-| setup at SS, 909 ps | no negative slack | WNS -45.5 ps, TNS -3,869 ps, placed, ideal clocks | `runs/detailed_route_pin_access.rst`, rebuild |
-| setup at SS after the clock tree | no negative slack | WNS -75.9 ps, TNS -956 ps | `runs/detailed_route_pin_access.rst`, rebuild |
-| hold at FF | no negative slack | 6.7 ps after the clock tree | `runs/detailed_route_pin_access.rst`, rebuild |
-| skew, every `clk` sink incl. macro pins | 80 ps at SS and FF | 47.5 ps SS, 31.3 ps FF, estimated wires | `runs/detailed_route_pin_access.rst`, rebuild |
-| insertion delay from the corner pin | 350 ps | 486.6 ps, estimated wires (missed) | `runs/detailed_route_pin_access.rst`, rebuild; `runs/clock_gate_clones.rst` |
-| hold buffers | under 10% of cell area | 3.98% (12,311 cells, 863.5 um2) | `runs/detailed_route_pin_access.rst`, rebuild |
-| SLVT share | 35% of cells at most | 8.4% of 156,470 cells after the clock tree | `runs/detailed_route_pin_access.rst`, rebuild |
-| global route | no overflow | 0; setup -53.8 ps at SS, hold 7.3 ps at FF | `runs/detailed_route_pin_access.rst`, rebuild |
-| detailed route, DRC | no violation | not finished; 42,225 violations after the first of 64 passes, none of them DRT-0255 | `runs/detailed_route_pin_access.rst`, rebuild |
-| static IR drop | 3% per rail | not run | |
+| sustained ingress rate | 100% of cycles | 100.00% | bench `+test=workload`, first pass's sign-off run |
+| parity write-back | 8 cycles at most | 4 cycles (`WB_MAX`) | bench `+test=workload`, first pass's sign-off run |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | first pass's sign-off run; `runs/mutants.rst` |
+| coverage | 90% of lines and branches | 98.5% and 97.2%, five branches excluded | first pass's sign-off run |
+| setup at SS, 909 ps | no negative slack | WNS -55.1 ps, TNS -3,353 ps, 356 endpoints (`func`); +470 ps in `shift` | first pass, sign-off's extraction |
+| hold at SS, TT, FF | no negative slack | -8.7 ps SS, -5.6 ps TT, -4.0 ps FF, three endpoints, both modes | first pass, sign-off's extraction |
+| skew, every `clk` sink incl. macro pins | 80 ps at SS and FF | 57.8 ps SS, 38.4 ps FF (sign-off: 56.4 ps) | first pass, `make clock-checks` |
+| insertion delay from the corner pin | 350 ps | 431.1 ps at SS (missed) | first pass, `make clock-checks` |
+| clock slew | 60 ps at TT | 96.1 ps on 15 `ring_clk` sinks (missed) | first pass, sign-off |
+| signal slew and load | Liberty limits | 587 pins over slew, 5 over capacitance at SS (missed) | first pass, sign-off |
+| hold buffers | under 10% of cell area | 3.98% (12,311 cells, 863.5 of 21,702.6 um2) | first pass, `make clock-checks` |
+| SLVT share | 35% of cells at most | 8.4% of 156,470 cells | first pass, `make clock-checks` |
+| global route | no overflow | 0; setup -53.8 ps at SS, hold 7.3 ps at FF | first pass, routing stage |
+| detailed route | no violation | 0 after 18 passes (1 h 20 min, 28.9 GB); router's checker clean | first pass, routing stage and sign-off |
+| DRC | no violation in judged rules | 24: M6.W.3 (18), M7.W.3 (6) on the clock trunk | first pass, sign-off |
+| LVS | clean | clean (metal and vias traced to the cells' pins; the kit has no deck) | first pass, sign-off |
+| static IR drop | 3% per rail | 3.36% VDD, 3.31% VSS at the spare-list macro (missed) | first pass, sign-off |
+| power, sustained workload | | 150.7 mW at TT, 97.9 mW of it in macros | first pass, sign-off |
 | outline, fixed at RTL freeze | 2:1, 53% starting utilization | core 398.52 x 199.26 um at 52.96%, die 402.84 x 201.42 um (81,140 um2) | floorplan stage, commit d1ebd8b |
-| macro area | 24,315 um2 | 24,315 um2 | floorplan stage |
-| cells | about 50,000 (estimate) | 141,482 after synthesis, synthesis buffers included | synthesis stage, commit d1ebd8b |
+| macro area | 24,315 um2 | 24,315 um2 | first pass, sign-off |
+| cells | about 50,000 (estimate) | 141,462 after synthesis (128,980 logic cells), 156,470 placed | first pass, sign-off |
 
 The block is one flat level, so its flat timing is its own, and no other level's paths enter it.
 
@@ -46,18 +52,32 @@ Closed:
   review*), and the integration notes;
 - Murphi models of the protocol and of the bank and window pipelines (`make model`, outside CI);
 - RTL of every unit, frozen, and a twelve-run self-checking testbench written from the specification
-  against a Python reference model: `signoff run signoff/pfr.toml --only lock,design,bench,mutants,coverage`
-  passes on commit 6c33dcb, and CI runs it;
-- the flow through the clock tree and global routing, the floorplan check (82 of 82) and the early
-  sign-off run (lock, taps, exceptions, constrained, sdc) on the rebuild's placed design; the scan
-  shift simulation and the four-state reset check, each run on the clock-tree netlist.
+  against a Python reference model: lock, design, bench, mutants and coverage pass, and CI runs them;
+- the flow from synthesis to GDS and hand-off views (`make signoff`), with the floorplan check and the
+  early sign-off run in CI;
+- on the first pass: detailed routing with no violation, the GDS, the views (LEF abstract, Liberty
+  at SS and FF each written in a session of its own, netlist, SPEF, SDC, macro clock tables), and in
+  the whole sign-off run: equivalence, placement, macros, grid, routing, antenna, power, LVS, corners,
+  parasitics, SDC, constrained, exceptions, goals; crossings, structure and gate-level simulation
+  after the fixes of commits d4fcfae and e07bc60, in a rerun of those checks on the same database
+  (`runs/first_full_pass.rst`);
+- the project's own checks on the final netlist and database: skew, hold buffers, SLVT share, scan
+  shift simulation (16 chains) and the four-state reset check.
 
-Open, each listed in `signoff/pending`:
-- detailed routing, the GDS, the hand-off views and the whole sign-off run; a rebuild with the pins
-  on M4 tracks was started in the session that wrote this, and did not finish within it;
-- insertion delay, 487 ps against 350 with estimated wires, the gap that holds closure back most;
-- setup after the clock tree (-76 ps at SS), led by the write ingress path from `wr_stripe` into the
-  beat counters, a fanout tree and eight logic levels behind a 455 ps input budget;
+Open, each listed in `signoff/pending` with its figure:
+- clock insertion delay, 431 ps against 350 on the routed first pass, the gap that holds closure back
+  most;
+- setup (-55 ps at SS, 356 endpoints), hold (three input-port endpoints, under 9 ps) and 587 slew
+  misses: the routing stage repaired nothing after global routing, and repair on the routed database
+  stops in OpenROAD (`runs/first_full_pass.rst`);
+- DRC M6.W.3 and M7.W.3 on the clock trunk, whose double-width rule is an even multiple of the
+  minimum width;
+- IR drop at the spare-list macro, 0.36 points over;
+- the `rtl` check: synthesis names the flops of register arrays as one wide word, so 1,723 of the
+  RTL's registers find no partner and its random runs differ (equivalence with the synthesized
+  netlist and gate-level simulation pass);
+- clock slew on the ring output registers' two `ring_clk` leaf nets;
+- `runs/signoff.csv`, written by the next whole run;
 - the cell count, about 2.8 times the plan's estimate of 50,000, which also set the outline.
 
 ## Known gaps
@@ -65,19 +85,16 @@ Open, each listed in `signoff/pending`:
 - `tests/cases/abandoned_pairing.py` fails on the frozen RTL and is not among the bench's runs: when
   the rebuild of a pairing page is abandoned while the lower page's rebuilt program still waits for
   its status, the lower page stays exposed with nothing left to free it (`OCCUPANCY` reads
-  `0x00030005` against 0), and the table can fill. The interface does not state this case. It is the
-  first change owed after freeze.
+  `0x00030005` against 0), and the table can fill. A fix is on the branch `next` with the
+  interface's rule stated, and is not yet on this branch.
 - Three mutants over all modules and two in control logic survive, with the reasons in
   `runs/mutants.rst`.
 - A core reset between the two writes of a retirement is not tested.
-- The scan shift simulation and the four-state check passed on the clock-tree netlist only after a
-  tie-low net left under the name `scan_out[0]` by the scan stage was renamed; the final stage now
-  renames it, and neither check has run on a final netlist.
-- `WINDOW_DEPTH` stays at the planned 32. At 16 the design would come nearer the 50,000-cell
-  estimate by about 4,500 cells, but the order run's full-window case is written for 32.
-- The clock tree's balancing and its figures rest on clock wires estimated at M5's resistance.
-- `make ci` takes about 75 minutes (mutants 11 to 16, synthesis 8, placement about 40), over the 20
-  minutes aimed at.
+- `WINDOW_DEPTH` stays at the planned 32 here; at 16 (branch `next`) synthesis gives 138,131 cells.
+- The ECO stage (`flow/eco.tcl`) is not part of the chain: OpenROAD's timing repair stops on the
+  routed database in each of three set-ups tried.
+- `make ci` takes about an hour (mutants 11 to 16 minutes, synthesis 8, placement about 40), over the
+  20 minutes aimed at.
 
 ## Building
 
