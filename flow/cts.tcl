@@ -282,7 +282,29 @@ dict for {tap pins} $macro_leaves {
   }
 }
 
-clock_tree_synthesis -clk_nets [join [concat $tree_nets [[[$block findBTerm ring_clk] getNet] getName]]] \
+# The ring's output registers sit at the west edge beside their ports, far from the ring node. Leaves
+# that the tree builder shared between both drove 100 to 165 um of wire, 96 ps of clock slew at TT on
+# the first pass, so the edge registers get a buffer of their own beside them.
+set ring_net [[$block findBTerm ring_clk] getNet]
+set ring_nets [list [$ring_net getName]]
+set edge_pins {}
+foreach iterm [$ring_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  if {[lindex [location $iterm] 0] < $core_x0 + 20.0} {
+    lappend edge_pins $iterm
+  }
+}
+if {[llength $edge_pins] > 0} {
+  add_buffer ring_clk_edge $free_buffer [$ring_net getName] {*}[centre $edge_pins]
+  foreach pin $edge_pins {
+    $pin disconnect
+    $pin connect [$block findNet ring_clk_edge]
+  }
+  lappend ring_nets ring_clk_edge
+  puts "ring_clk registers at the west edge: [llength $edge_pins]"
+}
+
+clock_tree_synthesis -clk_nets [join [concat $tree_nets $ring_nets]] \
   -root_buf BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 25 -apply_ndr none
@@ -417,6 +439,15 @@ dict for {root pins} $branches {
   puts "branch $root: [format %.1f [latest_arrival $pins]] ps"
 }
 puts "delay cells in the tree: $delay_count"
+
+# Delay cells take the wide rule of the branch net that they were inserted on. Their nets are a few um
+# long and sit among the banks' hold buffers, where global routing spent 40 minutes on one of them and
+# then dropped its rule, so they route as ordinary clock nets.
+foreach net [$block getNets] {
+  if {[string match clk_delay_* [$net getName]] && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 
 # port budgets against the built tree
 set ::clock_tree_built 1
