@@ -31,7 +31,7 @@ define stage_key
 endef
 
 $(BUILD)/synth.key: FORCE
-	$(call stage_key,flow/config.mk constraints/pfr_func.sdc $(DESIGN_JSON) $(RTL_FILES),$(DONT_USE))
+	$(call stage_key,flow/config.mk flow/synth_arrays.tcl constraints/pfr_func.sdc $(DESIGN_JSON) $(RTL_FILES),$(DONT_USE))
 
 $(BUILD)/floorplan.key: $(BUILD)/synth.key FORCE
 	$(call stage_key,$< flow/common.tcl flow/floorplan.tcl flow/pins.tcl)

@@ -28,3 +28,4 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 909
 export SYNTH_MEMORY_MAX_BITS = 4096
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_arrays.tcl
