@@ -1,0 +1,80 @@
+Second pass: the RTL after freeze, a shallower clock tree and repair at global route
+===================================================================================
+
+``make signoff`` in ``build/next`` on the branch of commit 9ad858b and its successors: the three
+post-freeze RTL changes (a lower page freed when its pairing page leaves the table, the ingress beat
+counters fed from registers only, ``WINDOW_DEPTH`` 16), the clock tree of commit 1224d23 with the
+trunk at three times the minimum width, and repair after global routing.
+
+Clock tree
+----------
+
+On the first pass's placement (trial in ``build/ctsx``, 4 threads, clock wires estimated at M5) the
+tree's latest branch was set by the control region. ``clk_west_1`` drove two control taps and six clock
+gates, which made those taps 15 to 20 ps later than the other two; the tree builder put a root
+buffer beside every tap, free buffer and gate; the bank free registers had a stage more than needed;
+and balancing assumed 20 ps a delay cell where the first cell of a branch took 27 to 43 ps::
+
+   clk_control_2 in 289.0     clk_control_0/1 in 270.0
+   clk_control_3_free_1 (128.0,169.4) out 393.4
+   clkbuf_0_clk_control_3_free_1 (128.0,168.6) out 413.4
+   latest register arrival at ss: 476.3 ps, 483.3 ps after balancing
+
+Gates and macro leaves now hang on the branch buffer in the bank region and on a second buffer beside
+each control tap, the tree builder's 32 root buffers are taken out, the bank taps go back to the
+channel mid-points after the tree, the gates take the SLVT ICG, and balancing counts each branch's
+measured delay a cell. On the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+     - limit
+   * - insertion at SS (``scripts/clock_insertion.tcl``)
+     - 486.6 ps
+     - 416.1 ps
+     - 350
+   * - skew SS / FF
+     - 47.5 / 31.3 ps
+     - 48.9 / 31.0 ps
+     - 80
+   * - setup WNS / TNS at SS after the stage
+     - -75.9 / -955.9 ps
+     - -57.2 / -434.3 ps
+     -
+   * - hold at FF
+     - 6.7 ps
+     - 7.6 ps
+     -
+   * - hold buffers
+     - 3.98%
+     - 3.80%
+     - 10%
+   * - delay cells in the tree
+     - 125
+     - 37
+     -
+
+Routing
+-------
+
+Global routing took 44 minutes against 3 on the first pass::
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_delay_1938011
+   [INFO GRT-0303] Global routing runtime = 00:44:18
+
+The balancing cells take the wide rule of the branch net that they are inserted on, and at three times
+the minimum width one of them, among the hold buffers in front of bank 0, could not be routed with it.
+The clock stage now takes the rule off the delay cells' nets (not yet in this build).
+
+Repair on global-route parasitics, new in this pass, took setup at SS from -302.8 ps to +2.2 ps and
+left hold met::
+
+   global route ss: setup wns -302.8 tns -28641.5, hold wns 21.4
+   global route ff: setup wns -167.1 tns -167.1, hold wns 6.8
+   global route repaired ss: setup wns 2.2 tns 0.0, hold wns 24.7
+   global route repaired ff: setup wns 95.0 tns 0.0, hold wns 9.4
+
+No pin was over the slew or capacitance limits after the repair.

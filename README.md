@@ -10,20 +10,27 @@ at 1.1 GHz with 20 fakeram macros.
 
 **Not signed off.** The first pass is routed and streamed to GDS with hand-off views, and the whole
 sign-off run has judged it. Routing, LVS, antenna, equivalence, gate-level simulation, the power grid,
-placement and the constraints pass. Setup misses by 55 ps at SS, hold by at most 9 ps on three input-port endpoints,
-slew on 587 pins, clock slew on 15 `ring_clk` sinks, IR drop by 0.36 points, two DRC rules on the
-clock trunk, and insertion delay by 81 ps, and the RTL-to-netlist check cannot pair the
-registers of the RTL's arrays. Figures come from the run that the last column names.
+placement and the constraints pass. Setup misses by 55 ps at SS, hold by at most 9 ps on three
+input-port endpoints, slew on 587 pins, clock slew on 15 `ring_clk` sinks, IR drop by 0.36 points,
+two DRC rules on the clock trunk, and insertion delay by 81 ps, and the RTL-to-netlist check cannot
+pair the registers of the RTL's arrays. Figures come from the run that the last column names.
 "First pass" is `make signoff` in `build/pfr`: the RTL of commit d1ebd8b, the flow of commit 68e5a24
 through detailed routing, the final stage of commit 5650ef6, and the whole sign-off run with the
 configuration of that commit (`runs/first_full_pass.rst`).
+
+Since the first pass the RTL took three changes after freeze, and the flow repairs after global
+routing, builds a shallower clock tree with a wider trunk, keeps the array registers' names in
+synthesis and gives the ring's edge registers their own clock buffer. The second pass (`build/next`,
+`runs/second_pass.rst`) carries the new RTL and the first two flow changes; it met setup and hold at
+global route (+2.2 ps at SS, 9.4 ps hold at FF) and was in detailed routing when this was written.
+No routed figure of it is in this README.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained ingress rate | 100% of cycles | 100.00% | bench `+test=workload`, first pass's sign-off run |
 | parity write-back | 8 cycles at most | 4 cycles (`WB_MAX`) | bench `+test=workload`, first pass's sign-off run |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | first pass's sign-off run; `runs/mutants.rst` |
-| coverage | 90% of lines and branches | 98.5% and 97.2%, five branches excluded | first pass's sign-off run |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (survivors 21, 23, 27, 100, 106) | `--only lock,design,bench,mutants,coverage` on commit 9ad858b; `runs/mutants.rst` |
+| coverage | 90% of lines and branches | 98.5% and 97.2%, five branches excluded | the same run |
 | setup at SS, 909 ps | no negative slack | WNS -55.1 ps, TNS -3,353 ps, 356 endpoints (`func`); +470 ps in `shift` | first pass, sign-off's extraction |
 | hold at SS, TT, FF | no negative slack | -8.7 ps SS, -5.6 ps TT, -4.0 ps FF, three endpoints, both modes | first pass, sign-off's extraction |
 | skew, every `clk` sink incl. macro pins | 80 ps at SS and FF | 57.8 ps SS, 38.4 ps FF (sign-off: 56.4 ps) | first pass, `make clock-checks` |
@@ -40,7 +47,7 @@ configuration of that commit (`runs/first_full_pass.rst`).
 | power, sustained workload | | 150.7 mW at TT, 97.9 mW of it in macros | first pass, sign-off |
 | outline, fixed at RTL freeze | 2:1, 53% starting utilization | core 398.52 x 199.26 um at 52.96%, die 402.84 x 201.42 um (81,140 um2) | floorplan stage, commit d1ebd8b |
 | macro area | 24,315 um2 | 24,315 um2 | first pass, sign-off |
-| cells | about 50,000 (estimate) | 141,462 after synthesis (128,980 logic cells), 156,470 placed | first pass, sign-off |
+| cells | about 50,000 (estimate) | first pass 141,462 after synthesis (128,980 logic cells), 156,470 placed; `WINDOW_DEPTH` 16: 138,131, and 139,418 with array names kept | first pass, sign-off; synthesis of the second pass and of commit 41c5650 |
 
 The block is one flat level, so its flat timing is its own, and no other level's paths enter it.
 
@@ -51,8 +58,10 @@ Closed:
   plan*), the design review with the plan's two reviews and the figures for R13 and R15 (*Design
   review*), and the integration notes;
 - Murphi models of the protocol and of the bank and window pipelines (`make model`, outside CI);
-- RTL of every unit, frozen, and a twelve-run self-checking testbench written from the specification
-  against a Python reference model: lock, design, bench, mutants and coverage pass, and CI runs them;
+- RTL of every unit, frozen with three later changes named with their reasons, and a twelve-run
+  self-checking testbench written from the specification against a Python reference model: lock,
+  design, bench, mutants (27 of 30, 18 of 20) and coverage (98.5% lines, 97.2% branches) pass on the
+  RTL after those changes, and CI runs them;
 - the flow from synthesis to GDS and hand-off views (`make signoff`), with the floorplan check and the
   early sign-off run in CI;
 - on the first pass: detailed routing with no violation, the GDS, the views (LEF abstract, Liberty
@@ -66,31 +75,36 @@ Closed:
 
 Open, each listed in `signoff/pending` with its figure:
 - clock insertion delay, 431 ps against 350 on the routed first pass, the gap that holds closure back
-  most;
+  most; the second pass's tree estimates 415 ps at M5 where the first estimated 487;
 - setup (-55 ps at SS, 356 endpoints), hold (three input-port endpoints, under 9 ps) and 587 slew
-  misses: the routing stage repaired nothing after global routing, and repair on the routed database
-  stops in OpenROAD (`runs/first_full_pass.rst`);
-- DRC M6.W.3 and M7.W.3 on the clock trunk, whose double-width rule is an even multiple of the
-  minimum width;
-- IR drop at the spare-list macro, 0.36 points over;
-- the `rtl` check: synthesis names the flops of register arrays as one wide word, so 1,723 of the
-  RTL's registers find no partner and its random runs differ (equivalence with the synthesized
-  netlist and gate-level simulation pass);
-- clock slew on the ring output registers' two `ring_clk` leaf nets;
-- `runs/signoff.csv`, written by the next whole run;
+  misses on the first pass, whose routing stage repaired nothing after global routing; repair on the
+  routed database stops in OpenROAD (`runs/first_full_pass.rst`), so the routing stage now repairs
+  after global routing, not yet judged routed;
+- DRC M6.W.3 and M7.W.3 on the first pass's clock trunk, whose double-width rule is an even multiple
+  of the minimum width; the trunk now takes three times it, not yet judged;
+- IR drop at the spare-list macro, 0.36 points over, with the grid unchanged;
+- the `rtl` check: synthesis packed register arrays into wide words, so 1,723 of the RTL's registers
+  found no partner; synthesis now keeps the names of arrays of up to 64 entries, not yet in a routed
+  build;
+- clock slew on the ring output registers' two `ring_clk` leaf nets; they now get their own buffer,
+  not yet in a routed build;
+- `runs/signoff.csv`, written by the next whole run (`make signoff` records);
 - the cell count, about 2.8 times the plan's estimate of 50,000, which also set the outline.
 
 ## Known gaps
 
-- `tests/cases/abandoned_pairing.py` fails on the frozen RTL and is not among the bench's runs: when
-  the rebuild of a pairing page is abandoned while the lower page's rebuilt program still waits for
-  its status, the lower page stays exposed with nothing left to free it (`OCCUPANCY` reads
-  `0x00030005` against 0), and the table can fill. A fix is on the branch `next` with the
-  interface's rule stated, and is not yet on this branch.
+- After freeze the RTL took three changes, each named with its reason in its commit: a lower page is
+  freed when its pairing page leaves the table before the lower page is released (the failing case
+  of an abandoned pairing rebuild, now part of the recovery run), the ingress beat counters are fed
+  from registers only (the worst setup path after the first pass's clock tree), and `WINDOW_DEPTH` is
+  16, the allowed depth nearest the cell estimate. The first pass's figures are of the RTL before
+  these changes.
+- When a failing page finds no spare block, the RTL fails the group of a lower page that is still
+  held, and the reference model leaves that group alone. The interface's wording does not decide the
+  case, and no run covers it.
 - Three mutants over all modules and two in control logic survive, with the reasons in
   `runs/mutants.rst`.
 - A core reset between the two writes of a retirement is not tested.
-- `WINDOW_DEPTH` stays at the planned 32 here; at 16 (branch `next`) synthesis gives 138,131 cells.
 - The ECO stage (`flow/eco.tcl`) is not part of the chain: OpenROAD's timing repair stops on the
   routed database in each of three set-ups tried.
 - `make ci` takes about an hour (mutants 11 to 16 minutes, synthesis 8, placement about 40), over the
