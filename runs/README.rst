@@ -191,3 +191,39 @@ marks a figure that the stage does not give.
      - 0
      - 24
      - 21,703
+   * - *Second pass*, placement
+     - 9ad858b
+     - placement
+     - -41.8
+     - -9,476
+     - -10.4
+     - -
+     - -
+     - -
+   * - *Second pass*, clock tree
+     - 9ad858b
+     - clock tree
+     - -62.8
+     - -3,348
+     - 14.2
+     - -
+     - -
+     - -
+   * - *Second pass*, global route before and after repair
+     - 9ad858b
+     - global route
+     - -302.8, then 2.2
+     - -28,642, then 0
+     - 6.8, then 9.4
+     - 0
+     - -
+     - -
+   * - *Second pass*, clock-stage fixes, trial to global route (``build/ctsy``)
+     - 9ad858b
+     - global route
+     - -57.2, then 5.8
+     - -22,357, then 0
+     - 7.5, then 9.1
+     - 0
+     - -
+     - -

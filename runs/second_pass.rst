@@ -1,7 +1,7 @@
 Second pass: the RTL after freeze, a shallower clock tree and repair at global route
 ===================================================================================
 
-``make signoff`` in ``build/next`` on the branch of commit 9ad858b and its successors: the three
+``make signoff`` in ``build/next``, synthesized from the RTL of commit 9ad858b: the three
 post-freeze RTL changes (a lower page freed when its pairing page leaves the table, the ingress beat
 counters fed from registers only, ``WINDOW_DEPTH`` 16), the clock tree of commit 1224d23 with the
 trunk at three times the minimum width, and repair after global routing.
@@ -78,3 +78,12 @@ left hold met::
    global route repaired ff: setup wns 95.0 tns 0.0, hold wns 9.4
 
 No pin was over the slew or capacitance limits after the repair.
+
+The two clock-stage fixes that followed (delay cells without the wide rule, and a buffer of their own
+for the ring's edge registers) were tried on the same placement up to global routing in
+``build/ctsy``: global routing took 3 min 48 s with no rule dropped, and read::
+
+   global route ss: setup wns -57.2 tns -22357.3, hold wns 18.6
+   global route ff: setup wns 148.2 tns 0.0, hold wns 7.5
+   global route repaired ss: setup wns 5.8 tns 0.0, hold wns 23.9
+   global route repaired ff: setup wns 178.0 tns 0.0, hold wns 9.1
