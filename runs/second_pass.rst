@@ -1,7 +1,7 @@
 Second pass: the RTL after freeze, a shallower clock tree and repair at global route
 ===================================================================================
 
-``make signoff`` in ``build/next``, synthesized from the RTL of commit 9ad858b: the three
+``make signoff`` in ``build/next``, on the RTL of commit 00fe222 and the flow of commit 7fa38f2: the three
 post-freeze RTL changes (a lower page freed when its pairing page leaves the table, the ingress beat
 counters fed from registers only, ``WINDOW_DEPTH`` 16), the clock tree of commit 1224d23 with the
 trunk at three times the minimum width, and repair after global routing.
@@ -87,3 +87,62 @@ for the ring's edge registers) were tried on the same placement up to global rou
    global route ff: setup wns 148.2 tns 0.0, hold wns 7.5
    global route repaired ss: setup wns 5.8 tns 0.0, hold wns 23.9
    global route repaired ff: setup wns 178.0 tns 0.0, hold wns 9.1
+
+Detailed routing and final stage
+--------------------------------
+
+Detailed routing converged in six passes (27,617, 4,684, 3,393, 103, 4, then 0 violations)::
+
+   [INFO DRT-0267] cpu time = 08:09:20, elapsed time = 01:06:34, memory = 26617.41 (MB), peak = 28812.20 (MB)
+
+Wire length is 1,409,142 um with 1,676,922 vias. The final stage, now timing with its SPEF read back,
+gave::
+
+   final ss: setup wns -15.3 tns -220.7, hold wns 5.6 tns 0.0
+   final ff: setup wns 182.7 tns 0.0, hold wns -3.8 tns -3.8
+
+Own checks on the final database
+--------------------------------
+
+Run by hand with the commands of ``make clock-checks``, ``make macro-tables``, ``make own-checks``
+and ``make views``, because the build's make chain was stopped after the final stage (its later
+targets would have rebuilt the build from synthesis, whose settings had changed since):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - second pass
+     - first pass
+     - limit
+   * - skew over every ``clk`` sink, macro pins included
+     - 63.5 ps SS, 44.4 ps FF
+     - 57.8 ps SS, 38.4 ps FF
+     - 80 ps
+   * - insertion delay from the corner pin
+     - 356.2 ps (``u_parity.bank[0].u_bank.entry_data[0][46]`` at SS), missed
+     - 431.1 ps
+     - 350 ps
+   * - hold buffers
+     - 3.16% (9,546 cells, 664.2 of 21,038.3 um2)
+     - 3.98%
+     - under 10%
+   * - SLVT share
+     - 7.6% (11,424 of 151,283 cells)
+     - 8.4%
+     - 35%
+   * - macro clock table, worst hold at a macro
+     - 63.3 ps SS, 12.4 ps FF
+     - 57.7 ps SS, 7.5 ps FF
+     - no negative slack
+   * - scan shift simulation
+     - 16 chains, 1,548 cycles, pass
+     - pass
+     -
+   * - four-state reset check
+     - pass
+     - pass
+     -
+
+The routed tree is 75 ps faster than the first pass's. The register named in the insertion figure
+keeps its array name from before the synthesis change, which this build does not carry.
