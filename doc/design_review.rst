@@ -310,6 +310,11 @@ database.
      - 95 ps
      - missed
 
+The routed second pass (``build/next``, record *Second pass*), with the shallower tree, met the
+skew limit (63.5 ps at SS, 44.4 ps at FF) and macro hold (worst 12.4 ps at FF), used 3.16% of cell
+area for hold buffers, and came to 356.2 ps of insertion delay, 6 ps over the limit. Its hold misses
+(under 7 ps at TT and FF) are on three read-back input registers, none at a macro.
+
 The insertion budget of R15 is not met. The local trees below the control taps are four levels deep
 where the budget allowed about three. Routed on M6 and M7, the same tree came out 55 ps faster than
 its estimate at M5.
