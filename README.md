@@ -41,7 +41,7 @@ yet.
 | DRC | no violation in judged rules | clean | 24 on the clock trunk (M6.W.3, M7.W.3) | sign-off |
 | LVS | clean | clean (metal and vias traced to the cells' pins; the kit has no deck) | clean | sign-off |
 | static IR drop | 3% per rail | see below | 3.36% VDD, 3.31% VSS (missed) | sign-off |
-| clock slew | 60 ps at TT | see below | 96.1 ps on 15 `ring_clk` sinks (missed) | sign-off |
+| clock slew | 60 ps at TT | 113.9 ps on 8 `ring_clk` sinks, the ring output registers (missed) | 96.1 ps on 15 `ring_clk` sinks (missed) | sign-off |
 | power, sustained workload | | see below | 150.7 mW at TT, 97.9 mW in macros | sign-off |
 | outline, fixed at RTL freeze | 2:1, 53% starting utilization | core 398.52 x 199.26 um, die 402.84 x 201.42 um (81,140 um2) | the same | floorplan stage |
 | macro area | 24,315 um2 | 24,315 um2 | 24,315 um2 | sign-off |
@@ -65,7 +65,8 @@ Closed:
 - on the second pass: detailed routing with no violation, the GDS, the views (LEF abstract, Liberty
   at SS and FF each written in a session of its own, netlist, SPEF, SDC, macro clock tables), and in
   its sign-off run: size, structure, placement, grid, equivalence, crossings, gate-level simulation,
-  LVS, power, parasitics, corners, DRC (the trunk's width fixed);
+  LVS, power, parasitics, corners, DRC (the trunk's width fixed), macros, SDC, constrained and
+  exceptions;
 - the project's own checks on the second pass's final netlist and database: skew, hold buffers,
   SLVT share, macro hold, scan shift simulation (16 chains) and the four-state reset check.
 
@@ -77,9 +78,10 @@ Open, each listed in `signoff/pending` with its figure:
 - slew on 34 register pins behind the `wr_desc` inputs;
 - the `rtl` check, whose pairing fails on array registers that this build's synthesis packed into
   wide words; synthesis now keeps their names (commit 41c5650), in no routed build yet;
-- the sign-off run's checks that had not reported when this was written (static IR drop, clock slew,
-  routing, macros, SDC, goals and the record): on the first pass IR drop missed (3.36%) and clock
-  slew missed on 15 `ring_clk` sinks, whose fix (commit f140568) is in no routed build yet;
+- clock slew on the ring output registers' `ring_clk` leaf (113.9 ps at TT on 8 sinks), whose fix
+  (commit f140568) is in no routed build yet;
+- the sign-off run's checks that had not reported when this was written (static IR drop, routing,
+  goals and the record); on the first pass IR drop missed (3.36%) with the same grid;
 - the cell count, about 2.8 times the plan's estimate of 50,000, which also set the outline.
 
 ## Known gaps
