@@ -40,9 +40,9 @@ yet.
 | detailed route | no violation | 0 after 6 passes (1 h 7 min, 28.8 GB) | 0 after 18 passes | routing stage |
 | DRC | no violation in judged rules | clean | 24 on the clock trunk (M6.W.3, M7.W.3) | sign-off |
 | LVS | clean | clean (metal and vias traced to the cells' pins; the kit has no deck) | clean | sign-off |
-| static IR drop | 3% per rail | see below | 3.36% VDD, 3.31% VSS (missed) | sign-off |
+| static IR drop | 3% per rail | 3.35% VDD, 3.31% VSS at the spare-list macro (missed) | 3.36% VDD, 3.31% VSS (missed) | sign-off |
 | clock slew | 60 ps at TT | 113.9 ps on 8 `ring_clk` sinks, the ring output registers (missed) | 96.1 ps on 15 `ring_clk` sinks (missed) | sign-off |
-| power, sustained workload | | see below | 150.7 mW at TT, 97.9 mW in macros | sign-off |
+| power, sustained workload | | not reported at the time of writing | 150.7 mW at TT, 97.9 mW in macros | sign-off |
 | outline, fixed at RTL freeze | 2:1, 53% starting utilization | core 398.52 x 199.26 um, die 402.84 x 201.42 um (81,140 um2) | the same | floorplan stage |
 | macro area | 24,315 um2 | 24,315 um2 | 24,315 um2 | sign-off |
 | cells | about 50,000 (estimate) | 138,131 after synthesis (`WINDOW_DEPTH` 16), 151,283 placed; 139,418 with array names kept | 141,462, 156,470 placed | synthesis, sign-off; commit 41c5650 |
@@ -80,8 +80,9 @@ Open, each listed in `signoff/pending` with its figure:
   wide words; synthesis now keeps their names (commit 41c5650), in no routed build yet;
 - clock slew on the ring output registers' `ring_clk` leaf (113.9 ps at TT on 8 sinks), whose fix
   (commit f140568) is in no routed build yet;
-- the sign-off run's checks that had not reported when this was written (static IR drop, routing,
-  goals and the record); on the first pass IR drop missed (3.36%) with the same grid;
+- static IR drop, 3.35% on VDD and 3.31% on VSS at the spare-list macro, with the grid unchanged;
+- the sign-off run's checks that had not reported when this was written: routing, goals and the
+  record (`runs/signoff.csv`); on the first pass routing and goals passed;
 - the cell count, about 2.8 times the plan's estimate of 50,000, which also set the outline.
 
 ## Known gaps
