@@ -227,3 +227,12 @@ marks a figure that the stage does not give.
      - 0
      - -
      - -
+   * - *Second pass*, detailed route and final stage
+     - 00fe222
+     - GDS and views
+     - -15.3
+     - -221
+     - -6.8
+     - 0
+     - 0
+     - 21,038
