@@ -192,7 +192,7 @@ marks a figure that the stage does not give.
      - 24
      - 21,703
    * - *Second pass*, placement
-     - 9ad858b
+     - 00fe222
      - placement
      - -41.8
      - -9,476
@@ -201,7 +201,7 @@ marks a figure that the stage does not give.
      - -
      - -
    * - *Second pass*, clock tree
-     - 9ad858b
+     - 00fe222
      - clock tree
      - -62.8
      - -3,348
@@ -210,7 +210,7 @@ marks a figure that the stage does not give.
      - -
      - -
    * - *Second pass*, global route before and after repair
-     - 9ad858b
+     - 00fe222
      - global route
      - -302.8, then 2.2
      - -28,642, then 0
@@ -219,7 +219,7 @@ marks a figure that the stage does not give.
      - -
      - -
    * - *Second pass*, clock-stage fixes, trial to global route (``build/ctsy``)
-     - 9ad858b
+     - 00fe222
      - global route
      - -57.2, then 5.8
      - -22,357, then 0
