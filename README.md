@@ -17,8 +17,7 @@ d1ebd8b and the flow of commit 68e5a24 (`runs/first_full_pass.rst`). On the seco
 DRC, LVS, equivalence, gate-level simulation, crossings, structure, power, corners and parasitics
 pass. Setup misses by 15.3 ps at SS on 36 endpoints, hold by at most 6.8 ps at FF on three read-back
 input endpoints, slew on 34 input-port pins, insertion delay by 6 ps, and the RTL-to-netlist check
-cannot pair the registers of the RTL's arrays; the checks still running at the time of writing are
-listed below. Two fixes made since (the clock stage's delay cells without the wide rule, a buffer for
+cannot pair the registers of the RTL's arrays. Two fixes made since (the clock stage's delay cells without the wide rule, a buffer for
 the ring's edge registers) and the synthesis change that keeps array names are in no routed build
 yet.
 
@@ -42,7 +41,7 @@ yet.
 | LVS | clean | clean (metal and vias traced to the cells' pins; the kit has no deck) | clean | sign-off |
 | static IR drop | 3% per rail | 3.35% VDD, 3.31% VSS at the spare-list macro (missed) | 3.36% VDD, 3.31% VSS (missed) | sign-off |
 | clock slew | 60 ps at TT | 113.9 ps on 8 `ring_clk` sinks, the ring output registers (missed) | 96.1 ps on 15 `ring_clk` sinks (missed) | sign-off |
-| power, sustained workload | | not reported at the time of writing | 150.7 mW at TT, 97.9 mW in macros | sign-off |
+| power, sustained workload | | 150.1 mW at TT | 150.7 mW at TT, 97.9 mW in macros | sign-off |
 | outline, fixed at RTL freeze | 2:1, 53% starting utilization | core 398.52 x 199.26 um, die 402.84 x 201.42 um (81,140 um2) | the same | floorplan stage |
 | macro area | 24,315 um2 | 24,315 um2 | 24,315 um2 | sign-off |
 | cells | about 50,000 (estimate) | 138,131 after synthesis (`WINDOW_DEPTH` 16), 151,283 placed; 139,418 with array names kept | 141,462, 156,470 placed | synthesis, sign-off; commit 41c5650 |
@@ -65,8 +64,9 @@ Closed:
 - on the second pass: detailed routing with no violation, the GDS, the views (LEF abstract, Liberty
   at SS and FF each written in a session of its own, netlist, SPEF, SDC, macro clock tables), and in
   its sign-off run: size, structure, placement, grid, equivalence, crossings, gate-level simulation,
-  LVS, power, parasitics, corners, DRC (the trunk's width fixed), macros, SDC, constrained and
-  exceptions;
+  LVS, power, parasitics, corners, DRC (the trunk's width fixed), macros, SDC, constrained,
+  exceptions, routing and goals, with its figures recorded in `runs/signoff.csv`; with this pending
+  list every remaining failure of that run is a listed one;
 - the project's own checks on the second pass's final netlist and database: skew, hold buffers,
   SLVT share, macro hold, scan shift simulation (16 chains) and the four-state reset check.
 
@@ -81,8 +81,6 @@ Open, each listed in `signoff/pending` with its figure:
 - clock slew on the ring output registers' `ring_clk` leaf (113.9 ps at TT on 8 sinks), whose fix
   (commit f140568) is in no routed build yet;
 - static IR drop, 3.35% on VDD and 3.31% on VSS at the spare-list macro, with the grid unchanged;
-- the sign-off run's checks that had not reported when this was written: routing, goals and the
-  record (`runs/signoff.csv`); on the first pass routing and goals passed;
 - the cell count, about 2.8 times the plan's estimate of 50,000, which also set the outline.
 
 ## Known gaps
