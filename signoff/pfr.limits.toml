@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                 # twice the planned 50,000, since synthesis settings alone move the count by half
+cells = 100000                 # judged at 1.5 times, 150,000; trial synthesis gave about 138,000 at WINDOW_DEPTH 16
 
 [limits]
 ir_drop_pct = 3                # static drop on each rail
@@ -93,3 +93,7 @@ max = 8
 [[goal]]
 figure = "macro_area_um2"      # 16 x 256x128, 2 x 256x64, 256x32 and 64x28
 min = 24315
+
+[[goal]]
+figure = "die_area_um2"        # outline fixed at RTL freeze: die 402.84 x 201.42 um, core 398.52 x 199.26 um
+max = 81141
