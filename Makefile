@@ -5,16 +5,19 @@ FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 DESIGN_JSON ?= design.json
 BUILD ?= build/pfr
+# results repeat exactly only at one thread count
+THREADS = 12
 
 ORFS_WORK = $(abspath $(BUILD)/orfs)
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/pfr/base
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
-	WORK_HOME=$(ORFS_WORK) NUM_CORES=8 DESIGN_JSON=$(abspath $(DESIGN_JSON)) DONT_USE_CELLS='$(DONT_USE)'
+	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) DESIGN_JSON=$(abspath $(DESIGN_JSON)) DONT_USE_CELLS='$(DONT_USE)'
 RTL_FILES := $(shell python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1])); print(" ".join(os.path.join(os.path.dirname(sys.argv[1]), f) for f in d["files"]))' $(DESIGN_JSON) 2>/dev/null)
-STAGE = $(OPENROAD) -no_init -no_splash -exit -threads 8
+STAGE = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
 export BUILD
+export THREADS
 export FLOW_HOME
 
 .PHONY: synth floorplan pdn place cts route eco final clock-checks macro-tables views own-checks signoff check-floorplan early function model ci clean FORCE
@@ -137,8 +140,10 @@ own-checks: $(BUILD)/6_final.gds check-floorplan
 # run, which runs even where an own check missed; the target fails if anything failed
 signoff: $(BUILD)/6_final.gds
 	status=0; \
-	$(MAKE) --no-print-directory -k views clock-checks own-checks || status=1; \
+	$(MAKE) --no-print-directory -k views clock-checks own-checks > $(BUILD)/signoff_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/pfr.toml -D build=$(BUILD) --out build/signoff/$(notdir $(BUILD)) --record || status=1; \
+	wait $$checks || status=1; \
+	cat $(BUILD)/signoff_checks.log; \
 	exit $$status
 
 clean:

@@ -1,7 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(BUILD)
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x28}
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 source $platform/liberty_suppressions.tcl
 
 # libraries at the slow and fast corners

@@ -26,16 +26,20 @@ foreach corner {ss ff} {
 
 # Repair on global-route parasitics. The routed first pass had 587 pins over the slow corner's slew
 # limit and 356 setup misses to -55 ps that the clock-tree stage's estimates had not shown, so slew
-# and capacitance are repaired with a margin for what extraction adds.
-repair_design -slew_margin 20 -cap_margin 20
+# and capacitance are repaired with a margin for what extraction adds. On the second pass, nets of
+# 250 um and more from the west-edge port buffers read 380 ps at sign-off where this stage saw them
+# under the limit, so long wires are buffered whatever their estimated slew.
+repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 150
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_design.rpt
 
+# The second pass met setup here by 2.2 ps and hold at FF by 9.4 ps, and sign-off read -15.3 and
+# -6.8 ps, so both margins exceed those gaps of 17.5 and 16.2 ps.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -repair_tns 50
+repair_timing -setup -setup_margin 25 -repair_tns 50
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 15 -allow_setup_violations
+repair_timing -hold -hold_margin 30 -allow_setup_violations
 set_dont_use [get_lib_cells HB*]
 global_route -start_incremental
 detailed_placement
