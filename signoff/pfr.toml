@@ -111,43 +111,73 @@ from = ["u_ring.u_crossing.response_error", "u_ring.u_crossing.response_data"]
 reason = "the response changes only together with the acknowledge toggle, which the ring half samples through its synchronizer"
 
 # sources where chip M8 straps, 40 um apart, cross the M7 supply straps; scripts/power_sources.py
-# wrote them from the grid of commit d1ebd8b (core 398.52 x 199.26 um)
+# wrote them from the grid with M7 pairs every 10.8 um (core 398.52 x 199.26 um)
 [power]
 mode = "func"
 sources.VDD = [
-  ["M7", 5.948, 21.08], ["M7", 5.948, 61.08], ["M7", 5.948, 101.08], ["M7", 5.948, 141.08], ["M7", 5.948, 181.08], ["M7", 27.548, 21.08],
-  ["M7", 27.548, 61.08], ["M7", 27.548, 101.08], ["M7", 27.548, 141.08], ["M7", 27.548, 181.08], ["M7", 49.148, 21.08], ["M7", 49.148, 61.08],
-  ["M7", 49.148, 101.08], ["M7", 49.148, 141.08], ["M7", 49.148, 181.08], ["M7", 70.748, 21.08], ["M7", 70.748, 61.08], ["M7", 70.748, 101.08],
-  ["M7", 70.748, 141.08], ["M7", 70.748, 181.08], ["M7", 92.348, 21.08], ["M7", 92.348, 61.08], ["M7", 92.348, 101.08], ["M7", 92.348, 141.08],
-  ["M7", 92.348, 181.08], ["M7", 113.948, 21.08], ["M7", 113.948, 61.08], ["M7", 113.948, 101.08], ["M7", 113.948, 141.08], ["M7", 113.948, 181.08],
-  ["M7", 135.548, 21.08], ["M7", 135.548, 61.08], ["M7", 135.548, 101.08], ["M7", 135.548, 141.08], ["M7", 135.548, 181.08], ["M7", 157.148, 21.08],
-  ["M7", 157.148, 61.08], ["M7", 157.148, 101.08], ["M7", 157.148, 141.08], ["M7", 157.148, 181.08], ["M7", 178.748, 21.08], ["M7", 178.748, 61.08],
-  ["M7", 178.748, 101.08], ["M7", 178.748, 141.08], ["M7", 178.748, 181.08], ["M7", 200.348, 21.08], ["M7", 200.348, 61.08], ["M7", 200.348, 101.08],
-  ["M7", 200.348, 141.08], ["M7", 200.348, 181.08], ["M7", 221.948, 21.08], ["M7", 221.948, 61.08], ["M7", 221.948, 101.08], ["M7", 221.948, 141.08],
-  ["M7", 221.948, 181.08], ["M7", 243.548, 21.08], ["M7", 243.548, 61.08], ["M7", 243.548, 101.08], ["M7", 243.548, 141.08], ["M7", 243.548, 181.08],
-  ["M7", 265.148, 21.08], ["M7", 265.148, 61.08], ["M7", 265.148, 101.08], ["M7", 265.148, 141.08], ["M7", 265.148, 181.08], ["M7", 286.748, 21.08],
-  ["M7", 286.748, 61.08], ["M7", 286.748, 101.08], ["M7", 286.748, 141.08], ["M7", 286.748, 181.08], ["M7", 308.348, 21.08], ["M7", 308.348, 61.08],
-  ["M7", 308.348, 101.08], ["M7", 308.348, 141.08], ["M7", 308.348, 181.08], ["M7", 329.948, 21.08], ["M7", 329.948, 61.08], ["M7", 329.948, 101.08],
-  ["M7", 329.948, 141.08], ["M7", 329.948, 181.08], ["M7", 351.548, 21.08], ["M7", 351.548, 61.08], ["M7", 351.548, 101.08], ["M7", 351.548, 141.08],
-  ["M7", 351.548, 181.08], ["M7", 373.148, 21.08], ["M7", 373.148, 61.08], ["M7", 373.148, 101.08], ["M7", 373.148, 141.08], ["M7", 373.148, 181.08],
+  ["M7", 5.948, 21.08], ["M7", 5.948, 61.08], ["M7", 5.948, 101.08], ["M7", 5.948, 141.08], ["M7", 5.948, 181.08], ["M7", 16.748, 21.08],
+  ["M7", 16.748, 61.08], ["M7", 16.748, 101.08], ["M7", 16.748, 141.08], ["M7", 16.748, 181.08], ["M7", 27.548, 21.08], ["M7", 27.548, 61.08],
+  ["M7", 27.548, 101.08], ["M7", 27.548, 141.08], ["M7", 27.548, 181.08], ["M7", 38.348, 21.08], ["M7", 38.348, 61.08], ["M7", 38.348, 101.08],
+  ["M7", 38.348, 141.08], ["M7", 38.348, 181.08], ["M7", 49.148, 21.08], ["M7", 49.148, 61.08], ["M7", 49.148, 101.08], ["M7", 49.148, 141.08],
+  ["M7", 49.148, 181.08], ["M7", 59.948, 21.08], ["M7", 59.948, 61.08], ["M7", 59.948, 101.08], ["M7", 59.948, 141.08], ["M7", 59.948, 181.08],
+  ["M7", 70.748, 21.08], ["M7", 70.748, 61.08], ["M7", 70.748, 101.08], ["M7", 70.748, 141.08], ["M7", 70.748, 181.08], ["M7", 81.548, 21.08],
+  ["M7", 81.548, 61.08], ["M7", 81.548, 101.08], ["M7", 81.548, 141.08], ["M7", 81.548, 181.08], ["M7", 92.348, 21.08], ["M7", 92.348, 61.08],
+  ["M7", 92.348, 101.08], ["M7", 92.348, 141.08], ["M7", 92.348, 181.08], ["M7", 103.148, 21.08], ["M7", 103.148, 61.08], ["M7", 103.148, 101.08],
+  ["M7", 103.148, 141.08], ["M7", 103.148, 181.08], ["M7", 113.948, 21.08], ["M7", 113.948, 61.08], ["M7", 113.948, 101.08], ["M7", 113.948, 141.08],
+  ["M7", 113.948, 181.08], ["M7", 124.748, 21.08], ["M7", 124.748, 61.08], ["M7", 124.748, 101.08], ["M7", 124.748, 141.08], ["M7", 124.748, 181.08],
+  ["M7", 135.548, 21.08], ["M7", 135.548, 61.08], ["M7", 135.548, 101.08], ["M7", 135.548, 141.08], ["M7", 135.548, 181.08], ["M7", 146.348, 21.08],
+  ["M7", 146.348, 61.08], ["M7", 146.348, 101.08], ["M7", 146.348, 141.08], ["M7", 146.348, 181.08], ["M7", 157.148, 21.08], ["M7", 157.148, 61.08],
+  ["M7", 157.148, 101.08], ["M7", 157.148, 141.08], ["M7", 157.148, 181.08], ["M7", 167.948, 21.08], ["M7", 167.948, 61.08], ["M7", 167.948, 101.08],
+  ["M7", 167.948, 141.08], ["M7", 167.948, 181.08], ["M7", 178.748, 21.08], ["M7", 178.748, 61.08], ["M7", 178.748, 101.08], ["M7", 178.748, 141.08],
+  ["M7", 178.748, 181.08], ["M7", 189.548, 21.08], ["M7", 189.548, 61.08], ["M7", 189.548, 101.08], ["M7", 189.548, 141.08], ["M7", 189.548, 181.08],
+  ["M7", 200.348, 21.08], ["M7", 200.348, 61.08], ["M7", 200.348, 101.08], ["M7", 200.348, 141.08], ["M7", 200.348, 181.08], ["M7", 211.148, 21.08],
+  ["M7", 211.148, 61.08], ["M7", 211.148, 101.08], ["M7", 211.148, 141.08], ["M7", 211.148, 181.08], ["M7", 221.948, 21.08], ["M7", 221.948, 61.08],
+  ["M7", 221.948, 101.08], ["M7", 221.948, 141.08], ["M7", 221.948, 181.08], ["M7", 232.748, 21.08], ["M7", 232.748, 61.08], ["M7", 232.748, 101.08],
+  ["M7", 232.748, 141.08], ["M7", 232.748, 181.08], ["M7", 243.548, 21.08], ["M7", 243.548, 61.08], ["M7", 243.548, 101.08], ["M7", 243.548, 141.08],
+  ["M7", 243.548, 181.08], ["M7", 254.348, 21.08], ["M7", 254.348, 61.08], ["M7", 254.348, 101.08], ["M7", 254.348, 141.08], ["M7", 254.348, 181.08],
+  ["M7", 265.148, 21.08], ["M7", 265.148, 61.08], ["M7", 265.148, 101.08], ["M7", 265.148, 141.08], ["M7", 265.148, 181.08], ["M7", 275.948, 21.08],
+  ["M7", 275.948, 61.08], ["M7", 275.948, 101.08], ["M7", 275.948, 141.08], ["M7", 275.948, 181.08], ["M7", 286.748, 21.08], ["M7", 286.748, 61.08],
+  ["M7", 286.748, 101.08], ["M7", 286.748, 141.08], ["M7", 286.748, 181.08], ["M7", 297.548, 21.08], ["M7", 297.548, 61.08], ["M7", 297.548, 101.08],
+  ["M7", 297.548, 141.08], ["M7", 297.548, 181.08], ["M7", 308.348, 21.08], ["M7", 308.348, 61.08], ["M7", 308.348, 101.08], ["M7", 308.348, 141.08],
+  ["M7", 308.348, 181.08], ["M7", 319.148, 21.08], ["M7", 319.148, 61.08], ["M7", 319.148, 101.08], ["M7", 319.148, 141.08], ["M7", 319.148, 181.08],
+  ["M7", 329.948, 21.08], ["M7", 329.948, 61.08], ["M7", 329.948, 101.08], ["M7", 329.948, 141.08], ["M7", 329.948, 181.08], ["M7", 340.748, 21.08],
+  ["M7", 340.748, 61.08], ["M7", 340.748, 101.08], ["M7", 340.748, 141.08], ["M7", 340.748, 181.08], ["M7", 351.548, 21.08], ["M7", 351.548, 61.08],
+  ["M7", 351.548, 101.08], ["M7", 351.548, 141.08], ["M7", 351.548, 181.08], ["M7", 362.348, 21.08], ["M7", 362.348, 61.08], ["M7", 362.348, 101.08],
+  ["M7", 362.348, 141.08], ["M7", 362.348, 181.08], ["M7", 373.148, 21.08], ["M7", 373.148, 61.08], ["M7", 373.148, 101.08], ["M7", 373.148, 141.08],
+  ["M7", 373.148, 181.08], ["M7", 383.948, 21.08], ["M7", 383.948, 61.08], ["M7", 383.948, 101.08], ["M7", 383.948, 141.08], ["M7", 383.948, 181.08],
   ["M7", 394.748, 21.08], ["M7", 394.748, 61.08], ["M7", 394.748, 101.08], ["M7", 394.748, 141.08], ["M7", 394.748, 181.08],
 ]
 sources.VSS = [
-  ["M7", 4.86, 21.08], ["M7", 4.86, 61.08], ["M7", 4.86, 101.08], ["M7", 4.86, 141.08], ["M7", 4.86, 181.08], ["M7", 26.46, 21.08],
-  ["M7", 26.46, 61.08], ["M7", 26.46, 101.08], ["M7", 26.46, 141.08], ["M7", 26.46, 181.08], ["M7", 48.06, 21.08], ["M7", 48.06, 61.08],
-  ["M7", 48.06, 101.08], ["M7", 48.06, 141.08], ["M7", 48.06, 181.08], ["M7", 69.66, 21.08], ["M7", 69.66, 61.08], ["M7", 69.66, 101.08],
-  ["M7", 69.66, 141.08], ["M7", 69.66, 181.08], ["M7", 91.26, 21.08], ["M7", 91.26, 61.08], ["M7", 91.26, 101.08], ["M7", 91.26, 141.08],
-  ["M7", 91.26, 181.08], ["M7", 112.86, 21.08], ["M7", 112.86, 61.08], ["M7", 112.86, 101.08], ["M7", 112.86, 141.08], ["M7", 112.86, 181.08],
-  ["M7", 134.46, 21.08], ["M7", 134.46, 61.08], ["M7", 134.46, 101.08], ["M7", 134.46, 141.08], ["M7", 134.46, 181.08], ["M7", 156.06, 21.08],
-  ["M7", 156.06, 61.08], ["M7", 156.06, 101.08], ["M7", 156.06, 141.08], ["M7", 156.06, 181.08], ["M7", 177.66, 21.08], ["M7", 177.66, 61.08],
-  ["M7", 177.66, 101.08], ["M7", 177.66, 141.08], ["M7", 177.66, 181.08], ["M7", 199.26, 21.08], ["M7", 199.26, 61.08], ["M7", 199.26, 101.08],
-  ["M7", 199.26, 141.08], ["M7", 199.26, 181.08], ["M7", 220.86, 21.08], ["M7", 220.86, 61.08], ["M7", 220.86, 101.08], ["M7", 220.86, 141.08],
-  ["M7", 220.86, 181.08], ["M7", 242.46, 21.08], ["M7", 242.46, 61.08], ["M7", 242.46, 101.08], ["M7", 242.46, 141.08], ["M7", 242.46, 181.08],
-  ["M7", 264.06, 21.08], ["M7", 264.06, 61.08], ["M7", 264.06, 101.08], ["M7", 264.06, 141.08], ["M7", 264.06, 181.08], ["M7", 285.66, 21.08],
-  ["M7", 285.66, 61.08], ["M7", 285.66, 101.08], ["M7", 285.66, 141.08], ["M7", 285.66, 181.08], ["M7", 307.26, 21.08], ["M7", 307.26, 61.08],
-  ["M7", 307.26, 101.08], ["M7", 307.26, 141.08], ["M7", 307.26, 181.08], ["M7", 328.86, 21.08], ["M7", 328.86, 61.08], ["M7", 328.86, 101.08],
-  ["M7", 328.86, 141.08], ["M7", 328.86, 181.08], ["M7", 350.46, 21.08], ["M7", 350.46, 61.08], ["M7", 350.46, 101.08], ["M7", 350.46, 141.08],
-  ["M7", 350.46, 181.08], ["M7", 372.06, 21.08], ["M7", 372.06, 61.08], ["M7", 372.06, 101.08], ["M7", 372.06, 141.08], ["M7", 372.06, 181.08],
+  ["M7", 4.86, 21.08], ["M7", 4.86, 61.08], ["M7", 4.86, 101.08], ["M7", 4.86, 141.08], ["M7", 4.86, 181.08], ["M7", 15.66, 21.08],
+  ["M7", 15.66, 61.08], ["M7", 15.66, 101.08], ["M7", 15.66, 141.08], ["M7", 15.66, 181.08], ["M7", 26.46, 21.08], ["M7", 26.46, 61.08],
+  ["M7", 26.46, 101.08], ["M7", 26.46, 141.08], ["M7", 26.46, 181.08], ["M7", 37.26, 21.08], ["M7", 37.26, 61.08], ["M7", 37.26, 101.08],
+  ["M7", 37.26, 141.08], ["M7", 37.26, 181.08], ["M7", 48.06, 21.08], ["M7", 48.06, 61.08], ["M7", 48.06, 101.08], ["M7", 48.06, 141.08],
+  ["M7", 48.06, 181.08], ["M7", 58.86, 21.08], ["M7", 58.86, 61.08], ["M7", 58.86, 101.08], ["M7", 58.86, 141.08], ["M7", 58.86, 181.08],
+  ["M7", 69.66, 21.08], ["M7", 69.66, 61.08], ["M7", 69.66, 101.08], ["M7", 69.66, 141.08], ["M7", 69.66, 181.08], ["M7", 80.46, 21.08],
+  ["M7", 80.46, 61.08], ["M7", 80.46, 101.08], ["M7", 80.46, 141.08], ["M7", 80.46, 181.08], ["M7", 91.26, 21.08], ["M7", 91.26, 61.08],
+  ["M7", 91.26, 101.08], ["M7", 91.26, 141.08], ["M7", 91.26, 181.08], ["M7", 102.06, 21.08], ["M7", 102.06, 61.08], ["M7", 102.06, 101.08],
+  ["M7", 102.06, 141.08], ["M7", 102.06, 181.08], ["M7", 112.86, 21.08], ["M7", 112.86, 61.08], ["M7", 112.86, 101.08], ["M7", 112.86, 141.08],
+  ["M7", 112.86, 181.08], ["M7", 123.66, 21.08], ["M7", 123.66, 61.08], ["M7", 123.66, 101.08], ["M7", 123.66, 141.08], ["M7", 123.66, 181.08],
+  ["M7", 134.46, 21.08], ["M7", 134.46, 61.08], ["M7", 134.46, 101.08], ["M7", 134.46, 141.08], ["M7", 134.46, 181.08], ["M7", 145.26, 21.08],
+  ["M7", 145.26, 61.08], ["M7", 145.26, 101.08], ["M7", 145.26, 141.08], ["M7", 145.26, 181.08], ["M7", 156.06, 21.08], ["M7", 156.06, 61.08],
+  ["M7", 156.06, 101.08], ["M7", 156.06, 141.08], ["M7", 156.06, 181.08], ["M7", 166.86, 21.08], ["M7", 166.86, 61.08], ["M7", 166.86, 101.08],
+  ["M7", 166.86, 141.08], ["M7", 166.86, 181.08], ["M7", 177.66, 21.08], ["M7", 177.66, 61.08], ["M7", 177.66, 101.08], ["M7", 177.66, 141.08],
+  ["M7", 177.66, 181.08], ["M7", 188.46, 21.08], ["M7", 188.46, 61.08], ["M7", 188.46, 101.08], ["M7", 188.46, 141.08], ["M7", 188.46, 181.08],
+  ["M7", 199.26, 21.08], ["M7", 199.26, 61.08], ["M7", 199.26, 101.08], ["M7", 199.26, 141.08], ["M7", 199.26, 181.08], ["M7", 210.06, 21.08],
+  ["M7", 210.06, 61.08], ["M7", 210.06, 101.08], ["M7", 210.06, 141.08], ["M7", 210.06, 181.08], ["M7", 220.86, 21.08], ["M7", 220.86, 61.08],
+  ["M7", 220.86, 101.08], ["M7", 220.86, 141.08], ["M7", 220.86, 181.08], ["M7", 231.66, 21.08], ["M7", 231.66, 61.08], ["M7", 231.66, 101.08],
+  ["M7", 231.66, 141.08], ["M7", 231.66, 181.08], ["M7", 242.46, 21.08], ["M7", 242.46, 61.08], ["M7", 242.46, 101.08], ["M7", 242.46, 141.08],
+  ["M7", 242.46, 181.08], ["M7", 253.26, 21.08], ["M7", 253.26, 61.08], ["M7", 253.26, 101.08], ["M7", 253.26, 141.08], ["M7", 253.26, 181.08],
+  ["M7", 264.06, 21.08], ["M7", 264.06, 61.08], ["M7", 264.06, 101.08], ["M7", 264.06, 141.08], ["M7", 264.06, 181.08], ["M7", 274.86, 21.08],
+  ["M7", 274.86, 61.08], ["M7", 274.86, 101.08], ["M7", 274.86, 141.08], ["M7", 274.86, 181.08], ["M7", 285.66, 21.08], ["M7", 285.66, 61.08],
+  ["M7", 285.66, 101.08], ["M7", 285.66, 141.08], ["M7", 285.66, 181.08], ["M7", 296.46, 21.08], ["M7", 296.46, 61.08], ["M7", 296.46, 101.08],
+  ["M7", 296.46, 141.08], ["M7", 296.46, 181.08], ["M7", 307.26, 21.08], ["M7", 307.26, 61.08], ["M7", 307.26, 101.08], ["M7", 307.26, 141.08],
+  ["M7", 307.26, 181.08], ["M7", 318.06, 21.08], ["M7", 318.06, 61.08], ["M7", 318.06, 101.08], ["M7", 318.06, 141.08], ["M7", 318.06, 181.08],
+  ["M7", 328.86, 21.08], ["M7", 328.86, 61.08], ["M7", 328.86, 101.08], ["M7", 328.86, 141.08], ["M7", 328.86, 181.08], ["M7", 339.66, 21.08],
+  ["M7", 339.66, 61.08], ["M7", 339.66, 101.08], ["M7", 339.66, 141.08], ["M7", 339.66, 181.08], ["M7", 350.46, 21.08], ["M7", 350.46, 61.08],
+  ["M7", 350.46, 101.08], ["M7", 350.46, 141.08], ["M7", 350.46, 181.08], ["M7", 361.26, 21.08], ["M7", 361.26, 61.08], ["M7", 361.26, 101.08],
+  ["M7", 361.26, 141.08], ["M7", 361.26, 181.08], ["M7", 372.06, 21.08], ["M7", 372.06, 61.08], ["M7", 372.06, 101.08], ["M7", 372.06, 141.08],
+  ["M7", 372.06, 181.08], ["M7", 382.86, 21.08], ["M7", 382.86, 61.08], ["M7", 382.86, 101.08], ["M7", 382.86, 141.08], ["M7", 382.86, 181.08],
   ["M7", 393.66, 21.08], ["M7", 393.66, 61.08], ["M7", 393.66, 101.08], ["M7", 393.66, 141.08], ["M7", 393.66, 181.08],
 ]
 
