@@ -393,14 +393,18 @@ until every page of the group has been allocated and has its status, then:
    block's bit and writes the word back. If the bit is already set, it uses the spare entry that
    records the block, and a set bit without such an entry counts as no spare. Writing the spare entry
    first means a core reset between the two writes leaves a used entry and a clear bit, which the next
-   retirement of the block repairs. Without a spare entry the bit is still set. ``RETIRED`` counts
-blocks whose bit the walker sets.
+   retirement of the block repairs. That retirement finds the bit clear, takes the next valid unused
+   entry and sets the bit, and the entry written before the reset stays used. Where two entries record
+   one block, the lower numbered one is used. Without a spare entry the bit is still set. ``RETIRED``
+   counts blocks whose bit the walker sets.
 #. It reissues every held page of the group to the same die and page offset in the spare block, with a
    program command (kind 0), and updates the page's PPA. The group's statuses start again.
    The walker then goes on with the next failed group. It does not wait for rebuilds.
 #. For each page of the group with a pair distance, the lower page at that distance is disturbed. A
    disturbed page that is still held fails its own group, which joins the queue. A disturbed page that
-   is exposed is lost and is rebuilt.
+   is exposed is lost and is rebuilt. The failed program has disturbed the lower page whether or not
+   step 1 found a spare block, so a held lower page fails its group in both cases. Without a spare
+   block an exposed lower page is freed instead of rebuilt.
 #. Every page of the group that is no longer held (a rebuilt page, or a parity page whose bank has
    been freed) is lost and is rebuilt.
 
@@ -425,7 +429,8 @@ is ``{1, sequence[2:0], member[3:0]}``, where the parity page has member number 
 number is used again only after every read sent under it has been answered, including the reads of an
 abandoned rebuild, so a late page can never be taken for a later rebuild's. Returned
 pages are accumulated in any order, and the first one initializes the bank. When all have arrived,
-the bank is programmed (kind 1) to the spare block at ``X``'s page offset, ``X``'s PPA is updated, the
+the walker retires the block of ``X``'s current PPA as in step 1, the bank is programmed (kind 1) to
+the spare block that this gives, at ``X``'s page offset, ``X``'s PPA is updated, the
 bank is freed after the transfer, and ``X`` returns to programming as a group of its own. When the
 rebuilt program passes, a data page sends a redirected map update and a parity page sends nothing.
 ``X`` then becomes exposed or free as a released page does (see `Page allocation and ages`_). If the
@@ -446,7 +451,8 @@ A rebuild is abandoned, and its bank freed, in these cases, each of which sets a
    * - no valid, unused spare entry for the die
      - ``no_spare``
      - held pages of the group are released with stale updates, which return their buffers
-       unmapped, and disturbed pages are freed
+       unmapped, exposed pages that they disturb are freed, and held pages that they disturb fail
+       their own groups (step 3)
    * - a returned page has ``rb_error``
      - ``read_error``
      - freed, no map update
@@ -656,6 +662,10 @@ Where requests meet
      - the walker's command goes first
    * - two failures in one cycle
      - queued oldest first
+   * - a lower page's group completes as the walk of its pairing page disturbs it
+     - either the group fails and is reissued, or the lower page is released and then lost and
+       rebuilt, whichever comes first; the page is never left failed, nor released with the
+       disturbance dropped
    * - core and ring registers in one cycle
      - independent
 

@@ -53,6 +53,7 @@ KNOB_RELEASE_ON_READ = 14
 KNOB_PIN_AGE = 15
 KNOB_MAP_ORDER = 16
 KNOB_EXPECT_READS = 17
+KNOB_STATUS_SPACING = 13
 
 WAIT_CYCLES = 0
 WAIT_QUIET = 1
@@ -101,6 +102,7 @@ class Case:
         self.bitmap_overrides = {}
         self.status_error_expected = False
         self.allocations = 0
+        self.cut_retirements = {}
 
     # setup
 
@@ -151,9 +153,15 @@ class Case:
         self.ring(0x01, address, 0, expect, mask, **options)
 
     def reset(self, which, length=200, freeze_parity=False, freeze_read=False, programs=False,
-              ring_busy=False, victims=0, control=16, first_status=False):
+              ring_busy=False, victims=0, control=16, first_status=False, after_failure=None,
+              cut_retirement=None):
+        """A reset of one domain. ``after_failure`` delays a core reset by that many cycles after the
+        next failing status; ``cut_retirement`` (die, block) says that it lands between the spare entry
+        write and the bitmap write of that block's retirement, which leaves the bit clear."""
         self.items.append(("reset", which, length, freeze_parity, freeze_read, programs, ring_busy,
-                           victims, control, first_status))
+                           victims, control, first_status, after_failure))
+        if cut_retirement is not None:
+            self.cut_retirements[self.segment] = cut_retirement
         if which == "core":
             self.status_error_expected = first_status
             self.segment += 1
@@ -323,6 +331,9 @@ class Case:
                     early.allocate(page)
                 early.run()
                 spares, bitmap = early.spares, early.bitmap
+                if number in self.cut_retirements:
+                    word, bit = bitmap_index(*self.cut_retirements[number])
+                    bitmap[word] &= ~(1 << bit)
                 continue
             engine = Engine(spares, bitmap)
             engine.fail_counts = dict(self.fail_counts)
@@ -383,7 +394,7 @@ class Case:
                 record(REC_RING, value)
             elif kind == "reset":
                 (_, which, length, freeze_parity, freeze_read, programs, ring_busy, victims, control,
-                 first_status) = item
+                 first_status, after_failure) = item
                 if which == "core":
                     victims = 0
                     for later in self.items[position + 1:]:
@@ -394,6 +405,8 @@ class Case:
                 value |= (int(programs) << 10) | (int(ring_busy) << 11) | (int(first_status) << 12)
                 value |= length << 32
                 value |= (control << 64) | (victims << 96)
+                if after_failure is not None:
+                    value |= (1 << 13) | (after_failure << 112)
                 record(REC_RESET, value)
 
         live = [p for p in engine.allocations if not p.parity]

@@ -181,7 +181,7 @@ class Engine:
             return [page]
         return [p for p in self.allocations
                 if p.group == page.group and abs(p.serial - page.serial) < 64
-                and ppa_fields(p.ppa)[0] == ppa_fields(page.ppa)[0] and not p.rebuilt]
+                and ppa_fields(p.ppa)[:2] == ppa_fields(page.ppa)[:2] and not p.rebuilt]
 
     def head(self):
         for page in self.allocations:
@@ -337,6 +337,27 @@ class Engine:
                 return entry["block"]
         return None
 
+    # the failed program disturbed each lower page whether or not a spare block is found, so a held
+    # lower page fails its own group in both cases, and an exposed one is freed when there is no spare
+    def disturb(self, group, walks, spare):
+        for page in group:
+            lower = self.lower_page(page)
+            if lower is None:
+                continue
+            if lower.state in ("programming", "passed"):
+                lower_group = self.group_of(lower)
+                for p in lower_group:
+                    if p.state in ("programming", "passed"):
+                        p.state = "failed"
+                if lower_group not in walks:
+                    walks.append(lower_group)
+            elif lower.state == "exposed" and spare is None:
+                lower.state = "free"
+                lower.data_lost = True
+            elif lower.state == "exposed":
+                lower.state = "lost"
+                lower.rebuild_done = False
+
     def walk(self, group, queue, walks):
         die, block, _ = ppa_fields(group[0].current_ppa)
         spare = self.take_spare(die, block)
@@ -349,11 +370,7 @@ class Engine:
                 elif page.state == "failed":
                     page.update = KIND_STALE
                     page.state = "free"
-            for page in group:
-                lower = self.lower_page(page)
-                if lower is not None and lower.state == "exposed":
-                    lower.state = "free"
-                    lower.data_lost = True
+            self.disturb(group, walks, None)
             return
         for page in group:
             if page.parity or page.rebuilt or page.state != "failed":
@@ -363,26 +380,11 @@ class Engine:
             page.reissued = True
             page.state = "programming"
             queue.append(page)
-        for page in group:
-            lower = self.lower_page(page)
-            if lower is None:
-                continue
-            if lower.state in ("programming", "passed"):
-                lower_group = self.group_of(lower)
-                for p in lower_group:
-                    if p.state in ("programming", "passed"):
-                        p.state = "failed"
-                if lower_group not in walks:
-                    walks.append(lower_group)
-            elif lower.state == "exposed":
-                lower.state = "lost"
-                lower.rebuild_done = False
-                lower.spare_block = spare
+        self.disturb(group, walks, spare)
         for page in group:
             if (page.parity or page.rebuilt) and page.state == "failed":
                 page.state = "lost"
                 page.rebuild_done = False
-                page.spare_block = spare
 
     def run_rebuilds(self, queue, walks):
         while True:
@@ -411,8 +413,14 @@ class Engine:
                 self.errors |= ERR_READ_TIMEOUT
                 self.abandon(page)
                 continue
-            die, _, offset = ppa_fields(page.current_ppa)
-            self.relocate(page, ppa_of(die, page.spare_block, offset))
+            # the rebuild retires the page's block again, and takes the first entry that records it
+            die, block, offset = ppa_fields(page.current_ppa)
+            spare = self.take_spare(die, block)
+            if spare is None:
+                self.errors |= ERR_NO_SPARE
+                self.abandon(page)
+                continue
+            self.relocate(page, ppa_of(die, spare, offset))
             page.rebuilt = True
             page.state = "rebuild_programming"
             page.reads = addresses

@@ -143,6 +143,10 @@ module pfr_descriptor (
   logic [5:0]   stage_tag;
   logic         stage_rebuilt;
   logic         stage_group_failed;
+  logic         stage_held;
+  logic         stage_group_live;
+  logic         stage_apply;
+  logic         stage_late;
   logic         fail_now;
   logic         rebuilt_fail;
   logic         broadcast_valid;
@@ -283,14 +287,23 @@ module pfr_descriptor (
     stage_failed <= !status_valid || status_failed;
     stage_tag <= tag[stage_source];
     stage_rebuilt <= status_valid && rebuilt[stage_source];
+    stage_held <= !rebuilt[stage_source] && ((state[stage_source] == WAITING) || (state[stage_source] == PASSED)
+      || (state[stage_source] == FAILED));
   end
 
   assign stage_group_failed = group_failed[stage_tag];
 
+  // the walker decides a disturbance on a state read a few cycles earlier, so it fails the group only
+  // if the page is still held and its group has not been picked for release; otherwise the page is
+  // marked disturbed, and its release makes it lost
+  assign stage_group_live = group_active[stage_tag] && !(release_pick_valid && (release_pick_tag == stage_tag));
+  assign stage_apply = !stage_walker || (stage_held && stage_group_live);
+  assign stage_late = stage_valid && stage_walker && !stage_apply;
+
   // a rebuilt page that fails is recovered alone, so its group tag is neither failed nor broadcast
-  assign fail_now = stage_valid && stage_failed && !stage_rebuilt;
+  assign fail_now = stage_valid && stage_failed && !stage_rebuilt && stage_apply;
   assign rebuilt_fail = stage_valid && stage_failed && stage_rebuilt;
-  assign stage_force = stage_rebuilt || stage_failed;
+  assign stage_force = stage_rebuilt || (stage_failed && stage_apply);
 
   always_comb begin
     if (stage_rebuilt) begin
@@ -336,7 +349,8 @@ module pfr_descriptor (
       group_complete[g] = group_active[g] && !group_failed[g] && !group_walking[g]
         && (group_target[g] != 3'd0) && (group_allocated[g] == group_target[g])
         && (group_passed[g] == group_target[g])
-        && !(release_pick_valid && (release_pick_tag == 6'(g)));
+        && !(release_pick_valid && (release_pick_tag == 6'(g)))
+        && !(stage_valid && stage_walker && (stage_tag == g));
     end
   end
 
@@ -377,7 +391,7 @@ module pfr_descriptor (
             group_allocated[g] <= group_allocated[g] + 3'd1;
           end
         end
-        if (stage_valid && !stage_rebuilt && (stage_tag == g)) begin
+        if (stage_valid && !stage_rebuilt && stage_apply && (stage_tag == g)) begin
           if (!stage_walker) begin
             group_returned[g] <= group_returned[g] + 3'd1;
           end
@@ -440,6 +454,7 @@ module pfr_descriptor (
     logic release_write;
     logic pair_left;
     logic central_write;
+    logic disturb_now;
     logic [3:0] release_value;
 
     assign held = !rebuilt[j] && ((state[j] == WAITING) || (state[j] == PASSED));
@@ -448,6 +463,7 @@ module pfr_descriptor (
     // the release, pairing page and full-table writes are selected by one-hot registers, and each entry
     // works out its own release value, so that no 256:1 read or index decode sits before the state
     assign release_write = release_finish && release_hit[j];
+    assign disturb_now = (walker_hit[j] && walker_disturb_valid) || (stage_late && stage_hit[j]);
     assign pair_left = walker_pair_left && walker_hit[j];
     assign central_write = release_write || (pair_apply && pair_hit[j] && exposed[j])
       || (pair_left && exposed[j]) || (abandon_gate && head_hit[j] && exposed[j] && !pair_allocated[j]);
@@ -455,7 +471,7 @@ module pfr_descriptor (
     always_comb begin
       if (!release_write) begin
         release_value = FREE;
-      end else if (disturbed[j]) begin
+      end else if (disturbed[j] || disturb_now) begin
         release_value = LOST;
       end else if (lower[j] && !pair_passed[j] && !pair_left) begin
         release_value = EXPOSED;
@@ -477,6 +493,9 @@ module pfr_descriptor (
       end
       if (central_write) begin
         state_next[j] = release_value;
+      end
+      if (disturb_now && exposed[j]) begin
+        state_next[j] = LOST;
       end
       if (walker_hit[j] && walker_state_valid) begin
         state_next[j] = walker_state_value;
@@ -516,9 +535,9 @@ module pfr_descriptor (
             if (walker_set_stale) begin
               stale[j] <= 1'b1;
             end
-            if (walker_disturb_valid) begin
-              disturbed[j] <= 1'b1;
-            end
+          end
+          if (disturb_now && !release_write && ((state[j] == PASSED) || (state[j] == RELEASING))) begin
+            disturbed[j] <= 1'b1;
           end
           if (release_write) begin
             disturbed[j] <= 1'b0;

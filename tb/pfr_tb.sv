@@ -1087,6 +1087,7 @@ module pfr_tb;
     int unsigned length;
     int unsigned victims;
     int unsigned waited;
+    int unsigned failures;
     ring_op_t op;
     length = record[63:32];
     victims = record[103:96];
@@ -1109,6 +1110,19 @@ module pfr_tb;
     if (record[8]) begin
       freeze_armed = 1'b1;
       wait_flag(freeze_egress, "parity transfer in flight");
+    end
+
+    // a set number of cycles after the next failing status, to land inside the walk that it starts
+    if (record[13]) begin
+      failures = fail_statuses;
+      waited = 0;
+      while (fail_statuses == failures && waited < 200000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (fail_statuses == failures)
+        fail("core reset condition not reached: failing status");
+      repeat (record[127:112]) @(negedge clk);
     end
     waited = 0;
     while ((record[10] && total_outstanding() == 0) || (record[11] && !ring_busy)) begin
@@ -1179,6 +1193,9 @@ module pfr_tb;
       #(0.05);
       st_valid = 8'hFF;
       st_status = '0;
+      op = '{node: 8'h50, opcode: 8'h01, address: 16'h0104, data: 0, expect_data: 32'h20, mask: 32'h20,
+             expect_error: 0, either: 0, overrun: 0};
+      ring_queue.push_back(op);
     end else begin
       op = '{node: 8'h50, opcode: 8'h01, address: 16'h0104, data: 0, expect_data: 0, mask: 32'h20,
              expect_error: 0, either: 0, overrun: 0};

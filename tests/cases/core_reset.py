@@ -1,5 +1,7 @@
 from make_cases import *
 
+CUT_DELAY = 69
+
 
 def build(case):
     case.knob(KNOB_SEED, 71)
@@ -32,6 +34,19 @@ def build(case):
     case.access_parity(odd=False)
     case.reset("core", length=260, freeze_parity=True, programs=True, victims=True, first_status=True)
     case.stripe(0, 5, 1, 21, 0, lower=False, victim=True)
+
+    # a third reset lands between the spare entry write and the bitmap write of a retirement, which
+    # leaves the entry used with the block recorded and the bit clear; the cycle count follows the
+    # walker's latency from the status pins to the retire unit's writes
+    case.latency(2, 1500)
+    cut = case.stripe(1, 2, 1, 22, 4, lower=False)
+    case.fail(cut.members[0].ppa)
+    case.reset("core", length=260, after_failure=CUT_DELAY, cut_retirement=(2, 22))
+    case.latency(2, 500)
+    case.ring_read(0x2000 + 4 * 17, (1 << 27) | (1 << 26) | ((SPARE_BASE_BLOCK + 1) << 16) | (22 << 6),
+                   0x0FFFFFC0)
+    word, bit = bitmap_index(2, 22)
+    case.ring_read(0x1000 + 4 * word, 0, 1 << bit)
 
     # traffic after both resets is complete and exact, and its rebuild must not be disturbed by the
     # read-back that the first reset cut short

@@ -14,6 +14,14 @@ def build(case):
     case.fail(upper.members[0].ppa)
     case.wait(WAIT_QUIET)
 
+    # the same block again, with the lower page still held by its group: its disturbance fails that
+    # group, whose walk finds no spare either, so both of its pages return their buffers stale
+    lower = case.stripe(2, 6, 1, 3, 2, parity_lower=False)
+    upper = case.stripe(3, 6, 1, 3, 3)
+    case.fail(upper.members[0].ppa)
+    case.stripe(0, 6, 1, 3, 4, lower=False, partners={0: lower.members[0]}, gap=600, phase=1)
+    case.wait(WAIT_QUIET)
+
     # a stripe member returns with rb_error
     lower = case.stripe(2, 0, 2, 4, 0)
     upper = case.stripe(3, 0, 2, 4, 1)

@@ -1,5 +1,7 @@
 from make_cases import *
 
+RACE_SPACING = (275, 262)
+
 
 def build(case):
     case.knob(KNOB_SEED, 121)
@@ -89,3 +91,21 @@ def build(case):
     case.stripe(1, exposed.die0, 1, 16, 1)
     case.wait(WAIT_QUIET)
     case.ring_read(0x0114, 0, 0x1FF)
+
+    # the pairing page of a lower page fails as the lower page's group completes: the statuses of the
+    # lower page, the pairing page and the lower page's group partner return a set number of cycles
+    # apart, so that the partner's pass and the walker's disturbance of the lower page meet within a
+    # few cycles; the lower page must still be rebuilt, and no page of its group may be left failed;
+    # the spacings follow the walker's latency and were found by simulation, the first so that the
+    # disturbance meets the group's release broadcast, the second so that it meets the end of the lower
+    # page's release
+    for block, spacing in ((17, RACE_SPACING[0]), (18, RACE_SPACING[1])):
+        case.knob(KNOB_HOLD_CHANNELS, 0x04)
+        lower = case.stripe(0, 2, 1, block, 0, parity_lower=False)
+        upper = case.stripe(1, 2, 1, block, 1)
+        case.fail(upper.members[0].ppa)
+        case.stripe(2, 2, 1, block, 2, lower=False, partners={0: lower.members[0]})
+        case.knob(KNOB_STATUS_SPACING, spacing)
+        case.knob(KNOB_HOLD_CHANNELS, 0)
+        case.wait(WAIT_QUIET)
+        case.knob(KNOB_STATUS_SPACING, 8)

@@ -48,6 +48,18 @@ def build(case):
     case.ring_read(0x0114, 0, 0x1FF)
     case.latency(4, 400)
 
+    # the same with a lower data page that has never been released: it has passed but its group waits
+    # for a later page, the failing parity page that pairs with it fails that group, and its own
+    # rebuild is abandoned on rb_error; the lower page is reissued and must be freed, not exposed,
+    # when its group passes
+    held = case.stripe(2, 5, 1, 14, 0, parity_lower=False)
+    pairing = case.stripe(3, 4, 1, 14, 1, lower=False)
+    case.fail(pairing.parity.ppa)
+    case.read_error(pairing.members[0].ppa)
+    case.stripe(0, 5, 1, 14, 2, lower=False, partners={0: held.members[0]}, gap=600, phase=1)
+    case.wait(WAIT_QUIET)
+    case.ring_read(0x0114, 0, 0x1FF)
+
     # die 2 block 12 is retired at offset 1, then a rebuild reads its offset 2 in place
     case.stripe(2, 2, 2, 12, 0)
     retiring = case.stripe(3, 2, 2, 12, 1)

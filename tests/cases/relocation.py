@@ -39,13 +39,19 @@ def build(case):
     case.wait(WAIT_QUIET)
 
     # once the head has passed 64 allocations beyond the failed groups, their records are dropped,
-    # so a page relocated there gets a record and a rebuild that reads it succeeds
+    # so a page relocated there gets a record and a rebuild that reads it succeeds; that stripe
+    # opens 62 allocations after the overflow age and its lost member lies 65 after it, so the
+    # rebuild goes ahead only if the overflow register has cleared as the head passed 64 after it
     case.next_group = 30
-    for number in range(26):
+    for number in range(24):
         case.stripe(number % 4, (0, 4, 6)[number % 3], 1, 61, number, lower=False, phase=2)
-    lost = case.stripe(0, 2, 2, 70, 0, parity_lower=False, phase=2)
-    case.fail(lost.members[1].ppa)
+    lost = case.stripe(0, 2, 2, 70, 0, parity_lower=False, phase=2, emit=False)
+    lost.members[0].lower = False
+    case.emit(lost.members[:1])
+    case.stripe(1, 4, 1, 61, 24, lower=False, phase=2)
+    case.emit(lost.members[1:])
+    case.fail(lost.members[0].ppa)
     case.wait(WAIT_CYCLES, 1500)
-    upper = case.stripe(1, 2, 1, 70, 1, phase=2)
+    upper = case.stripe(1, 3, 1, 70, 1, phase=2)
     case.fail(upper.members[0].ppa)
     case.wait(WAIT_QUIET)

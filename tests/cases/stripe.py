@@ -1,5 +1,7 @@
 from make_cases import *
 
+CLAIM_SPACING = 1800
+
 
 def build(case):
     case.knob(KNOB_SEED, 111)
@@ -58,3 +60,27 @@ def build(case):
     stripe = case.stripe(3, 4, 1, 31, 0, lower=False)
     case.fail(stripe.members[0].ppa)
     case.wait(WAIT_QUIET)
+
+    # a rebuild waits for a bank while four stripes are open, and the pairing page of its stripe-mate
+    # fails in that wait; the claim must give way to that failure, so that the stripe-mate, still
+    # held by its group, is relocated before the rebuild reads it; taking the claim instead lets the
+    # group complete first, and the rebuild ends as unrecoverable
+    case.knob(KNOB_READ_LATENCY, 800)
+    case.latency(5, 1200)
+    lost = case.stripe(0, 4, 1, 26, 0, parity_lower=False, phase=1)
+    mate = lost.members[0]
+    case.fail(lost.parity.ppa)
+    case.knob(KNOB_HOLD_CHANNELS, 0x10)
+    upper = case.stripe(1, 4, 2, 26, 1, lower=False, emit=False)
+    partner = case.stripe(2, 4, 2, 26, 2, lower=False, partners={0: mate}, emit=False, phase=1)
+    third = case.stripe(3, 0, 2, 27, 0, lower=False, emit=False)
+    fourth = case.stripe(0, 0, 2, 28, 0, lower=False, emit=False)
+    case.fail(upper.members[0].ppa)
+    case.emit([upper.members[0], partner.members[0], third.members[0], fourth.members[0]])
+    case.knob(KNOB_STATUS_SPACING, CLAIM_SPACING)
+    case.knob(KNOB_HOLD_CHANNELS, 0)
+    case.emit([upper.members[1], partner.members[1], third.members[1], fourth.members[1]])
+    case.knob(KNOB_STATUS_SPACING, 8)
+    case.latency(5, 300)
+    case.wait(WAIT_QUIET)
+    case.knob(KNOB_READ_LATENCY, 40)
