@@ -20,7 +20,7 @@ export BUILD
 export THREADS
 export FLOW_HOME
 
-.PHONY: synth floorplan pdn place cts route eco final clock-checks macro-tables views own-checks signoff check-floorplan early function model ci clean FORCE
+.PHONY: synth floorplan pdn place cts route eco final clock-checks macro-tables views compare-views own-checks signoff check-floorplan early function model ci clean FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
 pdn: $(BUILD)/2_2_pdn.odb
@@ -66,10 +66,14 @@ $(BUILD)/3_1_global.odb: $(BUILD)/global.key $(BUILD)/2_2_pdn.odb
 $(BUILD)/3_place.odb: $(BUILD)/place.key $(BUILD)/3_1_global.odb
 	$(STAGE) flow/place.tcl 2>&1 | tee $(BUILD)/3_place.log
 
-check-floorplan: $(BUILD)/3_place.odb
-	$(OPENROAD) -python -exit scripts/check_floorplan.py --db $< --synth $(BUILD)/1_synth.v
+# the placement that the floorplan check and the early run judge; CI stops at global placement
+CHECKED_PLACEMENT ?= $(BUILD)/3_place.odb
+FLOORPLAN_CHECK_ARGS ?=
 
-early: $(BUILD)/3_place.odb
+check-floorplan: $(CHECKED_PLACEMENT)
+	$(OPENROAD) -python -exit scripts/check_floorplan.py --db $< --synth $(BUILD)/1_synth.v $(FLOORPLAN_CHECK_ARGS)
+
+early: $(CHECKED_PLACEMENT)
 	signoff run signoff/pfr.toml --early $< --out build/signoff/early
 
 # testbench, mutants, coverage, design file and lock on the sources alone
@@ -80,8 +84,11 @@ function:
 model:
 	model/murphi/run
 
-# the README's test command
-ci: function check-floorplan early
+# the README's test command. The checks on the sources run beside synthesis and the flow up to
+# global placement, then the floorplan check and the early run take that placement side by side.
+ci:
+	$(MAKE) --no-print-directory -j 3 --output-sync=line CHECKED_PLACEMENT=$(BUILD)/3_1_global.odb \
+	  FLOORPLAN_CHECK_ARGS=--global-placement function check-floorplan early
 
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
@@ -123,11 +130,18 @@ $(BUILD)/macro_clock_ss.tsv: $(BUILD)/6_final.gds scripts/macro_clock_table.tcl
 	for corner in ss ff; do CORNER=$$corner CHECK_DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef \
 	  TABLE=$(BUILD)/macro_clock_$$corner.tsv $(STAGE) scripts/macro_clock_table.tcl || exit 1; done
 
-# hand-off views, each timing view in a session of its own
+# hand-off views: layout, the SDC of each mode, and each timing model in a session of its own
 views: $(BUILD)/6_final.gds macro-tables
-	CORNER=ss $(STAGE) flow/views.tcl 2>&1 | tee $(BUILD)/views_ss.log
-	CORNER=ff $(STAGE) flow/views.tcl 2>&1 | tee $(BUILD)/views_ff.log
+	VIEW=layout $(STAGE) flow/views.tcl 2>&1 | tee $(BUILD)/views_layout.log
+	for mode in func shift; do \
+	  VIEW=sdc MODE=$$mode $(STAGE) flow/views.tcl 2>&1 | tee $(BUILD)/views_sdc_$$mode.log || exit 1; done
+	for corner in ss ff; do \
+	  VIEW=model CORNER=$$corner $(STAGE) flow/views.tcl 2>&1 | tee $(BUILD)/views_model_$$corner.log || exit 1; done
 	cp $(BUILD)/macro_clock_ss.tsv $(BUILD)/macro_clock_ff.tsv $(BUILD)/views/
+
+# the timing models against the block's own timing with its parasitics, at SS and FF
+compare-views: views
+	python3 scripts/compare_views.py --views $(BUILD)/views --table $(BUILD)/views/compare_views.tsv
 
 # the project's own checks on the final netlist
 own-checks: $(BUILD)/6_final.gds check-floorplan
@@ -140,7 +154,7 @@ own-checks: $(BUILD)/6_final.gds check-floorplan
 # run, which runs even where an own check missed; the target fails if anything failed
 signoff: $(BUILD)/6_final.gds
 	status=0; \
-	$(MAKE) --no-print-directory -k views clock-checks own-checks > $(BUILD)/signoff_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory -k views compare-views clock-checks own-checks > $(BUILD)/signoff_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/pfr.toml -D build=$(BUILD) --out build/signoff/$(notdir $(BUILD)) --record || status=1; \
 	wait $$checks || status=1; \
 	cat $(BUILD)/signoff_checks.log; \

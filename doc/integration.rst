@@ -2,105 +2,553 @@ PFR engine integration notes
 ============================
 
 The program-failure recovery engine (``pfr_top``) is delivered as one hard block in ASAP7, placed
-along the sequencer row. Its outline is a rectangle twice as wide as tall, set at the first
-synthesis and fixed at RTL freeze. It uses routing layers M1 to M7 and leaves M8 and M9 to the chip
-grid. Its structure is described in *PFR engine plan* and its behaviour in *PFR engine interface*.
+along the sequencer row with its clock corner toward the controller's clock block. It uses routing
+layers M1 to M7 and leaves M8 and M9 to the chip grid. Its structure is described in *PFR engine
+plan* and its behaviour in *PFR engine interface*.
+
+Unless a table says otherwise, its figures come from the routed second pass (``build/next``, the
+RTL of commit 00fe222 and the flow of commit 7fa38f2) and from that pass's sign-off run. The views
+named below were rebuilt from the second pass's final database with this commit's
+``flow/views.tcl`` (``build/views3-b``) and compared in ``build/views3-a``. A later pass replaces
+the figures table by table, and each table names the run that gave its figures.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the repository and the installed tools.
+``make views`` writes the views from the final database into ``build/pfr/views/``, each timing view
+in an OpenROAD session of its own.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 26 74
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - layout of the routed block
-   * - LEF abstract
-     - outline, pins, routing obstructions on M1 to M7, supply pins on M7
-   * - Liberty timing models
-     - one at SS and one at FF, each written in a timing session that holds only its own corner,
-       from the final database with extracted parasitics
-   * - netlist
-     - final netlist with the scan chains stitched
-   * - SPEF
-     - parasitics extracted from the final layout
-   * - SDC
-     - one file for each mode, ``func`` and ``shift``
+   * - ``pfr_top.gds``
+     - layout of the routed block, with the standard cells kept as instances of the kit's cell
+       layouts, on the platform's layer map. The four fakeram masters are empty cells, because the
+       kit has no layout for them. The soft placement blockages between the parity tiers are left out.
+   * - ``pfr_top.lef``
+     - abstract of class ``BLOCK``: outline, signal pins on the die edge, ``VDD`` and ``VSS`` as M7
+       straps, and the whole outline blocked on M1 to M7. Nothing is drawn or blocked on M8 or M9.
+   * - ``pfr_top.v``
+     - final netlist with the 16 scan chains stitched. It also holds the tap, fill and decap cells,
+       which have no Liberty view, so a timer reads them as empty black boxes.
+   * - ``pfr_top.spef``
+     - parasitics extracted from the final layout. The kit has one rule set, so the same file
+       serves SS and FF.
+   * - ``pfr_top_ss.lib``, ``pfr_top_ff.lib``
+     - timing models at SS (0.63 V, 100 C) and FF, each written with only its own corner loaded,
+       from the ``func`` constraints without the port driver (``pfr_top_model_ss.sdc`` and
+       ``pfr_top_model_ff.sdc``). The cell takes the die area, and ``VDD`` and ``VSS`` are supply
+       pins.
+   * - ``pfr_top_func.sdc``, ``pfr_top_shift.sdc``
+     - constraints of each mode as the block was signed off with them, with the clocks
+       propagated. The register from whose clock arrival the port budgets count is named in the
+       file, so it reads on the view netlist without the sign-off tool's ``sdc.tcl``.
+   * - ``macro_clock_ss.tsv``, ``macro_clock_ff.tsv``
+     - clock arrival and worst hold slack at each of the 20 macros (`Clock arrival and hold slack
+       at the macros`_)
+   * - ``compare_views.tsv``
+     - the timing models against the block's own timing, port by port, written by ``make
+       compare-views`` (`Timing models against the layout`_)
 
-The SRAM models of the kit are characterized at one typical condition only, so timing through the
-macros in the Liberty models, and every figure derived from it, is an estimate.
+The kit's SRAM models are characterized at one typical condition only, so every figure that
+passes through a macro, in the models and in this document, is an estimate.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - run
+   * - die
+     - 402.84 x 201.42 um (81,140 um2), origin at the southwest corner
+     - floorplan, fixed at RTL freeze
+   * - core
+     - 398.52 x 199.26 um, from (2.16, 1.08) to (400.68, 200.34)
+     - floorplan, fixed at RTL freeze
+   * - orientation
+     - as drawn (R0), pins on the west, south and north edges, none on the east
+     -
+   * - routing
+     - M1 to M7 inside the outline, M8 and M9 free for the chip
+     -
 
 Pins
 ----
 
+Every signal pin lies on the die edge. Pins on the west edge are 0.024 um wide on M4 and 0.032 um
+on M6, and pins on the south and north edges 0.024 um wide on M5. Positions are in um along the
+edge from the southwest corner (run: second pass, read from ``pfr_top.lef``).
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 44 18 16
+   :widths: 12 18 12 46 12
 
-   * - edge and position
+   * - edge
+     - position
+     - layers
      - ports
+     - pins
+   * - west
+     - 1.55
+     - M4
+     - ``clk``, the lowest pin
+     - 1
+   * - west
+     - 3.98
+     - M6
+     - ``rst_n``
+     - 1
+   * - west
+     - 33.85 to 66.11
+     - M4, M6
+     - read-back: ``rb_valid``, ``rb_data[255:0]``, ``rb_last``, ``rb_error``, ``rb_tag[7:0]``,
+       ``rb_ready``
+     - 268
+   * - west
+     - 68.22 to 133.21
+     - M4, M6
+     - write ingress: ``wr_valid``, ``wr_ready[3:0]``, ``wr_data[255:0]``, ``wr_first``,
+       ``wr_last``, ``wr_open``, ``wr_close``, ``wr_stripe[1:0]``, ``wr_desc[127:0]``
+     - 395
+   * - west
+     - 135.32 to 191.29
+     - M4, M6
+     - register ring: ``ring_clk`` (151.93), ``ring_rst_n`` (143.89), ``ring_in_valid``,
+       ``ring_in_data[7:0]``, ``ring_out_valid``, ``ring_out_data[7:0]``; scan: ``scan_en``
+       (191.29), ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 53
+   * - south
+     - 4.09 to 94.43
+     - M5
+     - program status: ``st_valid[7:0]``, ``st_status[63:0]``
+     - 72
+   * - south
+     - 113.15 to 182.08
+     - M5
+     - program egress: ``egr_valid``, ``egr_data[255:0]``, ``egr_channel[2:0]``,
+       ``egr_kind[1:0]``, ``egr_last``, ``egr_ready``
+     - 264
+   * - north
+     - 162.68 to 182.08
+     - M5
+     - map updates: ``map_valid``, ``map_kind[1:0]``, ``map_data[63:0]``, ``map_ready``
+     - 68
+   * - east
+     -
+     -
+     - none
+     - 0
+
+Every data port is registered inside the block. Bits 7:1 of each status byte (``st_status``) and
+the reserved bits of ``wr_desc`` are read by nothing.
+
+Clocks
+------
+
+``clk`` (1.1 GHz, 909 ps) enters at the southwest corner and drives every core register and the
+clock pins of the 20 macros. ``ring_clk`` (100 MHz) is asynchronous to ``clk`` and has its own
+small tree in the northwest. In scan shift both clocks run at 100 MHz.
+
+The specification asks for an insertion delay of 350 ps or less from the corner pin, to match the
+sequencers' clock, and a skew of 80 ps or less over every ``clk`` sink, macro clock pins included.
+The chip's clock tree must reach the ``clk`` pin that much earlier than the sequencers' registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure, ``clk``
+     - SS
+     - FF
+     - run
+   * - clock tree path in the timing model, earliest to latest register, no OCV
+     - 250.1 to 321.3 ps
+     - 181.7 to 228.8 ps
+     - views of the second pass
+   * - the same in the block with 5% OCV, from an ideal edge at the pin
+     - 237.6 to 337.4 ps
+     - 172.6 to 240.3 ps
+     - views of the second pass
+   * - mean arrival at the port registers, from which the port budgets count
+     - 309.0 ps
+     - 214.1 ps
+     - sign-off
+   * - insertion delay to the latest sink, with the port driver of the SDC
+     - 356.2 ps, over the 350 ps limit
+     -
+     - ``make clock-checks``
+   * - skew over every sink, macro clock pins included
+     - 63.5 ps
+     - 44.4 ps
+     - ``make clock-checks``
+
+For ``ring_clk`` the model's clock tree path is 91.3 to 135.0 ps at SS and 67.3 to 106.2 ps at
+FF, and the mean arrival at its port registers 167.4 ps at SS and 98.1 ps at FF. The sign-off
+figures include the port driver that the SDC sets on every input, clock pins included, and the
+models and the comparison start from an ideal edge at the pin. The clock tree paths in the models
+are the latencies that a clock tree builder at the top should balance the ``clk`` pin against.
+
+Port budgets
+------------
+
+A budget is the delay outside the block. It applies to the inputs and outputs of an interface
+alike, ready wires included, and counts from the mean clock arrival at the block's port registers
+(see `Clocks`_). Each mode's SDC names the register at that mean as ``-reference_pin``. Every
+minimum delay outside the block is 0. Counted from an edge at the ``clk`` pin, an input with a
+budget of 455 ps may therefore change no earlier than the mean arrival (309.0 ps at SS in
+sign-off) and must be stable by the mean arrival plus 455 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - interface
      - budget
      - clock
-   * - west, southwest corner
-     - ``clk`` (lowest pin), ``rst_n`` beside it
-     - asynchronous reset
-     -
-   * - west, lower third
-     - ``rb_valid``, ``rb_data[255:0]``, ``rb_last``, ``rb_error``, ``rb_tag[7:0]``, ``rb_ready``
-     - 410 ps
-     - ``clk``
-   * - west, middle third
-     - ``wr_valid``, ``wr_ready[3:0]``, ``wr_data[255:0]``, ``wr_first``, ``wr_last``,
-       ``wr_open``, ``wr_close``, ``wr_stripe[1:0]``, ``wr_desc[127:0]``
+   * - write ingress (``wr_``)
      - 455 ps
      - ``clk``
-   * - west, upper third
-     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[7:0]``, ``ring_out_valid``,
-       ``ring_out_data[7:0]``
-     - 4.0 ns
-     - ``ring_clk``
-   * - west, upper third
-     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - shift mode only
-     - ``clk``, chain 15 on ``ring_clk``
-   * - south, west of the macros
-     - ``st_valid[7:0]``, ``st_status[63:0]``
-     - 360 ps
-     - ``clk``
-   * - south, west of the macros
-     - ``egr_valid``, ``egr_data[255:0]``, ``egr_channel[2:0]``, ``egr_kind[1:0]``, ``egr_last``,
-       ``egr_ready``
-     - 365 ps
-     - ``clk``
-   * - north, west of the macros
-     - ``map_valid``, ``map_kind[1:0]``, ``map_data[63:0]``, ``map_ready``
+   * - read-back (``rb_``)
      - 410 ps
      - ``clk``
-   * - east
-     - none
+   * - program status (``st_``, inputs only)
+     - 360 ps
+     - ``clk``
+   * - program egress (``egr_``)
+     - 365 ps
+     - ``clk``
+   * - map updates (``map_``)
+     - 410 ps
+     - ``clk``
+   * - register ring (``ring_in_``, ``ring_out_``)
+     - 4.0 ns
+     - ``ring_clk``
+   * - scan chains 0 to 14 (``scan_in``, ``scan_out``)
+     - 364 ps in ``func``, 4.0 ns in ``shift``
+     - ``clk``
+   * - scan chain 15
+     - 4.0 ns
+     - ``ring_clk``
+   * - ``rst_n``, ``ring_rst_n``
+     - 909 ps to the reset synchronizer, no hold check
+     - asynchronous
+
+In ``func`` the budgets use the register ``u_status.list_next[72][4]`` for ``clk`` and
+``u_ring.opcode[1]`` for ``ring_clk``. In ``shift`` the ``clk`` budgets use
+``u_ingress.close_ppa[1][23]`` and the ``ring_clk`` budgets the same ring register. The ``func`` mode also bounds every crossing between ``clk`` and
+``ring_clk`` to 909 ps without clock latency and leaves it without a hold check, because each one
+passes a two-stage synchronizer or is held stable behind a synchronized toggle.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pin. Each is synchronized in its own domain by a
+two-stage synchronizer and used synchronously, and each is also synchronized into the other domain
+to clear that domain's half of the ring handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - reset alone
+     - clears
+     - keeps
+   * - ``rst_n``
+     - descriptor table, age counter, window, walker and relocation table, banks, egress, command
+       queue, status order and the core registers. ``wr_ready``, ``rb_ready``, ``egr_valid`` and
+       ``map_valid`` stay low, and statuses are ignored, until at most three ``clk`` cycles after
+       ``rst_n`` rises. Ring accesses to core registers meanwhile get an error response.
+     - ring node, ``BITMAP``, ``SPARE``
+   * - ``ring_rst_n``
+     - ring node and ``RING_STATUS``. ``ring_out_valid`` stays low and ring bytes are ignored until
+       two ``ring_clk`` cycles after ``ring_rst_n`` rises. An access in flight is abandoned without
+       a response.
+     - everything in the core domain, ``CONTROL`` included
+
+Each reset pin must be held low for at least 40 ns. ``rst_n`` must be the same reset that drives
+the sequencers' egress and status logic and the ECC decoder's read-back queue, so that a core reset
+clears both sides of those interfaces together. The full rules are in *PFR engine interface*,
+section *Resets*.
+
+Scan
+----
+
+The block has full scan with 16 chains, stitched by location after global placement. Each chain
+starts at ``scan_in[n]`` and ends at ``scan_out[n]``, both on the west edge. Scan flops (``SDFH``)
+have only an inverting output, which feeds the next scan input, so a bit is inverted at every
+stage of a chain. ``scan_en`` selects the scan inputs and is the test enable of every clock gate.
+It is held low in ``func`` and high in ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+     - run
+   * - 0, 2, 5, 7, 10, 12
+     - ``clk``
+     - 1,447
+     - second pass
+   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
+     - ``clk``
+     - 1,448
+     - second pass
+   * - 15
+     - ``ring_clk``
+     - 145
+     - second pass
+
+Synchronizer stages are left off the chains. The order of every chain is in
+``3_scan_chains.txt`` of the build, and the shift simulation of ``make own-checks`` shifted every
+chain of the second pass's final netlist (1,548 cycles). In ``shift`` (both clocks at 100 MHz,
+4.0 ns budgets) sign-off gave a setup slack of 542.6 ps at SS and 5,757 ps at the scan outputs,
+and the same hold miss at the read-back inputs as ``func`` (see `Hold at the top`_).
+
+Supply grid
+-----------
+
+The block's supply pins are its M7 straps. The chip grid on M8 and M9 connects to them where its M8
+straps cross them, and the chip must connect to every M7 strap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - layer
+     - direction
+     - straps
+   * - M1, M2
+     - horizontal
+     - followpins on every row, 0.018 um wide, 0.54 um pitch
+   * - M5
+     - vertical
+     - 0.12 um wide, 5.4 um pitch; also the connection to the macros' M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288 um wide, 5.4 um pitch
+   * - M7
+     - vertical
+     - ``VDD`` and ``VSS`` straps 0.544 um wide and 0.544 um apart, each pair repeated at the pitch
+       below, ``VDD`` centred at x = 5.948 um and ``VSS`` at x = 4.86 um plus a whole number of
+       pitches, each from y = 1.07 to 200.35 um. These are the block's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M7 pair pitch
+     - straps a net
+     - M8 crossings a net
+     - run
+   * - 21.6 um
+     - 19
+     - 95
+     - second pass, in its views
+   * - 10.8 um
+     - 37
+     - 185
+     - this commit's ``flow/pdn.tcl``, in no routed build yet
+
+The static IR-drop analysis assumes chip M8 straps 40 um apart, crossing the block at y = 21.08,
+61.08, 101.08, 141.08 and 181.08 um, and takes each crossing of an M7 strap as an ideal source. Each
+macro draws the specification's figure (2.0 mW each ``fakeram_256x128``, 1.2 mW each
+``fakeram_256x64``, 0.5 mW each for ``fakeram7_256x32`` and ``fakeram7_64x28``) and the cells draw
+the power of the sustained workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - drop
+     - where
+     - run
+   * - ``VDD``
+     - 3.35% (23.5 mV), over the 3% limit
+     - the spare-list macro ``u_retire.u_spares.u_macro`` (195.5, 154.8)
+     - sign-off of the second pass
+   * - ``VSS``
+     - 3.31% (23.1 mV), over the 3% limit
+     - the same macro (195.5, 154.5)
+     - sign-off of the second pass
+   * - ``VDD``
+     - about 2.75%, an estimate scaled from a grid trial
+     - the same macro
+     - 10.8 um pitch, run record *Supply grid: static IR drop at the spare-list macro*
+
+The block's drop counts from the M8 crossings. The drop in the chip grid down to them adds to it,
+so the chip must share its own limit between the two levels, and a coarser M8 pitch than 40 um
+raises the block's drop.
+
+Power
+-----
+
+On the sustained workload (``+test=workload``, 100% ingress) at TT, sign-off of the second pass gave
+150.1 mW: 97.9 mW in the macros, 16.7 mW in the clock tree, 25.7 mW in registers and 9.9 mW in
+combinational logic, with 2.9 mW of leakage. The macros' share comes from their typical-only Liberty
+views and is an estimate. Activity comes from a simulation without cell delays, so glitch power is
+left out.
+
+Timing models against the layout
+--------------------------------
+
+``scripts/compare_views.py`` times the view netlist with its SPEF in OpenSTA, and then a wrapper
+that holds one instance of the timing model, under the same clocks, 4 fF loads, 5% OCV derates and
+zero port delays, at SS and at FF. For every input it compares the setup and hold requirement
+against the ``clk`` pin, and for every output the late and early clock-to-output delay. It writes
+``compare_views.tsv`` and fails when a view is missing or unreadable, when a port lacks a figure on
+one side, or when the model flatters the top by more than 5 ps on any figure. The table below gives
+the largest amount, in ps, by which the model flatters the top in each interface (run: views of the
+second pass, generated by ``scripts/compare_views.py``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - interface
+     - setup SS
+     - setup FF
+     - hold SS
+     - hold FF
+     - early out SS
+     - early out FF
+   * - write ingress
+     - 30.2
+     - 20.2
+     - 26.8
+     - 18.1
+     - 48.6
+     - 25.5
+   * - read-back
+     - 22.9
+     - 15.5
+     - 23.1
+     - 15.8
+     - 20.1
+     - 11.1
+   * - program status
+     - 21.7
+     - 13.4
+     - 21.2
+     - 13.8
+     -
+     -
+   * - program egress
+     - 28.2
+     - 17.0
+     - 22.3
+     - 14.2
+     - 204.5
+     - 123.0
+   * - map updates
+     - 22.3
+     - 14.0
+     - 21.1
+     - 13.5
+     - 105.5
+     - 57.5
+   * - register ring
+     - 30.0
+     - 17.4
+     - 14.5
+     - 9.3
+     - 9.2
+     - 4.6
+   * - scan
+     - 20.6
+     - 13.2
+     - 21.1
+     - 13.6
+     - 25.7
+     - 14.2
+   * - resets
+     - 14.6
+     - 10.3
+     -
+     -
      -
      -
 
-A budget is the delay outside the block, and it applies to inputs and outputs of an interface
-alike, ready wires included. Every data port is registered inside the block.
+The late clock-to-output delay of every output agrees with the block's within 0.4 ps, once the
+top applies the same 5% OCV to the model's arcs. Two differences remain, and both come from how
+OpenSTA's ``write_timing_model`` builds a model:
 
-Clocks and resets
------------------
+- The model's setup and hold requirements leave out OCV, which the block's own paths carry on
+  both the data and the clock side. The top's cell delay derates do not reach these check arcs, so
+  the requirements are short by about 5% of the clock latency and the data path together.
+- The model has one clock-to-output arc for each output, taken from its latest path. Its early
+  clock-to-output is therefore the late one, up to 204.5 ps later than the block's earliest path
+  (``egr_data[131]`` at SS). Such an output passes one gate after its output register, and the
+  gate's select comes from another register through a buffer tree of high fanout, so its latest
+  and earliest paths start at different registers.
 
-``clk`` (1.1 GHz) enters at the southwest corner, from the controller's clock block beside the
-sequencers. Its insertion delay from the pin to every sink, macro clock pins included, must be 350
-ps or less, to match the sequencers' clock, with a skew of 80 ps or less. The clock tree run
-measures both at SS and FF. ``ring_clk`` (100 MHz) is asynchronous to ``clk``. In scan shift both
-clocks run at 100 MHz.
+The models therefore serve setup at the top with a margin of 31 ps at the inputs, and must not be
+used for hold against the block's outputs. The compare script fails on these views for both
+reasons, on 3,485 of the 4,476 port figures of the two corners. The clock tree paths of the models
+also leave out OCV (see `Clocks`_).
 
-``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pin, and are synchronized inside
-the block. ``rst_n`` must be the same reset that drives the sequencers' egress and status logic and
-the ECC decoder's read-back queue, so that a core reset clears both sides of those interfaces
-together. ``ring_rst_n`` resets only the ring node.
+Hold at the top
+---------------
+
+Hold across the boundary must be timed flat, with ``pfr_top.v``, ``pfr_top.spef`` and the mode's
+SDC for the block, because the models flatter hold by up to 26.8 ps at the inputs and 204.5 ps at
+the outputs. In that flat timing the top must leave:
+
+- the specification's 8 ps of hold uncertainty on every path that crosses the boundary;
+- at least 7 ps of delay outside the block on the read-back inputs, after the mean clock arrival at
+  the port registers, because the block misses hold there by 6.8 ps at FF with no delay outside
+  (``rb_data[82]`` to ``u_ingress.rb_port_data[82]``, three endpoints, sign-off of the second pass).
+
+Where the top times against the models all the same, it must add 27 ps at SS and 19 ps at FF to the
+hold requirement of every input, and time the early clock-to-output of the outputs from the flat
+netlist.
+
+Clock arrival and hold slack at the macros
+------------------------------------------
+
+``scripts/macro_clock_table.tcl`` writes one table for each corner from the final database and its
+extracted parasitics, with the ``func`` constraints and the port driver that they set on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - column
+     - contents
+   * - ``macro``
+     - instance name of the macro
+   * - ``master``
+     - macro cell name
+   * - ``clock_arrival_ps``
+     - arrival of the rising ``clk`` edge at the macro's clock pin, from the ``clk`` pin
+   * - ``input_hold_slack_ps``
+     - worst hold slack over the address, write data, write enable and chip enable pins
+   * - ``output_hold_slack_ps``
+     - worst hold slack of the paths that start at the read data pins
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock arrival
+     - worst input hold slack
+     - worst output hold slack
+     - run
+   * - SS
+     - 292.7 to 326.8 ps
+     - 63.3 ps (``u_descriptor.u_word_b.u_macro``)
+     - 162.9 ps
+     - second pass
+   * - FF
+     - 204.4 to 222.9 ps
+     - 12.4 ps (``u_descriptor.u_word_b.u_macro``)
+     - 168.4 ps
+     - second pass
 
 Register ring
 -------------
@@ -110,44 +558,26 @@ Packets for other nodes pass through with one ``ring_clk`` cycle of delay a byte
 must send one packet at a time. The packet format and the registers are in *PFR engine interface*,
 section *Registers*.
 
-Power
------
-
-The supply pins ``VDD`` and ``VSS`` are M7 straps. The chip grid on M8 and M9 connects to them
-where its M8 straps cross them, and the block has no metal on M8 or M9. The block's static IR
-analysis assumes a chip M8 strap crossing the M7 straps every 40 um, and takes each crossing as an
-ideal source. The block's limit of 3% on each rail is its own share and counts from those crossings.
-The drop in the chip grid down to M8 adds to it.
-
-For the analysis each macro draws a fixed power: 2.0 mW for each ``fakeram_256x128``, 1.2 mW for
-each ``fakeram_256x64`` and 0.5 mW for each of ``fakeram7_256x32`` and ``fakeram7_64x28``. The cells
-draw the power of the sign-off power run on the sustained workload.
-
-Clock arrival and hold slack at the macros
-------------------------------------------
-
-A script generates a table with one row for each of the 20 macros from the final database and its
-extracted parasitics, at SS and FF, and the table is committed with its generator.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - column
-     - contents
-   * - instance
-     - hierarchical name of the macro
-   * - master
-     - macro cell name
-   * - arrival SS, arrival FF
-     - clock arrival at the macro clock pin, in ps from the ``clk`` pin
-   * - hold slack SS, hold slack FF
-     - worst hold slack over the macro inputs, in ps
-   * - pin SS, pin FF
-     - the input with the worst hold slack
-
 Write path obligations
 ----------------------
 
 The engine relies on rules that the write path, the sequencers, the decoder and the ring master
 must keep. They are listed in *PFR engine interface*, section *Write path obligations*.
+
+What was run
+------------
+
+For the second pass, the views were rebuilt with this commit's ``flow/views.tcl``, one OpenROAD
+session each for the layout views, the two SDC files and the two models. The LEF was read back in
+OpenROAD, the models in OpenSTA and Yosys, and the GDS in KLayout (240 cell masters as instances,
+no shape on M8 or M9). ``scripts/compare_views.py`` ran at SS and FF, and once on the second pass's
+earlier views, whose models listed ``VDD`` and ``VSS`` as signal inputs, where it failed on the pin
+mismatch. OpenSTA read ``pfr_top.v``, ``pfr_top.spef`` and ``pfr_top_func.sdc`` flat and gave the
+final stage's own figures: setup -15.3 ps (TNS -220.7 ps) and hold 5.6 ps at SS, setup 182.7 ps
+and hold -3.8 ps at FF. Sign-off's own extraction gives a hold of -6.8 ps at FF.
+
+Not run: DRC and LVS of the rebuilt GDS (sign-off judged ``6_final.gds``, from which it differs only
+by the eight placement blockage boxes), a chip-level placement or timing run with these views, a
+timing model of the ``shift`` mode or at TT, and any check of the models at input slews other than
+an ideal edge. The models' setup and hold requirements are single values that do not depend on the
+input slew.

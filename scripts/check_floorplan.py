@@ -137,22 +137,27 @@ def check_macros(block, dbu):
         check(f"parity bank {bank} channel", 15 * dbu <= channel <= 17 * dbu, f"{channel / dbu:.3f} um")
 
 
-def check_halos(block, dbu):
+def check_halos(block, dbu, legalized):
     halo = int(HALO_UM * dbu) - 1
     boxes = []
     for inst in macros_of(block):
         box = inst.getBBox()
         boxes.append((box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo))
+    # global placement leaves cells between the rows, so there the rows, which the detailed placer
+    # keeps cells on, are held to the halos instead
     intruders = []
-    for inst in block.getInsts():
-        if inst.getMaster().isBlock() or not inst.isPlaced():
-            continue
-        box = inst.getBBox()
+    if legalized:
+        shapes = [(inst.getName(), inst.getBBox()) for inst in block.getInsts()
+                  if not inst.getMaster().isBlock() and inst.isPlaced()]
+    else:
+        shapes = [(row.getName(), row.getBBox()) for row in block.getRows()]
+    for name, box in shapes:
         for x0, y0, x1, y1 in boxes:
             if box.xMin() < x1 and box.xMax() > x0 and box.yMin() < y1 and box.yMax() > y0:
-                intruders.append(inst.getName())
+                intruders.append(name)
                 break
-    check("macro halos", not intruders, f"{len(intruders)} cells within {HALO_UM} um of a macro {intruders[:3]}")
+    kind = "cells" if legalized else "rows"
+    check("macro halos", not intruders, f"{len(intruders)} {kind} within {HALO_UM} um of a macro {intruders[:3]}")
     soft = [b for b in block.getBlockages() if b.isSoft()]
     check("soft blockages between the parity tiers", len(soft) >= 8, f"{len(soft)}")
 
@@ -319,12 +324,14 @@ def main():
     parser.add_argument("--db", required=True)
     parser.add_argument("--synth", required=True)
     parser.add_argument("--flow", default="flow")
+    parser.add_argument("--global-placement", action="store_true",
+                        help="the database is from global placement, before legalization")
     args = parser.parse_args()
     block = load(args.db)
     dbu = block.getDbUnitsPerMicron()
     check_outline(block, dbu, args.synth)
     check_macros(block, dbu)
-    check_halos(block, dbu)
+    check_halos(block, dbu, not args.global_placement)
     check_pins(block, dbu)
     check_chains(block)
     check_layers(block, args.flow)
