@@ -4,7 +4,10 @@ set sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/p
 read_sdc $sdc
 unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+# The tree is balanced on these estimates, and everything above the leaves routes on M6 and M7. On M5
+# the trunk was timed 52 ps slower than extracted, so branches with less trunk wire than the latest
+# one ended after it once routed.
+set_wire_rc -clock -layer M6
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 
 set block [ord::get_db_block]
@@ -82,11 +85,12 @@ add_buffer clk_trunk_0 $trunk_buffer [$port_net getName] $entry_x $entry_y
 add_buffer clk_trunk_1 $trunk_buffer clk_trunk_0 [expr {($entry_x + $center_x) / 2}] [expr {($entry_y + $middle_y) / 2}]
 add_buffer clk_center $trunk_buffer clk_trunk_1 $center_x $middle_y
 
-# east branch, an H-tree over the bank channels
+# east branch over the bank channels
+# The central driver feeds both branch buffers. A middle buffer between them cost 29 ps on the routed
+# second pass, and the balancing that follows makes up for the unequal wire.
 set channel_x [lmap channel $bank_channels {lindex $channel 0}]
-add_buffer clk_east $trunk_buffer clk_center [expr {([tcl::mathop::+ {*}$channel_x]) / 4}] $middle_y
-add_buffer clk_east_0 $trunk_buffer clk_east [expr {([lindex $channel_x 0] + [lindex $channel_x 1]) / 2}] $middle_y
-add_buffer clk_east_1 $trunk_buffer clk_east [expr {([lindex $channel_x 2] + [lindex $channel_x 3]) / 2}] $middle_y
+add_buffer clk_east_0 $trunk_buffer clk_center [expr {([lindex $channel_x 0] + [lindex $channel_x 1]) / 2}] $middle_y
+add_buffer clk_east_1 $trunk_buffer clk_center [expr {([lindex $channel_x 2] + [lindex $channel_x 3]) / 2}] $middle_y
 set taps {}
 foreach bank {0 1 2 3} {
   lassign [lindex $bank_channels $bank] x y
@@ -94,12 +98,13 @@ foreach bank {0 1 2 3} {
 }
 
 # west branch to the control region's quadrants
+# The branch buffers hang on the trunk's middle buffer, which stands in the control region. Fed from the
+# central driver, the control taps took two more buffers and 190 um of wire, to that driver and back.
 set west_x [expr {($core_x0 + $bank_west) / 2}]
 set quarter_x [expr {($bank_west - $core_x0) / 4}]
 set quarter_y [expr {($core_y1 - $core_y0) / 4}]
-add_buffer clk_west $trunk_buffer clk_center $west_x $middle_y
-add_buffer clk_west_0 $trunk_buffer clk_west [expr {$west_x - $quarter_x}] $middle_y
-add_buffer clk_west_1 $trunk_buffer clk_west [expr {$west_x + $quarter_x}] $middle_y
+add_buffer clk_west_0 $trunk_buffer clk_trunk_1 [expr {$west_x - $quarter_x}] $middle_y
+add_buffer clk_west_1 $trunk_buffer clk_trunk_1 [expr {$west_x + $quarter_x}] $middle_y
 foreach {index side_x side_y} {0 -1 -1  1 -1 1  2 1 -1  3 1 1} {
   set x [expr {$west_x + $side_x * $quarter_x}]
   set y [expr {($core_y0 + $core_y1) / 2 + $side_y * $quarter_y}]
@@ -109,7 +114,7 @@ foreach {index side_x side_y} {0 -1 -1  1 -1 1  2 1 -1  3 1 1} {
 # trunk and branch wiring at double spacing and three times the minimum width, since the rules forbid
 # an even multiple of it on M6 and M7 (M6.W.3, M7.W.3 on the routed first pass)
 create_ndr -name clock_trunk -width {M6:M7 *3} -spacing {M6:M7 *2}
-set trunk_nets [list [$port_net getName] clk_trunk_0 clk_trunk_1 clk_center clk_east clk_east_0 clk_east_1 clk_west clk_west_0 clk_west_1]
+set trunk_nets [list [$port_net getName] clk_trunk_0 clk_trunk_1 clk_center clk_east_0 clk_east_1 clk_west_0 clk_west_1]
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net
 }
