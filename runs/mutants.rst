@@ -68,3 +68,69 @@ read, and two in control logic: a rebuild claim aborted by a failure that arrive
 a few cycles (``u_walker.rebuild_waiting``), and ``group_failed`` left set when a group is allocated
 again (``u_descriptor.group_failed``). Coverage reached 98.5% of lines and 97.2% of branches, with
 five unreachable branches excluded in ``signoff/coverage.toml``.
+
+Three runs followed the tests for the owed cases, all with ``-j 3``. The first, on a copy of the
+working tree before commit 160cf39 (RTL of commit ddc3e12, folder ``build/verif-runs/mutants``),
+left out the order run's last step, which failed on that RTL (the descriptor fault that commit 160cf39
+fixed). It gave the same figures as the fourth run, 27 of 30 and 18 of 20, with the same survivors.
+The new stripe step had missed ``u_walker.rebuild_waiting`` because the draw mutates that register's
+logic alone: the claim is still given up, but the wait stays set with the previous rebuild's expected
+reads. That step now runs with ``CONTROL.timeout`` at 2, so the stale wait times out and sets
+``ERRORS.read_timeout`` before the next claim. The second run, on commit 69f1bf7 with that change,
+caught 27 of 30 and 18 of 20 (folder since overwritten by the third). Its draw held a new survivor,
+the ``GROUP_START`` arm of ``group_walking`` in one tag's copy, which lets that group complete before
+its walk ends. The recovery run's walks of every tag on two data pages now get their statuses 10
+cycles after the commands, so a reissued page passes while its group's walk goes on; builds with the
+arm removed for tag 23, 59 or 63 then fail the recovery run and pass the one before.
+
+The third run is on commit 69f1bf7 with both changes (folder ``build/verif-runs/mutants-final``,
+``signoff run signoff/pfr.toml --only mutants,coverage``)::
+
+   PASS  mutants      2 of 2 items passed, 1248 s
+           pass all: 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+           pass control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bar
+     - fourth run (6c33dcb)
+     - 69f1bf7 and this record's tests
+   * - over all modules
+     - 26 of 30
+     - 27
+     - 27
+   * - control logic
+     - 14 of 20
+     - 18
+     - 19
+   * - lines
+     - 90%
+     - 98.5%
+     - 98.5% (1,894 of 1,922)
+   * - branches
+     - 90%
+     - 97.2%
+     - 97.1% (794 of 818)
+
+The four survivors cannot be shown at the ports, so they stay:
+
+- 21, bit 3 of a read sequence count: a rebuild sends at most seven reads under one number;
+- 23, bit 2 of the ``query_in_table`` distance: the walker reaches the disturb step only for a pair
+  distance within the table, where the mutant still reads true;
+- 27, the reset value of ``pair_passed``: allocation overwrites it before it is read;
+- 105, ``group_failed`` left set when a tag is allocated again: since commit 160cf39 a group is failed
+  only while it is active and not picked for release, and an inactive group has no status or walker
+  failure to come, so the flag is clear whenever the tag is free. A mutant that drops the clear for
+  every tag passed the nine runs that walk failures in a separate build (workload, ring and
+  ring_reset were not run).
+
+The branch missed since the fourth run is the walker's wait for the descriptor macros in ``P_READ``,
+which an allocation in the same cycle no longer hits after the recovery run's timing changed. None of
+the three runs checked gate-level simulation.
+
+The bench check on the same tree (folder ``build/verif-runs/bench-final``) put the twelve runs at
+38.2 s and 710,923 simulated cycles, against 36.1 s and 681,001 cycles before these tests (folder
+``build/verif-runs/bench-before``). The machine was shared with a layout run, and a bench check of
+nearly the same tree under heavier load gave 40.9 s, which sign-off notes as over 40 s.

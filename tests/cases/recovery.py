@@ -87,6 +87,10 @@ def build(case):
     # the tags start at 35 so that none comes back to die 0 within 64 allocations of its parity walk,
     # and the parity groups take odd tags that no data group holds at the time
     case.mark(2)
+
+    # statuses return 10 cycles after their commands here, so a reissued page passes while the walk
+    # of its group is still going, which must not let the group complete before the walk ends
+    case.knob(6, 10)
     parity_tags = [1, 9, 15, 23, 29, 37, 43, 49, 57, 3]
     for pair in range(10):
         width = 7 if pair < 9 else 1

@@ -1,6 +1,6 @@
 from make_cases import *
 
-CLAIM_SPACING = 1800
+CLAIM_SPACING = 2400
 
 
 def build(case):
@@ -64,7 +64,10 @@ def build(case):
     # a rebuild waits for a bank while four stripes are open, and the pairing page of its stripe-mate
     # fails in that wait; the claim must give way to that failure, so that the stripe-mate, still
     # held by its group, is relocated before the rebuild reads it; taking the claim instead lets the
-    # group complete first, and the rebuild ends as unrecoverable
+    # group complete first, and the rebuild ends as unrecoverable; the read timeout is cut to 2,048
+    # cycles, so that a claim given up without clearing the rebuild's wait times out and sets
+    # ERRORS.read_timeout before the next claim
+    case.ring_write(0x0100, 2)
     case.knob(KNOB_READ_LATENCY, 800)
     case.latency(5, 1200)
     lost = case.stripe(0, 4, 1, 26, 0, parity_lower=False, phase=1)
@@ -84,3 +87,4 @@ def build(case):
     case.latency(5, 300)
     case.wait(WAIT_QUIET)
     case.knob(KNOB_READ_LATENCY, 40)
+    case.ring_write(0x0100, 16)
