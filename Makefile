@@ -107,13 +107,19 @@ $(BUILD)/4_cts.odb: $(BUILD)/cts.key $(BUILD)/3_place.odb
 $(BUILD)/5_route.odb: $(BUILD)/route.key $(BUILD)/4_cts.odb
 	$(STAGE) flow/route.tcl 2>&1 | tee $(BUILD)/5_route.log
 
-$(BUILD)/6_final.gds: $(BUILD)/5_route.odb flow/final.tcl flow/names.tcl
-	$(STAGE) flow/final.tcl 2>&1 | tee $(BUILD)/6_final.log
+$(BUILD)/eco.key: $(BUILD)/route.key FORCE
+	$(call stage_key,$< flow/common.tcl flow/eco.tcl flow/names.tcl constraints/pfr_func.sdc)
 
-# repair of the last violations on the routed database with its own parasitics; not yet part of the
-# chain, since its timing repair stops in OpenROAD on a routed database (runs/first_full_pass.rst)
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_route.odb flow/eco.tcl flow/names.tcl
+$(BUILD)/final.key: $(BUILD)/eco.key FORCE
+	$(call stage_key,$< flow/common.tcl flow/final.tcl flow/names.tcl constraints/pfr_func.sdc)
+
+# the last setup, hold and slew misses mended on the routed database with its own parasitics; the
+# database is copied unchanged when nothing misses
+$(BUILD)/5_3_eco.odb: $(BUILD)/eco.key $(BUILD)/5_route.odb
 	$(STAGE) flow/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log
+
+$(BUILD)/6_final.gds: $(BUILD)/final.key $(BUILD)/5_3_eco.odb
+	$(STAGE) flow/final.tcl 2>&1 | tee $(BUILD)/6_final.log
 
 # the project's clock checks on the final database; each runs, and the target fails if any missed
 clock-checks: $(BUILD)/6_final.gds

@@ -1,7 +1,23 @@
 source flow/common.tcl
-read_db $build/5_route.odb
 
-# names as the final stage writes them
+# Parasitics of the routed database are extracted in a session of their own. Extraction rewrites
+# the wires that it reads and drops the router's patches, and this session writes its database.
+file delete -force $build/5_3_eco_routed.spef
+set extraction {
+  if {[catch {
+    source flow/common.tcl
+    read_db $build/5_route.odb
+    source flow/names.tcl
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/5_3_eco_routed.spef
+  } message]} {
+    puts stderr "eco extraction: $message"
+    exit 1
+  }
+}
+exec [info nameofexecutable] -no_init -no_splash -exit << $extraction >@ stdout 2>@ stderr
+
+read_db $build/5_route.odb
 source flow/names.tcl
 set ::clock_tree_built 1
 set sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/pfr_func.sdc"}]
@@ -14,73 +30,489 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.20
-
-# parasitics of the routed database, as the final stage extracts them; timing sees them only once read
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_3_eco_routed.spef
-
-# repair estimates the nets it changes from placement; from global routes it stops on the routed
-# database's missing guides (RSZ-0074), and read_spef then overrides every net it names
-estimate_parasitics -placement
 foreach corner {ss ff} {
   read_spef -corner $corner $build/5_3_eco_routed.spef
 }
 
-foreach corner {ss ff} {
-  puts [format "eco start %s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $corner \
-    [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
-    [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+# margins
+# No TT libraries are loaded here, so the FF margin covers TT. On the read-back inputs sign-off's
+# hold was 4 ps better at TT than at FF, and 3 ps worse at FF than this timing reads. Every cell
+# of the kit carries a max transition of 320 ps.
+set setup_margin 10
+set hold_margin 10
+set slew_limit 320
+set slew_margin 20
+
+# Slack is taken from the paths themselves. After replace_cell, worst_slack and
+# total_negative_slack went on reporting -484 ps at ss where no path was worse than +1.9 ps.
+proc wns {delay corner} {
+  set worst [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack] 0]
+  expr {[$worst slack] * 1e12}
+}
+proc tns {delay corner} {
+  set total 0
+  foreach end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max 0] {
+    set total [expr {$total + [$end slack] * 1e12}]
+  }
+  return $total
+}
+proc report_slack {stage} {
+  foreach corner {ss ff} {
+    puts [format "eco %s %s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $stage $corner \
+      [wns max $corner] [tns max $corner] [wns min $corner] [tns min $corner]]
+  }
+  set over [slew_pins 0]
+  puts "eco $stage: [llength $over] pins over slew"
+  if {$stage ne "before"} {
+    foreach pin $over { puts "eco $stage: $pin over slew" }
+  }
+}
+
+# instances on the data part of a path, launching and capturing registers left out
+proc data_insts {end} {
+  set start [get_property $end startpoint]
+  set insts {}
+  set on_data 0
+  foreach pin [lreverse [[$end path] pins]] {
+    if {!$on_data} {
+      set on_data [expr {$pin eq $start}]
+      continue
+    }
+    if {[$pin is_top_level_port]} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || $inst in $insts} continue
+    if {[$inst getName] eq [get_full_name [[$end pin] instance]]} continue
+    lappend insts $inst
+  }
+  return $insts
+}
+
+# Paths are read out at once: the next timing update frees them.
+proc setup_ends {margin} {
+  lmap end [find_timing_paths -path_delay max -scenes ss -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max $margin] { list [get_full_name [$end pin]] [data_insts $end] }
+}
+
+proc hold_ends {margin} {
+  lmap end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max $margin] { get_full_name [$end pin] }
+}
+
+# pins over the slew limit less the margin
+proc slew_pins {margin} {
+  set_max_transition [expr {$::slew_limit - $margin}] [current_design]
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set_max_transition $::slew_limit [current_design]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      dict set pins $name 1
+    }
+  }
+  return [dict keys $pins]
+}
+
+# the stage edits only where something fails, and then repairs to the margins
+report_slack before
+set setup_failing [llength [setup_ends 0]]
+set hold_failing [llength [hold_ends 0]]
+set slew_failing [llength [slew_pins 0]]
+puts "eco: $setup_failing setup endpoints failing at ss, $hold_failing hold endpoints failing, $slew_failing pins over slew"
+
+proc copy_route {reason} {
+  global build
+  puts "eco: $reason, 5_route.odb copied to 5_3_eco.odb unchanged"
+  # the copies are dated now, since file copy keeps the old date and make would run the stage again
+  foreach suffix {odb def} {
+    file copy -force $build/5_route.$suffix $build/5_3_eco.$suffix
+    file mtime $build/5_3_eco.$suffix [clock seconds]
+  }
+  set file [open $build/5_3_eco_changes.txt w]
+  puts $file "no change: $reason"
+  close $file
+  exit 0
+}
+if {$setup_failing == 0 && $hold_failing == 0 && $slew_failing == 0} {
+  copy_route "nothing fails"
+}
+
+# cell variants, by function and drive strength
+proc drive_strength {drive} {
+  set value [string map {x "" f ""} $drive]
+  if {[string index $value 0] eq "p"} { set value 0$value }
+  return [string map {p .} $value]
+}
+set variants {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {![regexp {^(.+?)(x[0-9p]+f?)_ASAP7_75t_(L|R|SL)$} $name -> function drive vt]} continue
+    if {[get_lib_cells -quiet $name] eq ""} continue
+    dict lappend variants $function [list [drive_strength $drive] $vt $name]
+  }
+}
+proc parse_cell {name} {
+  if {[regexp {^(.+?)(x[0-9p]+f?)_ASAP7_75t_(L|R|SL)$} $name -> function drive vt]} {
+    return [list $function [drive_strength $drive] $vt]
+  }
+  return {}
+}
+# cells left as they are, and cells never chosen (the flow's dont_use list)
+proc kept {name} {
+  foreach pattern {SDF* ICG* DFF* DHL* DLL* HB* TIE* CKINV*} {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+proc barred {name} {
+  foreach pattern {*x1p*_ASAP7* *xp*_ASAP7*} {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  kept $name
+}
+
+# same outline and pins, so no placement or routing changes
+proc same_footprint {name other} {
+  set db [ord::get_db]
+  set a [$db findMaster $name]
+  set b [$db findMaster $other]
+  if {$a eq "NULL" || $b eq "NULL"} { return 0 }
+  if {[$a getWidth] != [$b getWidth] || [$a getHeight] != [$b getHeight]} { return 0 }
+  if {[llength [$a getMTerms]] != [llength [$b getMTerms]]} { return 0 }
+  foreach mterm [$a getMTerms] {
+    set match [$b findMTerm [$mterm getName]]
+    if {$match eq "NULL"} { return 0 }
+    set box [$mterm getBBox]
+    set other_box [$match getBBox]
+    foreach side {xMin yMin xMax yMax} {
+      if {[$box $side] != [$other_box $side]} { return 0 }
+    }
+  }
+  return 1
+}
+
+proc same_pins {name other} {
+  set db [ord::get_db]
+  set a [lsort [lmap mterm [[$db findMaster $name] getMTerms] { $mterm getName }]]
+  set b [lsort [lmap mterm [[$db findMaster $other] getMTerms] { $mterm getName }]]
+  expr {$a eq $b}
+}
+
+proc slvt_of {name} {
+  set cell [parse_cell $name]
+  if {$cell eq "" || [lindex $cell 2] eq "SL" || [kept $name]} { return "" }
+  regsub {_ASAP7_75t_(L|R)$} $name _ASAP7_75t_SL other
+  if {[barred $other] || [get_lib_cells -quiet $other] eq "" || ![same_footprint $name $other]} { return "" }
+  return $other
+}
+
+# stronger variants, weakest first, SLVT ahead of the others at one strength
+proc stronger_of {name} {
+  set cell [parse_cell $name]
+  if {$cell eq "" || [kept $name]} { return {} }
+  lassign $cell function drive
+  set order {SL 0 L 1 R 2}
+  set found {}
+  foreach variant [dict get $::variants $function] {
+    lassign $variant other_drive vt other
+    if {$other_drive > $drive && ![barred $other] && [same_pins $name $other]} {
+      lappend found [list $other_drive [dict get $order $vt] $other]
+    }
+  }
+  lmap variant [lsort -real -index 0 [lsort -integer -index 1 $found]] { lindex $variant 2 }
+}
+
+set changes {}
+proc change {kind inst master} {
+  set old [[$inst getMaster] getName]
+  replace_cell [$inst getName] $master
+  lappend ::changes [list $kind [$inst getName] $old $master]
+}
+proc undo {inst} {
+  set last [lindex $::changes end]
+  replace_cell [$inst getName] [lindex $last 2]
+  set ::changes [lrange $::changes 0 end-1]
+}
+
+proc output_pins {inst} {
+  get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"
+}
+
+proc worst_hold {inst} {
+  set worst 1e9
+  foreach pin [output_pins $inst] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
 }
 
 set block [ord::get_db_block]
+remove_fillers
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-remove_fillers
+# grt follows each edit from here; a cell swap without it crashes in the router's callback
 global_route -start_incremental
 
-# unchanged cells stay where they are
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+# setup: SLVT on the failing paths, then stronger cells, each undone where hold drops under the margin
+set hold_before {}
+set kept_back {}
+for {set round 0} {$round < 20} {incr round} {
+  set swapped {}
+  foreach end [setup_ends $setup_margin] {
+    foreach inst [lindex $end 1] {
+      set faster [slvt_of [[$inst getMaster] getName]]
+      if {$faster eq "" || [dict exists $kept_back [$inst getName]] || [dict exists $swapped $inst]} continue
+      dict set swapped $inst $faster
+    }
+  }
+  if {![dict size $swapped]} break
+  dict for {inst faster} $swapped {
+    dict set hold_before [$inst getName] [worst_hold $inst]
+  }
+  dict for {inst faster} $swapped {
+    change vt $inst $faster
+  }
+  set undone 0
+  foreach inst [dict keys $swapped] {
+    set slack [worst_hold $inst]
+    if {$slack < $hold_margin && $slack < [dict get $hold_before [$inst getName]]} {
+      set index [lsearch -index 1 $changes [$inst getName]]
+      replace_cell [$inst getName] [lindex $changes $index 2]
+      set changes [lreplace $changes $index $index]
+      dict set kept_back [$inst getName] 1
+      incr undone
+    }
+  }
+  puts [format "eco setup round %d: %d cells to SLVT, %d of them undone for hold, ss wns %.1f" $round \
+    [dict size $swapped] $undone [wns max ss]]
 }
 
-repair_timing -setup -setup_margin 5
+set upsized 0
+foreach end [setup_ends $setup_margin] {
+  set endpoint [get_pins [lindex $end 0]]
+  foreach inst [lindex $end 1] {
+    set slack [get_property $endpoint slack_max]
+    if {$slack >= $setup_margin || $upsized >= 200} break
+    set stronger [lindex [stronger_of [[$inst getMaster] getName]] 0]
+    if {$stronger eq ""} continue
+    set before_wns [wns max ss]
+    set hold [worst_hold $inst]
+    change size $inst $stronger
+    if {[get_property $endpoint slack_max] < $slack + 1.0 || [wns max ss] < $before_wns
+        || ([worst_hold $inst] < $hold_margin && [worst_hold $inst] < $hold)} {
+      undo $inst
+    } else {
+      incr upsized
+    }
+  }
+}
+puts [format "eco setup: %d cells upsized, ss wns %.1f" $upsized [wns max ss]]
+
+# slew: a stronger driver, else a buffer halfway to the loads
+set slew_buffers 0
+set nets {}
+foreach name [slew_pins $slew_margin] {
+  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  if {$net ne ""} { dict set nets [get_full_name $net] $net }
+}
+dict for {name net} $nets {
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1 || [$driver is_top_level_port]} {
+    puts "eco slew: net $name has no single cell driver, left as it is"
+    continue
+  }
+  set inst [sta::sta_to_db_inst [$driver instance]]
+  set original [[$inst getMaster] getName]
+  set mended 0
+  foreach stronger [stronger_of $original] {
+    change slew $inst $stronger
+    set over [lmap pin [slew_pins $slew_margin] { if {[get_full_name [get_nets -quiet -of_objects [get_pins $pin]]] ne $name} continue; set pin }]
+    if {![llength $over]} {
+      set mended 1
+      break
+    }
+    undo $inst
+  }
+  if {$mended} {
+    puts "eco slew: $name driven by [$inst getName], $original -> [[$inst getMaster] getName]"
+    continue
+  }
+
+  set loads [lmap pin [slew_pins $slew_margin] {
+    set pin [get_pins $pin]
+    if {[get_full_name [get_nets -quiet -of_objects $pin]] ne $name || [sta::pin_direction $pin] ne "input"} continue
+    set pin
+  }]
+  if {![llength $loads]} continue
+
+  # halfway between the driver and the loads, since the wire itself degrades the slew
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok x y
+  set load_x 0
+  set load_y 0
+  foreach pin $loads {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok pin_x pin_y
+    set load_x [expr {$load_x + $pin_x / double([llength $loads])}]
+    set load_y [expr {$load_y + $pin_y / double([llength $loads])}]
+  }
+  set x [ord::dbu_to_microns [expr {round(($x + $load_x) / 2)}]]
+  set y [ord::dbu_to_microns [expr {round(($y + $load_y) / 2)}]]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins $loads -location [list $x $y] \
+    -buffer_name eco_slew -net_name eco_slew_net
+  set buffer [sta::sta_to_db_inst [[get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] \
+    -filter "direction==output"] instance]]
+  lappend changes [list buffer [$buffer getName] - [[$buffer getMaster] getName] [llength $loads]]
+  puts "eco slew: $name driven by [$inst getName], [$buffer getName] before [llength $loads] loads"
+  incr slew_buffers
+}
+puts "eco slew: [llength [lsearch -all -index 0 $changes slew]] drivers resized, $slew_buffers buffers"
+
+# hold: delay cells at the endpoint, the smallest that meets the margin without breaking setup
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+foreach name [hold_ends $hold_margin] {
+  set endpoint [get_pins $name]
+  if {[$endpoint is_top_level_port]} {
+    puts "eco hold: $name is a port, left as it is"
+    continue
+  }
+  set setup_bound 0
+  for {set count 0} {$count < 3 && !$setup_bound && [get_property $endpoint slack_min] < $hold_margin} {incr count} {
+    lassign [[sta::sta_to_db_pin $endpoint] getAvgXY] ok x y
+    insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $endpoint \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_hold -net_name eco_hold_net
+    set cell [sta::sta_to_db_inst [[get_pins -of_objects [get_nets -of_objects $endpoint] -filter "direction==output"] instance]]
+    foreach master $delay_cells {
+      replace_cell [$cell getName] $master
+      if {[get_property $endpoint slack_min] >= $hold_margin} break
+    }
+    while {[get_property $endpoint slack_max] < $setup_margin && [[$cell getMaster] getName] ne [lindex $delay_cells 0]} {
+      replace_cell [$cell getName] [lindex $delay_cells [lsearch $delay_cells [[$cell getMaster] getName]]-1]
+    }
+    set setup_bound [expr {[get_property $endpoint slack_max] < $setup_margin}]
+    lappend changes [list hold [$cell getName] - [[$cell getMaster] getName] $name]
+  }
+  puts [format "eco hold: %s %.1f after %d delay cells" $name [get_property $endpoint slack_min] $count]
+}
 set_dont_use [get_lib_cells HB*]
 
-foreach corner {ss ff} {
-  puts [format "eco repaired %s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $corner \
-    [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
-    [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+report_slack repaired
+if {![llength $changes]} {
+  global_route -end_incremental
+  copy_route "no change found for the remaining misses"
 }
 
+# list of changes
+set file [open $build/5_3_eco_changes.txt w]
+foreach change $changes {
+  lassign $change kind inst old new detail
+  switch $kind {
+    vt { puts $file "vt $inst $old -> $new" }
+    size { puts $file "upsize $inst $old -> $new" }
+    slew { puts $file "slew driver $inst $old -> $new" }
+    buffer { puts $file "slew buffer $inst $new before $detail loads" }
+    hold { puts $file "hold $inst $new before $detail" }
+  }
+}
+close $file
+
+# new and resized cells placed; the others stay where they are
+set moving {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before $name]
+      || ([lindex [dict get $before $name] 0] ne $master && ![same_footprint [lindex [dict get $before $name] 0] $master])} {
+    dict set moving $name 1
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
+check_placement
 
 # rip up every net whose pins were added, resized or moved
+proc destroy_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation]
+      && ![dict exists $moving $name]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
 }
 puts "eco: [dict size $touched] nets rerouted"
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-
+destroy_wires [dict values $touched]
 global_route -end_incremental
-detailed_route -droute_end_iter 64 \
-  -output_drc $build/5_3_eco_drc.rpt -verbose 1
+
+# Detailed routing can stop on a pin without an access point (DRT-1231), on a net that was not
+# touched. Its wires are destroyed too and routing runs once more.
+proc route_in_detail {} {
+  detailed_route -droute_end_iter 64 -output_drc $::build/5_3_eco_drc.rpt -verbose 1
+}
+proc route_changes {} {
+  set block [ord::get_db_block]
+  utl::teeStringBegin
+  set failed [catch route_in_detail message]
+  set log [utl::teeStringEnd]
+  if {!$failed} return
+
+  set blocked {}
+  foreach line [split $log \n] {
+    if {![string match *DRT-1231* $line]} continue
+    foreach word [regexp -all -inline {[^\s(),]+} $line] {
+      set word [string trimright $word .:]
+      set net [$block findNet $word]
+      if {$net eq "NULL" && [regexp {^(.+)[/:]([^/:]+)$} $word -> inst_name term]} {
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL" && [$inst findITerm $term] ne "NULL"} { set net [[$inst findITerm $term] getNet] }
+      }
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set blocked [$net getName] $net }
+    }
+  }
+  if {![dict size $blocked]} { error $message }
+  puts "eco: detailed routing stopped on [dict size $blocked] nets without pin access, their wires rerouted"
+  global_route -start_incremental
+  destroy_wires [dict values $blocked]
+  # a pin taken off its net and put back marks the net for the global router
+  foreach net [dict values $blocked] {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} continue
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental
+  route_in_detail
+}
+if {[dict size $touched]} {
+  route_changes
+} else {
+  puts "eco: every change kept its footprint, detailed routing skipped"
+}
+check_antennas
+
 filler_placement {DECAP* FILLER*}
 global_connect
 write_db $build/5_3_eco.odb
 write_def $build/5_3_eco.def
+
+# slack on the routed result, extracted once the database is written
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_3_eco.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/5_3_eco.spef
+}
+report_slack after

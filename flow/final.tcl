@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_db $build/5_route.odb
+read_db $build/5_3_eco.odb
 
 source flow/names.tcl
 
