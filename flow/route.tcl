@@ -16,6 +16,12 @@ set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.20
 
+# Long wires are buffered on placement estimates before global routing. At global route each
+# repeater reroutes the grid, and repair_design with a wire length limit ran for over half an hour.
+estimate_parasitics -placement
+repair_design -max_wire_length 150
+detailed_placement
+
 # global route; congestion stops the stage here
 global_route -congestion_iterations 50 -congestion_report_file $build/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -28,8 +34,8 @@ foreach corner {ss ff} {
 # limit and 356 setup misses to -55 ps that the clock-tree stage's estimates had not shown, so slew
 # and capacitance are repaired with a margin for what extraction adds. On the second pass, nets of
 # 250 um and more from the west-edge port buffers read 380 ps at sign-off where this stage saw them
-# under the limit, so long wires are buffered whatever their estimated slew.
-repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 150
+# under the limit, hence the wire length limit above.
+repair_design -slew_margin 30 -cap_margin 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_design.rpt
