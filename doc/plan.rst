@@ -498,10 +498,11 @@ Clock
 -----
 
 ``clk`` enters at the southwest corner. A designed trunk on M6 and M7, with double spacing and
-three times the minimum width, runs from the pin to a central driver at the boundary between the two regions. From there
-a balanced east branch forms an H-tree over the mid-points of the four bank channels, and a west
-branch reaches the taps of the control region. Clock tree synthesis builds only the local trees
-below the taps.
+three times the minimum width, runs from the pin to a central driver at the boundary between the two
+regions. The central driver feeds two east branch buffers, each between a pair of bank channels,
+which drive the taps at the channels' mid-points. The west branch buffers hang on the trunk's middle
+buffer, which stands in the control region, and drive the control region's taps. Clock tree
+synthesis builds only the local trees below the taps.
 
 .. list-table::
    :header-rows: 1
@@ -514,7 +515,7 @@ below the taps.
      - corner pin to the central driver, M6 and M7
      - 115 ps
    * - branch
-     - H-tree to the bank channels, about 70 fF of wire, and the west branch
+     - east branch buffers to the bank channels, about 70 fF of wire, and the west branch
      - 125 ps
    * - local tree
      - tap to sink, clock gate included, SLVT or LVT buffers, ``ICGx8DC`` gates
@@ -540,7 +541,9 @@ estimated cell area, against the limit of 10% for hold buffers.
 datapath.
 
 The trunk is wider than double because the rules forbid an even multiple of the minimum width on M6
-and M7. In the bank region a clock gate and the macro leaf hang on the branch buffer above the tap,
+and M7. A middle level on each side, as a full H-tree would have, cost about 29 ps on the routed
+second pass, and the control taps then ran to the central driver and back. Balancing takes the clock
+wires at M6's resistance, since everything above the leaves routes on M6 and M7. In the bank region a clock gate and the macro leaf hang on the branch buffer above the tap,
 so that their own delay takes the place of the tap's, and the tap drives the bank's other registers.
 In the control region they hang on a second buffer beside each tap, which keeps their wires off the
 branch buffers and off the tap's own branches. The layout clones each gate once for every tap region
@@ -556,7 +559,9 @@ Power grid
 
 The grid uses M1 and M2 followpins, M5 and M6 straps as in the platform grid, and M7 straps that
 carry the block's supply pins. M8 and M9 belong to the chip grid, and the block places nothing
-there. Each macro's M4 supply pins connect to the grid through M5.
+there. Each macro's M4 supply pins connect to the grid through M5. The M7 strap pairs repeat every
+10.8 um, half the platform's pitch, to shorten the M7 run from each of the chip's M8 crossings to the
+small retire macros, where the static drop is largest.
 
 For static IR drop, the block is fed where the chip's M8 straps cross its M7 straps, at the pitch
 given in *PFR engine integration notes*, section *Power*. The limit is 3% on each rail.
