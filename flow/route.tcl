@@ -19,7 +19,7 @@ set_global_routing_layer_adjustment M4-M7 0.20
 # Long wires are buffered on placement estimates before global routing. At global route each
 # repeater reroutes the grid, and repair_design with a wire length limit ran for over half an hour.
 estimate_parasitics -placement
-repair_design -max_wire_length 150
+repair_design -max_wire_length 150 -slew_margin 30 -cap_margin 30
 detailed_placement
 
 # global route; congestion stops the stage here
@@ -34,19 +34,32 @@ foreach corner {ss ff} {
 # limit and 356 setup misses to -55 ps that the clock-tree stage's estimates had not shown, so slew
 # and capacitance are repaired with a margin for what extraction adds. On the second pass, nets of
 # 250 um and more from the west-edge port buffers read 380 ps at sign-off where this stage saw them
-# under the limit, hence the wire length limit above.
-repair_design -slew_margin 30 -cap_margin 30
+# under the limit, hence the wire length limit above. Each repeater inserted here reroutes the grid
+# (2,255 at a margin of 30 took 30 minutes), so the larger margin is taken before global routing.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_design.rpt
 
-# The second pass met setup here by 2.2 ps and hold at FF by 9.4 ps, and sign-off read -15.3 and
-# -6.8 ps, so both margins exceed those gaps of 17.5 and 16.2 ps.
+# The second pass met setup here by 2.2 ps, and sign-off read -15.3 ps, so the setup margin exceeds
+# that gap of 17.5 ps.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 25 -repair_tns 50
+
+# Input ports take 20 ps more hold margin than the other endpoints. On the second pass sign-off read
+# the read-back inputs' hold 16 ps under this stage's figure, while a margin of 30 ps everywhere found
+# 21,216 endpoints to repair here, each delay cell rerouting the grid.
+set clock_inputs [get_ports {wr_valid wr_data[*] wr_first wr_last wr_open wr_close wr_stripe[*] wr_desc[*]
+  rb_valid rb_last rb_error rb_data[*] rb_tag[*] st_valid[*] st_status[*] egr_ready map_ready
+  scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+  scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay {*}[at_mean_arrival clk] -min -20 $clock_inputs
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 30 -allow_setup_violations
+repair_timing -hold -hold_margin 15 -allow_setup_violations
 set_dont_use [get_lib_cells HB*]
+read_sdc $sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_timing.rpt
