@@ -11,7 +11,8 @@ THREADS = 12
 ORFS_WORK = $(abspath $(BUILD)/orfs)
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/pfr/base
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+# one job: the flow's synthesis steps write shared files (mem.json) and race under make -j
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) DESIGN_JSON=$(abspath $(DESIGN_JSON)) DONT_USE_CELLS='$(DONT_USE)'
 RTL_FILES := $(shell python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1])); print(" ".join(os.path.join(os.path.dirname(sys.argv[1]), f) for f in d["files"]))' $(DESIGN_JSON) 2>/dev/null)
 STAGE = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
