@@ -1,0 +1,95 @@
+Third pass: three starts, none past detailed routing yet
+========================================================
+
+The third pass is ``make signoff BUILD=build/pfr`` from a clean clone of ``main`` in a folder of its
+own. It carries every fix made after the second pass: the repair margins at global route, the M7
+strap pitch of 10.8 um, the clock trunk without its middle branch levels, the ring output registers'
+own clock buffer, the RTL after the descriptor race fix, and the ECO stage in the chain. No start has
+yet reached the ECO stage, so no figure below is sign-off's: each is the flow's own report at 12
+threads. The figures that sign-off has judged are still the second pass's (``runs/second_pass.rst``).
+
+Starts
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - commit
+     - how it ended
+   * - A
+     - f32fe59 (synthesis hook of commit 41c5650)
+     - detailed routing clean (0 violations after about five iterations, 51 min 52 s, peak 31.5 GB,
+       1,453,039 um of wire, 1,748,200 vias); ``make signoff`` was then started on it, and the
+       session and the machine both stopped before the ECO stage. The build folder was not on the
+       new machine, so the database is lost.
+   * - B
+     - 766ea33 (synthesis hook that keeps every register name, ``runs/rtl_pairing.rst``)
+     - detailed routing was killed by the kernel's out-of-memory handler at 30.2 GB, at its second
+       optimization iteration, 61 minutes into the routing stage. A CI run (``.ci/run``) had been
+       started beside it, and the two did not fit in the machine's 47 GB. This was an error of
+       scheduling, not of the flow: a routing stage of this block needs the machine to itself.
+   * - C
+     - 766ea33, routing stage again from start B's placement and clock tree
+     - started 15:31 UTC on 2026-12-22; running when this record was written.
+
+Stage figures
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - start A
+     - start B
+   * - cells after synthesis
+     - 142,745
+     - 142,264
+   * - setup at SS after placement (WNS, TNS)
+     - -59.0 ps, -4,601 ps
+     - not read
+   * - clock stage: setup at SS (WNS, TNS)
+     - -40.3 ps, -256.2 ps
+     - -18.3 ps, -538.9 ps
+   * - clock stage: hold at SS, FF
+     - 13.2 ps, 13.1 ps
+     - 20.8 ps, 13.4 ps
+   * - clock stage: hold buffers
+     - 5,737
+     - 6,898
+   * - global route: overflow, run time
+     - 0, 1 min 37 s
+     - 0, 3 min 20 s (1,759,022 um)
+   * - global route before repair: setup SS (WNS, TNS); hold SS, FF
+     - -40.1 ps, -3,833.6 ps; 8.0 ps, 2.1 ps
+     - -29.4 ps, -2,558.0 ps; 11.5 ps, 3.1 ps
+   * - setup repair (margin 25 ps)
+     - to -4.3 ps against the margin
+     - to +3.8 ps against the margin, no endpoint under zero; 882 cells resized (696 Vt swaps),
+       120 buffers, 7 clones
+   * - hold repair (margin 15 ps, 20 ps more at the input ports)
+     - 893 endpoints, 1,098 buffers
+     - 858 endpoints, 1,135 buffers
+   * - global route after repair: setup SS (WNS, TNS); hold SS, FF
+     - -55.9 ps, -690.4 ps; 32.6 ps, 14.9 ps
+     - -41.6 ps, -507.3 ps; 35.2 ps, 15.0 ps
+
+Setup lost after hold repair
+----------------------------
+
+In both starts the setup repair left every endpoint above zero at SS (start B: 3.8 ps over a 25 ps
+margin), and the report after hold repair, legalization and the SDC read again reads -55.9 and
+-41.6 ps. So 45 to 70 ps of setup are lost between the two reports. The paths behind it have not
+been read yet, because start A's reports were lost with its machine and start B's routing stage was
+killed before its reports were written. Three causes are possible and none is ruled out: hold
+buffers on paths that also bind setup (the 20 ps added at the input ports asks for more delay than
+those paths can spare at SS), the tightened input delays staying in force for the setup report, or
+the delay of the inserted buffers' wires, which the report estimates only after legalization. The
+ECO stage mends the last misses on the routed database; what it leaves is the measure of this gap.
+
+What is open
+------------
+
+Start C must finish routing, the ECO stage, the final stage, the views, the own checks and the
+sign-off run. Until then the block's judged figures are the second pass's, and ``signoff/pending``
+keeps them.
