@@ -236,3 +236,21 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - 21,038
+   * - *Third pass*, start A, global route before and after repair
+     - f32fe59
+     - detailed route; lost before the ECO stage
+     - -40.1, then -55.9
+     - -3,834, then -690
+     - 2.1, then 14.9
+     - 0
+     - -
+     - -
+   * - *Third pass*, start B, global route before and after repair
+     - 766ea33
+     - detailed route, killed out of memory
+     - -29.4, then -41.6
+     - -2,558, then -507
+     - 3.1, then 15.0
+     - 0
+     - -
+     - -
