@@ -8,18 +8,21 @@ at 1.1 GHz with 20 fakeram macros.
 
 ![Routed second pass (build/next, RTL of commit 00fe222): control logic in the west, the four parity banks in the east; M6 and M7 wiring and the supply straps shown](doc/layout.png)
 
-**Not signed off.** Two passes are routed and streamed to GDS with hand-off views, and the whole
-sign-off run has judged each. "Second pass" is `make signoff` in `build/next`: the RTL of commit
-00fe222, unchanged since (the frozen RTL with three changes after freeze, each named with its reason
-in its commit), the flow of commit 7fa38f2, and the sign-off run with the configuration of commit
-6ac34cb, started by hand after the final stage (`runs/second_pass.rst`). "First pass" is the same on the RTL of commit
-d1ebd8b and the flow of commit 68e5a24 (`runs/first_full_pass.rst`). On the second pass routing,
-DRC, LVS, equivalence, gate-level simulation, crossings, structure, power, corners and parasitics
-pass. Setup misses by 15.3 ps at SS on 36 endpoints, hold by at most 6.8 ps at FF on three read-back
-input endpoints, slew on 34 input-port pins, insertion delay by 6 ps, and the RTL-to-netlist check
-cannot pair the registers of the RTL's arrays. Two fixes made since (the clock stage's delay cells without the wide rule, a buffer for
-the ring's edge registers) and the synthesis change that keeps array names are in no routed build
-yet.
+**Not signed off.** The figures in this README are of commit 766ea33 or earlier, as each row names.
+The latest build that the whole sign-off run has judged is the second pass: `make signoff` in
+`build/next` on the RTL of commit 00fe222 and the flow of commit 7fa38f2, with the configuration of
+commit 6ac34cb (`runs/second_pass.rst`). On it routing, DRC, LVS, equivalence, gate-level
+simulation, crossings, structure, power, corners and parasitics pass; setup misses by 15.3 ps at SS
+on 36 endpoints, hold by at most 6.8 ps at FF on three read-back input endpoints, slew on 34
+input-port pins, insertion delay by 6 ps, clock slew on 8 ring sinks, static IR drop by 0.35 points,
+and the RTL-to-netlist check cannot pair the registers of the RTL's arrays.
+
+The third pass carries every fix made since (repair margins at global route, the M7 strap pitch of
+10.8 um, the shorter clock trunk, the ring registers' own clock buffer, the descriptor race fix, the
+synthesis hook that keeps register names, and the ECO stage in the chain). Two of its starts reached
+detailed routing and neither reached the ECO stage: one was lost with its machine, one was killed
+out of memory by a CI run started beside it. A third start was routing when this README was written
+(`runs/third_pass.rst`). No sign-off verdict exists for it, and release 1.0 has not been made.
 
 | target | specification | second pass | first pass | run |
 |---|---|---|---|---|
@@ -36,6 +39,7 @@ yet.
 | hold buffers | under 10% of cell area | 3.16% (9,546 cells, 664.2 of 21,038.3 um2) | 3.98% | `make clock-checks` commands |
 | SLVT share | 35% of cells at most | 7.6% of 151,283 cells | 8.4% of 156,470 | `make clock-checks` commands |
 | global route | no overflow | 0; after repair setup +2.2 ps SS, hold 9.4 ps FF | 0; setup -53.8 ps, no repair | routing stage |
+| global route, third pass (start B, commit 766ea33) | no overflow, timing met | 0; before repair setup -29.4 ps SS, hold 3.1 ps FF; after setup and hold repair setup -41.6 ps SS (TNS -507.3 ps), hold 35.2 ps SS, 15.0 ps FF | | routing stage, `runs/third_pass.rst` |
 | detailed route | no violation | 0 after 6 passes (1 h 7 min, 28.8 GB) | 0 after 18 passes | routing stage |
 | DRC | no violation in judged rules | clean | 24 on the clock trunk (M6.W.3, M7.W.3) | sign-off |
 | LVS | clean | clean (metal and vias traced to the cells' pins; the kit has no deck) | clean | sign-off |
@@ -44,7 +48,7 @@ yet.
 | power, sustained workload | | 150.1 mW at TT | 150.7 mW at TT, 97.9 mW in macros | sign-off |
 | outline, fixed at RTL freeze | 2:1, 53% starting utilization | core 398.52 x 199.26 um, die 402.84 x 201.42 um (81,140 um2) | the same | floorplan stage |
 | macro area | 24,315 um2 | 24,315 um2 | 24,315 um2 | sign-off |
-| cells | about 50,000 (estimate) | 138,131 after synthesis (`WINDOW_DEPTH` 16), 151,283 placed; 139,418 with array names kept | 141,462, 156,470 placed | synthesis, sign-off; commit 41c5650 |
+| cells | about 50,000 (estimate) | 138,131 after synthesis (`WINDOW_DEPTH` 16), 151,283 placed; 142,264 after synthesis on commit 766ea33 (every register name kept) | 141,462, 156,470 placed | synthesis, sign-off; commit 41c5650 |
 
 The block is one flat level, so its flat timing is its own, and no other level's paths enter it.
 
@@ -70,39 +74,50 @@ Closed:
 - the project's own checks on the second pass's final netlist and database: skew, hold buffers,
   SLVT share, macro hold, scan shift simulation (16 chains) and the four-state reset check.
 
-Open, each listed in `signoff/pending` with its figure:
-- clock insertion delay, 356.2 ps against 350 on the routed second pass (431.1 ps on the first);
+Open, each listed in `signoff/pending` with its second-pass figure:
+- the whole sign-off run on the third pass, which has not finished routing (`runs/third_pass.rst`);
+  release 1.0 waits for it;
+- clock insertion delay, 356.2 ps against 350 on the routed second pass; the third pass's trunk
+  without the middle branch levels estimated 354.1 ps after its clock stage
+  (`runs/clock_insertion_third_pass.rst`), so it may still miss;
 - setup, -15.3 ps at SS on 36 endpoints, and hold, under 7 ps at TT and FF on three read-back input
-  endpoints; repair on the routed database stops in OpenROAD (`runs/first_full_pass.rst`), so the
-  last picoseconds need another pass or a working ECO;
-- slew on 34 register pins behind the `wr_desc` inputs;
-- the `rtl` check, whose pairing fails on array registers that this build's synthesis packed into
-  wide words; synthesis now keeps their names (commit 41c5650), in no routed build yet;
-- clock slew on the ring output registers' `ring_clk` leaf (113.9 ps at TT on 8 sinks), whose fix
-  (commit f140568) is in no routed build yet;
-- static IR drop, 3.35% on VDD and 3.31% on VSS at the spare-list macro, with the grid unchanged;
+  endpoints; at the third pass's global route setup reads -41.6 ps after hold repair although setup
+  repair had left every endpoint above zero, a gap whose paths have not been read yet, and the ECO
+  stage that should mend the last misses has not yet run on a routed third-pass database;
+- slew on 34 register pins behind the `wr_desc` inputs (long wires are now buffered before global
+  routing, not yet judged);
+- the `rtl` check: the synthesis hook of commit 766ea33 paired every register on a floorplan netlist,
+  but no routed build with it has been judged;
+- clock slew on the ring output registers' `ring_clk` leaf (113.9 ps at TT on 8 sinks), whose fix is
+  in the third pass only;
+- static IR drop, 3.35% on VDD and 3.31% on VSS at the spare-list macro; the M7 strap pitch of
+  10.8 um gave 16.2 mV against 19.8 mV in a trial of the project's own (about 2.75%), not yet judged
+  by sign-off;
+- the Liberty models' optimism against the block's own timing (up to 30 ps on input setup and hold
+  at SS, up to 204 ps on early clock-to-output; `doc/integration.rst`);
 - the cell count, about 2.8 times the plan's estimate of 50,000, which also set the outline.
 
 ## Known gaps
 
-- After freeze the RTL took three changes, each named with its reason in its commit: a lower page is
-  freed when its pairing page leaves the table before the lower page is released (the failing case
-  of an abandoned pairing rebuild, now part of the recovery run), the ingress beat counters are fed
-  from registers only (the worst setup path after the first pass's clock tree), and `WINDOW_DEPTH` is
-  16, the allowed depth nearest the cell estimate. The first pass's figures are of the RTL before
-  these changes.
-- `make signoff` on this commit rebuilds from synthesis: the synthesis hook and the two clock-stage
-  fixes make a third pass, which has not been run.
-- When a failing page finds no spare block, the RTL fails the group of a lower page that is still
-  held, and the reference model leaves that group alone. The interface's wording does not decide the
-  case, and no run covers it.
-- Three mutants over all modules and two in control logic survive, with the reasons in
+- After freeze the RTL took changes, each named with its reason in its commit: the lower page freed
+  when its pairing page leaves the table first, ingress beat counters fed from registers only,
+  `WINDOW_DEPTH` 16, and the descriptor race between a walker disturbance and a group release. The
+  first and second passes' figures are of the RTL before the last of these.
+- A failing page that finds no spare block while a lower page of its group is held: the interface
+  now says that the RTL's behaviour stands (the lower page's group fails), the reference model
+  follows it, and a run step covers it.
+- Four mutants survive (21, 23 and 27 over all modules, 105 in control logic), with the reasons in
   `runs/mutants.rst`.
-- A core reset between the two writes of a retirement is not tested.
-- The ECO stage (`flow/eco.tcl`) is not part of the chain: OpenROAD's timing repair stops on the
-  routed database in each of three set-ups tried.
-- `make ci` takes about an hour (mutants 11 to 16 minutes, synthesis 8, placement about 40), over the
-  20 minutes aimed at.
+- The ECO stage (`flow/eco.tcl`) is in the chain after routing. On the second pass its edits took
+  setup from -15.3 to +10.7 ps and FF hold from -3.8 to +10.1 ps before rerouting, and that reroute
+  of the whole block did not finish (`runs/eco_stage.rst`); it has not run to its end on any build.
+- `make ci` took 44 min 21 s from a clean clone of commit fcc3ef3 (`.ci/run` with an empty HOME, on
+  15 cores, mutants beside synthesis; synthesis 15 min 40 s, then global placement, the floorplan
+  check and the early run), against 20 minutes aimed at and within the 180-minute limit. Its first
+  attempt on commit 766ea33 failed after 15 minutes: the flow's own make inherited `-j 3` and ran two
+  synthesis steps at once; the flow is now called with one job.
+- A routing stage of this block peaks at 31.5 GB: nothing else memory-heavy may run beside it on a
+  47 GB machine.
 
 ## Building
 
@@ -113,7 +128,7 @@ Verilog, KLayout, Python 3, and `rumur` (Debian package) for `make model`.
 | command | result |
 |---|---|
 | `.ci/run` | the test command: `make ci` |
-| `make ci` | lock, design, testbench, mutant and coverage checks, synthesis and the flow through placement, the floorplan check and the early sign-off run |
+| `make ci` | lock, design, testbench, mutant and coverage checks, synthesis and the flow through global placement, the floorplan check and the early sign-off run on that placement |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | one stage each, a database under `build/pfr/` after each; a stage reruns when its inputs' content changes |
 | `make views` | GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC and the macro clock tables under `build/pfr/views/` |
 | `make signoff` | every stage from a clean checkout, the project's own checks and the whole sign-off run |
