@@ -55,7 +55,11 @@ set clock_inputs [get_ports {wr_valid wr_data[*] wr_first wr_last wr_open wr_clo
   scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set_input_delay {*}[at_mean_arrival clk] -min -20 $clock_inputs
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 15 -allow_setup_violations
+# Hold buffers may not take a path's setup slack under the same 25 ps margin. With
+# -allow_setup_violations here, the third pass's starts A and B lost 45 to 70 ps of setup after the
+# setup repair had left every endpoint above zero (runs/third_pass.rst); hold that this leaves is the
+# ECO stage's.
+repair_timing -hold -hold_margin 15 -setup_margin 25
 set_dont_use [get_lib_cells HB*]
 read_sdc $sdc
 unset_case_analysis [get_ports scan_en]
