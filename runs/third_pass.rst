@@ -31,7 +31,12 @@ Starts
        scheduling, not of the flow: a routing stage of this block needs the machine to itself.
    * - C
      - 766ea33, routing stage again from start B's placement and clock tree
-     - started 15:31 UTC on 2026-12-22; running when this record was written.
+     - started 15:31 UTC on 2026-12-22 and stopped by hand at 16:12 in hold repair, once the cause
+       below was found, since it would repeat start B.
+   * - D
+     - c7166e8, routing stage again from start B's placement and clock tree
+     - started 16:13 UTC on 2026-12-22 with hold repair bound by the setup margin; running when this
+       record was written.
 
 Stage figures
 -------------
@@ -79,17 +84,22 @@ Setup lost after hold repair
 
 In both starts the setup repair left every endpoint above zero at SS (start B: 3.8 ps over a 25 ps
 margin), and the report after hold repair, legalization and the SDC read again reads -55.9 and
--41.6 ps. So 45 to 70 ps of setup are lost between the two reports. The paths behind it have not
-been read yet, because start A's reports were lost with its machine and start B's routing stage was
-killed before its reports were written. Three causes are possible and none is ruled out: hold
-buffers on paths that also bind setup (the 20 ps added at the input ports asks for more delay than
-those paths can spare at SS), the tightened input delays staying in force for the setup report, or
-the delay of the inserted buffers' wires, which the report estimates only after legalization. The
-ECO stage mends the last misses on the routed database; what it leaves is the measure of this gap.
+-41.6 ps. So 45 to 70 ps of setup are lost between the two reports. The paths were not read, since
+start A's reports were lost with its machine and start B's stage was killed before writing them. The
+cause was found by reading the routing stage's script: hold repair ran as
+
+    repair_timing -hold -hold_margin 15 -allow_setup_violations
+
+and with that flag OpenROAD inserts hold buffers even where they take a path's setup slack under
+zero. The input ports' hold target was also raised by 20 ps, so the delay added on the port paths
+was larger than their setup slack at SS could take. Commit c7166e8 drops the flag and binds hold
+repair by the same 25 ps setup margin as setup repair; any hold miss that this leaves goes to the
+ECO stage. Start D is the first run with it; its figures at global route decide whether the cause is
+the whole of the gap.
 
 What is open
 ------------
 
-Start C must finish routing, the ECO stage, the final stage, the views, the own checks and the
+Start D must finish routing, the ECO stage, the final stage, the views, the own checks and the
 sign-off run. Until then the block's judged figures are the second pass's, and ``signoff/pending``
 keeps them.

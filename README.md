@@ -21,7 +21,9 @@ The third pass carries every fix made since (repair margins at global route, the
 10.8 um, the shorter clock trunk, the ring registers' own clock buffer, the descriptor race fix, the
 synthesis hook that keeps register names, and the ECO stage in the chain). Two of its starts reached
 detailed routing and neither reached the ECO stage: one was lost with its machine, one was killed
-out of memory by a CI run started beside it. A third start was routing when this README was written
+out of memory by a CI run started beside it. The 45 to 70 ps of setup lost at global route after hold repair came from
+hold repair being allowed to break setup (`-allow_setup_violations`); commit c7166e8 binds it by the
+setup margin, and a fourth start with it was routing when this README was written
 (`runs/third_pass.rst`). No sign-off verdict exists for it, and release 1.0 has not been made.
 
 | target | specification | second pass | first pass | run |
@@ -82,7 +84,8 @@ Open, each listed in `signoff/pending` with its second-pass figure:
   (`runs/clock_insertion_third_pass.rst`), so it may still miss;
 - setup, -15.3 ps at SS on 36 endpoints, and hold, under 7 ps at TT and FF on three read-back input
   endpoints; at the third pass's global route setup reads -41.6 ps after hold repair although setup
-  repair had left every endpoint above zero, a gap whose paths have not been read yet, and the ECO
+  repair had left every endpoint above zero, because hold repair was allowed to break setup (fixed in
+  commit c7166e8, not yet measured), and the ECO
   stage that should mend the last misses has not yet run on a routed third-pass database;
 - slew on 34 register pins behind the `wr_desc` inputs (long wires are now buffered before global
   routing, not yet judged);
