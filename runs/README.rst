@@ -254,3 +254,12 @@ marks a figure that the stage does not give.
      - 0
      - -
      - -
+   * - *Third pass*, start D, global route before and after repair (hold repair bound by setup)
+     - 766ea33 (flow c7166e8)
+     - global route; detailed route running
+     - -29.4, then 3.6
+     - -2,558, then 0
+     - 3.1, then 15.0
+     - 0
+     - -
+     - -

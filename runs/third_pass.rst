@@ -94,8 +94,31 @@ and with that flag OpenROAD inserts hold buffers even where they take a path's s
 zero. The input ports' hold target was also raised by 20 ps, so the delay added on the port paths
 was larger than their setup slack at SS could take. Commit c7166e8 drops the flag and binds hold
 repair by the same 25 ps setup margin as setup repair; any hold miss that this leaves goes to the
-ECO stage. Start D is the first run with it; its figures at global route decide whether the cause is
-the whole of the gap.
+ECO stage. Start D is the first run with it. From the same placement and clock tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route, SS and FF
+     - start B (``-allow_setup_violations``)
+     - start D (setup margin 25 ps)
+   * - hold repair
+     - 858 endpoints, 1,135 buffers, to 15.0 ps over the margin
+     - the same: 858 endpoints, 1,135 buffers, to 15.0 ps
+   * - setup at SS after repair (WNS, TNS)
+     - -41.6 ps, -507.3 ps
+     - +3.6 ps, 0
+   * - hold after repair, SS and FF
+     - 35.2 ps, 15.0 ps
+     - 35.2 ps, 15.0 ps
+   * - setup at FF after repair
+     - 161.9 ps
+     - 184.7 ps
+
+The whole gap went with the flag. The hold repair's own counts are identical in both runs, so the
+flag changed where the buffers went, not how many; which pins they moved from has not been read,
+because start B's database was overwritten by start D's. Start D's detailed routing began at 16:48
+UTC.
 
 What is open
 ------------

@@ -23,8 +23,9 @@ synthesis hook that keeps register names, and the ECO stage in the chain). Two o
 detailed routing and neither reached the ECO stage: one was lost with its machine, one was killed
 out of memory by a CI run started beside it. The 45 to 70 ps of setup lost at global route after hold repair came from
 hold repair being allowed to break setup (`-allow_setup_violations`); commit c7166e8 binds it by the
-setup margin, and a fourth start with it was routing when this README was written
-(`runs/third_pass.rst`). No sign-off verdict exists for it, and release 1.0 has not been made.
+setup margin. A fourth start with it (start D) met setup at global route after repair, +3.6 ps at
+SS against -41.6 ps before the change, with hold at 35.2 ps SS and 15.0 ps FF, and was in detailed
+routing when this README was written (`runs/third_pass.rst`). No sign-off verdict exists for it, and release 1.0 has not been made.
 
 | target | specification | second pass | first pass | run |
 |---|---|---|---|---|
@@ -41,7 +42,7 @@ setup margin, and a fourth start with it was routing when this README was writte
 | hold buffers | under 10% of cell area | 3.16% (9,546 cells, 664.2 of 21,038.3 um2) | 3.98% | `make clock-checks` commands |
 | SLVT share | 35% of cells at most | 7.6% of 151,283 cells | 8.4% of 156,470 | `make clock-checks` commands |
 | global route | no overflow | 0; after repair setup +2.2 ps SS, hold 9.4 ps FF | 0; setup -53.8 ps, no repair | routing stage |
-| global route, third pass (start B, commit 766ea33) | no overflow, timing met | 0; before repair setup -29.4 ps SS, hold 3.1 ps FF; after setup and hold repair setup -41.6 ps SS (TNS -507.3 ps), hold 35.2 ps SS, 15.0 ps FF | | routing stage, `runs/third_pass.rst` |
+| global route, third pass (start D, RTL 766ea33, flow c7166e8) | no overflow, timing met | 0; before repair setup -29.4 ps SS, hold 3.1 ps FF; after repair setup +3.6 ps SS (TNS 0), hold 35.2 ps SS, 15.0 ps FF (start B, with hold repair free to break setup: -41.6 ps) | | routing stage, `runs/third_pass.rst` |
 | detailed route | no violation | 0 after 6 passes (1 h 7 min, 28.8 GB) | 0 after 18 passes | routing stage |
 | DRC | no violation in judged rules | clean | 24 on the clock trunk (M6.W.3, M7.W.3) | sign-off |
 | LVS | clean | clean (metal and vias traced to the cells' pins; the kit has no deck) | clean | sign-off |
@@ -85,7 +86,7 @@ Open, each listed in `signoff/pending` with its second-pass figure:
 - setup, -15.3 ps at SS on 36 endpoints, and hold, under 7 ps at TT and FF on three read-back input
   endpoints; at the third pass's global route setup reads -41.6 ps after hold repair although setup
   repair had left every endpoint above zero, because hold repair was allowed to break setup (fixed in
-  commit c7166e8, not yet measured), and the ECO
+  commit c7166e8: +3.6 ps at global route in start D, not yet routed or judged), and the ECO
   stage that should mend the last misses has not yet run on a routed third-pass database;
 - slew on 34 register pins behind the `wr_desc` inputs (long wires are now buffered before global
   routing, not yet judged);
