@@ -133,7 +133,7 @@ Verilog, KLayout, Python 3, and `rumur` (Debian package) for `make model`.
 |---|---|
 | `.ci/run` | the test command: `make ci` |
 | `make ci` | lock, design, testbench, mutant and coverage checks, synthesis and the flow through global placement, the floorplan check and the early sign-off run on that placement |
-| `make synth`, `make place`, `make cts`, `make route`, `make final` | one stage each, a database under `build/pfr/` after each; a stage reruns when its inputs' content changes |
+| `make synth`, `make place`, `make cts`, `make route`, `make eco`, `make final` | one stage each, a database under `build/pfr/` after each; a stage reruns when its inputs' content changes |
 | `make views` | GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC and the macro clock tables under `build/pfr/views/` |
 | `make signoff` | every stage from a clean checkout, the project's own checks and the whole sign-off run |
 | `make model` | the Murphi models |
