@@ -118,7 +118,10 @@ ECO stage. Start D is the first run with it. From the same placement and clock t
 The whole gap went with the flag. The hold repair's own counts are identical in both runs, so the
 flag changed where the buffers went, not how many; which pins they moved from has not been read,
 because start B's database was overwritten by start D's. Start D's detailed routing began at 16:48
-UTC.
+UTC: its first iteration ended with 44,767 violations after 18 min 50 s (peak 29.4 GB), and at
+17:40 its second stood at 80% with 13,651. The session ended before it finished, which ends the run;
+the next session restarts the routing stage of commit c7166e8 (or resumes from its database if the
+build folder survives) and goes on to the ECO stage, the final stage and the sign-off run.
 
 What is open
 ------------
