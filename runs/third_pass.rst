@@ -35,8 +35,15 @@ Starts
        below was found, since it would repeat start B.
    * - D
      - c7166e8, routing stage again from start B's placement and clock tree
-     - started 16:13 UTC on 2026-12-22 with hold repair bound by the setup margin; running when this
-       record was written.
+     - started 16:13 UTC on 2026-12-22 with hold repair bound by the setup margin; in the second
+       iteration of detailed routing when the session, and with it the run, ended.
+   * - E
+     - 94695b8 (RTL of 766ea33, flow of c7166e8), ``make signoff BUILD=build/pfr`` from a clean
+       clone on a new machine, the build folder empty
+     - started 18:26 UTC on 2026-12-22. Synthesis (142,264 cells), floorplan, placement and the
+       clock stage repeated start B's figures exactly (clock stage: setup -18.3 ps, TNS -538.9 ps at
+       SS, hold 20.8 ps SS and 13.4 ps FF, 6,898 hold buffers), as runs at one thread count should;
+       the routing stage began at 19:40.
 
 Stage figures
 -------------
