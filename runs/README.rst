@@ -256,10 +256,20 @@ marks a figure that the stage does not give.
      - -
    * - *Third pass*, start D, global route before and after repair (hold repair bound by setup)
      - 766ea33 (flow c7166e8)
-     - global route; detailed route running
+     - detailed route; ended with its session in the second iteration
      - -29.4, then 3.6
      - -2,558, then 0
      - 3.1, then 15.0
+     - 0
+     - -
+     - -
+   * - *Third pass*, start E, clean-checkout ``make signoff`` of 94695b8: routed and extracted, then
+       after the ECO stage's edits (its own timing, before rerouting)
+     - 766ea33 (flow c7166e8)
+     - ECO stage
+     - -19.8, then -15.4
+     - -122.0, then -34.1
+     - 0.3, then 10.3
      - 0
      - -
      - -

@@ -1,12 +1,13 @@
-Third pass: three starts, none past detailed routing yet
-========================================================
+Third pass: five starts, the fifth routed and judged
+====================================================
 
 The third pass is ``make signoff BUILD=build/pfr`` from a clean clone of ``main`` in a folder of its
 own. It carries every fix made after the second pass: the repair margins at global route, the M7
 strap pitch of 10.8 um, the clock trunk without its middle branch levels, the ring output registers'
-own clock buffer, the RTL after the descriptor race fix, and the ECO stage in the chain. No start has
-yet reached the ECO stage, so no figure below is sign-off's: each is the flow's own report at 12
-threads. The figures that sign-off has judged are still the second pass's (``runs/second_pass.rst``).
+own clock buffer, the RTL after the descriptor race fix, and the ECO stage in the chain. Starts A to
+D ended in or before detailed routing; start E, a clean-checkout ``make signoff`` of commit 94695b8,
+routed, ran the ECO stage and reached sign-off. Figures headed by a stage are the flow's own report
+at 12 threads; figures headed by sign-off are sign-off's, from its own extraction.
 
 Starts
 ------
@@ -129,6 +130,100 @@ UTC: its first iteration ended with 44,767 violations after 18 min 50 s (peak 29
 17:40 its second stood at 80% with 13,651. The session ended before it finished, which ends the run;
 the next session restarts the routing stage of commit c7166e8 (or resumes from its database if the
 build folder survives) and goes on to the ECO stage, the final stage and the sign-off run.
+
+Start E: routing
+----------------
+
+Start E repeated start D's global route and repair to the tenth of a picosecond (overflow 0 after 3
+extra iterations, 1,759,022 um, 3 min 4 s; setup +3.6 ps at SS after repair, hold 35.2 ps SS and
+15.0 ps FF, 1,135 hold buffers). Detailed routing ran from 20:31 to 21:27 UTC: 44,767 violations
+after the first iteration, 6,113 after the second, 0 at the end (56 min 12 s, peak 30.95 GB),
+with 1,457,596 um of wire (M2 198,887, M3 445,418, M4 334,278, M5 240,244, M6 170,323, M7 68,446)
+and 1,763,254 vias.
+
+Extracted (OpenRCX, the ECO stage's first step) the routed database read::
+
+   eco before ss: setup wns -19.8 tns -122.0, hold wns 32.3 tns 0.0
+   eco before ff: setup wns 189.9 tns 0.0, hold wns 0.3 tns 0.0
+   eco before: 10 pins over slew
+   eco: 26 setup endpoints failing at ss, 0 hold endpoints failing, 10 pins over slew
+
+So the gap between global route's estimate and extraction was 23.4 ps of setup at SS (+3.6 to
+-19.8 ps) and 14.7 ps of hold at FF (15.0 to 0.3 ps), against 17.5 and 16.2 ps on the second pass.
+Setup repair at global route was given a 25 ps margin, more than either gap, but it stopped at
++3.6 ps and did not reach it (``RSZ-0062``, unable to repair all setup violations), so the margin
+did not hold. The hold margin of 15 ps held, by 0.3 ps.
+
+The 26 failing endpoints are all in ``u_descriptor``: ``stage_held`` (-19.8 ps), ``update_age``,
+``release_index``, ``stage_tag``, ``query_stripe``, ``release_hit[88]`` and 14 bits of
+``pair_allocated``. The worst path, read with ``report_checks`` on the routed database and the
+stage's SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ps
+   * - launch clock at ``u_status.apply_valid`` (SS, propagated)
+     - 289.2
+   * - capture clock at ``u_descriptor.stage_held``
+     - 242.4, so 46.8 ps earlier than the launch
+   * - clock reconvergence pessimism removed, uncertainty
+     - +18.3, -27.0
+   * - data: clock-to-output and 19 cells, 6 of them buffers from the flow's repair
+     - 842.4
+   * - of which wire after two high-fanout cells (25 and 4 loads)
+     - 33.5 and 26.5
+   * - of which one RVT ``OA211x2`` left by the Vt swaps
+     - 77.5
+   * - library setup of the ``SDFHx1`` capture register
+     - 30.9
+
+The path is a deep one (19 cells after the register), but the largest single loss is the clock:
+the launching register sits on a branch that arrives 47 ps after the capturing one, of which 18 ps
+come back as reconvergence pessimism. The tree keeps its branches within the 80 ps skew target
+without regard to the paths between them.
+
+Start E: ECO stage
+------------------
+
+The ECO stage (``flow/eco.tcl``) ran on the routed database from 21:28 UTC. Its edits and its own
+timing before rerouting, on the extracted parasitics with the estimates that ``runs/eco_stage.rst``
+describes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edit
+     - cells
+   * - LVT or RVT to SLVT, ten rounds
+     - 290
+   * - upsized for setup
+     - 5
+   * - slew: driver resized, buffer inserted
+     - 1, 11 (``ring_clk``, driven by its port, left as it is)
+   * - hold: one delay cell at each of six scan-input pins
+     - 6
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed, extracted
+     - after the edits, before rerouting
+   * - setup WNS / TNS at SS
+     - -19.8 / -122.0 ps
+     - -15.4 / -34.1 ps
+   * - hold WNS at SS / FF
+     - 32.3 / 0.3 ps
+     - 34.4 / 10.3 ps
+   * - pins over slew at SS
+     - 10
+     - 3 (``_212083_/Y``, ``eco_slew49519/A``, ``clkbuf_regs_0_/A``)
+
+The Vt swaps gained 0.1 and 2.4 ps in the first two rounds and none in the next eight: the remaining cells of the
+worst path are registers, cells without an SLVT twin of the same footprint, or SLVT already. The
+stage then rerouted 50 nets.
 
 What is open
 ------------
