@@ -8,24 +8,20 @@ at 1.1 GHz with 20 fakeram macros.
 
 ![Routed second pass (build/next, RTL of commit 00fe222): control logic in the west, the four parity banks in the east; M6 and M7 wiring and the supply straps shown](doc/layout.png)
 
-**Not signed off.** The figures in this README are of commit 766ea33 or earlier, as each row names.
-The latest build that the whole sign-off run has judged is the second pass: `make signoff` in
-`build/next` on the RTL of commit 00fe222 and the flow of commit 7fa38f2, with the configuration of
-commit 6ac34cb (`runs/second_pass.rst`). On it routing, DRC, LVS, equivalence, gate-level
-simulation, crossings, structure, power, corners and parasitics pass; setup misses by 15.3 ps at SS
-on 36 endpoints, hold by at most 6.8 ps at FF on three read-back input endpoints, slew on 34
-input-port pins, insertion delay by 6 ps, clock slew on 8 ring sinks, static IR drop by 0.35 points,
-and the RTL-to-netlist check cannot pair the registers of the RTL's arrays.
-
-The third pass carries every fix made since (repair margins at global route, the M7 strap pitch of
-10.8 um, the shorter clock trunk, the ring registers' own clock buffer, the descriptor race fix, the
-synthesis hook that keeps register names, and the ECO stage in the chain). Two of its starts reached
-detailed routing and neither reached the ECO stage: one was lost with its machine, one was killed
-out of memory by a CI run started beside it. The 45 to 70 ps of setup lost at global route after hold repair came from
-hold repair being allowed to break setup (`-allow_setup_violations`); commit c7166e8 binds it by the
-setup margin. A fourth start with it (start D) met setup at global route after repair, +3.6 ps at
-SS against -41.6 ps before the change, with hold at 35.2 ps SS and 15.0 ps FF, and was in detailed
-routing when this README was written (`runs/third_pass.rst`). No sign-off verdict exists for it, and release 1.0 has not been made.
+**Not signed off.** The latest build is the third pass's start E: `make signoff BUILD=build/pfr`
+from a clean checkout of commit 94695b8 (RTL of commit 766ea33, flow of commit c7166e8), started
+18:26 UTC on 2026-12-22 (`runs/third_pass.rst`). It routed with no violation in 56 minutes. On
+the flow's own extraction its setup at SS read -19.8 ps on 26 `u_descriptor` endpoints and its FF
+hold +0.3 ps; the ECO stage's edits took setup to -15.4 ps before rerouting, and the worst path
+loses 47 ps to clock skew between its launching and capturing branches. When this README was
+written the ECO stage was rerouting, and the final stage, the views, the project's own checks and
+the sign-off run had not run on it, so the judged figures below are still the second pass's:
+`make signoff` in `build/next` on the RTL of commit 00fe222 and the flow of commit 7fa38f2
+(`runs/second_pass.rst`). On it routing, DRC, LVS, equivalence, gate-level simulation, crossings,
+structure, power, corners and parasitics pass; setup misses by 15.3 ps at SS on 36 endpoints, hold
+by at most 6.8 ps at FF on three read-back input endpoints, slew on 34 input-port pins, insertion
+delay by 6 ps, clock slew on 8 ring sinks, static IR drop by 0.35 points, and the RTL-to-netlist
+check cannot pair the registers of the RTL's arrays. Release 1.0 has not been made.
 
 | target | specification | second pass | first pass | run |
 |---|---|---|---|---|
@@ -44,6 +40,8 @@ routing when this README was written (`runs/third_pass.rst`). No sign-off verdic
 | global route | no overflow | 0; after repair setup +2.2 ps SS, hold 9.4 ps FF | 0; setup -53.8 ps, no repair | routing stage |
 | global route, third pass (start D, RTL 766ea33, flow c7166e8) | no overflow, timing met | 0; before repair setup -29.4 ps SS, hold 3.1 ps FF; after repair setup +3.6 ps SS (TNS 0), hold 35.2 ps SS, 15.0 ps FF (start B, with hold repair free to break setup: -41.6 ps) | | routing stage, `runs/third_pass.rst` |
 | detailed route | no violation | 0 after 6 passes (1 h 7 min, 28.8 GB) | 0 after 18 passes | routing stage |
+| routed setup and hold, third pass (start E, commit 94695b8) | no negative slack | routed and extracted by the flow (OpenRCX): setup -19.8 ps at SS (TNS -122.0 ps, 26 endpoints), hold +32.3 ps SS, +0.3 ps FF; after the ECO stage's edits, before rerouting, -15.4 ps (TNS -34.1 ps) and +10.3 ps FF | | ECO stage, `runs/third_pass.rst` |
+| detailed route, third pass (start E) | no violation | 0 (56 min, 30.95 GB, 1,457,596 um) | | routing stage |
 | DRC | no violation in judged rules | clean | 24 on the clock trunk (M6.W.3, M7.W.3) | sign-off |
 | LVS | clean | clean (metal and vias traced to the cells' pins; the kit has no deck) | clean | sign-off |
 | static IR drop | 3% per rail | 3.35% VDD, 3.31% VSS at the spare-list macro (missed) | 3.36% VDD, 3.31% VSS (missed) | sign-off |
@@ -78,16 +76,18 @@ Closed:
   SLVT share, macro hold, scan shift simulation (16 chains) and the four-state reset check.
 
 Open, each listed in `signoff/pending` with its second-pass figure:
-- the whole sign-off run on the third pass, which has not finished routing (`runs/third_pass.rst`);
-  release 1.0 waits for it;
+- the whole sign-off run on the third pass (start E), whose routing is clean and whose ECO stage
+  was rerouting when this README was written (`runs/third_pass.rst`); release 1.0 waits for it;
 - clock insertion delay, 356.2 ps against 350 on the routed second pass; the third pass's trunk
   without the middle branch levels estimated 354.1 ps after its clock stage
   (`runs/clock_insertion_third_pass.rst`), so it may still miss;
 - setup, -15.3 ps at SS on 36 endpoints, and hold, under 7 ps at TT and FF on three read-back input
-  endpoints; at the third pass's global route setup reads -41.6 ps after hold repair although setup
-  repair had left every endpoint above zero, because hold repair was allowed to break setup (fixed in
-  commit c7166e8: +3.6 ps at global route in start D, not yet routed or judged), and the ECO
-  stage that should mend the last misses has not yet run on a routed third-pass database;
+  endpoints, on the second pass. The third pass met setup at global route (+3.6 ps) and read
+  -19.8 ps once routed and extracted: setup repair stopped at +3.6 ps, short of its 25 ps margin,
+  and the routed gap was 23.4 ps. Its worst path, in `u_descriptor`, is 19 cells deep and loses
+  47 ps to the skew between the launching and capturing branches; the ECO stage's Vt swaps and
+  resizing took it to -15.4 ps before rerouting. Hold at FF read +0.3 ps routed (10.3 ps after the
+  ECO's six delay cells);
 - slew on 34 register pins behind the `wr_desc` inputs (long wires are now buffered before global
   routing, not yet judged);
 - the `rtl` check: the synthesis hook of commit 766ea33 paired every register on a floorplan netlist,
