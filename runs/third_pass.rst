@@ -225,9 +225,49 @@ The Vt swaps gained 0.1 and 2.4 ps in the first two rounds and none in the next 
 worst path are registers, cells without an SLVT twin of the same footprint, or SLVT already. The
 stage then rerouted 50 nets.
 
+Start E: the ECO stage's reroute failed
+---------------------------------------
+
+The stage destroyed the wires of the 50 nets and routed the block again. Pin access took 12 min
+45 s; in the first iteration the router stopped with::
+
+   [ERROR DRT-1231] Pin u_egress.fifo_data\[1\]\[215\]$_DFFE_PP_/SE does not have access point
+   eco: detailed routing stopped on 1 nets without pin access, their wires rerouted
+
+As the script provides, the wires of that net were destroyed too and ``detailed_route`` ran once
+more in the same session: pin access again (15 min 18 s), then a whole-block route whose
+violations fell 47,790, 8,830, 7,122, 2,761, 2,694 and stayed at 2,688 from the sixth iteration to
+the 64th, the later iterations taking no time at all (1 h 2 min in all, peak 30.3 GB). 2,688 is
+also the count that the aborted first call had reached at 50 to 70% of its first iteration. The
+stage then filled, wrote ``5_3_eco.odb`` with the violations in it (1,253 shorts, 1,004 end-of-line
+keep-outs, 152 spacing, 137 end-of-line spacing, 113 cut spacing, 29 cut shorts; all in the west
+half of the die, 99 of them on ``VDD`` and 53 on ``VSS``), extracted it and read::
+
+   eco after ss: setup wns -17.6 tns -62.8, hold wns 34.9 tns 0.0
+   eco after ff: setup wns 185.2 tns 0.0, hold wns 2.5 tns 0.0
+   eco after: 1 pins over slew
+
+The likely cause, not proven: the first ``detailed_route`` call threw its error after part of its
+first iteration had been written to the database, and the second call, in the same session, took
+those wires as given and never reopened their regions. The stage checks only that the second call
+does not throw; it does not read the router's final violation count. Both are faults of
+``flow/eco.tcl``: a retry after DRT-1231 belongs in a fresh session from the written database, and
+the stage must fail when detailed routing leaves any violation.
+
+Because a database with 2,688 routing violations can be neither signed off nor handed to
+integration, the ``make signoff`` run was stopped after the stage (at 23:55 UTC, before the final
+stage began), the stage's outputs were kept under ``5_3_eco_rerouted_dirty.*``, ``5_route.odb`` and
+its DEF were copied by hand to ``5_3_eco.odb`` and ``5_3_eco.def``, as the stage itself does when
+nothing fails, and ``make signoff BUILD=build/pfr`` was started again at 00:11. It found every
+stage key unchanged and began at the final stage. The third pass's sign-off run therefore judges
+the routed database without the ECO's edits: setup at SS about -19.8 ps and hold at FF about
++0.3 ps by the flow's extraction, and 10 pins over slew. This departs from one unbroken
+``make signoff`` from a clean checkout, and the result is recorded as such.
+
 What is open
 ------------
 
-Start D must finish routing, the ECO stage, the final stage, the views, the own checks and the
-sign-off run. Until then the block's judged figures are the second pass's, and ``signoff/pending``
-keeps them.
+The final stage, the views, the own checks and the sign-off run on start E's routed database were
+running when this record was written. Until they end the block's judged figures are the second
+pass's, and ``signoff/pending`` keeps them. The ECO stage must be fixed (a retry in a fresh session,
+and a failure on any violation left) before the next closure pass.

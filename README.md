@@ -13,9 +13,11 @@ from a clean checkout of commit 94695b8 (RTL of commit 766ea33, flow of commit c
 18:26 UTC on 2026-12-22 (`runs/third_pass.rst`). It routed with no violation in 56 minutes. On
 the flow's own extraction its setup at SS read -19.8 ps on 26 `u_descriptor` endpoints and its FF
 hold +0.3 ps; the ECO stage's edits took setup to -15.4 ps before rerouting, and the worst path
-loses 47 ps to clock skew between its launching and capturing branches. When this README was
-written the ECO stage was rerouting, and the final stage, the views, the project's own checks and
-the sign-off run had not run on it, so the judged figures below are still the second pass's:
+loses 47 ps to clock skew between its launching and capturing branches. The ECO stage's reroute
+then ended with 2,688 routing violations (a retry after DRT-1231 in the same session), so the run was
+stopped and restarted at the final stage on the routed database without the ECO's edits, copied by
+hand. When this README was written the final stage, the views, the project's own checks and the
+sign-off run were running on it, so the judged figures below are still the second pass's:
 `make signoff` in `build/next` on the RTL of commit 00fe222 and the flow of commit 7fa38f2
 (`runs/second_pass.rst`). On it routing, DRC, LVS, equivalence, gate-level simulation, crossings,
 structure, power, corners and parasitics pass; setup misses by 15.3 ps at SS on 36 endpoints, hold
@@ -88,6 +90,9 @@ Open, each listed in `signoff/pending` with its second-pass figure:
   47 ps to the skew between the launching and capturing branches; the ECO stage's Vt swaps and
   resizing took it to -15.4 ps before rerouting. Hold at FF read +0.3 ps routed (10.3 ps after the
   ECO's six delay cells);
+- the ECO stage (`flow/eco.tcl`): on start E its reroute stopped on DRT-1231, and the retry in the
+  same session left 2,688 violations while the stage reported success. It must retry in a fresh
+  session and fail on any violation left; its edits are not in the third pass's judged database;
 - slew on 34 register pins behind the `wr_desc` inputs (long wires are now buffered before global
   routing, not yet judged);
 - the `rtl` check: the synthesis hook of commit 766ea33 paired every register on a floorplan netlist,
