@@ -19,55 +19,20 @@ exec [info nameofexecutable] -no_init -no_splash -exit << $extraction >@ stdout 
 
 read_db $build/5_route.odb
 source flow/names.tcl
-set ::clock_tree_built 1
-set sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/pfr_func.sdc"}]
-read_sdc $sdc
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+set eco_spef $build/5_3_eco_routed.spef
+source flow/eco_timing.tcl
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.20
-foreach corner {ss ff} {
-  read_spef -corner $corner $build/5_3_eco_routed.spef
-}
 
 # margins
 # No TT libraries are loaded here, so the FF margin covers TT. On the read-back inputs sign-off's
-# hold was 4 ps better at TT than at FF, and 3 ps worse at FF than this timing reads. Every cell
-# of the kit carries a max transition of 320 ps.
+# hold was 4 ps better at TT than at FF, and 3 ps worse at FF than this timing reads.
 set setup_margin 10
 set hold_margin 10
-set slew_limit 320
 set slew_margin 20
-
-# Slack is taken from the paths themselves. After replace_cell, worst_slack and
-# total_negative_slack went on reporting -484 ps at ss where no path was worse than +1.9 ps.
-proc wns {delay corner} {
-  set worst [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack] 0]
-  expr {[$worst slack] * 1e12}
-}
-proc tns {delay corner} {
-  set total 0
-  foreach end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max 0] {
-    set total [expr {$total + [$end slack] * 1e12}]
-  }
-  return $total
-}
-proc report_slack {stage} {
-  foreach corner {ss ff} {
-    puts [format "eco %s %s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $stage $corner \
-      [wns max $corner] [tns max $corner] [wns min $corner] [tns min $corner]]
-  }
-  set over [slew_pins 0]
-  puts "eco $stage: [llength $over] pins over slew"
-  if {$stage ne "before"} {
-    foreach pin $over { puts "eco $stage: $pin over slew" }
-  }
-}
 
 # instances on the data part of a path, launching and capturing registers left out
 proc data_insts {end} {
@@ -97,20 +62,6 @@ proc setup_ends {margin} {
 proc hold_ends {margin} {
   lmap end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
     -slack_max $margin] { get_full_name [$end pin] }
-}
-
-# pins over the slew limit less the margin
-proc slew_pins {margin} {
-  set_max_transition [expr {$::slew_limit - $margin}] [current_design]
-  with_output_to_variable text { report_check_types -max_slew -violators }
-  set_max_transition $::slew_limit [current_design]
-  set pins {}
-  foreach line [split $text \n] {
-    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-      dict set pins $name 1
-    }
-  }
-  return [dict keys $pins]
 }
 
 # the stage edits only where something fails, and then repairs to the margins
@@ -458,18 +409,30 @@ puts "eco: [dict size $touched] nets rerouted"
 destroy_wires [dict values $touched]
 global_route -end_incremental
 
-# Detailed routing can stop on a pin without an access point (DRT-1231), on a net that was not
-# touched. Its wires are destroyed too and routing runs once more.
-proc route_in_detail {} {
-  detailed_route -droute_end_iter 64 -output_drc $::build/5_3_eco_drc.rpt -verbose 1
+# Detailed routing, fill, the database and the routed slack are the work of flow/eco_route.tcl, in a
+# session of its own that reads the edited database. In start E of the third pass, detailed_route
+# stopped on a pin without an access point (DRT-1231) after writing part of its first iteration, and a
+# second call in the same session ended with 2,688 violations that its later iterations never
+# touched. Here the edited database, never routed in detail, is written anew for each attempt.
+# Where an attempt stops on DRT-1231, the wires of the nets that it names are destroyed too and one
+# more attempt runs; any other failure, or violations left, fail the stage.
+set ::env(ECO_DETAILED_ROUTE) [expr {[dict size $touched] ? 1 : 0}]
+if {![dict size $touched]} {
+  puts "eco: every change kept its footprint, detailed routing skipped"
 }
-proc route_changes {} {
+proc route_in_session {attempt} {
+  global build
+  write_db $build/5_3_eco_edited.odb
+  set log $build/5_3_eco_route_$attempt.log
+  set failed [catch {exec [info nameofexecutable] -no_init -no_splash -exit flow/eco_route.tcl >& $log}]
+  set file [open $log]
+  set text [read $file]
+  close $file
+  puts $text
+  return [list $failed $text]
+}
+proc blocked_nets {log} {
   set block [ord::get_db_block]
-  utl::teeStringBegin
-  set failed [catch route_in_detail message]
-  set log [utl::teeStringEnd]
-  if {!$failed} return
-
   set blocked {}
   foreach line [split $log \n] {
     if {![string match *DRT-1231* $line]} continue
@@ -478,12 +441,21 @@ proc route_changes {} {
       set net [$block findNet $word]
       if {$net eq "NULL" && [regexp {^(.+)[/:]([^/:]+)$} $word -> inst_name term]} {
         set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
         if {$inst ne "NULL" && [$inst findITerm $term] ne "NULL"} { set net [[$inst findITerm $term] getNet] }
       }
       if {$net ne "NULL" && ![$net isSpecial]} { dict set blocked [$net getName] $net }
     }
   }
-  if {![dict size $blocked]} { error $message }
+  return $blocked
+}
+lassign [route_in_session 1] failed log
+if {$failed} {
+  set blocked [blocked_nets $log]
+  if {![dict size $blocked] || ![string match *DRT-1231* $log]} {
+    puts stderr "eco: the routing session failed ($build/5_3_eco_route_1.log)"
+    exit 1
+  }
   puts "eco: detailed routing stopped on [dict size $blocked] nets without pin access, their wires rerouted"
   global_route -start_incremental
   destroy_wires [dict values $blocked]
@@ -495,24 +467,10 @@ proc route_changes {} {
     $iterm connect $net
   }
   global_route -end_incremental
-  route_in_detail
+  lassign [route_in_session 2] failed log
+  if {$failed} {
+    puts stderr "eco: the second routing session failed ($build/5_3_eco_route_2.log)"
+    exit 1
+  }
 }
-if {[dict size $touched]} {
-  route_changes
-} else {
-  puts "eco: every change kept its footprint, detailed routing skipped"
-}
-check_antennas
-
-filler_placement {DECAP* FILLER*}
-global_connect
-write_db $build/5_3_eco.odb
-write_def $build/5_3_eco.def
-
-# slack on the routed result, extracted once the database is written
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_3_eco.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $build/5_3_eco.spef
-}
-report_slack after
+file delete -force $build/5_3_eco_edited.odb

@@ -264,6 +264,29 @@ the routed database without the ECO's edits: setup at SS about -19.8 ps and hold
 +0.3 ps by the flow's extraction, and 10 pins over slew. This departs from one unbroken
 ``make signoff`` from a clean checkout, and the result is recorded as such.
 
+Fix of the ECO stage
+--------------------
+
+After this run the stage was changed so that the failure above cannot pass unseen.
+``flow/eco.tcl`` keeps the edits, the legalization and the incremental global routing, and writes
+the edited database, never routed in detail, as ``5_3_eco_edited.odb``. ``flow/eco_route.tcl`` then
+runs detailed routing, antennas, fill, the supplies, the database, extraction and the slack report
+in a session of its own, and fails on any error and on any violation that its DRC report lists. On
+DRT-1231 the main session, whose database the router never touched, destroys the wires of the nets
+that the message names, writes the database again and starts one more routing session; a second
+failure fails the stage. The slack procedures that both sessions use moved to
+``flow/eco_timing.tcl``. The two new procedures were run on this run's files, in an OpenROAD
+session with ``5_route.odb`` loaded::
+
+   blocked nets: fanout_6987
+   violations, ECO reroute of start E: 2688
+   violations, routing stage of start E: 0
+   missing report: 1 /nonexistent.rpt was not written
+
+so the stage now fails on the report that start E's stage passed over. The changed stage as a whole
+has not been run: a routing session of it costs about an hour and 30 GB, and it could not run beside
+the sign-off run of this pass.
+
 What is open
 ------------
 
