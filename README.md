@@ -6,7 +6,7 @@ or rebuilds pages after a program failure, retires failed blocks, and sends dura
 mappings to the flash translation layer. It is one flat ASAP7 block (`pfr_top`, sign-off level `pfr`)
 at 1.1 GHz with 20 fakeram macros.
 
-![Routed second pass (build/next, RTL of commit 00fe222): control logic in the west, the four parity banks in the east; M6 and M7 wiring and the supply straps shown](doc/layout.png)
+![Routed third pass, start E (commit 94695b8, RTL of commit 766ea33), final database drawn by scripts/layout_image.tcl with M6 and M7: control logic in the west, the four parity banks and their macros in the east, the supply straps over all](doc/layout.png)
 
 **Not signed off.** The latest build is the third pass's start E: `make signoff BUILD=build/pfr`
 from a clean checkout of commit 94695b8 (RTL of commit 766ea33, flow of commit c7166e8), started
