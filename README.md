@@ -119,7 +119,11 @@ Open, each listed in `signoff/pending` with its second-pass figure:
   `runs/mutants.rst`.
 - The ECO stage (`flow/eco.tcl`) is in the chain after routing. On the second pass its edits took
   setup from -15.3 to +10.7 ps and FF hold from -3.8 to +10.1 ps before rerouting, and that reroute
-  of the whole block did not finish (`runs/eco_stage.rst`); it has not run to its end on any build.
+  of the whole block did not finish (`runs/eco_stage.rst`). On the third pass (start E) it ran to
+  its end: its edits took setup from -19.8 to -15.4 ps before rerouting, but its reroute, retried
+  in the same session after DRT-1231, left 2,688 violations and the stage did not notice them
+  (`runs/third_pass.rst`). Commit 72a03f3 routes in a session of its own and fails on any violation
+  left; that form has not yet run end to end.
 - `make ci` took 44 min 21 s from a clean clone of commit fcc3ef3 (`.ci/run` with an empty HOME, on
   15 cores, mutants beside synthesis; synthesis 15 min 40 s, then global placement, the floorplan
   check and the early run), against 20 minutes aimed at and within the 180-minute limit. Its first
