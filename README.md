@@ -128,7 +128,10 @@ Open, each listed in `signoff/pending` with its second-pass figure:
   15 cores, mutants beside synthesis; synthesis 15 min 40 s, then global placement, the floorplan
   check and the early run), against 20 minutes aimed at and within the 180-minute limit. Its first
   attempt on commit 766ea33 failed after 15 minutes: the flow's own make inherited `-j 3` and ran two
-  synthesis steps at once; the flow is now called with one job.
+  synthesis steps at once; the flow is now called with one job. The CI run on commit 94695b8
+  passed in 2,095 s (34 min 55 s), as the CI service reported it. Synthesis alone takes 13 to 16
+  minutes of it (12 min 54 s in the third pass's start E), so the 20 minutes aimed at are not
+  reached while CI synthesizes the whole block; this stays open.
 - A routing stage of this block peaks at 31.5 GB: nothing else memory-heavy may run beside it on a
   47 GB machine.
 
