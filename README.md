@@ -8,50 +8,50 @@ at 1.1 GHz with 20 fakeram macros.
 
 ![Routed third pass, start E (commit 94695b8, RTL of commit 766ea33), final database drawn by scripts/layout_image.tcl with M6 and M7: control logic in the west, the four parity banks and their macros in the east, the supply straps over all](doc/layout.png)
 
-**Not signed off.** The latest build is the third pass's start E: `make signoff BUILD=build/pfr`
-from a clean checkout of commit 94695b8 (RTL of commit 766ea33, flow of commit c7166e8), started
-18:26 UTC on 2026-12-22 (`runs/third_pass.rst`). It routed with no violation in 56 minutes. On
-the flow's own extraction its setup at SS read -19.8 ps on 26 `u_descriptor` endpoints and its FF
-hold +0.3 ps; the ECO stage's edits took setup to -15.4 ps before rerouting, and the worst path
-loses 47 ps to clock skew between its launching and capturing branches. The ECO stage's reroute
-then ended with 2,688 routing violations (a retry after DRT-1231 in the same session), so the run was
-stopped and restarted at the final stage on the routed database without the ECO's edits, copied by
-hand. When this README was written the final stage, the views, the project's own checks and the
-sign-off run were running on it, so the judged figures below are still the second pass's:
-`make signoff` in `build/next` on the RTL of commit 00fe222 and the flow of commit 7fa38f2
-(`runs/second_pass.rst`). On it routing, DRC, LVS, equivalence, gate-level simulation, crossings,
-structure, power, corners and parasitics pass; setup misses by 15.3 ps at SS on 36 endpoints, hold
-by at most 6.8 ps at FF on three read-back input endpoints, slew on 34 input-port pins, insertion
-delay by 6 ps, clock slew on 8 ring sinks, static IR drop by 0.35 points, and the RTL-to-netlist
-check cannot pair the registers of the RTL's arrays. Release 1.0 has not been made.
+**Not signed off.** The figures below are of the third pass's start E unless a column says
+otherwise: `make signoff BUILD=build/pfr` from a clean checkout of commit 94695b8 (RTL of commit
+766ea33, flow of commit c7166e8), started 18:26 UTC on 2026-12-22 (`runs/third_pass.rst`). It
+routed with no violation. The ECO stage's reroute then left 2,688 routing violations (a retry after
+DRT-1231 in the same session) without failing, so the run was stopped and restarted at the final
+stage on the routed database without the ECO's edits, copied by hand: the judged database is the
+routed one, and the run is not one unbroken `make signoff`. On it sign-off's run passed lock,
+size, design, bench, placement, structure, grid, equivalence, coverage, crossings, gate-level
+simulation, parasitics, corners, LVS, DRC and mutants; `rtl` now pairs every register and fails
+only because its pending row must go; setup misses by 19.8 ps at SS on 26 `u_descriptor`
+endpoints; slew misses on 10 pins (worst 342.8 ps against 320); hold is met in both modes at SS, TT
+and FF. When this README was written the run had not yet ended its routing, power, IR, clocks,
+SDC, constraints, exceptions, macros, goals, faults and record checks, so no verdict is given here
+for the third pass. The project's own checks on its final database: skew, insertion delay, hold
+buffers, SLVT share, macro hold, the scan shift simulation and the four-state reset check pass;
+the Liberty models' comparison with the block's own timing fails. Release 1.0 has not been made.
 
-| target | specification | second pass | first pass | run |
+| target | specification | third pass (start E, commit 94695b8) | second pass (RTL 00fe222) | run |
 |---|---|---|---|---|
 | sustained ingress rate | 100% of cycles | 100.00% | 100.00% | bench `+test=workload` in each sign-off run |
 | parity write-back | 8 cycles at most | 4 cycles (`WB_MAX`) | 4 cycles | the same |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (survivors 21, 23, 27, 100, 106) | 27 of 30, 18 of 20 | each sign-off run; `runs/mutants.rst` |
-| coverage | 90% of lines and branches | 98.5% and 97.2%, five branches excluded | 98.5% and 97.2% | each sign-off run |
-| setup at SS, 909 ps | no negative slack | WNS -15.3 ps, TNS -221 ps, 36 endpoints (`func`) | -55.1 ps, TNS -3,353 ps, 356 endpoints | sign-off's extraction |
-| hold at SS, TT, FF | no negative slack | met at SS; -2.6 ps TT, -6.8 ps FF, three `rb_data` endpoints, both modes | -8.7 ps SS, -4.0 ps FF | sign-off's extraction |
-| skew, every `clk` sink incl. macro pins | 80 ps at SS and FF | 63.5 ps SS, 44.4 ps FF | 57.8 ps SS, 38.4 ps FF | `make clock-checks` commands |
-| insertion delay from the corner pin | 350 ps | 356.2 ps at SS (missed) | 431.1 ps | `make clock-checks` commands |
-| macro hold (macro clock table) | no negative slack | worst 63.3 ps SS, 12.4 ps FF | 57.7 ps SS, 7.5 ps FF | `make macro-tables` commands |
-| signal slew and load | Liberty limits | 34 pins over slew at SS (worst 380.4 ps, input-port register pins), load met | 587 over slew, 5 over load | sign-off |
-| hold buffers | under 10% of cell area | 3.16% (9,546 cells, 664.2 of 21,038.3 um2) | 3.98% | `make clock-checks` commands |
-| SLVT share | 35% of cells at most | 7.6% of 151,283 cells | 8.4% of 156,470 | `make clock-checks` commands |
-| global route | no overflow | 0; after repair setup +2.2 ps SS, hold 9.4 ps FF | 0; setup -53.8 ps, no repair | routing stage |
-| global route, third pass (start D, RTL 766ea33, flow c7166e8) | no overflow, timing met | 0; before repair setup -29.4 ps SS, hold 3.1 ps FF; after repair setup +3.6 ps SS (TNS 0), hold 35.2 ps SS, 15.0 ps FF (start B, with hold repair free to break setup: -41.6 ps) | | routing stage, `runs/third_pass.rst` |
-| detailed route | no violation | 0 after 6 passes (1 h 7 min, 28.8 GB) | 0 after 18 passes | routing stage |
-| routed setup and hold, third pass (start E, commit 94695b8) | no negative slack | routed and extracted by the flow (OpenRCX): setup -19.8 ps at SS (TNS -122.0 ps, 26 endpoints), hold +32.3 ps SS, +0.3 ps FF; after the ECO stage's edits, before rerouting, -15.4 ps (TNS -34.1 ps) and +10.3 ps FF | | ECO stage, `runs/third_pass.rst` |
-| detailed route, third pass (start E) | no violation | 0 (56 min, 30.95 GB, 1,457,596 um) | | routing stage |
-| DRC | no violation in judged rules | clean | 24 on the clock trunk (M6.W.3, M7.W.3) | sign-off |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (survivors 21, 23, 27, 105) | 27 of 30, 18 of 20 | each sign-off run; `runs/mutants.rst` |
+| coverage | 90% of lines and branches | passed (8 of 8 items) | 98.5% and 97.2%, five branches excluded | each sign-off run |
+| setup at SS, 909 ps | no negative slack | WNS -19.8 ps, TNS -122.0 ps, 26 of 46,152 endpoints (`func`); `shift` met | WNS -15.3 ps, TNS -221 ps, 36 endpoints | sign-off's extraction |
+| hold at SS, TT, FF | no negative slack | met in `func` and `shift`: worst +32.3 ps SS, +18.2 ps TT, +0.3 ps FF | -2.6 ps TT, -6.8 ps FF, three `rb_data` endpoints | sign-off's extraction |
+| skew, every `clk` sink incl. macro pins | 80 ps at SS and FF | 56.3 ps SS, 48.9 ps FF | 63.5 ps SS, 44.4 ps FF | `make clock-checks` commands |
+| insertion delay from the corner pin | 350 ps | 316.5 ps at SS (met) | 356.2 ps (missed) | `make clock-checks` commands |
+| macro hold (macro clock table) | no negative slack | worst 65.7 ps SS, 11.2 ps FF | 63.3 ps SS, 12.4 ps FF | `make macro-tables` commands |
+| signal slew and load | Liberty limits | 10 pins over slew at SS (worst 342.8 ps, five AOI21x1 and AO21x1 nets and the `ring_clk` input), load met | 34 pins over (380.4 ps, `wr_desc` registers) | sign-off |
+| hold buffers | under 10% of cell area | 3.33% (10,369 cells, 721.8 of 21,695.0 um2) | 3.16% | `make clock-checks` commands |
+| SLVT share | 35% of cells at most | 10.7% of 156,940 cells | 7.6% of 151,283 | `make clock-checks` commands |
+| global route | no overflow | 0; after repair setup +3.6 ps SS, hold 15.0 ps FF | 0; +2.2 ps, 9.4 ps | routing stage |
+| detailed route | no violation | 0 (56 min, 30.95 GB, 1,457,596 um) | 0 (1 h 7 min) | routing stage |
+| ECO on the routed database | | edits to -15.4 ps before rerouting; reroute left 2,688 violations, not used | not finished | ECO stage, `runs/third_pass.rst` |
+| DRC | no violation in judged rules | clean | clean | sign-off |
 | LVS | clean | clean (metal and vias traced to the cells' pins; the kit has no deck) | clean | sign-off |
-| static IR drop | 3% per rail | 3.35% VDD, 3.31% VSS at the spare-list macro (missed) | 3.36% VDD, 3.31% VSS (missed) | sign-off |
-| clock slew | 60 ps at TT | 113.9 ps on 8 `ring_clk` sinks, the ring output registers (missed) | 96.1 ps on 15 `ring_clk` sinks (missed) | sign-off |
-| power, sustained workload | | 150.1 mW at TT | 150.7 mW at TT, 97.9 mW in macros | sign-off |
+| RTL to netlist (`rtl`) | every register paired and proved | every register paired; only the stale pending row fails | 83 registers unpaired | sign-off |
+| static IR drop | 3% per rail | not yet judged (M7 pairs at 10.8 um) | 3.35% VDD, 3.31% VSS (missed) | sign-off |
+| clock slew | 60 ps at TT | not yet judged | 113.9 ps on 8 `ring_clk` sinks (missed) | sign-off |
+| power, sustained workload | | not yet judged | 150.1 mW at TT | sign-off |
+| scan shift, 16 chains; four-state reset | pass | pass (1,547 cycles, chains of 1,446 to 1,447 and 145) | pass | `make own-checks` commands |
 | outline, fixed at RTL freeze | 2:1, 53% starting utilization | core 398.52 x 199.26 um, die 402.84 x 201.42 um (81,140 um2) | the same | floorplan stage |
 | macro area | 24,315 um2 | 24,315 um2 | 24,315 um2 | sign-off |
-| cells | about 50,000 (estimate) | 138,131 after synthesis (`WINDOW_DEPTH` 16), 151,283 placed; 142,264 after synthesis on commit 766ea33 (every register name kept) | 141,462, 156,470 placed | synthesis, sign-off; commit 41c5650 |
+| cells | about 50,000 (estimate) | 142,264 after synthesis, 156,940 placed and routed | 138,131, 151,283 | synthesis, `make clock-checks` commands |
 
 The block is one flat level, so its flat timing is its own, and no other level's paths enter it.
 
@@ -64,46 +64,48 @@ Closed:
 - Murphi models of the protocol and of the bank and window pipelines (`make model`, outside CI);
 - RTL of every unit, frozen with three later changes named with their reasons, and a twelve-run
   self-checking testbench written from the specification against a Python reference model: lock,
-  design, bench, mutants (27 of 30, 18 of 20) and coverage (98.5% lines, 97.2% branches) pass on the
-  current RTL, and CI runs them;
+  design, bench, mutants (27 of 30, 19 of 20 in the third pass's sign-off run) and coverage pass on
+  the current RTL, and CI runs them;
 - the flow from synthesis to GDS and hand-off views (`make signoff`), with the floorplan check and the
   early sign-off run in CI;
-- on the second pass: detailed routing with no violation, the GDS, the views (LEF abstract, Liberty
-  at SS and FF each written in a session of its own, netlist, SPEF, SDC, macro clock tables), and in
-  its sign-off run: size, structure, placement, grid, equivalence, crossings, gate-level simulation,
-  LVS, power, parasitics, corners, DRC (the trunk's width fixed), macros, SDC, constrained,
-  exceptions, routing and goals, with its figures recorded in `runs/signoff.csv`; with this pending
-  list every remaining failure of that run is a listed one;
-- the project's own checks on the second pass's final netlist and database: skew, hold buffers,
-  SLVT share, macro hold, scan shift simulation (16 chains) and the four-state reset check.
+- on the third pass (start E, commit 94695b8): detailed routing with no violation, the GDS, the
+  views (LEF abstract, Liberty at SS and FF each written in a session of its own, netlist, SPEF, SDC
+  of both modes, macro clock tables), and in its sign-off run lock, size, design, bench, placement,
+  structure, grid, equivalence, coverage, crossings, gate-level simulation, parasitics, corners,
+  LVS, DRC and mutants; hold in both modes at SS, TT and FF (the second pass's FF and TT misses on
+  the read-back inputs are gone); slew on the `wr_desc` register pins; the `rtl` check, which now
+  pairs every register (its pending row is removed);
+- the project's own checks on the third pass's final database: skew (56.3 ps SS, 48.9 ps FF),
+  insertion delay (316.5 ps against 350, missed by 6 ps on the second pass), hold buffers (3.33%),
+  SLVT share (10.7%), macro hold (65.7 ps SS, 11.2 ps FF), the scan shift simulation through all
+  16 chains and the four-state reset check.
 
-Open, each listed in `signoff/pending` with its second-pass figure:
-- the whole sign-off run on the third pass (start E), whose routing is clean and whose ECO stage
-  was rerouting when this README was written (`runs/third_pass.rst`); release 1.0 waits for it;
-- clock insertion delay, 356.2 ps against 350 on the routed second pass; the third pass's trunk
-  without the middle branch levels estimated 354.1 ps after its clock stage
-  (`runs/clock_insertion_third_pass.rst`), so it may still miss;
-- setup, -15.3 ps at SS on 36 endpoints, and hold, under 7 ps at TT and FF on three read-back input
-  endpoints, on the second pass. The third pass met setup at global route (+3.6 ps) and read
-  -19.8 ps once routed and extracted: setup repair stopped at +3.6 ps, short of its 25 ps margin,
-  and the routed gap was 23.4 ps. Its worst path, in `u_descriptor`, is 19 cells deep and loses
-  47 ps to the skew between the launching and capturing branches; the ECO stage's Vt swaps and
-  resizing took it to -15.4 ps before rerouting. Hold at FF read +0.3 ps routed (10.3 ps after the
-  ECO's six delay cells);
+Open, each listed in `signoff/pending` with its figure:
+- the end of the third pass's sign-off run (routing, power, IR, clocks, SDC, constraints,
+  exceptions, macros, goals, faults and record), which was running when this README was written;
+  release 1.0 waits for a verdict;
+- setup, -19.8 ps at SS on 26 `u_descriptor` endpoints (second pass -15.3 ps on 36). The third pass
+  met setup at global route (+3.6 ps) and lost 23.4 ps to extraction: setup repair stopped at
+  +3.6 ps, short of its 25 ps margin. The worst path, from `u_status.apply_valid` to
+  `u_descriptor.stage_held`, is 19 cells deep and loses 47 ps to the skew between the launching and
+  capturing branches. Three attempts have missed it (repair at global route with a margin, the ECO
+  stage's Vt swaps and resizing to -17.6 ps after its failed reroute, and the second pass's repair);
+  the next fix is at its cause: the path's depth in the RTL, or the skew between those two branches;
 - the ECO stage (`flow/eco.tcl`): on start E its reroute stopped on DRT-1231, and the retry in the
-  same session left 2,688 violations while the stage reported success. It must retry in a fresh
-  session and fail on any violation left; its edits are not in the third pass's judged database;
-- slew on 34 register pins behind the `wr_desc` inputs (long wires are now buffered before global
-  routing, not yet judged);
-- the `rtl` check: the synthesis hook of commit 766ea33 paired every register on a floorplan netlist,
-  but no routed build with it has been judged;
-- clock slew on the ring output registers' `ring_clk` leaf (113.9 ps at TT on 8 sinks), whose fix is
-  in the third pass only;
-- static IR drop, 3.35% on VDD and 3.31% on VSS at the spare-list macro; the M7 strap pitch of
-  10.8 um gave 16.2 mV against 19.8 mV in a trial of the project's own (about 2.75%), not yet judged
-  by sign-off;
-- the Liberty models' optimism against the block's own timing (up to 30 ps on input setup and hold
-  at SS, up to 204 ps on early clock-to-output; `doc/integration.rst`);
+  same session left 2,688 violations while the stage reported success. Commit 72a03f3 retries in a
+  fresh session and fails on any violation left, not yet run end to end; the ECO's edits are not in
+  the third pass's judged database;
+- slew on 10 pins at SS (worst 342.8 ps against 320): five nets driven by `AOI21x1` and `AO21x1`
+  cells, which have no stronger variant, and the `ring_clk` input at 321.0 ps; the ECO stage's
+  buffers on these nets are not in the judged database;
+- clock slew on the ring output registers' `ring_clk` leaf (113.9 ps at TT on 8 sinks on the second
+  pass), whose fix is in the third pass, not yet judged there;
+- static IR drop, 3.35% on VDD and 3.31% on VSS at the spare-list macro on the second pass; the
+  third pass's M7 pairs at 10.8 um gave about 2.75% in a trial of the project's own, not yet judged
+  there;
+- the Liberty models' optimism against the block's own timing (third pass: up to 30.8 ps on input
+  setup, 24.0 ps on input hold and 232.9 ps on early clock-to-output at SS; `doc/integration.rst`);
+- `make ci` at 34 min 55 s against the 20 minutes aimed at (within the 180-minute limit);
 - the cell count, about 2.8 times the plan's estimate of 50,000, which also set the outline.
 
 ## Known gaps
