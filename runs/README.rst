@@ -266,10 +266,19 @@ marks a figure that the stage does not give.
    * - *Third pass*, start E, clean-checkout ``make signoff`` of 94695b8: routed and extracted, then
        after the ECO stage's edits (its own timing, before rerouting)
      - 766ea33 (flow c7166e8)
-     - ECO stage
+     - ECO stage; its reroute left 2,688 violations and was not used
      - -19.8, then -15.4
      - -122.0, then -34.1
      - 0.3, then 10.3
      - 0
      - -
      - -
+   * - *Third pass*, start E, final stage on the routed database, judged by sign-off
+     - 766ea33 (flow c7166e8)
+     - sign-off
+     - -19.8
+     - -122.0
+     - 0.3
+     - 0
+     - 0
+     - 21,695.0
