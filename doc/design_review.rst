@@ -315,6 +315,44 @@ skew limit (63.5 ps at SS, 44.4 ps at FF) and macro hold (worst 12.4 ps at FF), 
 area for hold buffers, and came to 356.2 ps of insertion delay, 6 ps over the limit. Its hold misses
 (under 7 ps at TT and FF) are on three read-back input registers, none at a macro.
 
-The insertion budget of R15 is not met. The local trees below the control taps are four levels deep
-where the budget allowed about three. Routed on M6 and M7, the same tree came out 55 ps faster than
-its estimate at M5.
+The routed third pass (``build/pfr``, start E of record *Third pass*, commit 94695b8), with the two
+middle branch levels and the control branches' detour taken out of the trunk, gave these figures
+from ``make clock-checks`` and ``make macro-tables`` on its final database and, for slack, from
+sign-off's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - figure
+     - limit or budget
+     - result
+   * - R13, skew over every ``clk`` sink, macro clock pins included
+     - 56.3 ps at SS, 48.9 ps at FF
+     - 80 ps
+     - met
+   * - R13, hold at the macros (macro clock table)
+     - worst 65.7 ps at SS, 11.2 ps at FF
+     - no negative slack
+     - met
+   * - R13, hold over the block
+     - worst +32.3 ps at SS, +18.2 ps at TT, +0.3 ps at FF, in both modes
+     - no negative slack
+     - met
+   * - R13, hold buffer area
+     - 3.33% of cell area (10,369 cells)
+     - under 10%
+     - met
+   * - R15, insertion delay from the corner pin at SS
+     - 316.5 ps routed (333.7 ps estimated by the clock stage on M6)
+     - 350 ps (budget 335 ps)
+     - met
+
+The split of the third pass's insertion delay between trunk, branch and local tree was not
+measured on its routed database. Its setup miss (-19.8 ps at SS) is on ``u_descriptor`` paths, none
+at a macro; 47 ps of it is skew between two register branches, within the 80 ps limit of R13 but
+against the path.
+
+On the first and second passes the insertion budget of R15 was not met. The local trees below the
+control taps were four levels deep where the budget allowed about three. Routed on M6 and M7, the
+same tree came out 55 ps faster than its estimate at M5.
