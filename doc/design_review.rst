@@ -350,8 +350,9 @@ sign-off's own extraction:
 
 The split of the third pass's insertion delay between trunk, branch and local tree was not
 measured on its routed database. Its setup miss (-19.8 ps at SS) is on ``u_descriptor`` paths, none
-at a macro; 47 ps of it is skew between two register branches, within the 80 ps limit of R13 but
-against the path.
+at a macro. Its worst path is clocked 47 ps later at launch than at capture (18 ps of it
+returned as reconvergence pessimism): skew between two register branches, within the 80 ps limit
+of R13 but against the path.
 
 On the first and second passes the insertion budget of R15 was not met. The local trees below the
 control taps were four levels deep where the budget allowed about three. Routed on M6 and M7, the
