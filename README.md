@@ -45,9 +45,9 @@ the Liberty models' comparison with the block's own timing fails. Release 1.0 ha
 | DRC | no violation in judged rules | clean | clean | sign-off |
 | LVS | clean | clean (metal and vias traced to the cells' pins; the kit has no deck) | clean | sign-off |
 | RTL to netlist (`rtl`) | every register paired and proved | every register paired; only the stale pending row fails | 83 registers unpaired | sign-off |
-| static IR drop | 3% per rail | not yet judged (M7 pairs at 10.8 um) | 3.35% VDD, 3.31% VSS (missed) | sign-off |
-| clock slew | 60 ps at TT | not yet judged | 113.9 ps on 8 `ring_clk` sinks (missed) | sign-off |
-| power, sustained workload | | not yet judged | 150.1 mW at TT | sign-off |
+| static IR drop | 3% per rail | met on both rails (M7 pairs at 10.8 um); only the stale pending row failed | 3.35% VDD, 3.31% VSS (missed) | sign-off |
+| clock slew | 60 ps at TT | met (the `ring_clk` buffer of commit f140568); only the stale pending row failed | 113.9 ps on 8 `ring_clk` sinks (missed) | sign-off |
+| power, sustained workload | | passed (4 of 4 items) | 150.1 mW at TT | sign-off |
 | scan shift, 16 chains; four-state reset | pass | pass (1,547 cycles, chains of 1,446 to 1,447 and 145) | pass | `make own-checks` commands |
 | outline, fixed at RTL freeze | 2:1, 53% starting utilization | core 398.52 x 199.26 um, die 402.84 x 201.42 um (81,140 um2) | the same | floorplan stage |
 | macro area | 24,315 um2 | 24,315 um2 | 24,315 um2 | sign-off |
@@ -81,8 +81,9 @@ Closed:
   16 chains and the four-state reset check.
 
 Open, each listed in `signoff/pending` with its figure:
-- the end of the third pass's sign-off run (routing, power, IR, clocks, SDC, constraints,
-  exceptions, macros, goals, faults and record), which was running when this README was written;
+- the end of the third pass's sign-off run: by 02:19 UTC power, IR, clocks, SDC, constraints,
+  exceptions and macros had passed (IR and clocks failing only on their stale pending rows, now
+  removed); routing, goals, faults and record were still running and no verdict was seen;
   release 1.0 waits for a verdict;
 - setup, -19.8 ps at SS on 26 `u_descriptor` endpoints (second pass -15.3 ps on 36). The third pass
   met setup at global route (+3.6 ps) and lost 23.4 ps to extraction: setup repair stopped at
@@ -98,11 +99,6 @@ Open, each listed in `signoff/pending` with its figure:
 - slew on 10 pins at SS (worst 342.8 ps against 320): five nets driven by `AOI21x1` and `AO21x1`
   cells, which have no stronger variant, and the `ring_clk` input at 321.0 ps; the ECO stage's
   buffers on these nets are not in the judged database;
-- clock slew on the ring output registers' `ring_clk` leaf (113.9 ps at TT on 8 sinks on the second
-  pass), whose fix is in the third pass, not yet judged there;
-- static IR drop, 3.35% on VDD and 3.31% on VSS at the spare-list macro on the second pass; the
-  third pass's M7 pairs at 10.8 um gave about 2.75% in a trial of the project's own, not yet judged
-  there;
 - the Liberty models' optimism against the block's own timing (third pass: up to 30.8 ps on input
   setup, 24.0 ps on input hold and 232.9 ps on early clock-to-output at SS; `doc/integration.rst`);
 - `make ci` at 34 min 55 s against the 20 minutes aimed at (within the 180-minute limit);
