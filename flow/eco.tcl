@@ -209,6 +209,109 @@ foreach inst [$block getInsts] {
 # grt follows each edit from here; a cell swap without it crashes in the router's callback
 global_route -start_incremental
 
+# setup: useful skew first. In the third pass the worst paths lost up to 47 ps to the clock tree,
+# whose capturing branches arrive before the launching ones, while the capturing registers' own
+# paths and input hold had slack to give. A buffer ahead of such a register's clock pin delays its
+# capture edge; the buffer's master is the one of the fewest that meets the setup margin, and
+# nothing is kept that brings hold at any of the register's data inputs, or setup on the paths that
+# it launches, under its margin. Two buffers at most go ahead of one register.
+set skew_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+proc register_clock_iterm {name} {
+  set inst [sta::sta_to_db_inst [get_cells $name]]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} { return NULL }
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return NULL }
+  return $iterm
+}
+proc input_hold {name} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==input"] {
+    if {[get_full_name $pin] eq "$name/CLK"} continue
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  return [expr {$worst * 1e12}]
+}
+proc launch_setup {name} {
+  set paths [find_timing_paths -from [get_cells $name] -path_delay max -scenes ss -group_path_count 1]
+  if {![llength $paths]} { return 1e9 }
+  expr {[[lindex $paths 0] slack] * 1e12}
+}
+proc capture_setup {pin} {
+  expr {[get_property [get_pins $pin] slack_max] * 1e12}
+}
+proc skew_fits {name} {
+  expr {[input_hold $name] >= $::hold_margin && [launch_setup $name] >= $::setup_margin}
+}
+# a buffer ahead of the clock pin, by odb, so that it can be taken out again
+set skew_count 0
+proc skew_buffer {name} {
+  set block [ord::get_db_block]
+  set iterm [register_clock_iterm $name]
+  set net [$iterm getNet]
+  set buffer_name eco_skew_$::skew_count
+  set net_name eco_skew_net_$::skew_count
+  incr ::skew_count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::skew_cells 0]] $buffer_name]
+  set new_net [odb::dbNet_create $block $net_name]
+  $new_net setSigType CLOCK
+  lassign [$iterm getAvgXY] ok x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  $iterm connect $new_net
+  return $buffer
+}
+proc skew_unbuffer {name buffer} {
+  set iterm [register_clock_iterm $name]
+  set new_net [$iterm getNet]
+  set net [[$buffer findITerm A] getNet]
+  $iterm disconnect
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm Y] disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $new_net
+  $iterm connect $net
+}
+set skewed 0
+set skew_seen {}
+foreach end [setup_ends $setup_margin] {
+  set pin [lindex $end 0]
+  if {[get_pins -quiet $pin] eq ""} continue
+  set name [get_full_name [[get_pins $pin] instance]]
+  if {[dict exists $skew_seen $name]} continue
+  dict set skew_seen $name 1
+  if {[register_clock_iterm $name] eq "NULL" || ![skew_fits $name]} continue
+  set start_slack [capture_setup $pin]
+  if {$start_slack >= $setup_margin} continue
+  set buffers {}
+  while {[llength $buffers] < 2 && [capture_setup $pin] < $setup_margin} {
+    set buffer [skew_buffer $name]
+    set fitting ""
+    foreach master $skew_cells {
+      replace_cell [$buffer getName] $master
+      if {![skew_fits $name]} break
+      set fitting $master
+      if {[capture_setup $pin] >= $setup_margin} break
+    }
+    if {$fitting eq ""} {
+      skew_unbuffer $name $buffer
+      break
+    }
+    replace_cell [$buffer getName] $fitting
+    lappend buffers $buffer
+  }
+  foreach buffer $buffers {
+    lappend changes [list skew [$buffer getName] - [[$buffer getMaster] getName] $name]
+  }
+  if {[llength $buffers]} { incr skewed }
+  puts [format "eco skew: %s %.1f -> %.1f ps with %d clock buffers (input hold %.1f, launched setup %.1f)" \
+    $name $start_slack [capture_setup $pin] [llength $buffers] [input_hold $name] [launch_setup $name]]
+}
+puts [format "eco skew: %d registers delayed, ss wns %.1f" $skewed [wns max ss]]
+
 # setup: SLVT on the failing paths, then stronger cells, each undone where hold drops under the margin
 set hold_before {}
 set kept_back {}
@@ -273,6 +376,27 @@ foreach name [slew_pins $slew_margin] {
 }
 dict for {name net} $nets {
   set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  set port [get_ports -quiet -of_objects $net -filter "direction==input"]
+  if {![llength $driver] && [llength $port] == 1} {
+    # An input port drives the net, through the SDC's driving cell, over the wire to its loads: a
+    # buffer at the pin drives the wire. On the third pass this was the ring_clk input, whose net
+    # runs 171 um from the west edge to the clock tree's first buffer.
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+    set box [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set clock_port [expr {[get_full_name $port] in [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]}]
+    set cell [expr {$clock_port ? "BUFx12f_ASAP7_75t_SL" : "BUFx4f_ASAP7_75t_SL"}]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
+      -buffer_name eco_port -net_name eco_port_net
+    set buffer [sta::sta_to_db_inst [[get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] \
+      -filter "direction==output"] instance]]
+    lappend changes [list buffer [$buffer getName] - [[$buffer getMaster] getName] [llength $loads]]
+    puts "eco slew: $name driven by port [get_full_name $port], [$buffer getName] at the pin before [llength $loads] loads"
+    incr slew_buffers
+    continue
+  }
   if {[llength $driver] != 1 || [$driver is_top_level_port]} {
     puts "eco slew: net $name has no single cell driver, left as it is"
     continue
@@ -366,6 +490,7 @@ foreach change $changes {
     size { puts $file "upsize $inst $old -> $new" }
     slew { puts $file "slew driver $inst $old -> $new" }
     buffer { puts $file "slew buffer $inst $new before $detail loads" }
+    skew { puts $file "clock buffer $inst $new before $detail" }
     hold { puts $file "hold $inst $new before $detail" }
   }
 }

@@ -1,6 +1,7 @@
 read_db $::env(CHECK_DB)
 
-# hold cells are the flow's own: hold_macro_* from the clock stage and hold* from repair_timing -hold
+# hold cells are the flow's own: hold_macro_* from the clock stage, hold* from repair_timing -hold and
+# eco_hold* from the ECO stage
 set limit 10.0
 set cell_area 0.0
 set hold_area 0.0
@@ -11,7 +12,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[$master isBlock] || [$master isFiller] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^hold} [$inst getName]]} {
+  if {[regexp {^(hold|eco_hold)} [$inst getName]]} {
     if {![regexp {^(HB|BUF)} [$master getName]]} {
       error "[$inst getName] is named as a hold cell but is a [$master getName]"
     }
