@@ -230,15 +230,16 @@ proc input_hold {name} {
     set slack [get_property $pin slack_min]
     if {$slack ne "" && $slack < $worst} { set worst $slack }
   }
-  return [expr {$worst * 1e12}]
+  return $worst
 }
 proc launch_setup {name} {
   set paths [find_timing_paths -from [get_cells $name] -path_delay max -scenes ss -group_path_count 1]
   if {![llength $paths]} { return 1e9 }
   expr {[[lindex $paths 0] slack] * 1e12}
 }
+# pin slack properties are in the SDC's unit (ps), path slacks in seconds
 proc capture_setup {pin} {
-  expr {[get_property [get_pins $pin] slack_max] * 1e12}
+  get_property [get_pins $pin] slack_max
 }
 proc skew_fits {name} {
   expr {[input_hold $name] >= $::hold_margin && [launch_setup $name] >= $::setup_margin}
