@@ -383,10 +383,14 @@ dict for {name net} $nets {
     # buffer at the pin drives the wire. On the third pass this was the ring_clk input, whose net
     # runs 171 um from the west edge to the clock tree's first buffer.
     set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
-    set box [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getBox]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set clock_port [expr {[get_full_name $port] in [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]}]
+    set sources {}
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] { lappend sources [get_full_name $source] }
+    }
+    set clock_port [expr {[get_full_name $port] in $sources}]
     set cell [expr {$clock_port ? "BUFx12f_ASAP7_75t_SL" : "BUFx4f_ASAP7_75t_SL"}]
     set loads [get_pins -of_objects $net -filter "direction==input"]
     insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
