@@ -345,8 +345,15 @@ Sign-off's checks as far as the run had gone when this record was written:
    * - rtl
      - fail: every other item passes, and the pending row ``pfr:rtl`` has nothing under it, so the
        row must go (removed after this run)
-   * - routing, power, ir, clocks, sdc, constrained, exceptions, macros, goals, faults, record
-     - still running; the audit of the SDC took 30 minutes a mode and corner on one thread
+   * - power, ir, clocks, sdc, constrained, exceptions, macros
+     - pass (ir and clocks failed only on their stale pending rows, removed after this run); the
+       audit of the SDC took 30 minutes a mode and corner on one thread
+   * - routing
+     - not ended when the session, and with it the run, ended at about 02:20 UTC; run again alone
+       on the same ``6_final.odb`` the next day (``signoff run signoff/pfr.toml --only routing``,
+       4 cores, 1,551 s): pass, 6 of 6 items, wire length 1,457,600 um
+   * - goals, faults, record
+     - not run: the session ended first, so the run gave no verdict
 
 By class, against the second pass: hold at TT and FF closed (from -2.6 and -6.8 ps to +18.2 and
 +0.3 ps); slew on the ``wr_desc`` pins closed (34 pins to none; the 10 pins left are other nets);
@@ -356,6 +363,6 @@ the ``rtl`` check closed; insertion delay closed (356.2 to 316.5 ps); setup stil
 What is open
 ------------
 
-The end of start E's sign-off run; setup at SS on the ``u_descriptor`` paths, whose cause is the
+A whole sign-off run with a verdict; setup at SS on the ``u_descriptor`` paths, whose cause is the
 path's depth and the skew between its branches; slew on 10 pins; the ECO stage's fixed form, not
 yet run end to end. ``signoff/pending`` lists each with its figure.

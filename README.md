@@ -19,9 +19,10 @@ size, design, bench, placement, structure, grid, equivalence, coverage, crossing
 simulation, parasitics, corners, LVS, DRC and mutants; `rtl` now pairs every register and fails
 only because its pending row must go; setup misses by 19.8 ps at SS on 26 `u_descriptor`
 endpoints; slew misses on 10 pins (worst 342.8 ps against 320); hold is met in both modes at SS, TT
-and FF. When this README was written the run had not yet ended its routing, power, IR, clocks,
-SDC, constraints, exceptions, macros, goals, faults and record checks, so no verdict is given here
-for the third pass. The project's own checks on its final database: skew, insertion delay, hold
+and FF. Power, IR drop, clocks, SDC, constraints, exceptions and macros passed later in that run; the session
+ended before its goals, faults and record checks, so the run gave no verdict. Its routing check was run
+again alone on the same database (`signoff run signoff/pfr.toml --only routing`, 1,551 s) and passed.
+No verdict is given here for the third pass. The project's own checks on its final database: skew, insertion delay, hold
 buffers, SLVT share, macro hold, the scan shift simulation and the four-state reset check pass;
 the Liberty models' comparison with the block's own timing fails. Release 1.0 has not been made.
 
@@ -81,10 +82,9 @@ Closed:
   16 chains and the four-state reset check.
 
 Open, each listed in `signoff/pending` with its figure:
-- the end of the third pass's sign-off run: by 02:19 UTC power, IR, clocks, SDC, constraints,
-  exceptions and macros had passed (IR and clocks failing only on their stale pending rows, now
-  removed); routing, goals, faults and record were still running and no verdict was seen;
-  release 1.0 waits for a verdict;
+- a whole sign-off run on one database: the third pass's run ended with the session before its
+  goals, faults and record checks (routing passed in a run of its own on the same database), so it
+  gave no verdict; release 1.0 waits for a verdict;
 - setup, -19.8 ps at SS on 26 `u_descriptor` endpoints (second pass -15.3 ps on 36). The third pass
   met setup at global route (+3.6 ps) and lost 23.4 ps to extraction: setup repair stopped at
   +3.6 ps, short of its 25 ps margin. The worst path, from `u_status.apply_valid` to
