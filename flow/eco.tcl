@@ -213,8 +213,10 @@ global_route -start_incremental
 # whose capturing branches arrive before the launching ones, while the capturing registers' own
 # paths and input hold had slack to give. A buffer ahead of such a register's clock pin delays its
 # capture edge; the buffer's master is the one of the fewest that meets the setup margin, and
-# nothing is kept that brings hold at any of the register's data inputs, or setup on the paths that
-# it launches, under its margin. Two buffers at most go ahead of one register.
+# nothing is kept that brings hold at the failing input itself, or setup on the paths that the
+# register launches, under its margin. The register's other inputs (the scan input and enable)
+# may drop to 20 ps under the hold margin: the hold step below puts delay cells there, which their
+# wide setup slack allows. Two buffers at most go ahead of one register.
 set skew_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 proc register_clock_iterm {name} {
   set inst [sta::sta_to_db_inst [get_cells $name]]
@@ -223,14 +225,19 @@ proc register_clock_iterm {name} {
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return NULL }
   return $iterm
 }
-proc input_hold {name} {
+# worst hold slack over the register's data inputs, the clock pin and $except left out
+proc input_hold {name {except ""}} {
   set worst 1e9
   foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==input"] {
-    if {[get_full_name $pin] eq "$name/CLK"} continue
+    if {[get_full_name $pin] in [list "$name/CLK" $except]} continue
     set slack [get_property $pin slack_min]
     if {$slack ne "" && $slack < $worst} { set worst $slack }
   }
   return $worst
+}
+proc pin_hold {pin} {
+  set slack [get_property [get_pins $pin] slack_min]
+  expr {$slack eq "" ? 1e9 : $slack}
 }
 proc launch_setup {name} {
   set paths [find_timing_paths -from [get_cells $name] -path_delay max -scenes ss -group_path_count 1]
@@ -241,8 +248,9 @@ proc launch_setup {name} {
 proc capture_setup {pin} {
   get_property [get_pins $pin] slack_max
 }
-proc skew_fits {name} {
-  expr {[input_hold $name] >= $::hold_margin && [launch_setup $name] >= $::setup_margin}
+proc skew_fits {name pin} {
+  expr {[pin_hold $pin] >= $::hold_margin && [input_hold $name $pin] >= $::hold_margin - 20
+        && [launch_setup $name] >= $::setup_margin}
 }
 # a buffer ahead of the clock pin, by odb, so that it can be taken out again
 set skew_count 0
@@ -284,7 +292,7 @@ foreach end [setup_ends $setup_margin] {
   set name [get_full_name [[get_pins $pin] instance]]
   if {[dict exists $skew_seen $name]} continue
   dict set skew_seen $name 1
-  if {[register_clock_iterm $name] eq "NULL" || ![skew_fits $name]} continue
+  if {[register_clock_iterm $name] eq "NULL" || ![skew_fits $name $pin]} continue
   set start_slack [capture_setup $pin]
   if {$start_slack >= $setup_margin} continue
   set buffers {}
@@ -293,7 +301,7 @@ foreach end [setup_ends $setup_margin] {
     set fitting ""
     foreach master $skew_cells {
       replace_cell [$buffer getName] $master
-      if {![skew_fits $name]} break
+      if {![skew_fits $name $pin]} break
       set fitting $master
       if {[capture_setup $pin] >= $setup_margin} break
     }
@@ -308,8 +316,8 @@ foreach end [setup_ends $setup_margin] {
     lappend changes [list skew [$buffer getName] - [[$buffer getMaster] getName] $name]
   }
   if {[llength $buffers]} { incr skewed }
-  puts [format "eco skew: %s %.1f -> %.1f ps with %d clock buffers (input hold %.1f, launched setup %.1f)" \
-    $name $start_slack [capture_setup $pin] [llength $buffers] [input_hold $name] [launch_setup $name]]
+  puts [format "eco skew: %s %.1f -> %.1f ps with %d clock buffers (hold %.1f there, %.1f at the other inputs, launched setup %.1f)" \
+    $name $start_slack [capture_setup $pin] [llength $buffers] [pin_hold $pin] [input_hold $name $pin] [launch_setup $name]]
 }
 puts [format "eco skew: %d registers delayed, ss wns %.1f" $skewed [wns max ss]]
 
@@ -481,6 +489,10 @@ foreach name [hold_ends $hold_margin] {
 set_dont_use [get_lib_cells HB*]
 
 report_slack repaired
+if {[info exists ::env(ECO_EDITS_ONLY)] && $::env(ECO_EDITS_ONLY)} {
+  puts "eco: ECO_EDITS_ONLY set, a trial of the edits; nothing written"
+  exit 0
+}
 if {![llength $changes]} {
   global_route -end_incremental
   copy_route "no change found for the remaining misses"
