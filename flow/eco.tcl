@@ -19,6 +19,25 @@ exec [info nameofexecutable] -no_init -no_splash -exit << $extraction >@ stdout 
 
 read_db $build/5_route.odb
 source flow/names.tcl
+
+# The clock trunk's non-default rule (flow/cts.tcl up to the third pass: three times the width and
+# twice the spacing on M6 and M7) keeps 0.064 um beside a 0.096 um wire, where the LEF's spacing
+# table asks 0.072 um beside any wire wider than 0.033 um. The routing stage kept the larger spacing,
+# but the ECO stage's reroute of run F (runs/eco_useful_skew.rst) put two nets 0.064 um from
+# clk_east_0 on M6, and sign-off's routing check failed on them. A rule's spacing is raised here to
+# the table's value for its width before anything is rerouted.
+foreach ndr [[ord::get_db_block] getNonDefaultRules] {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set rule [$ndr getLayerRule $layer]
+    if {$rule eq "NULL" || [$rule getSpacing] == 0} continue
+    set needed [$layer getSpacing [$rule getWidth] 0]
+    if {[$rule getSpacing] < $needed} {
+      puts "eco: rule [$ndr getName] on [$layer getName]: spacing [$rule getSpacing] raised to $needed, the LEF's spacing for width [$rule getWidth]"
+      $rule setSpacing $needed
+    }
+  }
+}
 set eco_spef $build/5_3_eco_routed.spef
 source flow/eco_timing.tcl
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
