@@ -111,9 +111,11 @@ foreach {index side_x side_y} {0 -1 -1  1 -1 1  2 1 -1  3 1 1} {
   lappend taps [add_buffer clk_control_$index $tap_buffer clk_west_[expr {$index / 2}] $x $y] $x $y
 }
 
-# trunk and branch wiring at double spacing and three times the minimum width, since the rules forbid
-# an even multiple of it on M6 and M7 (M6.W.3, M7.W.3 on the routed first pass)
-create_ndr -name clock_trunk -width {M6:M7 *3} -spacing {M6:M7 *2}
+# trunk and branch wiring at three times the minimum width, since the rules forbid an even multiple of
+# it on M6 and M7 (M6.W.3, M7.W.3 on the routed first pass), and at three times the minimum spacing:
+# the LEF's spacing table asks 0.072 um beside any wire wider than 0.033 um, and twice the minimum
+# (0.064 um) let the ECO stage's reroute of run F put two nets too close to clk_east_0 on M6
+create_ndr -name clock_trunk -width {M6:M7 *3} -spacing {M6:M7 *3}
 set trunk_nets [list [$port_net getName] clk_trunk_0 clk_trunk_1 clk_center clk_east_0 clk_east_1 clk_west_0 clk_west_1]
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net
