@@ -354,6 +354,41 @@ at a macro. Its worst path is clocked 47 ps later at launch than at capture (18 
 returned as reconvergence pessimism): skew between two register branches, within the 80 ps limit
 of R13 but against the path.
 
+Run F (record *ECO stage with useful skew on the third pass's routed database*: start E's routed
+database through the ECO stage of commit 9846fd1) put clock buffers ahead of 110 capturing
+registers of ``u_descriptor`` to turn that skew the other way, and gave, from the same scripts and
+sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - figure
+     - limit or budget
+     - result
+   * - R13, skew over every ``clk`` sink, macro clock pins included
+     - 68.5 ps at SS, 48.9 ps at FF
+     - 80 ps
+     - met
+   * - R13, hold at the macros (macro clock table)
+     - worst 63.0 ps at SS, 3.0 ps at FF
+     - no negative slack
+     - met
+   * - R13, hold over the block
+     - worst +29.6 ps at SS, +15.3 ps at TT, +3.0 ps at FF, in both modes
+     - no negative slack
+     - met
+   * - R13, hold buffer area
+     - 3.33% of cell area (10,376 cells)
+     - under 10%
+     - met
+   * - R15, insertion delay from the corner pin at SS
+     - 328.7 ps, at a register behind a skew buffer
+     - 350 ps (budget 335 ps)
+     - met
+
+Its setup miss fell to -0.9 ps at SS on one ``u_descriptor`` endpoint.
+
 On the first and second passes the insertion budget of R15 was not met. The local trees below the
 control taps were four levels deep where the budget allowed about three. Routed on M6 and M7, the
 same tree came out 55 ps faster than its estimate at M5.

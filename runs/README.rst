@@ -282,3 +282,22 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - 21,695.0
+   * - *ECO stage with useful skew*, run F: start E's routed database through the ECO stage of
+       9846fd1 (its edits, then rerouted and extracted), judged by sign-off
+     - 766ea33 (flow 9846fd1)
+     - sign-off: FAIL on routing (3 M6 spacing markers) and on rtl (killed out of memory)
+     - -1.7, then -0.9
+     - -1.7, then -0.9
+     - 10.0, then 3.0
+     - 0
+     - 3
+     - 21,705.2
+   * - *ECO stage with useful skew*, trial of run G's edits (``ECO_EDITS_ONLY=1``), before rerouting
+     - 766ea33 (flow 028578b)
+     - ECO stage's edits
+     - 9.3
+     - 0
+     - 10.0
+     - -
+     - -
+     - -

@@ -366,3 +366,6 @@ What is open
 A whole sign-off run with a verdict; setup at SS on the ``u_descriptor`` paths, whose cause is the
 path's depth and the skew between its branches; slew on 10 pins; the ECO stage's fixed form, not
 yet run end to end. ``signoff/pending`` lists each with its figure.
+
+The ECO stage's later runs on start E's routed database, with useful skew, are recorded in
+*ECO stage with useful skew on the third pass's routed database*.

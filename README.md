@@ -6,53 +6,51 @@ or rebuilds pages after a program failure, retires failed blocks, and sends dura
 mappings to the flash translation layer. It is one flat ASAP7 block (`pfr_top`, sign-off level `pfr`)
 at 1.1 GHz with 20 fakeram macros.
 
-![Routed third pass, start E (commit 94695b8, RTL of commit 766ea33), final database drawn by scripts/layout_image.tcl with M6 and M7: control logic in the west, the four parity banks and their macros in the east, the supply straps over all](doc/layout.png)
+![Run F, the third pass's routed database after the ECO stage of commit 9846fd1 (RTL of commit 766ea33), final database drawn by scripts/layout_image.tcl with M6 and M7: control logic in the west, the four parity banks and their macros in the east, the supply straps over all](doc/layout.png)
 
-**Not signed off.** The figures below are of the third pass's start E unless a column says
-otherwise: `make signoff BUILD=build/pfr` from a clean checkout of commit 94695b8 (RTL of commit
-766ea33, flow of commit c7166e8), started 18:26 UTC on 2026-12-22 (`runs/third_pass.rst`). It
-routed with no violation. The ECO stage's reroute then left 2,688 routing violations (a retry after
-DRT-1231 in the same session) without failing, so the run was stopped and restarted at the final
-stage on the routed database without the ECO's edits, copied by hand: the judged database is the
-routed one, and the run is not one unbroken `make signoff`. On it sign-off's run passed lock,
-size, design, bench, placement, structure, grid, equivalence, coverage, crossings, gate-level
-simulation, parasitics, corners, LVS, DRC and mutants; `rtl` now pairs every register and fails
-only because its pending row must go; setup misses by 19.8 ps at SS on 26 `u_descriptor`
-endpoints; slew misses on 10 pins (worst 342.8 ps against 320); hold is met in both modes at SS, TT
-and FF. Power, IR drop, clocks, SDC, constraints, exceptions and macros passed later in that run; the session
-ended before its goals, faults and record checks, so the run gave no verdict. Its routing check was run
-again alone on the same database (`signoff run signoff/pfr.toml --only routing`, 1,551 s) and passed.
-No verdict is given here for the third pass. The project's own checks on its final database: skew, insertion delay, hold
-buffers, SLVT share, macro hold, the scan shift simulation and the four-state reset check pass;
-the Liberty models' comparison with the block's own timing fails. Release 1.0 has not been made.
+**Not signed off. Verdict of the last whole sign-off run: SIGNOFF FAIL** (run F, below): 25 checks
+passed; `routing` failed on three M6 spacing markers that the ECO stage's reroute left beside a clock
+trunk; `rtl` failed because its Yosys process was killed by the kernel's out-of-memory handler while
+other runs of this project shared the machine (its run alone is in `runs/eco_useful_skew.rst`);
+`slack` is open on one setup endpoint at -0.9 ps. No `make signoff` from a clean checkout has been
+made since the third pass's start E, and release 1.0 has not been made.
 
-| target | specification | third pass (start E, commit 94695b8) | second pass (RTL 00fe222) | run |
-|---|---|---|---|---|
-| sustained ingress rate | 100% of cycles | 100.00% | 100.00% | bench `+test=workload` in each sign-off run |
-| parity write-back | 8 cycles at most | 4 cycles (`WB_MAX`) | 4 cycles | the same |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (survivors 21, 23, 27, 105) | 27 of 30, 18 of 20 | each sign-off run; `runs/mutants.rst` |
-| coverage | 90% of lines and branches | passed (8 of 8 items) | 98.5% and 97.2%, five branches excluded | each sign-off run |
-| setup at SS, 909 ps | no negative slack | WNS -19.8 ps, TNS -122.0 ps, 26 of 46,152 endpoints (`func`); `shift` met | WNS -15.3 ps, TNS -221 ps, 36 endpoints | sign-off's extraction |
-| hold at SS, TT, FF | no negative slack | met in `func` and `shift`: worst +32.3 ps SS, +18.2 ps TT, +0.3 ps FF | -2.6 ps TT, -6.8 ps FF, three `rb_data` endpoints | sign-off's extraction |
-| skew, every `clk` sink incl. macro pins | 80 ps at SS and FF | 56.3 ps SS, 48.9 ps FF | 63.5 ps SS, 44.4 ps FF | `make clock-checks` commands |
-| insertion delay from the corner pin | 350 ps | 316.5 ps at SS (met) | 356.2 ps (missed) | `make clock-checks` commands |
-| macro hold (macro clock table) | no negative slack | worst 65.7 ps SS, 11.2 ps FF | 63.3 ps SS, 12.4 ps FF | `make macro-tables` commands |
-| signal slew and load | Liberty limits | 10 pins over slew at SS (worst 342.8 ps, five AOI21x1 and AO21x1 nets and the `ring_clk` input), load met | 34 pins over (380.4 ps, `wr_desc` registers) | sign-off |
-| hold buffers | under 10% of cell area | 3.33% (10,369 cells, 721.8 of 21,695.0 um2) | 3.16% | `make clock-checks` commands |
-| SLVT share | 35% of cells at most | 10.7% of 156,940 cells | 7.6% of 151,283 | `make clock-checks` commands |
-| global route | no overflow | 0; after repair setup +3.6 ps SS, hold 15.0 ps FF | 0; +2.2 ps, 9.4 ps | routing stage |
-| detailed route | no violation | 0 (56 min, 30.95 GB, 1,457,596 um) | 0 (1 h 7 min) | routing stage |
-| ECO on the routed database | | edits to -15.4 ps before rerouting; reroute left 2,688 violations, not used | not finished | ECO stage, `runs/third_pass.rst` |
-| DRC | no violation in judged rules | clean | clean | sign-off |
-| LVS | clean | clean (metal and vias traced to the cells' pins; the kit has no deck) | clean | sign-off |
-| RTL to netlist (`rtl`) | every register paired and proved | every register paired; only the stale pending row fails | 83 registers unpaired | sign-off |
-| static IR drop | 3% per rail | met on both rails (M7 pairs at 10.8 um); only the stale pending row failed | 3.35% VDD, 3.31% VSS (missed) | sign-off |
-| clock slew | 60 ps at TT | met (the `ring_clk` buffer of commit f140568); only the stale pending row failed | 113.9 ps on 8 `ring_clk` sinks (missed) | sign-off |
-| power, sustained workload | | passed (4 of 4 items) | 150.1 mW at TT | sign-off |
-| scan shift, 16 chains; four-state reset | pass | pass (1,547 cycles, chains of 1,446 to 1,447 and 145) | pass | `make own-checks` commands |
-| outline, fixed at RTL freeze | 2:1, 53% starting utilization | core 398.52 x 199.26 um, die 402.84 x 201.42 um (81,140 um2) | the same | floorplan stage |
-| macro area | 24,315 um2 | 24,315 um2 | 24,315 um2 | sign-off |
-| cells | about 50,000 (estimate) | 142,264 after synthesis, 156,940 placed and routed | 138,131, 151,283 | synthesis, `make clock-checks` commands |
+Run F is `make signoff BUILD=build/pfr` in a clean clone of commit 9846fd1 into whose build folder
+start E's outputs up to the routed database (`5_route.odb`) and their stage keys had been copied;
+every key up to routing matched, so `make` ran the ECO stage, the final stage, the views, the
+project's own checks and the whole sign-off run (`runs/eco_useful_skew.rst`). Start E is the third
+pass's clean-checkout `make signoff` of commit 94695b8 (RTL of commit 766ea33, flow of commit c7166e8;
+`runs/third_pass.rst`), judged without the ECO's edits, whose sign-off run ended with its session
+before goals, faults and record and gave no verdict.
+
+| target | specification | run F: start E + ECO stage of 9846fd1 | start E (commit 94695b8), no ECO | second pass (RTL 00fe222) | run |
+|---|---|---|---|---|---|
+| sustained ingress rate | 100% of cycles | 100.00% | 100.00% | 100.00% | bench `+test=workload` in each sign-off run |
+| parity write-back | 8 cycles at most | 4 cycles (`WB_MAX`) | 4 cycles | 4 cycles | the same |
+| mutants caught | 26 of 30, 14 of 20 | passed (2 of 2 items) | 27 of 30, 19 of 20 (survivors 21, 23, 27, 105) | 27 of 30, 18 of 20 | each sign-off run; `runs/mutants.rst` |
+| coverage | 90% of lines and branches | passed (8 of 8 items) | passed | 98.5% and 97.2% | each sign-off run |
+| setup at SS, 909 ps | no negative slack | WNS -0.9 ps, 1 of 46,152 endpoints (`func`, `u_descriptor.pair_allocated[10]`); `shift` met | WNS -19.8 ps, TNS -122.0 ps, 26 endpoints | WNS -15.3 ps, 36 endpoints | sign-off's extraction |
+| hold at SS, TT, FF | no negative slack | met in `func` and `shift`, worst +3.0 ps at FF | met, worst +0.3 ps FF | -2.6 ps TT, -6.8 ps FF | sign-off's extraction |
+| skew, every `clk` sink incl. macro pins | 80 ps at SS and FF | 68.5 ps SS, 48.9 ps FF | 56.3 ps SS, 48.9 ps FF | 63.5, 44.4 ps | `make clock-checks` commands |
+| insertion delay from the corner pin | 350 ps | 328.7 ps at SS (met; `u_descriptor.release_index[6]`, behind a skew buffer) | 316.5 ps | 356.2 ps (missed) | `make clock-checks` commands |
+| macro hold (macro clock table) | no negative slack | worst 63.0 ps SS, 3.0 ps FF | 65.7 ps SS, 11.2 ps FF | 63.3, 12.4 ps | `make macro-tables` commands |
+| signal slew and load | Liberty limits | met (13 of 13 items) | 10 pins over slew at SS (worst 342.8 ps) | 34 pins over | sign-off |
+| hold buffers | under 10% of cell area | 3.33% (10,376 cells, 722.3 of 21,705.2 um2) | 3.33% | 3.16% | `make clock-checks` commands |
+| SLVT share | 35% of cells at most | 10.8% of 157,070 cells | 10.7% of 156,940 | 7.6% | `make clock-checks` commands |
+| global route | no overflow | start E's | 0; after repair setup +3.6 ps SS, hold 15.0 ps FF | 0 | routing stage |
+| detailed route | no violation | the ECO's reroute of 224 nets: 0 by the router, in a second session after DRT-1231 | 0 (56 min, 30.95 GB) | 0 | routing stage, ECO stage |
+| routing, sign-off's check | no violation | 3 M6 spacing markers beside `clk_east_0` (failed) | passed (run alone) | passed | sign-off |
+| DRC | no violation in judged rules | clean | clean | clean | sign-off |
+| LVS | clean | clean (metal and vias traced to the cells' pins; the kit has no deck) | clean | clean | sign-off |
+| RTL to netlist (`rtl`) | every register paired and proved | not judged: Yosys killed out of memory (see above) | every register paired | 83 registers unpaired | sign-off |
+| static IR drop | 3% per rail | met on both rails | met | 3.35%, 3.31% (missed) | sign-off |
+| clock slew | 60 ps at TT | met | met | 113.9 ps (missed) | sign-off |
+| SDC, constraints, exceptions, clocks, macros, power | | passed | passed | | sign-off |
+| power, sustained workload | | 151.0 mW at TT | passed | 150.1 mW | sign-off |
+| scan shift, 16 chains; four-state reset | pass | pass (1,547 cycles) | pass | pass | `make own-checks` commands |
+| outline, fixed at RTL freeze | 2:1, 53% starting utilization | core 398.52 x 199.26 um, die 402.84 x 201.42 um (81,140 um2); goal met | the same | the same | floorplan stage, sign-off `goals` |
+| macro area | 24,315 um2 | 24,315 um2 | 24,315 um2 | 24,315 um2 | sign-off |
+| cells | about 50,000 (estimate) | 142,244 after synthesis, 157,070 placed and routed | 142,264, 156,940 | 138,131, 151,283 | synthesis, `make clock-checks` commands |
 
 The block is one flat level, so its flat timing is its own, and no other level's paths enter it.
 
@@ -65,43 +63,39 @@ Closed:
 - Murphi models of the protocol and of the bank and window pipelines (`make model`, outside CI);
 - RTL of every unit, frozen with three later changes named with their reasons, and a twelve-run
   self-checking testbench written from the specification against a Python reference model: lock,
-  design, bench, mutants (27 of 30, 19 of 20 in the third pass's sign-off run) and coverage pass on
-  the current RTL, and CI runs them;
+  design, bench, mutants and coverage pass on the current RTL, and CI runs them;
 - the flow from synthesis to GDS and hand-off views (`make signoff`), with the floorplan check and the
   early sign-off run in CI;
-- on the third pass (start E, commit 94695b8): detailed routing with no violation, the GDS, the
-  views (LEF abstract, Liberty at SS and FF each written in a session of its own, netlist, SPEF, SDC
-  of both modes, macro clock tables), and in its sign-off run lock, size, design, bench, placement,
-  structure, grid, equivalence, coverage, crossings, gate-level simulation, parasitics, corners,
-  LVS, DRC and mutants; hold in both modes at SS, TT and FF (the second pass's FF and TT misses on
-  the read-back inputs are gone); slew on the `wr_desc` register pins; the `rtl` check, which now
-  pairs every register (its pending row is removed);
-- the project's own checks on the third pass's final database: skew (56.3 ps SS, 48.9 ps FF),
-  insertion delay (316.5 ps against 350, missed by 6 ps on the second pass), hold buffers (3.33%),
-  SLVT share (10.7%), macro hold (65.7 ps SS, 11.2 ps FF), the scan shift simulation through all
-  16 chains and the four-state reset check.
+- the ECO stage end to end (run F): useful skew at 110 registers, Vt swaps, resizing, slew buffers
+  (one at the `ring_clk` pin) and delay cells, a reroute in a session of its own with a retry after
+  DRT-1231, failure on any violation that the router reports; it took setup at SS from -19.8 to
+  -0.9 ps and slew from 10 pins to none;
+- on run F, in its sign-off run: lock, design, size, structure, placement, bench, grid, equivalence,
+  coverage, crossings, gate-level simulation, LVS, macros, power, electrical, parasitics, corners,
+  DRC, mutants, IR drop, exceptions, constraints, clocks, SDC and goals; hold in both modes at SS,
+  TT and FF;
+- the project's own checks on run F's final database: skew (68.5 ps SS, 48.9 ps FF), insertion
+  delay (328.7 ps), hold buffers (3.33%), SLVT share (10.8%), macro hold (63.0 ps SS, 3.0 ps FF),
+  the scan shift simulation through all 16 chains and the four-state reset check.
 
-Open, each listed in `signoff/pending` with its figure:
-- a whole sign-off run on one database: the third pass's run ended with the session before its
-  goals, faults and record checks (routing passed in a run of its own on the same database), so it
-  gave no verdict; release 1.0 waits for a verdict;
-- setup, -19.8 ps at SS on 26 `u_descriptor` endpoints (second pass -15.3 ps on 36). The third pass
-  met setup at global route (+3.6 ps) and lost 23.4 ps to extraction: setup repair stopped at
-  +3.6 ps, short of its 25 ps margin. The worst path, from `u_status.apply_valid` to
-  `u_descriptor.stage_held`, is 19 cells deep and loses 47 ps to the skew between the launching and
-  capturing branches. Three attempts have missed it (repair at global route with a margin, the ECO
-  stage's Vt swaps and resizing to -17.6 ps after its failed reroute, and the second pass's repair);
-  the next fix is at its cause: the path's depth in the RTL, or the skew between those two branches;
-- the ECO stage (`flow/eco.tcl`): on start E its reroute stopped on DRT-1231, and the retry in the
-  same session left 2,688 violations while the stage reported success. Commit 72a03f3 retries in a
-  fresh session and fails on any violation left, not yet run end to end; the ECO's edits are not in
-  the third pass's judged database;
-- slew on 10 pins at SS (worst 342.8 ps against 320): five nets driven by `AOI21x1` and `AO21x1`
-  cells, which have no stronger variant, and the `ring_clk` input at 321.0 ps; the ECO stage's
-  buffers on these nets are not in the judged database;
-- the Liberty models' optimism against the block's own timing (third pass: up to 30.8 ps on input
-  setup, 24.0 ps on input hold and 232.9 ps on early clock-to-output at SS; `doc/integration.rst`);
-- `make ci` at 34 min 55 s against the 20 minutes aimed at (within the 180-minute limit);
+Open, each listed in `signoff/pending` with its figure where it is a miss:
+- a `make signoff` from a clean checkout of the current commit, with SIGNOFF PASS; the last clean one
+  is the third pass's start E, which gave no verdict; release 1.0 waits for it;
+- sign-off's routing check on run F: three M6 spacing markers between `clk_east_0` (a clock trunk,
+  0.096 um wide under its non-default rule) and the rerouted nets `_011814_` and `eco_slew_net49504`,
+  0.064 um apart where the LEF's spacing table asks 0.072 um. The trunk's rule gave 0.064 um; the ECO
+  stage now raises a rule's spacing to the table's value before rerouting (commit 724e58a, run H in
+  progress), and the clock stage builds the rule at 0.096 um (commit 93cb99a, not yet run);
+- setup, -0.9 ps at SS on `u_descriptor.pair_allocated[10]` (run F). Its capturing branch arrives
+  56 ps before the launching one; the skew step passed this register over because its scan input
+  had the least hold. Commit 028578b bounds the skew by the failing input alone, and its edits reach
+  +9.3 ps before rerouting on start E's database (a trial of the edits), not yet routed and judged;
+- the `rtl` check on run F, whose Yosys was killed out of memory; its run alone is recorded in
+  `runs/eco_useful_skew.rst`;
+- the Liberty models' optimism against the block's own timing (run F: up to 31.4 ps on input setup,
+  24.0 ps on input hold and 232.9 ps on early clock-to-output at SS; `doc/integration.rst`);
+- `make ci` at 45 min 31 s on commit 584dcd2 as the CI service reported it, against the 20 minutes
+  aimed at (within the 180-minute limit);
 - the cell count, about 2.8 times the plan's estimate of 50,000, which also set the outline.
 
 ## Known gaps
@@ -115,20 +109,25 @@ Open, each listed in `signoff/pending` with its figure:
   follows it, and a run step covers it.
 - Four mutants survive (21, 23 and 27 over all modules, 105 in control logic), with the reasons in
   `runs/mutants.rst`.
-- The ECO stage (`flow/eco.tcl`) is in the chain after routing. On the second pass its edits took
-  setup from -15.3 to +10.7 ps and FF hold from -3.8 to +10.1 ps before rerouting, and that reroute
-  of the whole block did not finish (`runs/eco_stage.rst`). On the third pass (start E) it ran to
-  its end: its edits took setup from -19.8 to -15.4 ps before rerouting, but its reroute, retried
-  in the same session after DRT-1231, left 2,688 violations and the stage did not notice them
-  (`runs/third_pass.rst`). Commit 72a03f3 routes in a session of its own and fails on any violation
-  left; that form has not yet run end to end.
+- The ECO stage (`flow/eco.tcl`) is in the chain after routing. On the third pass's start E its
+  reroute, retried in the same session after DRT-1231, left 2,688 violations unnoticed; commit
+  72a03f3 routes in a session of its own and fails on any violation that the router reports, and run
+  F ran it end to end: the first session stopped on DRT-1231 at a pin that no edit touched
+  (`u_egress.fifo_data[1][215]/SE`, in both runs), and the second session routed clean. The router's
+  own report does not see the spacing that sign-off's routing check failed in run F (see Open).
+- In run F's sign-off run two results come from memory pressure, not from the design: `rtl` (Yosys
+  killed out of memory) and mutant 103 (`gate_enable` stuck at 1 in a parity bank), proved
+  equivalent in start E's run and counted as surviving in run F's (control draw 18 of 20, start E
+  19 of 20). An analysis session and a trial of the ECO stage ran beside that sign-off run; a
+  sign-off run of this block needs the machine to itself.
+- Hold at FF after the ECO stage is +3.0 ps (run F) where the stage's own estimate before rerouting
+  read +10.0 ps: the estimate gives new nets no wire, and the margin of 10 ps covered the gap with
+  3 ps to spare.
 - `make ci` took 44 min 21 s from a clean clone of commit fcc3ef3 (`.ci/run` with an empty HOME, on
   15 cores, mutants beside synthesis; synthesis 15 min 40 s, then global placement, the floorplan
-  check and the early run), against 20 minutes aimed at and within the 180-minute limit. Its first
-  attempt on commit 766ea33 failed after 15 minutes: the flow's own make inherited `-j 3` and ran two
-  synthesis steps at once; the flow is now called with one job. The CI run on commit 94695b8
-  passed in 2,095 s (34 min 55 s), as the CI service reported it. Synthesis alone takes 13 to 16
-  minutes of it (12 min 54 s in the third pass's start E), so the 20 minutes aimed at are not
+  check and the early run), 2,095 s (34 min 55 s) on commit 94695b8 and 2,731 s (45 min 31 s) on
+  commit 584dcd2 as the CI service reported them, against 20 minutes aimed at and within the
+  180-minute limit. Synthesis alone takes 13 to 16 minutes of it, so the 20 minutes aimed at are not
   reached while CI synthesizes the whole block; this stays open.
 - A routing stage of this block peaks at 31.5 GB: nothing else memory-heavy may run beside it on a
   47 GB machine.
