@@ -285,7 +285,7 @@ marks a figure that the stage does not give.
    * - *ECO stage with useful skew*, run F: start E's routed database through the ECO stage of
        9846fd1 (its edits, then rerouted and extracted), judged by sign-off
      - 766ea33 (flow 9846fd1)
-     - sign-off: FAIL on routing (3 M6 spacing markers) and on rtl (killed out of memory)
+     - sign-off: FAIL on routing (3 M6 spacing markers) and on rtl (killed out of memory; passed alone)
      - -1.7, then -0.9
      - -1.7, then -0.9
      - 10.0, then 3.0

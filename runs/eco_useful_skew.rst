@@ -143,7 +143,9 @@ and the sign-off run side by side from 05:54 UTC; the sign-off run ended at 07:5
    * - rtl
      - error: ``read_slang: yosys exited with -9``; the kernel log shows ``Out of memory: Killed
        process 2459 (yosys.bin)``. An analysis session and a trial of the ECO stage ran beside the
-       sign-off run at that time (see below)
+       sign-off run at that time (see below). Run again alone on the same database
+       (``signoff run signoff/pfr.toml --only rtl``, 07:54 to 08:20 UTC): pass, 6 of 6 items,
+       1,565 s, compared with ``scan_en`` at 0
    * - record
      - 15 figures written to ``runs/signoff.csv`` (``--record``); committed as that run wrote them
 
@@ -224,5 +226,18 @@ would have met the same spacing rule.
 Run H: commit 724e58a
 ---------------------
 
-Run H is run G with the rule's spacing raised before the reroute, in ``/work/pass5`` from 07:55 UTC
-(``make final``). Its figures are entered here when it ends.
+Run H is run G with the rule's spacing raised before the reroute, in ``/work/pass5`` (``make
+final``). The stage printed::
+
+   eco: rule clock_trunk on M6: spacing 64 raised to 72, the LEF's spacing for width 96
+   eco: rule clock_trunk on M7: spacing 64 raised to 72, the LEF's spacing for width 96
+
+and its edits matched the trial's (setup +9.0 ps at SS after seven rounds of Vt swaps). Its first
+attempt, from 07:55 UTC, ended when the kernel's out-of-memory handler killed the routing session
+(``Killed process 9373 (openroad.bin)``, 22.7 GB) while the ``rtl`` run above shared the machine;
+the stage failed as it should::
+
+   eco: the routing session failed (build/pfr/5_3_eco_route_1.log)
+   make: *** [Makefile:120: build/pfr/5_3_eco.odb] Error 1
+
+It was started again alone at 08:28 UTC. Its figures are entered here when it ends.

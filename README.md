@@ -11,7 +11,8 @@ at 1.1 GHz with 20 fakeram macros.
 **Not signed off. Verdict of the last whole sign-off run: SIGNOFF FAIL** (run F, below): 25 checks
 passed; `routing` failed on three M6 spacing markers that the ECO stage's reroute left beside a clock
 trunk; `rtl` failed because its Yosys process was killed by the kernel's out-of-memory handler while
-other runs of this project shared the machine (its run alone is in `runs/eco_useful_skew.rst`);
+other runs of this project shared the machine, and passed when run again alone on the same database
+(`signoff run signoff/pfr.toml --only rtl`, 6 of 6 items, 1,565 s);
 `slack` is open on one setup endpoint at -0.9 ps. No `make signoff` from a clean checkout has been
 made since the third pass's start E, and release 1.0 has not been made.
 
@@ -42,7 +43,7 @@ before goals, faults and record and gave no verdict.
 | routing, sign-off's check | no violation | 3 M6 spacing markers beside `clk_east_0` (failed) | passed (run alone) | passed | sign-off |
 | DRC | no violation in judged rules | clean | clean | clean | sign-off |
 | LVS | clean | clean (metal and vias traced to the cells' pins; the kit has no deck) | clean | clean | sign-off |
-| RTL to netlist (`rtl`) | every register paired and proved | not judged: Yosys killed out of memory (see above) | every register paired | 83 registers unpaired | sign-off |
+| RTL to netlist (`rtl`) | every register paired and proved | killed out of memory in the whole run; passed in a run of its own (6 of 6 items) | every register paired | 83 registers unpaired | sign-off |
 | static IR drop | 3% per rail | met on both rails | met | 3.35%, 3.31% (missed) | sign-off |
 | clock slew | 60 ps at TT | met | met | 113.9 ps (missed) | sign-off |
 | SDC, constraints, exceptions, clocks, macros, power | | passed | passed | | sign-off |
@@ -84,14 +85,13 @@ Open, each listed in `signoff/pending` with its figure where it is a miss:
 - sign-off's routing check on run F: three M6 spacing markers between `clk_east_0` (a clock trunk,
   0.096 um wide under its non-default rule) and the rerouted nets `_011814_` and `eco_slew_net49504`,
   0.064 um apart where the LEF's spacing table asks 0.072 um. The trunk's rule gave 0.064 um; the ECO
-  stage now raises a rule's spacing to the table's value before rerouting (commit 724e58a, run H in
-  progress), and the clock stage builds the rule at 0.096 um (commit 93cb99a, not yet run);
+  stage now raises a rule's spacing to the table's value before rerouting (commit 724e58a; run H,
+  whose first routing session was killed out of memory beside the `rtl` run, was started again),
+  and the clock stage builds the rule at 0.096 um (commit 93cb99a, not yet run);
 - setup, -0.9 ps at SS on `u_descriptor.pair_allocated[10]` (run F). Its capturing branch arrives
   56 ps before the launching one; the skew step passed this register over because its scan input
   had the least hold. Commit 028578b bounds the skew by the failing input alone, and its edits reach
   +9.3 ps before rerouting on start E's database (a trial of the edits), not yet routed and judged;
-- the `rtl` check on run F, whose Yosys was killed out of memory; its run alone is recorded in
-  `runs/eco_useful_skew.rst`;
 - the Liberty models' optimism against the block's own timing (run F: up to 31.4 ps on input setup,
   24.0 ps on input hold and 232.9 ps on early clock-to-output at SS; `doc/integration.rst`);
 - `make ci` at 45 min 31 s on commit 584dcd2 as the CI service reported it, against the 20 minutes
