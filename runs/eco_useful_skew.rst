@@ -7,6 +7,8 @@ run G with the stage of commit 028578b, stopped in its reroute; and run H with t
 724e58a. Each is a ``make`` run in a folder of its own (``/work/pass4`` for F, ``/work/pass5`` for G
 and H; clean clones of ``main``, each with ``build`` linked to a folder under ``/var/cache``), into
 which start E's outputs up to ``5_route.odb`` and their stage keys were copied from start E's build.
+Run F's clone was brought to commit a652135, which changed only documents and the pending list,
+before its sign-off run began.
 Every stage key up to routing was unchanged, so ``make`` began at the ECO stage. None of them is a
 ``make signoff`` from a clean checkout: the stages up to routing are start E's, from commit 94695b8.
 

@@ -16,7 +16,8 @@ other runs of this project shared the machine, and passed when run again alone o
 `slack` is open on one setup endpoint at -0.9 ps. No `make signoff` from a clean checkout has been
 made since the third pass's start E, and release 1.0 has not been made.
 
-Run F is `make signoff BUILD=build/pfr` in a clean clone of commit 9846fd1 into whose build folder
+Run F is `make signoff BUILD=build/pfr` in a clean clone of commit 9846fd1 (brought to commit a652135,
+which changed only documents and the pending list, before its sign-off run began), into whose build folder
 start E's outputs up to the routed database (`5_route.odb`) and their stage keys had been copied;
 every key up to routing matched, so `make` ran the ECO stage, the final stage, the views, the
 project's own checks and the whole sign-off run (`runs/eco_useful_skew.rst`). Start E is the third
@@ -28,7 +29,7 @@ before goals, faults and record and gave no verdict.
 |---|---|---|---|---|---|
 | sustained ingress rate | 100% of cycles | 100.00% | 100.00% | 100.00% | bench `+test=workload` in each sign-off run |
 | parity write-back | 8 cycles at most | 4 cycles (`WB_MAX`) | 4 cycles | 4 cycles | the same |
-| mutants caught | 26 of 30, 14 of 20 | passed (2 of 2 items) | 27 of 30, 19 of 20 (survivors 21, 23, 27, 105) | 27 of 30, 18 of 20 | each sign-off run; `runs/mutants.rst` |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (mutant 103, proved equivalent in start E's run, counted as surviving under memory pressure) | 27 of 30, 19 of 20 (survivors 21, 23, 27, 105) | 27 of 30, 18 of 20 | each sign-off run; `runs/mutants.rst` |
 | coverage | 90% of lines and branches | passed (8 of 8 items) | passed | 98.5% and 97.2% | each sign-off run |
 | setup at SS, 909 ps | no negative slack | WNS -0.9 ps, 1 of 46,152 endpoints (`func`, `u_descriptor.pair_allocated[10]`); `shift` met | WNS -19.8 ps, TNS -122.0 ps, 26 endpoints | WNS -15.3 ps, 36 endpoints | sign-off's extraction |
 | hold at SS, TT, FF | no negative slack | met in `func` and `shift`, worst +3.0 ps at FF | met, worst +0.3 ps FF | -2.6 ps TT, -6.8 ps FF | sign-off's extraction |
