@@ -301,3 +301,13 @@ marks a figure that the stage does not give.
      - -
      - -
      - -
+   * - *ECO stage with useful skew*, run H: start E's routed database through the ECO stage of
+       724e58a (its edits, then rerouted and extracted); not judged by sign-off
+     - 766ea33 (flow 724e58a)
+     - final stage
+     - 9.3, then 7.4
+     - 0, then 0
+     - 10.0, then 3.0
+     - 0
+     - -
+     - -

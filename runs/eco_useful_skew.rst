@@ -242,4 +242,15 @@ the stage failed as it should::
    eco: the routing session failed (build/pfr/5_3_eco_route_1.log)
    make: *** [Makefile:120: build/pfr/5_3_eco.odb] Error 1
 
-It was started again alone at 08:28 UTC. Its figures are entered here when it ends.
+It was started again alone at 08:28 UTC. Its first routing session stopped on DRT-1231 at the same
+pin as in runs E and F (``u_egress.fifo_data[1][215]/SE``), and the second routed clean; the stage
+ended at 09:45 UTC and the final stage at 09:52 UTC::
+
+   eco route: detailed routing left no violation
+   eco after ss: setup wns 7.4 tns 0.0, hold wns 25.6 tns 0.0
+   eco after ff: setup wns 189.9 tns 0.0, hold wns 3.0 tns 0.0
+   eco after: 0 pins over slew
+
+Setup, hold and slew are met by the flow's own extraction, which equalled sign-off's within 0.1 ps
+on start E and run F. No sign-off run, no views and none of the project's own checks have been run
+on run H's database, so whether the raised spacing cleared sign-off's routing check is not known.

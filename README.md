@@ -86,8 +86,9 @@ Open, each listed in `signoff/pending` with its figure where it is a miss:
 - sign-off's routing check on run F: three M6 spacing markers between `clk_east_0` (a clock trunk,
   0.096 um wide under its non-default rule) and the rerouted nets `_011814_` and `eco_slew_net49504`,
   0.064 um apart where the LEF's spacing table asks 0.072 um. The trunk's rule gave 0.064 um; the ECO
-  stage now raises a rule's spacing to the table's value before rerouting (commit 724e58a; run H,
-  whose first routing session was killed out of memory beside the `rtl` run, was started again),
+  stage now raises a rule's spacing to the table's value before rerouting (commit 724e58a; run H, the ECO stage of that commit on start E's routed database, routed clean
+  by the router's report, with setup +7.4 ps at SS, hold +3.0 ps at FF and no pin over slew by the
+  flow's extraction, but has not been judged by sign-off),
   and the clock stage builds the rule at 0.096 um (commit 93cb99a, not yet run);
 - setup, -0.9 ps at SS on `u_descriptor.pair_allocated[10]` (run F). Its capturing branch arrives
   56 ps before the launching one; the skew step passed this register over because its scan input
