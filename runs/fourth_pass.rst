@@ -1,0 +1,143 @@
+Fourth pass: the closure pass from a clean checkout
+===================================================
+
+The fourth pass is ``make signoff`` of commit f67ec25 in a fresh clone of ``main`` (``/work/pass6``),
+with ``build`` linked to an empty folder under ``/var/cache``. It ran every stage from synthesis to
+the final database at 12 threads, then the views, the project's own checks and the whole sign-off
+run, with nothing else memory-heavy on the machine. It started at 12:39 UTC on 2026-12-23. The RTL is
+that of commit 766ea33, as in the third pass. Against the third pass's start E (commit 94695b8) the
+flow carries three changes:
+
+- the clock stage builds the trunk's non-default rule with M6 and M7 spacing of 0.096 um (commit
+  93cb99a), above the 0.072 um that the LEF's spacing table asks beside a 0.096 um wire;
+- the ECO stage raises any rule's spacing to the table's value before it reroutes (commit 724e58a);
+- the ECO stage's useful skew is bounded by hold at the failing input alone, and the scan input may
+  fall 20 ps under the hold margin for the hold step to mend (commit 028578b).
+
+Before the pass the pending list lost its rows for ``slack`` and ``routing``, since a row with
+nothing failing under it fails the verdict and the pass was meant to clear both.
+
+Stages
+------
+
+Synthesis, floorplan and placement gave byte-identical files to start E (``1_synth.v`` and
+``3_place.odb`` have the same SHA-256), and the clock stage's estimates matched start E's line for
+line, since the trunk's rule changes only routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended (UTC)
+     - figures (flow's own report)
+   * - synthesis
+     - 12:54
+     - 142,244 cells, as start E
+   * - floorplan, grid, global placement, placement
+     - 13:28
+     - as start E
+   * - clock tree
+     - 13:48
+     - as start E
+   * - global route and repair
+     - 14:25
+     - no overflow (28.4% usage). Before repair setup -25.9 ps (TNS -3,416.6 ps) at SS and hold 2.6 ps
+       at FF; after repair setup -8.1 ps (TNS -24.1 ps) and hold 15.0 ps at FF. Start E had -29.4 ps
+       before and +3.6 ps after repair.
+   * - detailed route
+     - 15:29
+     - 0 violations after the fourth optimization iteration, 52 min 21 s, peak 30.4 GB
+   * - ECO
+     - 16:47
+     - see below
+   * - final
+     - 16:55
+     - setup +6.3 ps at SS, hold +2.3 ps at FF, as the ECO stage
+
+The wider spacing of the trunk's rule took routing resource at global route, and setup after repair
+there came out 11.7 ps worse than in start E. Detailed routing took 52 minutes against start E's 56.
+
+ECO stage
+---------
+
+The routed and extracted database missed setup at SS by 17.2 ps on 38 endpoints (TNS -202.7 ps), all
+in ``u_descriptor``, and slew on 8 pins. Hold was met (2.2 ps at FF). The stage made these edits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edit
+     - cells
+   * - clock buffers ahead of 121 registers (118 took one, three took two; four more registers
+       were passed over because no buffer met both margins)
+     - 124
+   * - cells to SLVT, ten rounds
+     - 83
+   * - slew buffers, one of them (``eco_port49550``) at the ``ring_clk`` pin
+     - 8
+   * - delay cells at scan inputs for hold
+     - 25
+
+Its estimate before rerouting was setup +9.6 ps at SS and hold +10.2 ps at FF. It rerouted 267 nets.
+The first routing session stopped on DRT-1231 at two pins that no edit touched::
+
+   [ERROR DRT-1231] Pin u_descriptor.tag\[253\]\[0\]$_DFFE_PP_/SE does not have access point
+   [ERROR DRT-1231] Pin u_descriptor.tag\[38\]\[3\]$_DFFE_PP_/SE does not have access point
+
+The stage destroyed those nets' wires too and routed again in a second session, which ended with no
+violation. Rerouted and extracted, the database read setup +6.3 ps at SS, hold +23.5 ps at SS and
++2.3 ps at FF, and no pin over slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed (start E)
+     - routed (this pass)
+     - after the ECO stage (this pass)
+   * - setup WNS / TNS at SS
+     - -19.8 / -122.0 ps
+     - -17.2 / -202.7 ps
+     - +6.3 / 0 ps
+   * - hold at FF
+     - 0.3 ps
+     - 2.2 ps
+     - 2.3 ps
+   * - pins over slew at SS
+     - 10
+     - 8
+     - 0
+
+Project's own checks
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - skew over every ``clk`` sink, macro clock pins included (80 ps)
+     - 83.0 ps at SS, 47.6 ps at FF, failed
+   * - insertion delay (350 ps)
+     - 340.6 ps at ``u_descriptor.update_age[6]``, passed
+   * - hold buffers (under 10% of cell area)
+     - 3.33% (10,401 cells, 723.8 of 21,711.2 um2), passed
+   * - SLVT share (35% at most)
+     - 10.6% of 157,117 cells, passed
+   * - macro clock table
+     - worst hold 61.4 ps at SS and 2.3 ps at FF (``u_descriptor.u_word_a.u_macro``), passed
+   * - floorplan check
+     - 82 of 82 items, passed
+   * - scan shift through 16 chains; four-state reset
+     - passed (1,547 cycles); passed
+   * - timing models against the layout
+     - failed on 3,486 of 4,216 figures, as in run F (integration notes, *Timing models against the
+       layout*)
+
+The skew miss is the ECO stage's own. Its useful-skew step bounded hold at the register's inputs and
+setup on the paths that the register launches, but not the arrival itself. It put two buffers ahead
+of ``u_descriptor.update_age[6]`` (-15.1 to +18.7 ps of setup), which then arrives at 340.6 ps at SS,
+83.0 ps after the earliest ``clk`` sink, the clock pin of
+``u_parity.bank[0].u_bank.slice[0].u_sram.u_macro`` at 257.6 ps. Run F's skew step chose other
+registers and stayed at 68.5 ps. The fix bounds a skewed register's arrival to the earliest sink's
+plus 70 ps (10 ps of margin under the limit) and to 340 ps.
