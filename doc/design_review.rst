@@ -389,6 +389,44 @@ sign-off's extraction:
 
 Its setup miss fell to -0.9 ps at SS on one ``u_descriptor`` endpoint.
 
+The fourth pass (record *Fourth pass*, a clean-checkout ``make signoff`` of commit f67ec25) ran the
+same ECO stage with the skew step bounded by hold at the failing input alone. It put clock buffers
+ahead of 121 registers, three of them with two, and gave, from the same scripts and sign-off's
+extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - figure
+     - limit or budget
+     - result
+   * - R13, skew over every ``clk`` sink, macro clock pins included
+     - 83.0 ps at SS, 47.6 ps at FF
+     - 80 ps
+     - missed
+   * - R13, hold at the macros (macro clock table)
+     - worst 61.4 ps at SS, 2.3 ps at FF
+     - no negative slack
+     - met
+   * - R13, hold over the block
+     - worst +23.5 ps at SS, +15.4 ps at TT, +2.3 ps at FF, in both modes
+     - no negative slack
+     - met
+   * - R13, hold buffer area
+     - 3.33% of cell area (10,401 cells)
+     - under 10%
+     - met
+   * - R15, insertion delay from the corner pin at SS
+     - 340.6 ps, at ``u_descriptor.update_age[6]`` behind two skew buffers
+     - 350 ps (budget 335 ps)
+     - met
+
+The skew of R13 was missed through the ECO stage, whose two buffers at
+``u_descriptor.update_age[6]`` took that register to 83.0 ps after the earliest sink, a parity
+macro's clock pin. Skew before the ECO stage was not measured on this pass. The skew step now bounds each register's
+arrival to the earliest sink's plus 70 ps and to 340 ps, which no pass has run yet.
+
 On the first and second passes the insertion budget of R15 was not met. The local trees below the
 control taps were four levels deep where the budget allowed about three. Routed on M6 and M7, the
 same tree came out 55 ps faster than its estimate at M5.

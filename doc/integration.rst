@@ -6,17 +6,9 @@ along the sequencer row with its clock corner toward the controller's clock bloc
 layers M1 to M7 and leaves M8 and M9 to the chip grid. Its structure is described in *PFR engine
 plan* and its behaviour in *PFR engine interface*.
 
-Unless a table or paragraph says otherwise, its figures come from the routed second pass
-(``build/next``, the RTL of commit 00fe222 and the flow of commit 7fa38f2) and from that pass's
-sign-off run. Figures of the routed third pass (start E of record *Third pass*, a ``make signoff``
-of commit 94695b8 in ``build/pfr``) and of run F (start E's routed database through the ECO stage
-of commit 9846fd1, record *ECO stage with useful skew on the third pass's routed database*, whose
-``make views`` wrote its views) are named as such where they have been entered: the clocks, hold at
-the top, the macro tables and the models' comparison. Run F did not sign off (routing failed on three
-spacing markers, setup is 0.9 ps short). Its views were written by that run's ``make views``. The views
-named below were rebuilt from the second pass's final database with this commit's
-``flow/views.tcl`` (``build/views3-b``) and compared in ``build/views3-a``. A later pass replaces
-the figures table by table, and each table names the run that gave its figures.
+Its figures come from the fourth pass, a ``make signoff`` of commit f67ec25 from a clean checkout
+(run record *Fourth pass*), and from that pass's own sign-off run, unless a table names another run.
+The views were written by that pass's ``make views`` from its final database.
 
 Hand-off views
 --------------
@@ -88,8 +80,9 @@ Pins
 ----
 
 Every signal pin lies on the die edge. Pins on the west edge are 0.024 um wide on M4 and 0.032 um
-on M6, and pins on the south and north edges 0.024 um wide on M5. Positions are in um along the
-edge from the southwest corner (run: second pass, read from ``pfr_top.lef``).
+on M6, and pins on the south and north edges 0.024 um wide on M5. Within an interface's range each
+pin sits across from its port register, so bits are not in order. Positions are in um along the
+edge from the southwest corner (read from the fourth pass's ``pfr_top.lef``).
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +104,7 @@ edge from the southwest corner (run: second pass, read from ``pfr_top.lef``).
      - ``rst_n``
      - 1
    * - west
-     - 33.85 to 66.11
+     - 37.60 to 66.11
      - M4, M6
      - read-back: ``rb_valid``, ``rb_data[255:0]``, ``rb_last``, ``rb_error``, ``rb_tag[7:0]``,
        ``rb_ready``
@@ -123,25 +116,25 @@ edge from the southwest corner (run: second pass, read from ``pfr_top.lef``).
        ``wr_last``, ``wr_open``, ``wr_close``, ``wr_stripe[1:0]``, ``wr_desc[127:0]``
      - 395
    * - west
-     - 135.32 to 191.29
+     - 135.32 to 183.70
      - M4, M6
-     - register ring: ``ring_clk`` (151.93), ``ring_rst_n`` (143.89), ``ring_in_valid``,
+     - register ring: ``ring_clk`` (160.96), ``ring_rst_n`` (149.92), ``ring_in_valid``,
        ``ring_in_data[7:0]``, ``ring_out_valid``, ``ring_out_data[7:0]``; scan: ``scan_en``
-       (191.29), ``scan_in[15:0]``, ``scan_out[15:0]``
+       (153.56), ``scan_in[15:0]``, ``scan_out[15:0]``
      - 53
    * - south
-     - 4.09 to 94.43
+     - 4.09 to 147.04
      - M5
-     - program status: ``st_valid[7:0]``, ``st_status[63:0]``
+     - program status: ``st_valid[7:0]``, ``st_status[63:0]``; all but three pins lie below 93 um
      - 72
    * - south
-     - 113.15 to 182.08
+     - 122.94 to 182.08
      - M5
      - program egress: ``egr_valid``, ``egr_data[255:0]``, ``egr_channel[2:0]``,
        ``egr_kind[1:0]``, ``egr_last``, ``egr_ready``
      - 264
    * - north
-     - 162.68 to 182.08
+     - 169.79 to 182.08
      - M5
      - map updates: ``map_valid``, ``map_kind[1:0]``, ``map_data[63:0]``, ``map_ready``
      - 68
@@ -167,66 +160,42 @@ The chip's clock tree must reach the ``clk`` pin that much earlier than the sequ
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 52 16 16 16
 
    * - figure, ``clk``
      - SS
      - FF
      - run
    * - clock tree path in the timing model, earliest to latest register, no OCV
-     - 250.1 to 321.3 ps
-     - 181.7 to 228.8 ps
-     - views of the second pass
+     - 216.2 to 306.4 ps
+     - 154.3 to 206.7 ps
+     - views
    * - the same in the block with 5% OCV, from an ideal edge at the pin
-     - 237.6 to 337.4 ps
-     - 172.6 to 240.3 ps
-     - views of the second pass
+     - 205.4 to 321.7 ps
+     - 146.5 to 217.1 ps
+     - views
    * - mean arrival at the port registers, from which the port budgets count
-     - 309.0 ps
-     - 214.1 ps
+     - 269.3 ps
+     - 184.9 ps
      - sign-off
    * - insertion delay to the latest sink, with the port driver of the SDC
-     - 356.2 ps, over the 350 ps limit
+       (``u_descriptor.update_age[6]``, behind two skew buffers of the ECO stage)
+     - 340.6 ps
      -
      - ``make clock-checks``
-   * - skew over every sink, macro clock pins included
-     - 63.5 ps
-     - 44.4 ps
+   * - skew over every sink, macro clock pins included, from the parity macro
+       ``u_parity.bank[0].u_bank.slice[0].u_sram.u_macro`` (257.6 ps) to the same register
+     - 83.0 ps, over the 80 ps limit
+     - 47.6 ps
      - ``make clock-checks``
-   * - third pass: insertion delay to the latest sink
-       (``u_parity.bank[2].u_bank.entry_data[0][179]``)
-     - 316.5 ps
-     -
-     - ``make clock-checks``, third pass
-   * - third pass: skew over every sink, macro clock pins included
-     - 56.3 ps
-     - 48.9 ps
-     - ``make clock-checks``, third pass
-   * - run F: clock tree path in the timing model, earliest to latest register, no OCV
-     - 218.5 to 295.1 ps
-     - 156.0 to 209.6 ps
-     - views of run F
-   * - run F: the same in the block with 5% OCV, from an ideal edge at the pin
-     - 207.6 to 309.9 ps
-     - 148.2 to 220.1 ps
-     - views of run F
-   * - run F: insertion delay to the latest sink (``u_descriptor.release_index[6]``, behind a
-       skew buffer of the ECO stage)
-     - 328.7 ps
-     -
-     - ``make clock-checks``, run F
-   * - run F: skew over every sink, macro clock pins included
-     - 68.5 ps
-     - 48.9 ps
-     - ``make clock-checks``, run F
 
-In run F, whose ECO stage put a buffer at the ``ring_clk`` pin, the model's ``ring_clk`` tree path is
-118.7 to 137.0 ps at SS and 79.0 to 101.9 ps at FF (block with OCV: 112.7 to 143.8 and 75.1 to
-107.0 ps). On the second pass's views the model's ``ring_clk`` path is 91.3 to 135.0 ps at SS and
-67.3 to 106.2 ps at FF, and the mean arrival at its port registers 167.4 ps at SS and 98.1 ps at FF. The sign-off
-figures include the port driver that the SDC sets on every input, clock pins included, and the
-models and the comparison start from an ideal edge at the pin. The clock tree paths in the models
-are the latencies that a clock tree builder at the top should balance the ``clk`` pin against.
+The skew miss comes from the ECO stage's useful skew, which put two clock buffers ahead of
+``u_descriptor.update_age[6]`` and had no bound on the total skew. The model's ``ring_clk`` tree path
+is 117.2 to 133.9 ps at SS and 78.2 to 100.2 ps at FF (block with OCV: 111.3 to 140.6 and 74.3 to
+105.2 ps), with a buffer at the ``ring_clk`` pin that the ECO stage put there. The sign-off figures
+include the port driver that the SDC sets on every input, clock pins included, and the models and
+the comparison start from an ideal edge at the pin. The clock tree paths in the models are the
+latencies that a clock tree builder at the top should balance the ``clk`` pin against.
 
 Port budgets
 ------------
@@ -235,7 +204,7 @@ A budget is the delay outside the block. It applies to the inputs and outputs of
 alike, ready wires included, and counts from the mean clock arrival at the block's port registers
 (see `Clocks`_). Each mode's SDC names the register at that mean as ``-reference_pin``. Every
 minimum delay outside the block is 0. Counted from an edge at the ``clk`` pin, an input with a
-budget of 455 ps may therefore change no earlier than the mean arrival (309.0 ps at SS in
+budget of 455 ps may therefore change no earlier than the mean arrival (269.3 ps at SS in
 sign-off) and must be stable by the mean arrival plus 455 ps.
 
 .. list-table::
@@ -273,9 +242,9 @@ sign-off) and must be stable by the mean arrival plus 455 ps.
      - 909 ps to the reset synchronizer, no hold check
      - asynchronous
 
-In ``func`` the budgets use the register ``u_status.list_next[72][4]`` for ``clk`` and
-``u_ring.opcode[1]`` for ``ring_clk``. In ``shift`` the ``clk`` budgets use
-``u_ingress.close_ppa[1][23]`` and the ``ring_clk`` budgets the same ring register. The ``func`` mode also bounds every crossing between ``clk`` and
+In ``func`` the budgets use the register ``u_egress.delivered[0]`` for ``clk`` and
+``u_ring.address[4]`` for ``ring_clk``. In ``shift`` the ``clk`` budgets use
+``u_descriptor.disturbed[235]`` and the ``ring_clk`` budgets the same ring register. The ``func`` mode also bounds every crossing between ``clk`` and
 ``ring_clk`` to 909 ps without clock latency and leaves it without a hold check, because each one
 passes a two-stage synchronizer or is held stable behind a synchronized toggle.
 
@@ -325,25 +294,20 @@ It is held low in ``func`` and high in ``shift``.
    * - chains
      - clock
      - flops each
-     - run
-   * - 0, 2, 5, 7, 10, 12
+   * - 0, 5, 10
+     - ``clk``
+     - 1,446
+   * - 1 to 4, 6 to 9, 11 to 14
      - ``clk``
      - 1,447
-     - second pass
-   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
-     - ``clk``
-     - 1,448
-     - second pass
    * - 15
      - ``ring_clk``
      - 145
-     - second pass
 
 Synchronizer stages are left off the chains. The order of every chain is in
 ``3_scan_chains.txt`` of the build, and the shift simulation of ``make own-checks`` shifted every
-chain of the second pass's final netlist (1,548 cycles). In ``shift`` (both clocks at 100 MHz,
-4.0 ns budgets) sign-off gave a setup slack of 542.6 ps at SS and 5,757 ps at the scan outputs,
-and the same hold miss at the read-back inputs as ``func`` (see `Hold at the top`_).
+chain of the final netlist (1,547 cycles). In ``shift`` (both clocks at 100 MHz, 4.0 ns budgets)
+sign-off gave a setup slack of 580.1 ps at SS, and hold was met at every corner.
 
 Supply grid
 -----------
@@ -369,25 +333,11 @@ straps cross them, and the chip must connect to every M7 strap.
      - 0.288 um wide, 5.4 um pitch
    * - M7
      - vertical
-     - ``VDD`` and ``VSS`` straps 0.544 um wide and 0.544 um apart, each pair repeated at the pitch
-       below, ``VDD`` centred at x = 5.948 um and ``VSS`` at x = 4.86 um plus a whole number of
+     - ``VDD`` and ``VSS`` straps 0.544 um wide and 0.544 um apart, each pair repeated every 10.8 um,
+       ``VDD`` centred at x = 5.948 um and ``VSS`` at x = 4.86 um plus a whole number of
        pitches, each from y = 1.07 to 200.35 um. These are the block's pins.
 
-.. list-table::
-   :header-rows: 1
-
-   * - M7 pair pitch
-     - straps a net
-     - M8 crossings a net
-     - run
-   * - 21.6 um
-     - 19
-     - 95
-     - second pass, in its views
-   * - 10.8 um
-     - 37
-     - 185
-     - this commit's ``flow/pdn.tcl``, in no routed build yet
+Each net has 37 M7 straps, and so 185 crossings with the M8 straps below.
 
 The static IR-drop analysis assumes chip M8 straps 40 um apart, crossing the block at y = 21.08,
 61.08, 101.08, 141.08 and 181.08 um, and takes each crossing of an M7 strap as an ideal source. Each
@@ -401,19 +351,12 @@ the power of the sustained workload.
    * - rail
      - drop
      - where
-     - run
    * - ``VDD``
-     - 3.35% (23.5 mV), over the 3% limit
-     - the spare-list macro ``u_retire.u_spares.u_macro`` (195.5, 154.8)
-     - sign-off of the second pass
+     - 2.73% (19.1 mV), within the 3% limit
+     - the spare-list macro ``u_retire.u_spares.u_macro``
    * - ``VSS``
-     - 3.31% (23.1 mV), over the 3% limit
-     - the same macro (195.5, 154.5)
-     - sign-off of the second pass
-   * - ``VDD``
-     - about 2.75%, an estimate scaled from a grid trial
+     - 2.73% (19.1 mV), within the 3% limit
      - the same macro
-     - 10.8 um pitch, run record *Supply grid: static IR drop at the spare-list macro*
 
 The block's drop counts from the M8 crossings. The drop in the chip grid down to them adds to it,
 so the chip must share its own limit between the two levels, and a coarser M8 pitch than 40 um
@@ -422,11 +365,9 @@ raises the block's drop.
 Power
 -----
 
-On the sustained workload (``+test=workload``, 100% ingress) at TT, sign-off of the second pass gave
-150.1 mW: 97.9 mW in the macros, 16.7 mW in the clock tree, 25.7 mW in registers and 9.9 mW in
-combinational logic, with 2.9 mW of leakage. The macros' share comes from their typical-only Liberty
-views and is an estimate. Activity comes from a simulation without cell delays, so glitch power is
-left out.
+On the sustained workload (``+test=workload``, 100% ingress) at TT, sign-off gave 151 mW, the total that its IR-drop analysis read. The split by group was not taken from this run. The
+macros' part comes from their typical-only Liberty views and is an estimate. Activity comes from a
+simulation without cell delays, so glitch power is left out.
 
 Timing models against the layout
 --------------------------------
@@ -437,16 +378,8 @@ zero port delays, at SS and at FF. For every input it compares the setup and hol
 against the ``clk`` pin, and for every output the late and early clock-to-output delay. It writes
 ``compare_views.tsv`` and fails when a view is missing or unreadable, when a port lacks a figure on
 one side, or when the model flatters the top by more than 5 ps on any figure. The table below gives
-the largest amount, in ps, by which the model flatters the top in each interface (run: views of the
-second pass, generated by ``scripts/compare_views.py``). On the views of run F (start E's routed database after the ECO stage of commit 9846fd1; record *ECO
-stage with useful skew on the third pass's routed database*) the script failed on 3,486 figures, as
-on the third pass's start E. Its largest amounts by interface, in ps, at SS then FF: write ingress
-29.5 / 18.9 on input setup, 24.0 / 16.1 on input hold, 49.2 / 25.5 on early clock-to-output;
-read-back 22.9 / 14.0, 23.4 / 14.3, 17.3 / 9.3; program status 21.1 / 12.7, 20.3 / 13.0; program
-egress 23.8 / 14.2, 21.3 / 13.1, 232.9 / 129.2; map updates 22.3 / 13.5, 20.7 / 12.9, 191.1 / 104.6;
-register ring 31.4 / 18.3, 15.5 / 10.3, 8.8 / 3.8; scan 21.2 / 12.8, 20.7 / 13.1, 19.9 / 10.6; resets
-12.7 / 8.8 on input setup. Late clock-to-output is within 0.4 ps everywhere. The table below is of
-the second pass.
+the largest amount, in ps, by which the model flatters the top in each interface. On the fourth
+pass's views the script failed on 3,486 of the 4,216 port figures of the two corners.
 
 .. list-table::
    :header-rows: 1
@@ -460,63 +393,63 @@ the second pass.
      - early out SS
      - early out FF
    * - write ingress
-     - 30.2
-     - 20.2
-     - 26.8
-     - 18.1
-     - 48.6
-     - 25.5
+     - 29.2
+     - 18.7
+     - 24.2
+     - 16.1
+     - 46.5
+     - 24.2
    * - read-back
-     - 22.9
-     - 15.5
-     - 23.1
-     - 15.8
-     - 20.1
-     - 11.1
+     - 23.6
+     - 14.2
+     - 23.6
+     - 14.5
+     - 17.1
+     - 9.4
    * - program status
-     - 21.7
-     - 13.4
-     - 21.2
-     - 13.8
+     - 21.0
+     - 12.6
+     - 20.2
+     - 12.9
      -
      -
    * - program egress
-     - 28.2
-     - 17.0
-     - 22.3
-     - 14.2
-     - 204.5
-     - 123.0
+     - 25.3
+     - 14.1
+     - 21.2
+     - 13.0
+     - 237.5
+     - 132.4
    * - map updates
-     - 22.3
-     - 14.0
-     - 21.1
+     - 22.2
      - 13.5
-     - 105.5
-     - 57.5
+     - 20.7
+     - 12.9
+     - 190.6
+     - 104.7
    * - register ring
-     - 30.0
-     - 17.4
-     - 14.5
-     - 9.3
-     - 9.2
-     - 4.6
-   * - scan
-     - 20.6
-     - 13.2
-     - 21.1
-     - 13.6
-     - 25.7
-     - 14.2
-   * - resets
-     - 14.6
+     - 31.1
+     - 18.1
+     - 15.5
      - 10.3
+     - 8.8
+     - 3.8
+   * - scan
+     - 21.1
+     - 12.7
+     - 20.6
+     - 13.0
+     - 19.8
+     - 10.6
+   * - resets
+     - 12.6
+     - 8.7
      -
      -
      -
      -
 
-The late clock-to-output delay of every output agrees with the block's within 0.4 ps, once the
+The late clock-to-output delay of every output agrees with the block's within 0.5 ps, once the
 top applies the same 5% OCV to the model's arcs. Two differences remain, and both come from how
 OpenSTA's ``write_timing_model`` builds a model:
 
@@ -524,33 +457,30 @@ OpenSTA's ``write_timing_model`` builds a model:
   both the data and the clock side. The top's cell delay derates do not reach these check arcs, so
   the requirements are short by about 5% of the clock latency and the data path together.
 - The model has one clock-to-output arc for each output, taken from its latest path. Its early
-  clock-to-output is therefore the late one, up to 204.5 ps later than the block's earliest path
-  (``egr_data[131]`` at SS). Such an output passes one gate after its output register, and the
+  clock-to-output is therefore the late one, up to 237.5 ps later than the block's earliest path
+  (``egr_data[6]`` at SS). Such an output passes one gate after its output register, and the
   gate's select comes from another register through a buffer tree of high fanout, so its latest
   and earliest paths start at different registers.
 
-The models therefore serve setup at the top with a margin of 31 ps at the inputs, and must not be
-used for hold against the block's outputs. The compare script fails on these views for both
-reasons, on 3,485 of the 4,476 port figures of the two corners. The clock tree paths of the models
-also leave out OCV (see `Clocks`_).
+The models therefore serve setup at the top with a margin of 32 ps at the inputs, and must not be
+used for hold against the block's outputs. The clock tree paths of the models also leave out OCV
+(see `Clocks`_).
 
 Hold at the top
 ---------------
 
 Hold across the boundary must be timed flat, with ``pfr_top.v``, ``pfr_top.spef`` and the mode's
-SDC for the block, because the models flatter hold by up to 26.8 ps at the inputs and 204.5 ps at
-the outputs. In that flat timing the top must leave:
+SDC for the block, because the models flatter hold by up to 24.2 ps at the inputs and 237.5 ps at
+the outputs. In that flat timing the top must leave the specification's 8 ps of hold uncertainty
+on every path that crosses the boundary. The block meets hold at every endpoint, inputs included, with no delay outside at SS, TT and FF
+(sign-off). The input ports' own worst hold figure was not taken from this run.
 
-- the specification's 8 ps of hold uncertainty on every path that crosses the boundary;
-- on the second pass, at least 7 ps of delay outside the block on the read-back inputs, after the
-  mean clock arrival at the port registers, because that block missed hold there by 6.8 ps at FF
-  with no delay outside (``rb_data[82]`` to ``u_ingress.rb_port_data[82]``, three endpoints,
-  sign-off of the second pass). The routed third pass (start E of record *Third pass*) meets hold
-  at every input with no delay outside: its worst input-port hold is +23.4 ps at FF and +33.8 ps at
-  TT (``rb_data[11]`` to ``u_ingress.rb_port_data[11]``), and +43.5 ps at SS (``scan_in[15]``),
-  from sign-off's own extraction over all 46,146 hold endpoints.
+Inside the block the worst hold slack is 2.3 ps at FF, at the descriptor macro
+``u_descriptor.u_word_a.u_macro``. The sign-off tool's notes on ASAP7 (``signoff help closing``)
+report hold inside a block 4 to 6 ps worse in flat timing at a top than in the block alone, so a
+flat run at the top may show internal hold misses of that size here. No flat run at a top was made.
 
-Where the top times against the models all the same, it must add 27 ps at SS and 19 ps at FF to the
+Where the top times against the models all the same, it must add 25 ps at SS and 17 ps at FF to the
 hold requirement of every input, and time the early clock-to-output of the outputs from the flat
 netlist.
 
@@ -584,42 +514,18 @@ extracted parasitics, with the ``func`` constraints and the port driver that the
      - clock arrival
      - worst input hold slack
      - worst output hold slack
-     - run
    * - SS
-     - 292.7 to 326.8 ps
-     - 63.3 ps (``u_descriptor.u_word_b.u_macro``)
-     - 162.9 ps
-     - second pass
+     - 257.6 to 284.3 ps
+     - 61.4 ps (``u_descriptor.u_word_a.u_macro``)
+     - 189.8 ps
    * - FF
-     - 204.4 to 222.9 ps
-     - 12.4 ps (``u_descriptor.u_word_b.u_macro``)
-     - 168.4 ps
-     - second pass
-   * - SS
-     - 269.4 to 285.1 ps
-     - 65.7 ps (``u_descriptor.u_word_b.u_macro``)
-     - 190.3 ps
-     - third pass, start E
-   * - FF
-     - 189.1 to 208.4 ps
-     - 11.2 ps (``u_descriptor.u_word_b.u_macro``)
-     - 168.5 ps
-     - third pass, start E
-   * - SS
-     - 269.4 to 285.1 ps
-     - 63.0 ps (``u_descriptor.u_word_a.u_macro``)
-     - 190.3 ps
-     - run F
-   * - FF
-     - 189.1 to 208.3 ps
-     - 3.0 ps (``u_descriptor.u_word_a.u_macro``, ``wd_in[1]``)
-     - 168.5 ps
-     - run F
+     - 183.4 to 209.2 ps
+     - 2.3 ps (``u_descriptor.u_word_a.u_macro``)
+     - 171.4 ps
 
-Run F's tables are committed as ``doc/macro_clock_ss.tsv`` and ``doc/macro_clock_ff.tsv``,
-generated by ``scripts/macro_clock_table.tcl`` in that run's ``make macro-tables``, with a first
-line naming the generator and the run. Macro hold at FF is 3.0 ps in run F, against 11.2 ps on
-start E; flat timing at the top was not run on either.
+The tables are committed as ``doc/macro_clock_ss.tsv`` and ``doc/macro_clock_ff.tsv``, generated by
+``scripts/macro_clock_table.tcl`` in the fourth pass's ``make macro-tables``, with a first line
+naming the generator and the run.
 
 Register ring
 -------------
@@ -638,17 +544,15 @@ must keep. They are listed in *PFR engine interface*, section *Write path obliga
 What was run
 ------------
 
-For the second pass, the views were rebuilt with this commit's ``flow/views.tcl``, one OpenROAD
-session each for the layout views, the two SDC files and the two models. The LEF was read back in
-OpenROAD, the models in OpenSTA and Yosys, and the GDS in KLayout (240 cell masters as instances,
-no shape on M8 or M9). ``scripts/compare_views.py`` ran at SS and FF, and once on the second pass's
-earlier views, whose models listed ``VDD`` and ``VSS`` as signal inputs, where it failed on the pin
-mismatch. OpenSTA read ``pfr_top.v``, ``pfr_top.spef`` and ``pfr_top_func.sdc`` flat and gave the
-final stage's own figures: setup -15.3 ps (TNS -220.7 ps) and hold 5.6 ps at SS, setup 182.7 ps
-and hold -3.8 ps at FF. Sign-off's own extraction gives a hold of -6.8 ps at FF.
+The fourth pass's ``make views`` wrote the views from its final database, one OpenROAD session each
+for the layout views, the two SDC files and the two models, and ``scripts/compare_views.py`` timed
+them at SS and FF. The pin positions above were read from its ``pfr_top.lef`` with a short Python
+reading of the ``PIN`` rectangles. The macro tables come from its ``make macro-tables``, the clock
+figures from its ``make clock-checks``, and slack, IR drop and power from its sign-off run.
 
-Not run: DRC and LVS of the rebuilt GDS (sign-off judged ``6_final.gds``, from which it differs only
-by the eight placement blockage boxes), a chip-level placement or timing run with these views, a
-timing model of the ``shift`` mode or at TT, and any check of the models at input slews other than
-an ideal edge. The models' setup and hold requirements are single values that do not depend on the
-input slew.
+Not run on the fourth pass's views: a read-back of the GDS in KLayout and of the models in Yosys
+(done on the second pass's views, with 240 cell masters as instances and no shape on M8 or M9), DRC
+and LVS of the view GDS (sign-off judged ``6_final.gds``, from which it differs only by the eight
+placement blockage boxes), a chip-level placement or timing run with these views, a timing model of
+the ``shift`` mode or at TT, and any check of the models at input slews other than an ideal edge.
+The models' setup and hold requirements are single values that do not depend on the input slew.

@@ -311,3 +311,23 @@ marks a figure that the stage does not give.
      - 0
      - -
      - -
+   * - *Fourth pass*, clean-checkout ``make signoff`` of f67ec25: global route after repair
+     - 766ea33 (flow f67ec25)
+     - routing stage, global route
+     - -8.1
+     - -24.1
+     - 15.0
+     - 0
+     - -
+     - -
+   * - *Fourth pass*: routed and extracted, then the ECO stage (its edits, then rerouted and
+       extracted), judged by sign-off
+     - 766ea33 (flow f67ec25)
+     - sign-off run (27 checks passed, 4 not yet reported at the record); own skew check failed
+       (83.0 ps)
+     - -17.2, then 9.6, then 6.3
+     - -202.7, then 0, then 0
+     - 2.2, then 10.2, then 2.3
+     - 0
+     - 0
+     - 21,711.2

@@ -141,3 +141,44 @@ of ``u_descriptor.update_age[6]`` (-15.1 to +18.7 ps of setup), which then arriv
 ``u_parity.bank[0].u_bank.slice[0].u_sram.u_macro`` at 257.6 ps. Run F's skew step chose other
 registers and stayed at 68.5 ps. The fix bounds a skewed register's arrival to the earliest sink's
 plus 70 ps (10 ps of margin under the limit) and to 340 ps.
+
+Sign-off run
+------------
+
+The sign-off run began at 16:55 UTC beside the views and the own checks. At 19:15 27 checks had
+passed: lock, design, size, structure, placement, bench, grid, equivalence, crossings, coverage,
+gate-level simulation, power, LVS, DRC, ``rtl`` (6 of 6 items, every register paired), mutants,
+electrical (no pin over slew or load), parasitics, slack (36 of 36 items), corners, IR drop, constraints,
+SDC and macros. Its timing reports read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - ``func``
+     - +6.3 ps
+     - +125.2 ps
+     - +178.3 ps
+     - +23.5 ps
+     - +15.4 ps
+     - +2.3 ps
+   * - ``shift``
+     - +580.1 ps
+     - +652.9 ps
+     - +689.6 ps
+     - +23.5 ps
+     - +15.4 ps
+     - +2.3 ps
+
+The worst hold path runs into ``u_descriptor.u_word_a.u_macro`` at FF, the same figure as the macro
+table's. IR drop is 2.73% (19.1 mV) on each rail, at the spare-list macro. The ``routing`` check
+was then re-checking its tile 17 at several tile sizes, with 4 to 73 markers by size (Min Width,
+end-of-line and corner spacing on M2 and M3 along the tile edges), and ``clocks``, ``exceptions`` and
+``goals`` had not reported. This record was written before the run ended, so the pass has no verdict
+here.
