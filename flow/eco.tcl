@@ -267,9 +267,26 @@ proc launch_setup {name} {
 proc capture_setup {pin} {
   get_property [get_pins $pin] slack_max
 }
+# The skew buffers must keep the clock targets: 80 ps of skew over every clk sink, macro pins
+# included, and 350 ps of insertion delay. The fourth pass, with no such bound, delayed
+# u_descriptor.update_age[6] by two buffers to 340.6 ps and gave 83.0 ps of skew at SS. Arrivals are
+# the latest rising ones over both corners, so those of SS, where skew and insertion are largest.
+proc clock_arrival {pin} {
+  set arrival [get_property [get_pins $pin] arrival_max_rise]
+  expr {$arrival eq "" ? 0 : $arrival}
+}
+set earliest_clock 1e9
+foreach clock_pin [all_registers -clock clk -clock_pins] {
+  set arrival [get_property $clock_pin arrival_max_rise]
+  if {$arrival ne "" && $arrival < $earliest_clock} { set earliest_clock $arrival }
+}
+set skew_margin 10
+set latest_clock [expr {min($earliest_clock + 80 - $skew_margin, 350 - $skew_margin)}]
+puts [format "eco skew: earliest clk arrival %.1f ps, skew buffers may delay a register to %.1f ps" \
+  $earliest_clock $latest_clock]
 proc skew_fits {name pin} {
   expr {[pin_hold $pin] >= $::hold_margin && [input_hold $name $pin] >= $::hold_margin - 20
-        && [launch_setup $name] >= $::setup_margin}
+        && [launch_setup $name] >= $::setup_margin && [clock_arrival $name/CLK] <= $::latest_clock}
 }
 # a buffer ahead of the clock pin, by odb, so that it can be taken out again
 set skew_count 0

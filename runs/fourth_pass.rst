@@ -145,7 +145,7 @@ plus 70 ps (10 ps of margin under the limit) and to 340 ps.
 Sign-off run
 ------------
 
-The sign-off run began at 16:55 UTC beside the views and the own checks. At 19:15 27 checks had
+The sign-off run began at 16:55 UTC beside the views and the own checks. At 19:10 27 checks had
 passed: lock, design, size, structure, placement, bench, grid, equivalence, crossings, coverage,
 gate-level simulation, power, LVS, DRC, ``rtl`` (6 of 6 items, every register paired), mutants,
 electrical (no pin over slew or load), parasitics, slack (36 of 36 items), corners, IR drop, constraints,
