@@ -139,8 +139,8 @@ setup on the paths that the register launches, but not the arrival itself. It pu
 of ``u_descriptor.update_age[6]`` (-15.1 to +18.7 ps of setup), which then arrives at 340.6 ps at SS,
 83.0 ps after the earliest ``clk`` sink, the clock pin of
 ``u_parity.bank[0].u_bank.slice[0].u_sram.u_macro`` at 257.6 ps. Run F's skew step chose other
-registers and stayed at 68.5 ps. The fix bounds a skewed register's arrival to the earliest sink's
-plus 70 ps (10 ps of margin under the limit) and to 340 ps.
+registers and stayed at 68.5 ps. Commit 9429110 bounds a skewed register's arrival to the earliest sink's
+plus 70 ps (10 ps of margin under the limit) and to 340 ps. It has not been run on the block.
 
 Sign-off run
 ------------

@@ -75,7 +75,7 @@ Closed:
 Open, each listed in `signoff/pending` with its figure where it is a miss:
 - skew over every `clk` sink at SS on the fourth pass: 83.0 ps against 80 ps. The ECO stage's useful
   skew put two clock buffers ahead of `u_descriptor.update_age[6]` (340.6 ps) with no bound on the
-  total skew; the earliest sink is a parity macro's clock pin at 257.6 ps. A later commit bounds a
+  total skew; the earliest sink is a parity macro's clock pin at 257.6 ps. Commit 9429110 bounds a
   skewed register's arrival to the earliest sink's plus 70 ps and to 340 ps; it has not been run
   through a pass;
 - the fourth pass's sign-off run, whose `routing`, `clocks`, `exceptions` and `goals` checks had not
