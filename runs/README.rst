@@ -323,8 +323,8 @@ marks a figure that the stage does not give.
    * - *Fourth pass*: routed and extracted, then the ECO stage (its edits, then rerouted and
        extracted), judged by sign-off
      - 766ea33 (flow f67ec25)
-     - sign-off run (27 checks passed, 4 not yet reported at the record); own skew check failed
-       (83.0 ps)
+     - sign-off: FAIL on routing (12 spacing markers beside the clock trunks); own skew check
+       failed (83.0 ps)
      - -17.2, then 9.6, then 6.3
      - -202.7, then 0, then 0
      - 2.2, then 10.2, then 2.3

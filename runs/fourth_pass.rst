@@ -177,8 +177,24 @@ SDC and macros. Its timing reports read:
      - +2.3 ps
 
 The worst hold path runs into ``u_descriptor.u_word_a.u_macro`` at FF, the same figure as the macro
-table's. IR drop is 2.73% (19.1 mV) on each rail, at the spare-list macro. The ``routing`` check
-was then re-checking its tile 17 at several tile sizes, with 4 to 73 markers by size (Min Width,
-end-of-line and corner spacing on M2 and M3 along the tile edges), and ``clocks``, ``exceptions`` and
-``goals`` had not reported. This record was written before the run ended, so the pass has no verdict
-here.
+table's. IR drop is 2.73% (19.1 mV) on each rail, at the spare-list macro, clock slew 44.9 ps at TT,
+and power 151.0 mW at TT. Mutants: 27 of 30 and 19 of 20 caught. Coverage: 98.5% of lines and 97.1%
+of branches.
+
+The run ended at 19:31 UTC with SIGNOFF FAIL: 27 checks passed and ``routing`` failed after 9,174 s,
+most of it spent re-checking tiles with markers at several tile sizes::
+
+   FAIL  routing      5 of 7 items passed, 9174 s
+         fail rules/Metal_Spacing/M6: 2 ... clk_center and eco_slew_net49533 at 231.056 100.576 um,
+              clk_east_0 and eco_slew_net49536 at 230.512 100.736 um
+         fail rules/Metal_Spacing/M7: 10 ... clk_east_0 and eco_slew_net49533 at 230.880 100.102 um, ...
+         note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   SIGNOFF FAIL pfr (not signed off): 27 passed; failed: routing
+
+All twelve markers lie near x = 230.8 um between y = 84 and 101 um, between the clock trunks
+``clk_east_0`` and ``clk_center`` and three nets driven by the ECO stage's slew buffers
+(``eco_slew_net49533``, ``eco_slew_net49536``, ``eco_slew_net49538``). The trunk's rule was built at
+0.096 um spacing this time, so the ECO stage raised nothing, and the router's report of the ECO
+reroute was clean. Run F's three markers were of the same kind beside the same trunk. The cause,
+whether the incremental reroute ignores the trunk's rule for the new nets or moves the trunk's own
+wires, was not diagnosed in this session. Nothing else failed.

@@ -8,12 +8,12 @@ at 1.1 GHz with 20 fakeram macros.
 
 ![The fourth pass's final database (clean-checkout make signoff of commit f67ec25), drawn by scripts/layout_image.tcl with M6 and M7: control logic in the west, the four parity banks and their macros in the east, the supply straps over all](doc/layout.png)
 
-**Not signed off.** The fourth pass, a clean-checkout `make signoff` of commit f67ec25, misses one
-of the project's own targets: skew over every `clk` sink is 83.0 ps at SS against 80 ps, after the
-ECO stage's useful skew (see Open). Its sign-off run was still running when this README was
-written. By then 27 checks had passed, setup, hold, slew, DRC, LVS, `rtl`, IR drop and mutants among
-them, and four had not yet reported: `routing` (still re-checking tiles with markers), `clocks`,
-`exceptions` and `goals`. The fourth pass therefore has no verdict in this commit.
+**Not signed off. Verdict of the last clean-checkout `make signoff` (the fourth pass, commit
+f67ec25): SIGNOFF FAIL.** 27 checks passed, setup, hold, slew, DRC, LVS, `rtl`, IR drop and mutants
+among them. `routing` failed on 12 metal spacing markers (2 on M6, 10 on M7) between the clock trunks
+`clk_east_0` and `clk_center` and three nets that the ECO stage's slew buffers drive. One of the
+project's own targets is missed as well: skew over every `clk` sink is 83.0 ps at SS against 80 ps,
+after the ECO stage's useful skew (see Open).
 
 The fourth pass is `make signoff` of commit f67ec25 from a clean checkout, with an empty build
 folder: every stage from synthesis to the final database, the ECO stage included, then the views,
@@ -25,8 +25,8 @@ been made: it needs SIGNOFF PASS and the project's own checks passing on one suc
 |---|---|---|---|---|---|
 | sustained ingress rate | 100% of cycles | 100.00% | 100.00% | 100.00% | bench `+test=workload` in each sign-off run |
 | parity write-back | 8 cycles at most | 4 cycles (`WB_MAX`) | 4 cycles | 4 cycles | the same |
-| mutants caught | 26 of 30, 14 of 20 | passed (2 of 2 items) | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | each sign-off run; run record *Mutant runs* |
-| coverage | 90% of lines and branches | passed (8 of 8 items) | passed | 98.5% and 97.2% | each sign-off run |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | each sign-off run; run record *Mutant runs* |
+| coverage | 90% of lines and branches | 98.5% and 97.1% | passed | 98.5% and 97.2% | each sign-off run |
 | setup at SS, 909 ps | no negative slack | met: WNS +6.3 ps in `func`; `shift` +580.1 ps | WNS -0.9 ps, 1 endpoint | WNS -15.3 ps, 36 endpoints | sign-off's extraction |
 | hold at SS, TT, FF | no negative slack | met in `func` and `shift`: +23.5 ps SS, +15.4 ps TT, +2.3 ps FF (`u_descriptor.u_word_a.u_macro`) | met, worst +3.0 ps at FF | -2.6 ps TT, -6.8 ps FF | sign-off's extraction |
 | skew, every `clk` sink incl. macro pins | 80 ps at SS and FF | 83.0 ps SS (missed), 47.6 ps FF | 68.5 ps SS, 48.9 ps FF | 63.5, 44.4 ps | `make clock-checks` commands |
@@ -37,14 +37,14 @@ been made: it needs SIGNOFF PASS and the project's own checks passing on one suc
 | SLVT share | 35% of cells at most | 10.6% of 157,117 cells | 10.8% of 157,070 | 7.6% | `make clock-checks` commands |
 | global route | no overflow | 0; after repair setup -8.1 ps SS, hold 15.0 ps FF | start E's | 0 | routing stage |
 | detailed route | no violation | 0 (52 min, 30.4 GB); the ECO's reroute of 267 nets 0, in a second session after DRT-1231 | 0 after DRT-1231 | 0 | routing stage, ECO stage |
-| routing, sign-off's check | no violation | not yet reported when this README was written | 3 M6 spacing markers (failed) | passed | sign-off |
+| routing, sign-off's check | no violation | 12 spacing markers (2 M6, 10 M7) between `clk_east_0` / `clk_center` and ECO slew-buffer nets (failed) | 3 M6 spacing markers (failed) | passed | sign-off |
 | DRC | no violation in judged rules | clean | clean | clean | sign-off |
 | LVS | clean | clean (metal and vias traced to the cells' pins; the kit has no deck) | clean | clean | sign-off |
 | RTL to netlist (`rtl`) | every register paired and proved | passed (6 of 6 items) | passed in a run of its own | 83 registers unpaired | sign-off |
 | static IR drop | 3% per rail | 2.73% (19.1 mV) on each rail, met | met | 3.35%, 3.31% (missed) | sign-off |
-| clock slew | 60 ps at TT | not yet reported (the `clocks` check) | met | 113.9 ps (missed) | sign-off |
-| SDC, constraints, exceptions, clocks, macros, crossings, equivalence | | SDC, constraints, macros, crossings and equivalence passed; clocks and exceptions not yet reported | passed | | sign-off |
-| power, sustained workload | | 151 mW (the figure that the IR-drop analysis read) at TT | 151.0 mW | 150.1 mW | sign-off |
+| clock slew | 60 ps at TT | 44.9 ps, met | met | 113.9 ps (missed) | sign-off |
+| SDC, constraints, exceptions, clocks, macros, crossings, equivalence | | passed | passed | | sign-off |
+| power, sustained workload | | 151.0 mW at TT | 151.0 mW | 150.1 mW | sign-off |
 | scan shift, 16 chains; four-state reset | pass | pass (1,547 cycles); pass | pass | pass | `make own-checks` commands |
 | outline, fixed at RTL freeze | 2:1, 53% starting utilization | core 398.52 x 199.26 um, die 402.84 x 201.42 um (81,140 um2); floorplan check 82 of 82 | the same | the same | floorplan stage, `make check-floorplan`, sign-off `goals` |
 | macro area | 24,315 um2 | 24,315 um2 | 24,315 um2 | 24,315 um2 | sign-off |
@@ -66,7 +66,7 @@ Closed:
   early sign-off run in CI, and the ECO stage in the chain: useful skew, Vt swaps, resizing, slew
   buffers (one at the `ring_clk` pin) and delay cells, a reroute in a session of its own with a retry
   after DRT-1231, and failure on any violation that the router reports;
-- on the fourth pass, in its sign-off run: lock, design, size, structure, placement, bench, grid, equivalence, crossings, coverage, gate-level simulation, power, LVS, DRC, `rtl`, mutants, electrical, parasitics, slack, corners, IR drop, constraints, SDC and macros (the run had not ended at this commit);
+- on the fourth pass, in its sign-off run: clocks, exceptions, goals, lock, design, size, structure, placement, bench, grid, equivalence, crossings, coverage, gate-level simulation, power, LVS, DRC, `rtl`, mutants, electrical, parasitics, slack, corners, IR drop, constraints, SDC and macros;
 - the project's own checks on the fourth pass's final database, apart from skew: insertion delay
   (340.6 ps), hold buffers (3.33%), SLVT share (10.6%), macro hold (61.4 ps SS, 2.3 ps FF), the
   floorplan check, the scan shift simulation through all 16 chains and the four-state reset check;
@@ -78,8 +78,12 @@ Open, each listed in `signoff/pending` with its figure where it is a miss:
   total skew; the earliest sink is a parity macro's clock pin at 257.6 ps. Commit 9429110 bounds a
   skewed register's arrival to the earliest sink's plus 70 ps and to 340 ps; it has not been run
   through a pass;
-- the fourth pass's sign-off run, whose `routing`, `clocks`, `exceptions` and `goals` checks had not
-  reported at this commit;
+- sign-off's routing check on the fourth pass: 12 metal spacing markers (2 on M6, 10 on M7) near
+  x = 230.8 um, y = 84 to 101 um, between the clock trunks `clk_east_0` and `clk_center` (0.096 um
+  wide, built with 0.096 um spacing) and the nets `eco_slew_net49533`, `eco_slew_net49536` and
+  `eco_slew_net49538` of the ECO stage's slew buffers. The router's own report was clean. Run F had
+  three such markers beside the same trunk, so the ECO reroute beside this trunk is the common
+  cause; why the router placed them there under the trunk's rule has not been diagnosed;
 - a clean-checkout `make signoff` that gives SIGNOFF PASS with every own check passing, and then
   release 1.0 (`signoff run --release`, tag `v1.0`);
 - the Liberty models' optimism against the block's own timing (fourth pass: up to 31.1 ps on input
