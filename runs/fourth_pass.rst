@@ -195,6 +195,13 @@ All twelve markers lie near x = 230.8 um between y = 84 and 101 um, between the 
 ``clk_east_0`` and ``clk_center`` and three nets driven by the ECO stage's slew buffers
 (``eco_slew_net49533``, ``eco_slew_net49536``, ``eco_slew_net49538``). The trunk's rule was built at
 0.096 um spacing this time, so the ECO stage raised nothing, and the router's report of the ECO
-reroute was clean. Run F's three markers were of the same kind beside the same trunk. The cause,
-whether the incremental reroute ignores the trunk's rule for the new nets or moves the trunk's own
-wires, was not diagnosed in this session. Nothing else failed.
+reroute was clean. Run F's three markers were of the same kind beside the same trunk. The final DEF shows the geometry. ``clk_east_0`` runs on M7 at x = 230.800 um, 0.096 um wide
+under its rule ``clock_trunk``, and ``eco_slew_net49533`` runs beside it from y = 80.9 to 100.6 um on
+M7 at x = 230.928 um, 0.032 um wide: two 0.064 um tracks from the trunk's centre, so 0.064 um from
+edge to edge, where the rule asks 0.096 um and the LEF's spacing table 0.072 um. The other two nets
+lie the same way on the trunk's west side (x = 230.672 um). The incremental detailed route of the
+ECO stage, which rerouted only the edited nets and left the trunk in place, held the new nets to the
+spacing of their own width and not to the trunk's rule, and its own report saw nothing. Run F's three
+markers were of the same kind beside the same trunk. Two fixes follow from this and are not yet
+written: reroute the trunk nets near the edits together with the edited nets, so that the router
+routes them under their rule, or keep the ECO stage's new cells out of the trunks' corridors. Nothing else failed.

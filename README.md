@@ -82,8 +82,10 @@ Open, each listed in `signoff/pending` with its figure where it is a miss:
   x = 230.8 um, y = 84 to 101 um, between the clock trunks `clk_east_0` and `clk_center` (0.096 um
   wide, built with 0.096 um spacing) and the nets `eco_slew_net49533`, `eco_slew_net49536` and
   `eco_slew_net49538` of the ECO stage's slew buffers. The router's own report was clean. Run F had
-  three such markers beside the same trunk, so the ECO reroute beside this trunk is the common
-  cause; why the router placed them there under the trunk's rule has not been diagnosed;
+  three such markers beside the same trunk. The final DEF shows the new nets 0.064 um from the
+  trunk's edge, where its rule asks 0.096 um and the LEF 0.072 um: the ECO stage's incremental route
+  held them to their own width's spacing and left the trunk in place. The fix (rerouting the nearby
+  trunk nets with the edited nets, or keeping new cells out of the trunks' corridors) is not written;
 - a clean-checkout `make signoff` that gives SIGNOFF PASS with every own check passing, and then
   release 1.0 (`signoff run --release`, tag `v1.0`);
 - the Liberty models' optimism against the block's own timing (fourth pass: up to 31.1 ps on input
