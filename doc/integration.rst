@@ -8,7 +8,10 @@ plan* and its behaviour in *PFR engine interface*.
 
 Its figures come from the fourth pass, a ``make signoff`` of commit f67ec25 from a clean checkout
 (run record *Fourth pass*), and from that pass's own sign-off run, unless a table names another run.
-The views were written by that pass's ``make views`` from its final database.
+The views were written by that pass's ``make views`` from its final database. The fourth pass is not signed
+off: sign-off's routing check found 12 spacing markers beside the clock trunk ``clk_east_0``, and the
+skew over every ``clk`` sink is 83.0 ps at SS against 80 ps (see `Clocks`_). A later database will
+replace these views.
 
 Hand-off views
 --------------
