@@ -140,7 +140,7 @@ of ``u_descriptor.update_age[6]`` (-15.1 to +18.7 ps of setup), which then arriv
 83.0 ps after the earliest ``clk`` sink, the clock pin of
 ``u_parity.bank[0].u_bank.slice[0].u_sram.u_macro`` at 257.6 ps. Run F's skew step chose other
 registers and stayed at 68.5 ps. Commit 9429110 bounds a skewed register's arrival to the earliest sink's
-plus 70 ps (10 ps of margin under the limit) and to 340 ps. It has not been run on the block.
+plus 70 ps (10 ps of margin under the limit) and to 340 ps. It has been tried on the edits only (below), not through a pass.
 
 Sign-off run
 ------------
@@ -205,3 +205,15 @@ spacing of their own width and not to the trunk's rule, and its own report saw n
 markers were of the same kind beside the same trunk. Two fixes follow from this and are not yet
 written: reroute the trunk nets near the edits together with the edited nets, so that the router
 routes them under their rule, or keep the ECO stage's new cells out of the trunks' corridors. Nothing else failed.
+
+Trial of the skew bound
+-----------------------
+
+The ECO stage of commit 9429110 ran with ``ECO_EDITS_ONLY=1`` on this pass's routed database (a clone
+of that commit with the pass's outputs up to ``5_route.odb`` and their keys, 19:33 to 19:52 UTC). It
+read the earliest ``clk`` arrival as 257.4 ps, against 257.6 ps in ``make clock-checks``, and let skew
+buffers delay a register to 327.4 ps at most. ``u_descriptor.update_age[6]`` and
+``u_descriptor.disturbed[17]`` then took one buffer each instead of two, and only
+``u_descriptor.stage_held`` kept two. The estimate after all edits, before rerouting, was the same as
+the pass's: setup +9.6 ps at SS, hold +10.2 ps at FF, no pin over slew. The trial writes no database,
+so the skew after rerouting was not measured.

@@ -76,8 +76,9 @@ Open, each listed in `signoff/pending` with its figure where it is a miss:
 - skew over every `clk` sink at SS on the fourth pass: 83.0 ps against 80 ps. The ECO stage's useful
   skew put two clock buffers ahead of `u_descriptor.update_age[6]` (340.6 ps) with no bound on the
   total skew; the earliest sink is a parity macro's clock pin at 257.6 ps. Commit 9429110 bounds a
-  skewed register's arrival to the earliest sink's plus 70 ps and to 340 ps; it has not been run
-  through a pass;
+  skewed register's arrival to the earliest sink's plus 70 ps and to 340 ps. A trial of its edits on
+  the fourth pass's routed database kept the setup estimate (+9.6 ps before rerouting) with two
+  buffers at one register only; it has not been run through a pass;
 - sign-off's routing check on the fourth pass: 12 metal spacing markers (2 on M6, 10 on M7) near
   x = 230.8 um, y = 84 to 101 um, between the clock trunks `clk_east_0` and `clk_center` (0.096 um
   wide, built with 0.096 um spacing) and the nets `eco_slew_net49533`, `eco_slew_net49536` and
