@@ -583,8 +583,31 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
 }
-puts "eco: [dict size $touched] nets rerouted"
+# The clock trunk's nets (rule clock_trunk, flow/cts.tcl) are rerouted with the edited nets. In the
+# fourth pass the incremental route kept three new slew-buffer nets 0.064 um from clk_east_0 and
+# clk_center, whose rule asks 0.096 um, while its own report was clean: routed beside a trunk that
+# was not being rerouted, a net was held only to the default spacing. The routing stage, which
+# routes the trunk together with its neighbours, never left such a marker. Rerouting the trunk in
+# the same detailed route gives the ECO the routing stage's conditions; its nets are few and long,
+# and their new wiring is extracted and timed by the routing session and the final stage.
+set trunk {}
+if {[dict size $touched]} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL"} continue
+    dict set trunk [$net getName] $net
+  }
+}
+puts "eco: [dict size $touched] nets rerouted, and [dict size $trunk] nets of non-default rules with them: [lsort [dict keys $trunk]]"
 destroy_wires [dict values $touched]
+destroy_wires [dict values $trunk]
+# a pin taken off its net and put back marks the net for the global router
+foreach net [dict values $trunk] {
+  if {[dict exists $touched [$net getName]]} continue
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm eq ""} continue
+  $iterm disconnect
+  $iterm connect $net
+}
 global_route -end_incremental
 
 # Detailed routing, fill, the database and the routed slack are the work of flow/eco_route.tcl, in a
