@@ -85,14 +85,18 @@ Open, each listed in `signoff/pending` with its figure where it is a miss:
   `eco_slew_net49538` of the ECO stage's slew buffers. The router's own report was clean. Run F had
   three such markers beside the same trunk. The final DEF shows the new nets 0.064 um from the
   trunk's edge, where its rule asks 0.096 um and the LEF 0.072 um: the ECO stage's incremental route
-  held them to their own width's spacing and left the trunk in place. The fix (rerouting the nearby
-  trunk nets with the edited nets, or keeping new cells out of the trunks' corridors) is not written;
+  held them to their own width's spacing and left the trunk in place. Commit 680f617 has the ECO
+  stage reroute the eight nets of the trunk's rule with the edited nets, as the routing stage routes
+  the trunk with its neighbours; it is in the fifth pass (a clean-checkout `make signoff` of that
+  commit), not yet run to its end when this was written, and was not tried on a routed database
+  before (the fourth pass's database was not on this machine);
 - a clean-checkout `make signoff` that gives SIGNOFF PASS with every own check passing, and then
   release 1.0 (`signoff run --release`, tag `v1.0`);
 - the Liberty models' optimism against the block's own timing (fourth pass: up to 31.1 ps on input
   setup, 24.2 ps on input hold and 237.5 ps on early clock-to-output at SS; integration notes);
 - `make ci` at 45 min 31 s on commit 584dcd2 as the CI service reported it, and 39 min 46 s (2,386 s)
-  on commit 7cc72ec, against the 20 minutes aimed at (within the 180-minute limit);
+  on commit 7cc72ec and 46 min 35 s (2,795 s) on commit 8504fc6, against the 20 minutes aimed at
+  (within the 180-minute limit);
 - the cell count, about 2.8 times the plan's estimate of 50,000, which also set the outline.
 
 ## Known gaps
@@ -114,7 +118,7 @@ Open, each listed in `signoff/pending` with its figure where it is a miss:
   there (integration notes, *Hold at the top*).
 - `make ci` took 44 min 21 s from a clean clone of commit fcc3ef3 (`.ci/run` with an empty HOME, on
   15 cores, mutants beside synthesis), 2,095 s on commit 94695b8, 2,731 s on commit 584dcd2 and
-  2,386 s on commit 7cc72ec as the CI service reported them. Synthesis alone takes 13 to 16
+  2,386 s on commit 7cc72ec and 2,795 s on commit 8504fc6 as the CI service reported them. Synthesis alone takes 13 to 16
   minutes of it, so the 20 minutes aimed at are not reached while CI synthesizes the whole block.
 - A routing stage of this block peaks at 31 GB, and a sign-off run's own process at 29 GB: nothing
   else memory-heavy may run beside either on a 47 GB machine. Run F's `rtl` error and one mutant
