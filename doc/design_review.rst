@@ -425,7 +425,42 @@ extraction:
 The skew of R13 was missed through the ECO stage, whose two buffers at
 ``u_descriptor.update_age[6]`` took that register to 83.0 ps after the earliest sink, a parity
 macro's clock pin. Skew before the ECO stage was not measured on this pass. The skew step now bounds each register's
-arrival to the earliest sink's plus 70 ps and to 340 ps, which no pass has run yet.
+arrival to the earliest sink's plus 70 ps and to 340 ps, which the fifth pass ran.
+
+The fifth pass (record *Fifth pass*, a clean-checkout ``make signoff`` of commit 680f617) ran that
+bound, with the clock trunk's nets rerouted together with the edited nets. Its skew step put clock
+buffers ahead of 121 registers, one of them with two, and gave, from the same scripts and sign-off's
+extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - figure
+     - limit or budget
+     - result
+   * - R13, skew over every ``clk`` sink, macro clock pins included
+     - 70.4 ps at SS, 44.3 ps at FF
+     - 80 ps
+     - met
+   * - R13, hold at the macros (macro clock table)
+     - worst 61.4 ps at SS, 2.3 ps at FF
+     - no negative slack
+     - met
+   * - R13, hold over the block
+     - worst +28.5 ps at SS, +16.3 ps at TT, +2.3 ps at FF, in both modes
+     - no negative slack
+     - met
+   * - R13, hold buffer area
+     - 3.33% of cell area (10,400 cells)
+     - under 10%
+     - met
+   * - R15, insertion delay from the corner pin at SS
+     - 328.2 ps, at ``u_descriptor.stage_held`` behind two skew buffers
+     - 350 ps (budget 335 ps)
+     - met
+
+Skew before the ECO stage was not measured on this pass either.
 
 On the first and second passes the insertion budget of R15 was not met. The local trees below the
 control taps were four levels deep where the budget allowed about three. Routed on M6 and M7, the

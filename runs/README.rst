@@ -331,3 +331,22 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - 21,711.2
+   * - *Fifth pass*, clean-checkout ``make signoff`` of 680f617: global route after repair
+     - 766ea33 (flow 680f617)
+     - routing stage, global route
+     - -8.1
+     - -24.1
+     - 15.0
+     - 0
+     - -
+     - -
+   * - *Fifth pass*: routed and extracted, then the ECO stage (its edits, then rerouted with the
+       clock trunk and extracted), judged by sign-off
+     - 766ea33 (flow 680f617)
+     - sign-off: PASS (28 checks); own checks pass apart from the timing models' comparison
+     - -17.2, then 9.6, then 8.8
+     - -202.7, then 0, then 0
+     - 2.2, then 10.2, then 2.3
+     - 0
+     - 0
+     - 21,711.0

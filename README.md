@@ -6,49 +6,50 @@ or rebuilds pages after a program failure, retires failed blocks, and sends dura
 mappings to the flash translation layer. It is one flat ASAP7 block (`pfr_top`, sign-off level `pfr`)
 at 1.1 GHz with 20 fakeram macros.
 
-![The fourth pass's final database (clean-checkout make signoff of commit f67ec25), drawn by scripts/layout_image.tcl with M6 and M7: control logic in the west, the four parity banks and their macros in the east, the supply straps over all](doc/layout.png)
+![The fifth pass's final database (clean-checkout make signoff of commit 680f617), drawn by scripts/layout_image.tcl with M6 and M7: control logic in the west, the four parity banks and their macros in the east, the supply straps over all](doc/layout.png)
 
-**Not signed off. Verdict of the last clean-checkout `make signoff` (the fourth pass, commit
-f67ec25): SIGNOFF FAIL.** 27 checks passed, setup, hold, slew, DRC, LVS, `rtl`, IR drop and mutants
-among them. `routing` failed on 12 metal spacing markers (2 on M6, 10 on M7) between the clock trunks
-`clk_east_0` and `clk_center` and three nets that the ECO stage's slew buffers drive. One of the
-project's own targets is missed as well: skew over every `clk` sink is 83.0 ps at SS against 80 ps,
-after the ECO stage's useful skew (see Open).
+**Signed off at level `pfr`. Verdict of the last clean-checkout `make signoff` (the fifth pass,
+commit 680f617): SIGNOFF PASS, 28 checks passed.** The project's own closure checks pass on the same
+database: skew 70.4 ps, insertion delay 328.2 ps, hold buffers 3.33%, SLVT 10.6%, the macro clock
+table, the floorplan check, the scan shift through all 16 chains and the four-state reset check. One
+own check fails: the timing models' comparison with the block's own timing (`compare_views`, see
+Open), so `make signoff` itself returns an error.
 
-The fourth pass is `make signoff` of commit f67ec25 from a clean checkout, with an empty build
-folder: every stage from synthesis to the final database, the ECO stage included, then the views,
-the project's own checks and the whole sign-off run (run record *Fourth pass*). Release 1.0 has not
-been made: it needs SIGNOFF PASS and the project's own checks passing on one such run, then
-`signoff run signoff/pfr.toml --release`.
+The fifth pass is `make signoff` of commit 680f617 from a clean checkout, with an empty build folder:
+every stage from synthesis to the final database, the ECO stage included, then the views, the
+project's own checks and the whole sign-off run (run record *Fifth pass*). Release 1.0 is not yet marked: `signoff run signoff/pfr.toml --release`
+on the fifth pass's build (clean checkout of commit 680f617) was started at 01:27 UTC on 2026-12-24
+and had not ended when this was written, and no tag is set.
 
-| target | specification | fourth pass (commit f67ec25, clean checkout) | run F (start E + ECO of 9846fd1) | second pass (RTL 00fe222) | run |
+| target | specification | fifth pass (commit 680f617, clean checkout) | fourth pass (commit f67ec25, clean checkout) | second pass (RTL 00fe222) | run |
 |---|---|---|---|---|---|
 | sustained ingress rate | 100% of cycles | 100.00% | 100.00% | 100.00% | bench `+test=workload` in each sign-off run |
 | parity write-back | 8 cycles at most | 4 cycles (`WB_MAX`) | 4 cycles | 4 cycles | the same |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | each sign-off run; run record *Mutant runs* |
-| coverage | 90% of lines and branches | 98.5% and 97.1% | passed | 98.5% and 97.2% | each sign-off run |
-| setup at SS, 909 ps | no negative slack | met: WNS +6.3 ps in `func`; `shift` +580.1 ps | WNS -0.9 ps, 1 endpoint | WNS -15.3 ps, 36 endpoints | sign-off's extraction |
-| hold at SS, TT, FF | no negative slack | met in `func` and `shift`: +23.5 ps SS, +15.4 ps TT, +2.3 ps FF (`u_descriptor.u_word_a.u_macro`) | met, worst +3.0 ps at FF | -2.6 ps TT, -6.8 ps FF | sign-off's extraction |
-| skew, every `clk` sink incl. macro pins | 80 ps at SS and FF | 83.0 ps SS (missed), 47.6 ps FF | 68.5 ps SS, 48.9 ps FF | 63.5, 44.4 ps | `make clock-checks` commands |
-| insertion delay from the corner pin | 350 ps | 340.6 ps at SS (met; `u_descriptor.update_age[6]`, behind two skew buffers) | 328.7 ps | 356.2 ps (missed) | `make clock-checks` commands |
-| macro hold (macro clock table) | no negative slack | worst 61.4 ps SS, 2.3 ps FF | 63.0 ps SS, 3.0 ps FF | 63.3, 12.4 ps | `make macro-tables` commands |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 18 of 20 | each sign-off run; run record *Mutant runs* |
+| coverage | 90% of lines and branches | 98.5% and 97.1% | 98.5% and 97.1% | 98.5% and 97.2% | each sign-off run |
+| setup at SS, 909 ps | no negative slack | met: WNS +8.8 ps in `func`; `shift` +580.1 ps | +6.3 ps | WNS -15.3 ps, 36 endpoints | sign-off's extraction |
+| hold at SS, TT, FF | no negative slack | met in `func` and `shift`: +28.5 ps SS, +16.3 ps TT, +2.3 ps FF (`u_descriptor.u_word_a.u_macro`) | +23.5, +15.4, +2.3 ps | -2.6 ps TT, -6.8 ps FF | sign-off's extraction |
+| skew, every `clk` sink incl. macro pins | 80 ps at SS and FF | 70.4 ps SS, 44.3 ps FF | 83.0 ps SS (missed), 47.6 ps FF | 63.5, 44.4 ps | `make clock-checks` commands |
+| insertion delay from the corner pin | 350 ps | 328.2 ps at SS (`u_descriptor.stage_held`, behind two skew buffers) | 340.6 ps | 356.2 ps (missed) | `make clock-checks` commands |
+| macro hold (macro clock table) | no negative slack | worst 61.4 ps SS, 2.3 ps FF | 61.4, 2.3 ps | 63.3, 12.4 ps | `make macro-tables` commands |
 | signal slew and load | Liberty limits | met (13 of 13 items) | met | 34 pins over | sign-off |
-| hold buffers | under 10% of cell area | 3.33% (10,401 cells, 723.8 of 21,711.2 um2) | 3.33% | 3.16% | `make clock-checks` commands |
-| SLVT share | 35% of cells at most | 10.6% of 157,117 cells | 10.8% of 157,070 | 7.6% | `make clock-checks` commands |
-| global route | no overflow | 0; after repair setup -8.1 ps SS, hold 15.0 ps FF | start E's | 0 | routing stage |
-| detailed route | no violation | 0 (52 min, 30.4 GB); the ECO's reroute of 267 nets 0, in a second session after DRT-1231 | 0 after DRT-1231 | 0 | routing stage, ECO stage |
-| routing, sign-off's check | no violation | 12 spacing markers (2 M6, 10 M7) between `clk_east_0` / `clk_center` and ECO slew-buffer nets (failed) | 3 M6 spacing markers (failed) | passed | sign-off |
+| hold buffers | under 10% of cell area | 3.33% (10,400 cells, 723.8 of 21,711.0 um2) | 3.33% | 3.16% | `make clock-checks` commands |
+| SLVT share | 35% of cells at most | 10.6% of 157,114 cells | 10.6% of 157,117 | 7.6% | `make clock-checks` commands |
+| global route | no overflow | 0; after repair setup -8.1 ps SS, hold 15.0 ps FF | the same | 0 | routing stage |
+| detailed route | no violation | 0 (34 min, 30.4 GB); the ECO's reroute of 263 nets and the 8 trunk nets 0, in a second session after DRT-1231 | 0; ECO reroute 0 | 0 | routing stage, ECO stage |
+| routing, sign-off's check | no violation | passed (6 of 6 items) | 12 spacing markers beside the clock trunk (failed) | passed | sign-off |
 | DRC | no violation in judged rules | clean | clean | clean | sign-off |
 | LVS | clean | clean (metal and vias traced to the cells' pins; the kit has no deck) | clean | clean | sign-off |
-| RTL to netlist (`rtl`) | every register paired and proved | passed (6 of 6 items) | passed in a run of its own | 83 registers unpaired | sign-off |
-| static IR drop | 3% per rail | 2.73% (19.1 mV) on each rail, met | met | 3.35%, 3.31% (missed) | sign-off |
-| clock slew | 60 ps at TT | 44.9 ps, met | met | 113.9 ps (missed) | sign-off |
+| RTL to netlist (`rtl`) | every register paired and proved | passed (6 of 6 items) | passed | 83 registers unpaired | sign-off |
+| static IR drop | 3% per rail | 2.73% (19.1 mV) on each rail | 2.73% | 3.35%, 3.31% (missed) | sign-off |
+| clock slew | 60 ps at TT | 44.9 ps | 44.9 ps | 113.9 ps (missed) | sign-off |
 | SDC, constraints, exceptions, clocks, macros, crossings, equivalence | | passed | passed | | sign-off |
 | power, sustained workload | | 151.0 mW at TT | 151.0 mW | 150.1 mW | sign-off |
 | scan shift, 16 chains; four-state reset | pass | pass (1,547 cycles); pass | pass | pass | `make own-checks` commands |
 | outline, fixed at RTL freeze | 2:1, 53% starting utilization | core 398.52 x 199.26 um, die 402.84 x 201.42 um (81,140 um2); floorplan check 82 of 82 | the same | the same | floorplan stage, `make check-floorplan`, sign-off `goals` |
 | macro area | 24,315 um2 | 24,315 um2 | 24,315 um2 | 24,315 um2 | sign-off |
-| cells | about 50,000 (estimate) | 142,244 after synthesis, 157,117 placed and routed | 142,244, 157,070 | 138,131, 151,283 | synthesis, `make clock-checks` commands |
+| timing models against the layout | within 5 ps (own check) | up to 31.2 ps optimistic on input setup, 237.5 ps on early clock-to-output (failed) | 31.1, 237.5 ps (failed) | | `make compare-views` |
+| cells | about 50,000 (estimate) | 142,244 after synthesis, 157,114 placed and routed | 142,244, 157,117 | 138,131, 151,283 | synthesis, `make clock-checks` commands |
 
 The block is one flat level, so its flat timing is its own, and no other level's paths enter it.
 
@@ -66,35 +67,28 @@ Closed:
   early sign-off run in CI, and the ECO stage in the chain: useful skew, Vt swaps, resizing, slew
   buffers (one at the `ring_clk` pin) and delay cells, a reroute in a session of its own with a retry
   after DRT-1231, and failure on any violation that the router reports;
-- on the fourth pass, in its sign-off run: clocks, exceptions, goals, lock, design, size, structure, placement, bench, grid, equivalence, crossings, coverage, gate-level simulation, power, LVS, DRC, `rtl`, mutants, electrical, parasitics, slack, corners, IR drop, constraints, SDC and macros;
-- the project's own checks on the fourth pass's final database, apart from skew: insertion delay
-  (340.6 ps), hold buffers (3.33%), SLVT share (10.6%), macro hold (61.4 ps SS, 2.3 ps FF), the
-  floorplan check, the scan shift simulation through all 16 chains and the four-state reset check;
-  each own check was also seen to fail once on a bad input (run record *Own checks on bad inputs*).
+- sign-off at level `pfr` on the fifth pass: SIGNOFF PASS with all 28 checks (lock, size, design,
+  structure, placement, bench, grid, equivalence, coverage, crossings, gate-level simulation, power,
+  `rtl`, DRC, LVS, mutants, parasitics, electrical, slack, corners, exceptions, constraints, clocks,
+  SDC, IR drop, macros, routing and goals);
+- the project's closure checks on the fifth pass's final database: skew (70.4 ps SS, 44.3 ps FF),
+  insertion delay (328.2 ps), hold buffers (3.33%), SLVT share (10.6%), macro hold (61.4 ps SS,
+  2.3 ps FF), the floorplan check, the scan shift simulation through all 16 chains and the four-state
+  reset check; each own check was also seen to fail once on a bad input (run record *Own checks on
+  bad inputs*);
+- the routing markers of the fourth pass beside the clock trunk, closed by rerouting the trunk's nets
+  with the ECO stage's edited nets (commit 680f617), and the fourth pass's skew miss, closed by the
+  ECO stage's bound on a skewed register's arrival (commit 9429110).
 
 Open, each listed in `signoff/pending` with its figure where it is a miss:
-- skew over every `clk` sink at SS on the fourth pass: 83.0 ps against 80 ps. The ECO stage's useful
-  skew put two clock buffers ahead of `u_descriptor.update_age[6]` (340.6 ps) with no bound on the
-  total skew; the earliest sink is a parity macro's clock pin at 257.6 ps. Commit 9429110 bounds a
-  skewed register's arrival to the earliest sink's plus 70 ps and to 340 ps. A trial of its edits on
-  the fourth pass's routed database kept the setup estimate (+9.6 ps before rerouting) with two
-  buffers at one register only; it has not been run through a pass;
-- sign-off's routing check on the fourth pass: 12 metal spacing markers (2 on M6, 10 on M7) near
-  x = 230.8 um, y = 84 to 101 um, between the clock trunks `clk_east_0` and `clk_center` (0.096 um
-  wide, built with 0.096 um spacing) and the nets `eco_slew_net49533`, `eco_slew_net49536` and
-  `eco_slew_net49538` of the ECO stage's slew buffers. The router's own report was clean. Run F had
-  three such markers beside the same trunk. The final DEF shows the new nets 0.064 um from the
-  trunk's edge, where its rule asks 0.096 um and the LEF 0.072 um: the ECO stage's incremental route
-  held them to their own width's spacing and left the trunk in place. Commit 680f617 has the ECO
-  stage reroute the eight nets of the trunk's rule with the edited nets, as the routing stage routes
-  the trunk with its neighbours; it is in the fifth pass (a clean-checkout `make signoff` of that
-  commit), not yet run to its end when this was written, and was not tried on a routed database
-  before (the fourth pass's database was not on this machine);
-- a clean-checkout `make signoff` that gives SIGNOFF PASS with every own check passing, and then
-  release 1.0 (`signoff run --release`, tag `v1.0`);
-- the Liberty models' optimism against the block's own timing (fourth pass: up to 31.1 ps on input
-  setup, 24.2 ps on input hold and 237.5 ps on early clock-to-output at SS; integration notes);
-- `make ci` at 45 min 31 s on commit 584dcd2 as the CI service reported it, and 39 min 46 s (2,386 s)
+- the Liberty models' optimism against the block's own timing (fifth pass: up to 31.2 ps on input
+  setup, 24.2 ps on input hold and 237.5 ps on early clock-to-output at SS, 3,486 figures over the
+  own check's 5 ps; integration notes, *Timing models against the layout*). `make signoff` returns an
+  error for it, although sign-off passed;
+- release 1.0: the `--release` run on the fifth pass's build, then the tag `v1.0` on commit 680f617
+  if it passes. `signoff/pending` of that commit still holds the own rows `compare_views` and
+  `clock_skew`, the second written before the fifth pass closed it;
+- `make ci` at 45 min 31 s on commit 584dcd2 as the CI service reported it, 39 min 46 s (2,386 s)
   on commit 7cc72ec and 46 min 35 s (2,795 s) on commit 8504fc6, against the 20 minutes aimed at
   (within the 180-minute limit);
 - the cell count, about 2.8 times the plan's estimate of 50,000, which also set the outline.
@@ -109,17 +103,18 @@ Open, each listed in `signoff/pending` with its figure where it is a miss:
   says that the RTL's behaviour stands (the lower page's group fails), the reference model follows
   it, and a run step covers it.
 - Surviving mutants and their reasons are in the run record *Mutant runs*.
-- Every ECO routing session so far (start E, runs F and H, the fourth pass) stopped once on
+- Every ECO routing session so far (start E, runs F and H, the fourth and fifth passes) stopped once on
   DRT-1231 at a scan-enable pin that no edit touched, and the stage's second session routed clean.
   This costs about 20 minutes a pass.
-- Hold at FF after the ECO stage is +2.3 ps on the fourth pass, where the stage's own estimate before
+- Hold at FF after the ECO stage is +2.3 ps on the fourth and fifth passes, where the stage's own estimate before
   rerouting read +10.2 ps: the estimate gives new nets no wire. The sign-off tool's notes report hold
   inside an ASAP7 block 4 to 6 ps worse in flat timing at a top, so the block's 2.3 ps may not hold
   there (integration notes, *Hold at the top*).
 - `make ci` took 44 min 21 s from a clean clone of commit fcc3ef3 (`.ci/run` with an empty HOME, on
-  15 cores, mutants beside synthesis), 2,095 s on commit 94695b8, 2,731 s on commit 584dcd2 and
-  2,386 s on commit 7cc72ec and 2,795 s on commit 8504fc6 as the CI service reported them. Synthesis alone takes 13 to 16
-  minutes of it, so the 20 minutes aimed at are not reached while CI synthesizes the whole block.
+  15 cores, mutants beside synthesis), 2,095 s on commit 94695b8, 2,731 s on commit 584dcd2,
+  2,386 s on commit 7cc72ec and 2,795 s on commit 8504fc6 as the CI service reported them. Synthesis
+  alone takes 10 to 16 minutes of it, so the 20 minutes aimed at are not reached while CI synthesizes the whole block.
+- The skew before the ECO stage was not measured on the fourth or fifth pass.
 - A routing stage of this block peaks at 31 GB, and a sign-off run's own process at 29 GB: nothing
   else memory-heavy may run beside either on a 47 GB machine. Run F's `rtl` error and one mutant
   result came from such sharing.
