@@ -18,7 +18,7 @@ Open), so `make signoff` itself returns an error.
 The fifth pass is `make signoff` of commit 680f617 from a clean checkout, with an empty build folder:
 every stage from synthesis to the final database, the ECO stage included, then the views, the
 project's own checks and the whole sign-off run (run record *Fifth pass*). Release 1.0 is not yet marked: `signoff run signoff/pfr.toml --release`
-on the fifth pass's build (clean checkout of commit 680f617) was started at 01:27 UTC on 2026-12-24
+on the fifth pass's build (clean checkout of commit 680f617) was started at 01:24 UTC on 2026-12-24
 and had not ended when this was written, and no tag is set.
 
 | target | specification | fifth pass (commit 680f617, clean checkout) | fourth pass (commit f67ec25, clean checkout) | second pass (RTL 00fe222) | run |
