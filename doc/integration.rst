@@ -6,12 +6,11 @@ along the sequencer row with its clock corner toward the controller's clock bloc
 layers M1 to M7 and leaves M8 and M9 to the chip grid. Its structure is described in *PFR engine
 plan* and its behaviour in *PFR engine interface*.
 
-Its figures come from the fourth pass, a ``make signoff`` of commit f67ec25 from a clean checkout
-(run record *Fourth pass*), and from that pass's own sign-off run, unless a table names another run.
-The views were written by that pass's ``make views`` from its final database. The fourth pass is not signed
-off: sign-off's routing check found 12 spacing markers beside the clock trunk ``clk_east_0``, and the
-skew over every ``clk`` sink is 83.0 ps at SS against 80 ps (see `Clocks`_). A later database will
-replace these views.
+Its figures come from the fifth pass, a ``make signoff`` of commit 680f617 from a clean checkout
+(run record *Fifth pass*), and from that pass's own sign-off run, unless a table names another run.
+The views were written by that pass's ``make views`` from its final database, which sign-off passed
+at level ``pfr`` (SIGNOFF PASS, 28 checks). The timing models are less exact than the netlist and
+its parasitics (see `Timing models against the layout`_).
 
 Hand-off views
 --------------
@@ -85,7 +84,9 @@ Pins
 Every signal pin lies on the die edge. Pins on the west edge are 0.024 um wide on M4 and 0.032 um
 on M6, and pins on the south and north edges 0.024 um wide on M5. Within an interface's range each
 pin sits across from its port register, so bits are not in order. Positions are in um along the
-edge from the southwest corner (read from the fourth pass's ``pfr_top.lef``).
+edge from the southwest corner (read from the fourth pass's ``pfr_top.lef``; the fifth pass's placement
+and pins repeat the fourth pass's, and its LEF was checked against this table for the pins named
+with positions).
 
 .. list-table::
    :header-rows: 1
@@ -170,30 +171,30 @@ The chip's clock tree must reach the ``clk`` pin that much earlier than the sequ
      - FF
      - run
    * - clock tree path in the timing model, earliest to latest register, no OCV
-     - 216.2 to 306.4 ps
-     - 154.3 to 206.7 ps
+     - 216.1 to 294.6 ps
+     - 154.2 to 203.5 ps
      - views
    * - the same in the block with 5% OCV, from an ideal edge at the pin
-     - 205.4 to 321.7 ps
-     - 146.5 to 217.1 ps
+     - 205.3 to 309.3 ps
+     - 146.5 to 213.7 ps
      - views
    * - mean arrival at the port registers, from which the port budgets count
      - 269.3 ps
      - 184.9 ps
      - sign-off
    * - insertion delay to the latest sink, with the port driver of the SDC
-       (``u_descriptor.update_age[6]``, behind two skew buffers of the ECO stage)
-     - 340.6 ps
+       (``u_descriptor.stage_held``, behind two skew buffers of the ECO stage)
+     - 328.2 ps
      -
      - ``make clock-checks``
-   * - skew over every sink, macro clock pins included, from the parity macro
-       ``u_parity.bank[0].u_bank.slice[0].u_sram.u_macro`` (257.6 ps) to the same register
-     - 83.0 ps, over the 80 ps limit
-     - 47.6 ps
+   * - skew over every sink, macro clock pins included
+     - 70.4 ps
+     - 44.3 ps
      - ``make clock-checks``
 
-The skew miss comes from the ECO stage's useful skew, which put two clock buffers ahead of
-``u_descriptor.update_age[6]`` and had no bound on the total skew. The model's ``ring_clk`` tree path
+The ECO stage's useful skew delays 121 registers by one clock buffer each, and
+``u_descriptor.stage_held`` by two. It holds each such register to at most 70 ps after the earliest
+``clk`` sink, so that the skew stays under the limit. The model's ``ring_clk`` tree path
 is 117.2 to 133.9 ps at SS and 78.2 to 100.2 ps at FF (block with OCV: 111.3 to 140.6 and 74.3 to
 105.2 ps), with a buffer at the ``ring_clk`` pin that the ECO stage put there. The sign-off figures
 include the port driver that the SDC sets on every input, clock pins included, and the models and
@@ -368,7 +369,26 @@ raises the block's drop.
 Power
 -----
 
-On the sustained workload (``+test=workload``, 100% ingress) at TT, sign-off gave 151 mW, the total that its IR-drop analysis read. The split by group was not taken from this run. The
+On the sustained workload (``+test=workload``, 100% ingress) at TT, sign-off gave 151.0 mW, the
+total that its IR-drop analysis read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - power
+   * - macros (estimate)
+     - 97.8 mW
+   * - registers
+     - 25.7 mW
+   * - clock tree
+     - 17.2 mW
+   * - combinational logic
+     - 10.3 mW
+   * - total
+     - 151.0 mW
+
+Leakage is 3.0 mW of the total at TT. The
 macros' part comes from their typical-only Liberty views and is an estimate. Activity comes from a
 simulation without cell delays, so glitch power is left out.
 
@@ -381,8 +401,8 @@ zero port delays, at SS and at FF. For every input it compares the setup and hol
 against the ``clk`` pin, and for every output the late and early clock-to-output delay. It writes
 ``compare_views.tsv`` and fails when a view is missing or unreadable, when a port lacks a figure on
 one side, or when the model flatters the top by more than 5 ps on any figure. The table below gives
-the largest amount, in ps, by which the model flatters the top in each interface. On the fourth
-pass's views the script failed on 3,486 of the 4,216 port figures of the two corners.
+the largest amount, in ps, by which the model flatters the top in each interface. On the fifth
+pass's views the script failed on 3,486 of the 4,476 port figures of the two corners.
 
 .. list-table::
    :header-rows: 1
@@ -431,7 +451,7 @@ pass's views the script failed on 3,486 of the 4,216 port figures of the two cor
      - 190.6
      - 104.7
    * - register ring
-     - 31.1
+     - 31.2
      - 18.1
      - 15.5
      - 10.3
@@ -518,16 +538,16 @@ extracted parasitics, with the ``func`` constraints and the port driver that the
      - worst input hold slack
      - worst output hold slack
    * - SS
-     - 257.6 to 284.3 ps
+     - 258.4 to 284.7 ps
      - 61.4 ps (``u_descriptor.u_word_a.u_macro``)
      - 189.8 ps
    * - FF
-     - 183.4 to 209.2 ps
+     - 184.1 to 209.6 ps
      - 2.3 ps (``u_descriptor.u_word_a.u_macro``)
-     - 171.4 ps
+     - 171.2 ps
 
 The tables are committed as ``doc/macro_clock_ss.tsv`` and ``doc/macro_clock_ff.tsv``, generated by
-``scripts/macro_clock_table.tcl`` in the fourth pass's ``make macro-tables``, with a first line
+``scripts/macro_clock_table.tcl`` in the fifth pass's ``make macro-tables``, with a first line
 naming the generator and the run.
 
 Register ring
@@ -547,13 +567,13 @@ must keep. They are listed in *PFR engine interface*, section *Write path obliga
 What was run
 ------------
 
-The fourth pass's ``make views`` wrote the views from its final database, one OpenROAD session each
+The fifth pass's ``make views`` wrote the views from its final database, one OpenROAD session each
 for the layout views, the two SDC files and the two models, and ``scripts/compare_views.py`` timed
-them at SS and FF. The pin positions above were read from its ``pfr_top.lef`` with a short Python
-reading of the ``PIN`` rectangles. The macro tables come from its ``make macro-tables``, the clock
+them at SS and FF. The pin positions above were read from the fourth pass's ``pfr_top.lef`` with a
+short Python reading of the ``PIN`` rectangles. The macro tables come from its ``make macro-tables``, the clock
 figures from its ``make clock-checks``, and slack, IR drop and power from its sign-off run.
 
-Not run on the fourth pass's views: a read-back of the GDS in KLayout and of the models in Yosys
+Not run on the fifth pass's views: a read-back of the GDS in KLayout and of the models in Yosys
 (done on the second pass's views, with 240 cell masters as instances and no shape on M8 or M9), DRC
 and LVS of the view GDS (sign-off judged ``6_final.gds``, from which it differs only by the eight
 placement blockage boxes), a chip-level placement or timing run with these views, a timing model of
