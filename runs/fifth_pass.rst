@@ -192,3 +192,17 @@ What was not run or stays open
 The skew before the ECO stage was not measured on this pass. The early clock-to-output and check
 arcs of the Liberty models still flatter the top (integration notes). Hold at FF is 2.3 ps, below the
 4 to 6 ps that flat timing at a top can lose.
+
+Release run
+-----------
+
+``signoff run signoff/pfr.toml -D build=build/pfr --release --out build/signoff/release`` ran on the
+same checkout and build from 01:24 to 02:31 UTC on 2026-12-24, with nothing else beside it::
+
+   PASS  drc          3 of 3 items passed, 1160 s
+   PASS  ir           2 of 2 items passed, 3553 s
+   PASS  routing      6 of 6 items passed, 3966 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pfr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Commit 680f617 is release 1.0 and carries the tag ``v1.0``.

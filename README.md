@@ -8,8 +8,9 @@ at 1.1 GHz with 20 fakeram macros.
 
 ![The fifth pass's final database (clean-checkout make signoff of commit 680f617), drawn by scripts/layout_image.tcl with M6 and M7: control logic in the west, the four parity banks and their macros in the east, the supply straps over all](doc/layout.png)
 
-**Signed off at level `pfr`. Verdict of the last clean-checkout `make signoff` (the fifth pass,
-commit 680f617): SIGNOFF PASS, 28 checks passed.** The project's own closure checks pass on the same
+**Release 1.0, commit 680f617 (tag `v1.0`). Signed off at level `pfr`: the last clean-checkout
+`make signoff` (the fifth pass, commit 680f617) gave SIGNOFF PASS with 28 checks, and
+`signoff run signoff/pfr.toml --release` on its build gave SIGNOFF PASS with 29.** The project's own closure checks pass on the same
 database: skew 70.4 ps, insertion delay 328.2 ps, hold buffers 3.33%, SLVT 10.6%, the macro clock
 table, the floorplan check, the scan shift through all 16 chains and the four-state reset check. One
 own check fails: the timing models' comparison with the block's own timing (`compare_views`, see
@@ -17,9 +18,10 @@ Open), so `make signoff` itself returns an error.
 
 The fifth pass is `make signoff` of commit 680f617 from a clean checkout, with an empty build folder:
 every stage from synthesis to the final database, the ECO stage included, then the views, the
-project's own checks and the whole sign-off run (run record *Fifth pass*). Release 1.0 is not yet marked: `signoff run signoff/pfr.toml --release`
-on the fifth pass's build (clean checkout of commit 680f617) was started at 01:24 UTC on 2026-12-24
-and had not ended when this was written, and no tag is set.
+project's own checks and the whole sign-off run (run record *Fifth pass*). The release run followed
+on the same build and checkout, 01:24 to 02:31 UTC on 2026-12-24. Later commits change only
+documents, records and the pending list; `make signoff` on commit 680f617 rebuilds the released
+design.
 
 | target | specification | fifth pass (commit 680f617, clean checkout) | fourth pass (commit f67ec25, clean checkout) | second pass (RTL 00fe222) | run |
 |---|---|---|---|---|---|
@@ -76,6 +78,8 @@ Closed:
   2.3 ps FF), the floorplan check, the scan shift simulation through all 16 chains and the four-state
   reset check; each own check was also seen to fail once on a bad input (run record *Own checks on
   bad inputs*);
+- release 1.0: `signoff run signoff/pfr.toml --release` on the fifth pass's build, SIGNOFF PASS with
+  29 checks (the record check compared 17 of 17 figures with `runs/signoff.csv`), tag `v1.0`;
 - the routing markers of the fourth pass beside the clock trunk, closed by rerouting the trunk's nets
   with the ECO stage's edited nets (commit 680f617), and the fourth pass's skew miss, closed by the
   ECO stage's bound on a skewed register's arrival (commit 9429110).
@@ -85,9 +89,8 @@ Open, each listed in `signoff/pending` with its figure where it is a miss:
   setup, 24.2 ps on input hold and 237.5 ps on early clock-to-output at SS, 3,486 figures over the
   own check's 5 ps; integration notes, *Timing models against the layout*). `make signoff` returns an
   error for it, although sign-off passed;
-- release 1.0: the `--release` run on the fifth pass's build, then the tag `v1.0` on commit 680f617
-  if it passes. `signoff/pending` of that commit still holds the own rows `compare_views` and
-  `clock_skew`, the second written before the fifth pass closed it;
+- `signoff/pending` of the release commit still holds the own row `clock_skew`, written before the
+  fifth pass closed that miss; it is removed on later commits;
 - `make ci` at 45 min 31 s on commit 584dcd2 as the CI service reported it, 39 min 46 s (2,386 s)
   on commit 7cc72ec and 46 min 35 s (2,795 s) on commit 8504fc6, against the 20 minutes aimed at
   (within the 180-minute limit);
