@@ -4,9 +4,9 @@ set sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/p
 read_sdc $sdc
 unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
-# The tree is balanced on these estimates, and everything above the leaves routes on M6 and M7. On M5
-# the trunk was timed 52 ps slower than extracted, so branches with less trunk wire than the latest
-# one ended after it once routed.
+# The tree is balanced on these estimates, and everything above the leaves routes on M6 and M7. An M5
+# estimate times the trunk far slower than extracted, and branches with less trunk wire than the
+# latest one then end after it once routed.
 set_wire_rc -clock -layer M6
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 
@@ -86,8 +86,8 @@ add_buffer clk_trunk_1 $trunk_buffer clk_trunk_0 [expr {($entry_x + $center_x) /
 add_buffer clk_center $trunk_buffer clk_trunk_1 $center_x $middle_y
 
 # east branch over the bank channels
-# The central driver feeds both branch buffers. A middle buffer between them cost 29 ps on the routed
-# second pass, and the balancing that follows makes up for the unequal wire.
+# The central driver feeds both branch buffers without a middle level, and the balancing that follows
+# makes up for the unequal wire.
 set channel_x [lmap channel $bank_channels {lindex $channel 0}]
 add_buffer clk_east_0 $trunk_buffer clk_center [expr {([lindex $channel_x 0] + [lindex $channel_x 1]) / 2}] $middle_y
 add_buffer clk_east_1 $trunk_buffer clk_center [expr {([lindex $channel_x 2] + [lindex $channel_x 3]) / 2}] $middle_y
@@ -98,8 +98,8 @@ foreach bank {0 1 2 3} {
 }
 
 # west branch to the control region's quadrants
-# The branch buffers hang on the trunk's middle buffer, which stands in the control region. Fed from the
-# central driver, the control taps took two more buffers and 190 um of wire, to that driver and back.
+# The branch buffers hang on the trunk's middle buffer, which stands in the control region, so that the
+# control taps are not fed through the central driver and back.
 set west_x [expr {($core_x0 + $bank_west) / 2}]
 set quarter_x [expr {($bank_west - $core_x0) / 4}]
 set quarter_y [expr {($core_y1 - $core_y0) / 4}]
@@ -111,10 +111,10 @@ foreach {index side_x side_y} {0 -1 -1  1 -1 1  2 1 -1  3 1 1} {
   lappend taps [add_buffer clk_control_$index $tap_buffer clk_west_[expr {$index / 2}] $x $y] $x $y
 }
 
-# trunk and branch wiring at three times the minimum width, since the rules forbid an even multiple of
-# it on M6 and M7 (M6.W.3, M7.W.3 on the routed first pass), and at three times the minimum spacing:
-# the LEF's spacing table asks 0.072 um beside any wire wider than 0.033 um, and twice the minimum
-# (0.064 um) let the ECO stage's reroute of run F put two nets too close to clk_east_0 on M6
+# Trunk and branch wires take three times the minimum width, since the rules forbid an even multiple
+# of it on M6 and M7 (M6.W.3, M7.W.3). They take three times the minimum spacing as well, because the
+# LEF's spacing table asks 0.072 um beside any wire wider than 0.033 um, and the router holds other
+# nets only to the rule's own spacing while sign-off holds them to the table.
 create_ndr -name clock_trunk -width {M6:M7 *3} -spacing {M6:M7 *3}
 set trunk_nets [list [$port_net getName] clk_trunk_0 clk_trunk_1 clk_center clk_east_0 clk_east_1 clk_west_0 clk_west_1]
 foreach net $trunk_nets {
@@ -143,14 +143,13 @@ proc location {iterm} {
 }
 
 # Each clock gate is cloned once for every tap region that its registers fall in, so that a gate's
-# tree is no wider than a tap's. One walker gate over 746 registers in two quadrants built a tree
-# 200 ps deep and made its registers the latest of the block (500 ps, against 350 to 460 elsewhere).
-# A clone sits at the centre of its registers and shares the gate's enable and test enable.
+# tree is no wider than a tap's. A gate over two quadrants builds a tree deep enough to set the
+# block's latest arrival. A clone sits at the centre of its registers and shares the gate's enable
+# and test enable.
 # In the bank region the gates and the macro leaf hang on the branch buffer above the tap, where their
 # own delay stands in for the tap's, and the tap drives the bank's free registers alone. In the
-# control region they hang on a second buffer beside the tap. On the branch buffer their wires made
-# two control taps 15 to 20 ps later than the other two, and on the tap itself they did the same to
-# its free branches.
+# control region they hang on a second buffer beside the tap, because their wires delay whatever
+# else their driver feeds, the other taps of a branch buffer or the free branches of a tap.
 proc hang_point {tap} {
   global taps tap_buffer
   regexp {(\d)$} $tap -> index
@@ -253,8 +252,8 @@ foreach iterm $sinks {
 }
 puts "clock gate clones: $clone_count"
 
-# A control tap serves 3,300 to 4,800 registers, and one tree below it was five levels deep, so its
-# registers are split by the tap's quadrants into four free branches, each with a buffer at its centre.
+# A control tap serves several thousand registers, too many for one shallow tree, so its registers are
+# split by the tap's quadrants into four free branches, each with a buffer at its centre.
 set free_buffer BUFx12f_ASAP7_75t_SL
 set macro_buffer BUFx12f_ASAP7_75t_SL
 set macro_leaves {}
@@ -289,9 +288,9 @@ dict for {tap pins} $macro_leaves {
   }
 }
 
-# The ring's output registers sit at the west edge beside their ports, far from the ring node. Leaves
-# that the tree builder shared between both drove 100 to 165 um of wire, 96 ps of clock slew at TT on
-# the first pass, so the edge registers get a buffer of their own beside them.
+# The ring's output registers sit at the west edge beside their ports, far from the ring node, and a
+# leaf shared between both drives a long wire with a clock slew over the limit. The edge registers get
+# a buffer of their own beside them.
 set ring_net [[$block findBTerm ring_clk] getNet]
 set ring_nets [list [$ring_net getName]]
 set edge_pins {}
@@ -316,8 +315,8 @@ clock_tree_synthesis -clk_nets [join [concat $tree_nets $ring_nets]] \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 25 -apply_ndr none
 
-# The tree builder moves the driver of each net to the root of its tree, which took the bank taps 10 to
-# 22 um off the channel mid-points of the H-tree, so they go back.
+# The tree builder moves the driver of each net to the root of its tree, which takes the bank taps off
+# the channel mid-points of the H-tree, so they go back.
 foreach {tap x y} $taps {
   set inst [$block findInst $tap]
   set width [[$inst getMaster] getWidth]
@@ -325,8 +324,8 @@ foreach {tap x y} $taps {
   $inst setLocation [expr {round($x * $dbu) - $width / 2}] [expr {round($y * $dbu) - $height / 2}]
 }
 
-# The tree builder starts each net with a root buffer beside the net's driver. It is taken out, and the
-# driver takes the first level, which took about 15 ps off each free branch and 8 to 10 ps off each gate.
+# The tree builder starts each net with a root buffer beside the net's driver, a stage that does no
+# work. It is taken out, and the driver takes the first level.
 set root_count 0
 foreach name $tree_nets {
   set net [$block findNet $name]
@@ -409,8 +408,8 @@ puts "latest register arrival at ss: [format %.1f $target] ps"
 # A first pass adds a cell for every 20 ps of a branch's gap beyond 15 ps (BUFx2 at SS), and later passes
 # one more where the gap still exceeds three quarters of what the branch's own cells gave, or 30 ps on a
 # branch without one. The first cell carries the branch's input wire, and one in front of a gate drives
-# its 6 fF clock pin, so such cells took 27 to 43 ps. The tree is timed once a pass, because timing it
-# after every single cell took a minute a cell at this size.
+# its 6 fF clock pin, so such cells take well over 20 ps. The tree is timed once a pass, because timing
+# it after every single cell is too slow at this size.
 set delay_buffer BUFx2_ASAP7_75t_L
 set macro_advance 15.0
 set cell_delay 20.0
@@ -448,8 +447,8 @@ dict for {root pins} $branches {
 puts "delay cells in the tree: $delay_count"
 
 # Delay cells take the wide rule of the branch net that they were inserted on. Their nets are a few um
-# long and sit among the banks' hold buffers, where global routing spent 40 minutes on one of them and
-# then dropped its rule, so they route as ordinary clock nets.
+# long and sit among the banks' hold buffers, where global routing stalls on the wide rule before it
+# drops it, so they route as ordinary clock nets.
 foreach net [$block getNets] {
   if {[string match clk_delay_* [$net getName]] && [$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL

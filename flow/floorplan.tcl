@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
 }
 set row_height 0.27
 set site_width 0.054
-# The outline was fixed at RTL freeze, where the synthesized area gave 52.96% (commit d1ebd8b).
+# The outline is fixed at RTL freeze, where the synthesized area gave 52.96%.
 set core_height 199.26
 set core_width [expr {2 * $core_height}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
@@ -52,8 +52,8 @@ source $platform/openRoad/make_tracks.tcl
 puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
 
 # Macros go on placement sites, in core coordinates, and then move up to 36 nm toward the core's
-# middle so that their M4 pins are centred on M4 tracks. Pins between tracks stopped the detailed
-# router at every macro it reached (DRT-0255).
+# middle so that their M4 pins are centred on M4 tracks. The detailed router finds no path into a pin
+# between tracks (DRT-0255).
 proc place_fixed {inst x y orient} {
   global margin_x margin_y site_width row_height dbu core_height
   set x [expr {$margin_x + floor($x / $site_width + 1e-6) * $site_width}]

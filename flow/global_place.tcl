@@ -18,7 +18,8 @@ swap_scan_flops [port_net scan_en]
 global_connect
 
 # pins follow a first placement, then the timing-driven placement follows the pins. Routability mode
-# is left out because its congestion target was never reached and each round restarted the placement.
+# is left out, because it restarts the placement each round without reaching its congestion target,
+# and congestion is judged at global routing instead.
 set density 0.65
 global_placement -skip_io -density $density
 source flow/pins.tcl

@@ -1,6 +1,6 @@
-# Verilog names one object per name. The scan stage leaves the tie-low net that once drove scan_out[0]
-# under the port's name, which write_verilog joined to the port, and buffers named like their output
-# net made instance and wire names clash.
+# Verilog names one object per name. The scan stage leaves the tie-low net that drove scan_out[0]
+# before stitching under the port's name, which write_verilog joins to the port, and buffers named
+# like their output net make instance and wire names clash.
 set block [ord::get_db_block]
 foreach port [$block getBTerms] {
   set net [$block findNet [$port getName]]

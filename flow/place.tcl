@@ -75,8 +75,8 @@ proc buffer_tree {net leaf_size branch leaf_master node_master} {
   puts "fanout: [$net getName] buffered by $count cells in $levels levels"
 }
 
-# Repair buffers a net with many loads as a chain across the die: 1.3 ns at SS for the synchronized core
-# reset and 670 ps for a descriptor age bit that reaches every entry. Such nets get a placed tree first.
+# Repair buffers a net with many loads, such as the synchronized core reset or a descriptor age bit
+# that reaches every entry, as a slow chain across the die. Such nets get a placed tree first.
 remove_buffers
 set ::fanout_count 0
 set wide_nets {}

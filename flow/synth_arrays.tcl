@@ -1,7 +1,6 @@
-# Synthesis hook, run before flattening. It keeps the register names that sign-off's RTL comparison
-# pairs by (the run record "RTL check: registers that synthesis merged, copied or recoded", section
-# Cause, gives the losses that each step below prevents). Each selection asserts its count, so that a
-# renamed or added register stops synthesis instead of silently losing its partner.
+# Run before flattening, to keep the register names that sign-off's RTL comparison pairs by. Each
+# selection asserts its count, so that a renamed or added register stops synthesis instead of
+# silently losing its partner.
 yosys proc
 yosys memory_collect
 

@@ -37,7 +37,9 @@ Three changes went into ``flow/cts.tcl`` and were run on the same placement of c
    six clones: two each for the window and walker gates and one each for the gates of banks 1 and 3.
 
 With the first two (``build/cts2``, stopped during timing repair) the latest register moved from 540
-to 500 ps, and the walker gate was still the latest branch. The third was added for ``build/cts3``.
+to 500 ps, and the walker gate was still the latest branch. Its tree over 746 registers in two
+quadrants was about 200 ps deep, and its registers, at 500 ps, were the latest of the block against
+350 to 460 ps at the other branches. The third was added for ``build/cts3``.
 
 Balancing now assumes 20 ps a delay cell, as measured in the first tree, in place of 25 ps. The stage
 also prints every branch's arrival before balancing (``build/cts3/4_cts.log``)::

@@ -1,5 +1,5 @@
 Second pass: the RTL after freeze, a shallower clock tree and repair at global route
-===================================================================================
+====================================================================================
 
 ``make signoff`` in ``build/next``, on the RTL of commit 00fe222 and the flow of commit 7fa38f2: the three
 post-freeze RTL changes (a lower page freed when its pairing page leaves the table, the ingress beat
@@ -23,7 +23,10 @@ and balancing assumed 20 ps a delay cell where the first cell of a branch took 2
 Gates and macro leaves now hang on the branch buffer in the bank region and on a second buffer beside
 each control tap, the tree builder's 32 root buffers are taken out, the bank taps go back to the
 channel mid-points after the tree, the gates take the SLVT ICG, and balancing counts each branch's
-measured delay a cell. On the same placement:
+measured delay a cell. Hung on the tap itself, the gates had delayed its free branches in the same way
+as the two control taps above. Taking out the root buffers took about 15 ps off each free branch and 8
+to 10 ps off each gate, and the tree builder had moved the bank taps 10 to 22 um off the channel
+mid-points. On the same placement:
 
 .. list-table::
    :header-rows: 1
@@ -69,6 +72,11 @@ The balancing cells take the wide rule of the branch net that they are inserted 
 the minimum width one of them, among the hold buffers in front of bank 0, could not be routed with it.
 The clock stage now takes the rule off the delay cells' nets (not yet in this build).
 
+The first pass's 96.1 ps of clock slew at TT was at the ring's output registers, which sit at the
+west edge beside their ports. They shared two of the tree builder's leaves with the ring node, which
+drove 100 to 165 um of wire. The clock stage now gives the edge registers a buffer of their own (not
+yet in this build either).
+
 Repair on global-route parasitics, new in this pass, took setup at SS from -302.8 ps to +2.2 ps and
 left hold met::
 
@@ -100,6 +108,11 @@ gave::
 
    final ss: setup wns -15.3 tns -220.7, hold wns 5.6 tns 0.0
    final ff: setup wns 182.7 tns 0.0, hold wns -3.8 tns -3.8
+
+Against the repaired global route, sign-off's extraction read setup at SS 17.5 ps lower (+2.2 to
+-15.3 ps) and hold at FF 16.2 ps lower (+9.4 to -6.8 ps), the hold on the read-back inputs. Its 34
+pins over slew were on nets of 250 um and more behind the west-edge port buffers, which read 380 ps
+at sign-off where global route had put them under the limit.
 
 Own checks on the final database
 --------------------------------

@@ -9,6 +9,22 @@ D ended in or before detailed routing; start E, a clean-checkout ``make signoff`
 routed, ran the ECO stage and reached sign-off. Figures headed by a stage are the flow's own report
 at 12 threads; figures headed by sign-off are sign-off's, from its own extraction.
 
+Repair margins at global route
+------------------------------
+
+The routing stage's repair took its margins from the second pass's gaps between global route and
+sign-off (record *Second pass*): 25 ps for setup, at first 30 ps for hold, and a wire length limit
+of 150 um on the slew repair after global routing. Every repeater and delay cell inserted after
+global routing reroutes the grid, and the first attempts of this pass, before start A, changed
+three settings for that reason:
+
+- The repair with the wire length limit ran for over half an hour without finishing, so long wires
+  are buffered on placement estimates before global routing.
+- Slew repair at a margin of 30 ps after global routing inserted 2,255 repeaters in 30 minutes, so
+  that margin moved before global routing, and 20 ps stays after it.
+- A hold margin of 30 ps at every endpoint found 21,216 endpoints to repair, so the margin is 15 ps,
+  with 20 ps more at the input ports, where the second pass's hold gap lay.
+
 Starts
 ------
 
