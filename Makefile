@@ -21,7 +21,7 @@ export BUILD
 export THREADS
 export FLOW_HOME
 
-.PHONY: synth floorplan pdn place cts route eco final clock-checks macro-tables views compare-views own-checks signoff check-floorplan early function model ci clean FORCE
+.PHONY: synth floorplan pdn place cts route eco final clock-checks clock-tree-record macro-tables views compare-views own-checks signoff check-floorplan early function model ci clean FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
 pdn: $(BUILD)/2_2_pdn.odb
@@ -109,15 +109,16 @@ $(BUILD)/5_route.odb: $(BUILD)/route.key $(BUILD)/4_cts.odb
 	$(STAGE) flow/route.tcl 2>&1 | tee $(BUILD)/5_route.log
 
 $(BUILD)/eco.key: $(BUILD)/route.key FORCE
-	$(call stage_key,$< flow/common.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_timing.tcl flow/names.tcl constraints/pfr_func.sdc)
+	$(call stage_key,$< flow/common.tcl flow/eco.tcl flow/eco_edit.tcl flow/eco_recheck.tcl flow/eco_route.tcl flow/eco_timing.tcl flow/names.tcl constraints/pfr_func.sdc)
 
 $(BUILD)/final.key: $(BUILD)/eco.key FORCE
 	$(call stage_key,$< flow/common.tcl flow/final.tcl flow/names.tcl constraints/pfr_func.sdc)
 
-# the last setup, hold and slew misses mended on the routed database with its own parasitics; the
-# database is copied unchanged when nothing misses
+# the last setup, hold and slew misses mended on the routed database with its own parasitics, the
+# database copied unchanged when nothing misses, and hold checked again once the edits are routed
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.key $(BUILD)/5_route.odb
-	$(STAGE) flow/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log
+	$(STAGE) flow/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log || { rm -f $@; exit 1; }
+	$(STAGE) flow/eco_recheck.tcl 2>&1 | tee $(BUILD)/5_3_eco_recheck.log || { rm -f $@; exit 1; }
 
 $(BUILD)/6_final.gds: $(BUILD)/final.key $(BUILD)/5_3_eco.odb
 	$(STAGE) flow/final.tcl 2>&1 | tee $(BUILD)/6_final.log
@@ -129,7 +130,24 @@ clock-checks: $(BUILD)/6_final.gds
 	CHECK_DB=$(BUILD)/6_final.odb SPEF_SS=$(BUILD)/6_final.spef SPEF_FF=$(BUILD)/6_final.spef $(STAGE) scripts/clock_insertion.tcl || status=1; \
 	CHECK_DB=$(BUILD)/6_final.odb $(STAGE) scripts/hold_buffers.tcl || status=1; \
 	CHECK_DB=$(BUILD)/6_final.odb $(STAGE) scripts/vt_mix.tcl || status=1; \
+	for mode in func shift; do \
+	  CHECK_DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef MODE=$$mode CORNER=ff $(STAGE) scripts/hold_margin.tcl || status=1; done; \
+	$(MAKE) --no-print-directory clock-tree-record || status=1; \
 	exit $$status
+
+# skew and insertion delay of the tree alone, after the clock stage on placement estimates and after
+# routing on its extraction, beside the final figures that the ECO's useful skew changes; a record,
+# which fails only where a figure is missing
+clock-tree-record: $(BUILD)/5_3_eco.odb
+	: > $(BUILD)/clock_tree.txt; \
+	for stage in 4_cts 5_route; do \
+	  spef=; [ $$stage = 5_route ] && spef="SPEF_SS=$(BUILD)/5_3_eco_routed.spef SPEF_FF=$(BUILD)/5_3_eco_routed.spef"; \
+	  for script in clock_skew clock_insertion; do \
+	    env CHECK_DB=$(BUILD)/$$stage.odb $$spef $(STAGE) scripts/$$script.tcl > $(BUILD)/clock_tree_$$stage.$$script.log 2>&1; \
+	    grep -E "^clock_(skew|insertion)_ps " $(BUILD)/clock_tree_$$stage.$$script.log | sed "s/^/$$stage /" >> $(BUILD)/clock_tree.txt || exit 1; \
+	  done; \
+	done; \
+	cat $(BUILD)/clock_tree.txt
 
 # clock arrival and worst hold slack at every macro, a hand-off table
 macro-tables: $(BUILD)/macro_clock_ss.tsv

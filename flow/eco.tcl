@@ -20,12 +20,8 @@ exec [info nameofexecutable] -no_init -no_splash -exit << $extraction >@ stdout 
 read_db $build/5_route.odb
 source flow/names.tcl
 
-# The clock trunk's non-default rule (flow/cts.tcl up to the third pass: three times the width and
-# twice the spacing on M6 and M7) keeps 0.064 um beside a 0.096 um wire, where the LEF's spacing
-# table asks 0.072 um beside any wire wider than 0.033 um. The routing stage kept the larger spacing,
-# but the ECO stage's reroute of run F (runs/eco_useful_skew.rst) put two nets 0.064 um from
-# clk_east_0 on M6, and sign-off's routing check failed on them. A rule's spacing is raised here to
-# the table's value for its width before anything is rerouted.
+# A non-default rule's spacing is raised to the LEF's spacing table value for its width before
+# anything is rerouted, because the incremental router holds neighbours only to the rule itself.
 foreach ndr [[ord::get_db_block] getNonDefaultRules] {
   foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
@@ -40,15 +36,10 @@ foreach ndr [[ord::get_db_block] getNonDefaultRules] {
 }
 set eco_spef $build/5_3_eco_routed.spef
 source flow/eco_timing.tcl
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
-set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.20
+source flow/eco_edit.tcl
 
 # margins
-# No TT libraries are loaded here, so the FF margin covers TT. On the read-back inputs sign-off's
-# hold was 4 ps better at TT than at FF, and 3 ps worse at FF than this timing reads.
+# No TT libraries are loaded here, so the FF margin covers TT, where hold reads better than at FF.
 set setup_margin 10
 set hold_margin 10
 set slew_margin 20
@@ -78,11 +69,6 @@ proc setup_ends {margin} {
     -slack_max $margin] { list [get_full_name [$end pin]] [data_insts $end] }
 }
 
-proc hold_ends {margin} {
-  lmap end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
-    -slack_max $margin] { get_full_name [$end pin] }
-}
-
 # the stage edits only where something fails, and then repairs to the margins
 report_slack before
 set setup_failing [llength [setup_ends 0]]
@@ -98,6 +84,7 @@ proc copy_route {reason} {
     file copy -force $build/5_route.$suffix $build/5_3_eco.$suffix
     file mtime $build/5_3_eco.$suffix [clock seconds]
   }
+  file copy -force $build/5_3_eco_routed.spef $build/5_3_eco.spef
   set file [open $build/5_3_eco_changes.txt w]
   puts $file "no change: $reason"
   close $file
@@ -142,26 +129,6 @@ proc barred {name} {
   kept $name
 }
 
-# same outline and pins, so no placement or routing changes
-proc same_footprint {name other} {
-  set db [ord::get_db]
-  set a [$db findMaster $name]
-  set b [$db findMaster $other]
-  if {$a eq "NULL" || $b eq "NULL"} { return 0 }
-  if {[$a getWidth] != [$b getWidth] || [$a getHeight] != [$b getHeight]} { return 0 }
-  if {[llength [$a getMTerms]] != [llength [$b getMTerms]]} { return 0 }
-  foreach mterm [$a getMTerms] {
-    set match [$b findMTerm [$mterm getName]]
-    if {$match eq "NULL"} { return 0 }
-    set box [$mterm getBBox]
-    set other_box [$match getBBox]
-    foreach side {xMin yMin xMax yMax} {
-      if {[$box $side] != [$other_box $side]} { return 0 }
-    }
-  }
-  return 1
-}
-
 proc same_pins {name other} {
   set db [ord::get_db]
   set a [lsort [lmap mterm [[$db findMaster $name] getMTerms] { $mterm getName }]]
@@ -193,7 +160,6 @@ proc stronger_of {name} {
   lmap variant [lsort -real -index 0 [lsort -integer -index 1 $found]] { lindex $variant 2 }
 }
 
-set changes {}
 proc change {kind inst master} {
   set old [[$inst getMaster] getName]
   replace_cell [$inst getName] $master
@@ -218,24 +184,17 @@ proc worst_hold {inst} {
   return $worst
 }
 
-set block [ord::get_db_block]
 remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [cell_places]
 
 # grt follows each edit from here; a cell swap without it crashes in the router's callback
 global_route -start_incremental
 
-# setup: useful skew first. In the third pass the worst paths lost up to 47 ps to the clock tree,
-# whose capturing branches arrive before the launching ones, while the capturing registers' own
-# paths and input hold had slack to give. A buffer ahead of such a register's clock pin delays its
-# capture edge; the buffer's master is the one of the fewest that meets the setup margin, and
-# nothing is kept that brings hold at the failing input itself, or setup on the paths that the
-# register launches, under its margin. The register's other inputs (the scan input and enable)
-# may drop to 20 ps under the hold margin: the hold step below puts delay cells there, which their
-# wide setup slack allows. Two buffers at most go ahead of one register.
+# Setup is mended by useful skew first, where a capturing branch of the tree arrives before the
+# launching one. A buffer ahead of the register's clock pin delays its capture edge, at most two of
+# them. Nothing is kept that brings hold at the failing input, or setup on the paths that the
+# register launches, under its margin. The register's scan input and enable may drop to 20 ps under
+# the hold margin, because the hold step puts delay cells there and their setup slack is wide.
 set skew_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 proc register_clock_iterm {name} {
   set inst [sta::sta_to_db_inst [get_cells $name]]
@@ -267,10 +226,8 @@ proc launch_setup {name} {
 proc capture_setup {pin} {
   get_property [get_pins $pin] slack_max
 }
-# The skew buffers must keep the clock targets: 80 ps of skew over every clk sink, macro pins
-# included, and 350 ps of insertion delay. The fourth pass, with no such bound, delayed
-# u_descriptor.update_age[6] by two buffers to 340.6 ps and gave 83.0 ps of skew at SS. Arrivals are
-# the latest rising ones over both corners, so those of SS, where skew and insertion are largest.
+# The skew buffers keep 80 ps of skew over every clk sink, macro pins included, and 350 ps of
+# insertion delay. Arrivals are the latest rising ones over both corners, so those of SS.
 proc clock_arrival {pin} {
   set arrival [get_property [get_pins $pin] arrival_max_rise]
   expr {$arrival eq "" ? 0 : $arrival}
@@ -423,9 +380,7 @@ dict for {name net} $nets {
   set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
   set port [get_ports -quiet -of_objects $net -filter "direction==input"]
   if {![llength $driver] && [llength $port] == 1} {
-    # An input port drives the net, through the SDC's driving cell, over the wire to its loads: a
-    # buffer at the pin drives the wire. On the third pass this was the ring_clk input, whose net
-    # runs 171 um from the west edge to the clock tree's first buffer.
+    # a port's driving cell is the SDC's, so a buffer at the pin drives the long wire
     set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
     set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
@@ -495,34 +450,7 @@ dict for {name net} $nets {
 }
 puts "eco slew: [llength [lsearch -all -index 0 $changes slew]] drivers resized, $slew_buffers buffers"
 
-# hold: delay cells at the endpoint, the smallest that meets the margin without breaking setup
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-foreach name [hold_ends $hold_margin] {
-  set endpoint [get_pins $name]
-  if {[$endpoint is_top_level_port]} {
-    puts "eco hold: $name is a port, left as it is"
-    continue
-  }
-  set setup_bound 0
-  for {set count 0} {$count < 3 && !$setup_bound && [get_property $endpoint slack_min] < $hold_margin} {incr count} {
-    lassign [[sta::sta_to_db_pin $endpoint] getAvgXY] ok x y
-    insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $endpoint \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_hold -net_name eco_hold_net
-    set cell [sta::sta_to_db_inst [[get_pins -of_objects [get_nets -of_objects $endpoint] -filter "direction==output"] instance]]
-    foreach master $delay_cells {
-      replace_cell [$cell getName] $master
-      if {[get_property $endpoint slack_min] >= $hold_margin} break
-    }
-    while {[get_property $endpoint slack_max] < $setup_margin && [[$cell getMaster] getName] ne [lindex $delay_cells 0]} {
-      replace_cell [$cell getName] [lindex $delay_cells [lsearch $delay_cells [[$cell getMaster] getName]]-1]
-    }
-    set setup_bound [expr {[get_property $endpoint slack_max] < $setup_margin}]
-    lappend changes [list hold [$cell getName] - [[$cell getMaster] getName] $name]
-  }
-  puts [format "eco hold: %s %.1f after %d delay cells" $name [get_property $endpoint slack_min] $count]
-}
-set_dont_use [get_lib_cells HB*]
+repair_hold $hold_margin $setup_margin
 
 report_slack repaired
 if {[info exists ::env(ECO_EDITS_ONLY)] && $::env(ECO_EDITS_ONLY)} {
@@ -534,144 +462,12 @@ if {![llength $changes]} {
   copy_route "no change found for the remaining misses"
 }
 
-# list of changes
-set file [open $build/5_3_eco_changes.txt w]
-foreach change $changes {
-  lassign $change kind inst old new detail
-  switch $kind {
-    vt { puts $file "vt $inst $old -> $new" }
-    size { puts $file "upsize $inst $old -> $new" }
-    slew { puts $file "slew driver $inst $old -> $new" }
-    buffer { puts $file "slew buffer $inst $new before $detail loads" }
-    skew { puts $file "clock buffer $inst $new before $detail" }
-    hold { puts $file "hold $inst $new before $detail" }
-  }
-}
-close $file
+write_changes $build/5_3_eco_changes.txt w
+set moving [place_edits $before]
+set touched [unroute_edits $before $moving]
 
-# new and resized cells placed; the others stay where they are
-set moving {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {![dict exists $before $name]
-      || ([lindex [dict get $before $name] 0] ne $master && ![same_footprint [lindex [dict get $before $name] 0] $master])} {
-    dict set moving $name 1
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
-check_placement
-
-# rip up every net whose pins were added, resized or moved
-proc destroy_wires {nets} {
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-}
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation]
-      && ![dict exists $moving $name]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-  }
-}
-# The clock trunk's nets (rule clock_trunk, flow/cts.tcl) are rerouted with the edited nets. In the
-# fourth pass the incremental route kept three new slew-buffer nets 0.064 um from clk_east_0 and
-# clk_center, whose rule asks 0.096 um, while its own report was clean: routed beside a trunk that
-# was not being rerouted, a net was held only to the default spacing. The routing stage, which
-# routes the trunk together with its neighbours, never left such a marker. Rerouting the trunk in
-# the same detailed route gives the ECO the routing stage's conditions; its nets are few and long,
-# and their new wiring is extracted and timed by the routing session and the final stage.
-set trunk {}
-if {[dict size $touched]} {
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL"} continue
-    dict set trunk [$net getName] $net
-  }
-}
-puts "eco: [dict size $touched] nets rerouted, and [dict size $trunk] nets of non-default rules with them: [lsort [dict keys $trunk]]"
-destroy_wires [dict values $touched]
-destroy_wires [dict values $trunk]
-# a pin taken off its net and put back marks the net for the global router
-foreach net [dict values $trunk] {
-  if {[dict exists $touched [$net getName]]} continue
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm eq ""} continue
-  $iterm disconnect
-  $iterm connect $net
-}
-global_route -end_incremental
-
-# Detailed routing, fill, the database and the routed slack are the work of flow/eco_route.tcl, in a
-# session of its own that reads the edited database. In start E of the third pass, detailed_route
-# stopped on a pin without an access point (DRT-1231) after writing part of its first iteration, and a
-# second call in the same session ended with 2,688 violations that its later iterations never
-# touched. Here the edited database, never routed in detail, is written anew for each attempt.
-# Where an attempt stops on DRT-1231, the wires of the nets that it names are destroyed too and one
-# more attempt runs; any other failure, or violations left, fail the stage.
-set ::env(ECO_DETAILED_ROUTE) [expr {[dict size $touched] ? 1 : 0}]
-if {![dict size $touched]} {
+set ::env(ECO_DETAILED_ROUTE) [expr {$touched ? 1 : 0}]
+if {!$touched} {
   puts "eco: every change kept its footprint, detailed routing skipped"
 }
-proc route_in_session {attempt} {
-  global build
-  write_db $build/5_3_eco_edited.odb
-  set log $build/5_3_eco_route_$attempt.log
-  set failed [catch {exec [info nameofexecutable] -no_init -no_splash -exit flow/eco_route.tcl >& $log}]
-  set file [open $log]
-  set text [read $file]
-  close $file
-  puts $text
-  return [list $failed $text]
-}
-proc blocked_nets {log} {
-  set block [ord::get_db_block]
-  set blocked {}
-  foreach line [split $log \n] {
-    if {![string match *DRT-1231* $line]} continue
-    foreach word [regexp -all -inline {[^\s(),]+} $line] {
-      set word [string trimright $word .:]
-      set net [$block findNet $word]
-      if {$net eq "NULL" && [regexp {^(.+)[/:]([^/:]+)$} $word -> inst_name term]} {
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
-        if {$inst ne "NULL" && [$inst findITerm $term] ne "NULL"} { set net [[$inst findITerm $term] getNet] }
-      }
-      if {$net ne "NULL" && ![$net isSpecial]} { dict set blocked [$net getName] $net }
-    }
-  }
-  return $blocked
-}
-lassign [route_in_session 1] failed log
-if {$failed} {
-  set blocked [blocked_nets $log]
-  if {![dict size $blocked] || ![string match *DRT-1231* $log]} {
-    puts stderr "eco: the routing session failed ($build/5_3_eco_route_1.log)"
-    exit 1
-  }
-  puts "eco: detailed routing stopped on [dict size $blocked] nets without pin access, their wires rerouted"
-  global_route -start_incremental
-  destroy_wires [dict values $blocked]
-  # a pin taken off its net and put back marks the net for the global router
-  foreach net [dict values $blocked] {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm eq ""} continue
-    $iterm disconnect
-    $iterm connect $net
-  }
-  global_route -end_incremental
-  lassign [route_in_session 2] failed log
-  if {$failed} {
-    puts stderr "eco: the second routing session failed ($build/5_3_eco_route_2.log)"
-    exit 1
-  }
-}
-file delete -force $build/5_3_eco_edited.odb
+route_edits eco

@@ -1,5 +1,6 @@
 source flow/common.tcl
 read_db $::env(CHECK_DB)
+source flow/names.tcl
 set ::clock_tree_built 1
 read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/pfr_func.sdc"}]
 source $platform/setRC.tcl
