@@ -8,20 +8,25 @@ at 1.1 GHz with 20 fakeram macros.
 
 ![The fifth pass's final database (clean-checkout make signoff of commit 680f617), drawn by scripts/layout_image.tcl with M6 and M7: control logic in the west, the four parity banks and their macros in the east, the supply straps over all](doc/layout.png)
 
-**Release 1.0, commit 680f617 (tag `v1.0`). Signed off at level `pfr`: the last clean-checkout
-`make signoff` (the fifth pass, commit 680f617) gave SIGNOFF PASS with 28 checks, and
-`signoff run signoff/pfr.toml --release` on its build gave SIGNOFF PASS with 29.** The project's own closure checks pass on the same
-database: skew 70.4 ps, insertion delay 328.2 ps, hold buffers 3.33%, SLVT 10.6%, the macro clock
-table, the floorplan check, the scan shift through all 16 chains and the four-state reset check. One
-own check fails: the timing models' comparison with the block's own timing (`compare_views`, see
-Open), so `make signoff` itself returns an error.
+## Releases
+
+| version | commit | clean-checkout `make signoff` | `signoff run signoff/pfr.toml --release` on its build | changes |
+|---|---|---|---|---|
+| 1.0 | 680f617 | SIGNOFF PASS with 28 checks (fifth pass); exit code 2, since the own check `compare_views` failed | SIGNOFF PASS with 29 checks | first release |
+| 1.1 | not yet built | | | timing models with late and early arcs at each corner, a hold margin of 6 ps at FF for flat timing at a top, and flow comments without run history |
+
+No release is tagged in this repository; a release is named by its commit. A sign-off run counts the
+lock check (`lock`) only where the locked limits lie beside the checkout, so a run in a checkout
+without them reports 27 checks and the lock as not applicable, where these rows give 28.
+
+**Release 1.0 is signed off at level `pfr`.** The project's own closure checks pass on its
+database but one: the timing models' comparison with the block's own timing (`compare_views`, see
+Open), so `make signoff` itself returned an error for it.
 
 The fifth pass is `make signoff` of commit 680f617 from a clean checkout, with an empty build folder:
 every stage from synthesis to the final database, the ECO stage included, then the views, the
 project's own checks and the whole sign-off run (run record *Fifth pass*). The release run followed
-on the same build and checkout, 01:24 to 02:31 UTC on 2026-12-24. Later commits change only
-documents, records and the pending list; `make signoff` on commit 680f617 rebuilds the released
-design.
+on the same build and checkout, 01:24 to 02:31 UTC on 2026-12-24.
 
 | target | specification | fifth pass (commit 680f617, clean checkout) | fourth pass (commit f67ec25, clean checkout) | second pass (RTL 00fe222) | run |
 |---|---|---|---|---|---|
@@ -79,7 +84,7 @@ Closed:
   reset check; each own check was also seen to fail once on a bad input (run record *Own checks on
   bad inputs*);
 - release 1.0: `signoff run signoff/pfr.toml --release` on the fifth pass's build, SIGNOFF PASS with
-  29 checks (the record check compared 17 of 17 figures with `runs/signoff.csv`), tag `v1.0`;
+  29 checks (the record check compared 17 of 17 figures with `runs/signoff.csv`);
 - the routing markers of the fourth pass beside the clock trunk, closed by rerouting the trunk's nets
   with the ECO stage's edited nets (commit 680f617), and the fourth pass's skew miss, closed by the
   ECO stage's bound on a skewed register's arrival (commit 9429110).
