@@ -155,18 +155,26 @@ $(BUILD)/macro_clock_ss.tsv: $(BUILD)/6_final.gds scripts/macro_clock_table.tcl
 	for corner in ss ff; do CORNER=$$corner CHECK_DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef \
 	  TABLE=$(BUILD)/macro_clock_$$corner.tsv $(STAGE) scripts/macro_clock_table.tcl || exit 1; done
 
-# hand-off views: layout, the SDC of each mode, and each timing model in a session of its own
+# hand-off views: layout, the SDC of each mode, and the late and early timing models of each corner.
+# The two corners' model sessions run side by side, about 2.5 GB each.
 views: $(BUILD)/6_final.gds macro-tables
 	VIEW=layout $(STAGE) flow/views.tcl 2>&1 | tee $(BUILD)/views_layout.log
 	for mode in func shift; do \
 	  VIEW=sdc MODE=$$mode $(STAGE) flow/views.tcl 2>&1 | tee $(BUILD)/views_sdc_$$mode.log || exit 1; done
-	for corner in ss ff; do \
-	  VIEW=model CORNER=$$corner $(STAGE) flow/views.tcl 2>&1 | tee $(BUILD)/views_model_$$corner.log || exit 1; done
+	status=0; \
+	VIEW=model CORNER=ss $(STAGE) flow/views.tcl > $(BUILD)/views_model_ss.log 2>&1 & slow=$$!; \
+	VIEW=model CORNER=ff $(STAGE) flow/views.tcl > $(BUILD)/views_model_ff.log 2>&1 & fast=$$!; \
+	wait $$slow || status=1; \
+	wait $$fast || status=1; \
+	cat $(BUILD)/views_model_ss.log $(BUILD)/views_model_ff.log; \
+	exit $$status
 	cp $(BUILD)/macro_clock_ss.tsv $(BUILD)/macro_clock_ff.tsv $(BUILD)/views/
 
-# the timing models against the block's own timing with its parasitics, at SS and FF
+# the late and early timing models against the block's own timing with its parasitics, at SS and FF.
+# With COMPARE_ARGS=--single-library it times the one library a corner of release 1.0 instead.
+COMPARE_ARGS ?=
 compare-views: views
-	python3 scripts/compare_views.py --views $(BUILD)/views --table $(BUILD)/views/compare_views.tsv
+	python3 scripts/compare_views.py --views $(BUILD)/views --table $(BUILD)/views/compare_views.tsv $(COMPARE_ARGS)
 
 # the project's own checks on the final netlist
 own-checks: $(BUILD)/6_final.gds check-floorplan
