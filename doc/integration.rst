@@ -9,8 +9,9 @@ plan* and its behaviour in *PFR engine interface*.
 Its figures come from the fifth pass, a ``make signoff`` of commit 680f617 from a clean checkout
 (run record *Fifth pass*), and from that pass's own sign-off run, unless a table names another run.
 The views were written by that pass's ``make views`` from its final database, which sign-off passed
-at level ``pfr`` (SIGNOFF PASS, 28 checks). The timing models are less exact than the netlist and
-its parasitics (see `Timing models against the layout`_).
+at level ``pfr`` (SIGNOFF PASS, 28 checks). The timing models are not that pass's. They come from
+a trial of the present model writer on its final database (run record *Late and early timing
+models*), and their figures here are the trial's.
 
 Hand-off views
 --------------
@@ -37,11 +38,11 @@ in an OpenROAD session of its own.
    * - ``pfr_top.spef``
      - parasitics extracted from the final layout. The kit has one rule set, so the same file
        serves SS and FF.
-   * - ``pfr_top_ss.lib``, ``pfr_top_ff.lib``
-     - timing models at SS (0.63 V, 100 C) and FF, each written with only its own corner loaded,
-       from the ``func`` constraints without the port driver (``pfr_top_model_ss.sdc`` and
-       ``pfr_top_model_ff.sdc``). The cell takes the die area, and ``VDD`` and ``VSS`` are supply
-       pins.
+   * - ``pfr_top_ss_late.lib``, ``pfr_top_ss_early.lib``, ``pfr_top_ff_late.lib``,
+       ``pfr_top_ff_early.lib``
+     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), a late and an early library for
+       each corner (`Timing models`_). The cell takes the die area, and ``VDD`` and ``VSS`` are
+       supply pins.
    * - ``pfr_top_func.sdc``, ``pfr_top_shift.sdc``
      - constraints of each mode as the block was signed off with them, with the clocks
        propagated. The register from whose clock arrival the port budgets count is named in the
@@ -170,10 +171,11 @@ The chip's clock tree must reach the ``clk`` pin that much earlier than the sequ
      - SS
      - FF
      - run
-   * - clock tree path in the timing model, earliest to latest register, no OCV
-     - 216.1 to 294.6 ps
-     - 154.2 to 203.5 ps
-     - views
+   * - clock tree path in the timing models, earliest to latest register, 5% OCV, 5 ps edge at
+       the pin
+     - 206.4 to 310.5 ps
+     - 147.4 to 214.7 ps
+     - trial of the models
    * - the same in the block with 5% OCV, from an ideal edge at the pin
      - 205.3 to 309.3 ps
      - 146.5 to 213.7 ps
@@ -194,12 +196,13 @@ The chip's clock tree must reach the ``clk`` pin that much earlier than the sequ
 
 The ECO stage's useful skew delays 121 registers by one clock buffer each, and
 ``u_descriptor.stage_held`` by two. It holds each such register to at most 70 ps after the earliest
-``clk`` sink, so that the skew stays under the limit. The model's ``ring_clk`` tree path
-is 117.2 to 133.9 ps at SS and 78.2 to 100.2 ps at FF (block with OCV: 111.3 to 140.6 and 74.3 to
-105.2 ps), with a buffer at the ``ring_clk`` pin that the ECO stage put there. The sign-off figures
-include the port driver that the SDC sets on every input, clock pins included, and the models and
-the comparison start from an ideal edge at the pin. The clock tree paths in the models are the
-latencies that a clock tree builder at the top should balance the ``clk`` pin against.
+``clk`` sink, so that the skew stays under the limit. The models' ``ring_clk`` tree path
+is 112.6 to 141.9 ps at SS and 75.1 to 106.1 ps at FF at a 5 ps edge (block from an ideal edge:
+111.3 to 140.6 and 74.3 to 105.2 ps), with a buffer at the ``ring_clk`` pin that the ECO stage put
+there. The sign-off figures include the port driver that the SDC sets on every input, clock pins
+included, and the models count from the edge at the pin, whose slew indexes their tables. The
+clock tree paths in the models are the latencies that a clock tree builder at the top should
+balance the ``clk`` pin against.
 
 Port budgets
 ------------
@@ -392,120 +395,191 @@ Leakage is 3.0 mW of the total at TT. The
 macros' part comes from their typical-only Liberty views and is an estimate. Activity comes from a
 simulation without cell delays, so glitch power is left out.
 
+Timing models
+-------------
+
+Each corner has a late and an early Liberty library of the one cell ``pfr_top``. Both hold the same
+setup and hold arcs, clock tree paths and pins. The late library holds the latest clock-to-output of
+each output and serves setup, and the early library holds the earliest and serves hold. The top
+reads them as each corner's maximum and minimum library:
+
+.. code-block:: tcl
+
+   define_corners ss ff
+   read_liberty -corner ss -max pfr_top_ss_late.lib
+   read_liberty -corner ss -min pfr_top_ss_early.lib
+   read_liberty -corner ff -max pfr_top_ff_late.lib
+   read_liberty -corner ff -min pfr_top_ff_early.lib
+
+A library read without ``-max`` or ``-min`` serves both analyses, so a top that reads only the late
+library times hold against the latest clock-to-output.
+
+The figures are the block's own timing with its extracted parasitics under the ``func`` mode's
+clocks, case analysis, false paths and derates (5% on cells and nets, 10% on the fakerams). They
+hold no clock uncertainty and no delay outside the block, and they count from the edge at the
+``clk`` or ``ring_clk`` pin. Because the derates are already in the figures, the top must set its
+own derates on the block's instance (here ``u_pfr``) to 1:
+
+.. code-block:: tcl
+
+   set_timing_derate -early -cell_delay 1.0 [get_cells u_pfr]
+   set_timing_derate -late -cell_delay 1.0 [get_cells u_pfr]
+   set_timing_derate -early -cell_check 1.0 [get_cells u_pfr]
+   set_timing_derate -late -cell_check 1.0 [get_cells u_pfr]
+
+OpenSTA's ``write_sdc`` leaves out a derate of exactly 1, so these lines must stay in the top's own
+constraints and not only in an SDC that the timer writes back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - pins
+     - arcs
+     - tables
+   * - every data input
+     - ``setup_rising`` and ``hold_rising`` to its clock, setup only at the resets
+     - by slew at the clock pin (5 to 80 ps) and at the input (5 to 320 ps)
+   * - every output
+     - ``rising_edge`` from its clock, with the output slew
+     - by slew at the clock pin and output load (0.72 to 46.08 fF)
+   * - ``clk``, ``ring_clk``
+     - ``min_clock_tree_path`` and ``max_clock_tree_path``, the earliest and latest arrival at a
+       register clock pin, macros included
+     - by slew at the clock pin
+   * - ``scan_en``, bits 7:1 of each ``st_status`` byte, reserved ``wr_desc`` bits
+     - none
+     -
+
+The ports ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``, ``scan_in[15]`` and ``scan_out[15]`` relate
+to ``ring_clk`` and the others to ``clk``. An input's capacitance is that of its net inside the
+block, wire and pins. Beyond a table's range the timer extrapolates, so each clock pin carries a
+``max_transition`` of 80 ps, each other input 320 ps and each output a ``max_capacitance`` of
+46.08 fF, which the top's slew and load checks report. The clock tree paths are the latencies that
+``report_clock_latency -include_internal_latency`` adds at the top.
+
 Timing models against the layout
 --------------------------------
 
 ``scripts/compare_views.py`` times the view netlist with its SPEF in OpenSTA, and then a wrapper
-that holds one instance of the timing model, under the same clocks, 4 fF loads, 5% OCV derates and
-zero port delays, at SS and at FF. For every input it compares the setup and hold requirement
-against the ``clk`` pin, and for every output the late and early clock-to-output delay. It writes
-``compare_views.tsv`` and fails when a view is missing or unreadable, when a port lacks a figure on
-one side, or when the model flatters the top by more than 5 ps on any figure. The table below gives
-the largest amount, in ps, by which the model flatters the top in each interface. On the fifth
-pass's views the script failed on 3,486 of the 4,476 port figures of the two corners.
+that holds one instance of the timing model, read and derated as the top reads it (`Timing
+models`_). Both sides get the same clocks, 5% OCV and zero port delays, at SS and at FF, under
+three conditions of clock slew, input slew and output load (15 ps, 15 ps and 4 fF, then 30 ps, 60 ps
+and 4 fF, then 60 ps, 240 ps and 20 fF). For every input it compares the setup and hold requirement against
+the clock pin, for every output the late and early clock-to-output delay, and for each clock the
+earliest and latest latency. It writes ``compare_views.tsv`` and fails when a view is missing or
+unreadable, when a port lacks a figure on one side, when the model flatters the top by more than
+5 ps on any figure, or when a latency differs by more than 5 ps. With ``--single-library`` it reads
+one library a corner, in the form of release 1.0.
+
+In the trial on the fifth pass's database the check passed on 12,672 figures and 24 latencies.
+Every model figure lies within 0.6 ps of the block's own, and the latencies within 0.1 ps. The
+table gives the largest amount, in ps, by which the models flatter the top in each interface over
+the three conditions. A negative figure is pessimism.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 13 13 13 13 13 13
+   :widths: 20 10 10 10 10 10 10 10 10
 
    * - interface
      - setup SS
      - setup FF
      - hold SS
      - hold FF
+     - late out SS
+     - late out FF
      - early out SS
      - early out FF
    * - write ingress
-     - 29.2
-     - 18.7
-     - 24.2
-     - 16.1
-     - 46.5
-     - 24.2
+     - 0.1
+     - 0.1
+     - 0.1
+     - 0.1
+     - 0.1
+     - 0.1
+     - -0.0
+     - -0.0
    * - read-back
-     - 23.6
-     - 14.2
-     - 23.6
-     - 14.5
-     - 17.1
-     - 9.4
+     - 0.1
+     - 0.1
+     - 0.1
+     - 0.1
+     - 0.1
+     - 0.1
+     - -0.0
+     - -0.0
    * - program status
-     - 21.0
-     - 12.6
-     - 20.2
-     - 12.9
+     - -0.0
+     - -0.0
+     - 0.1
+     - 0.0
+     -
+     -
      -
      -
    * - program egress
-     - 25.3
-     - 14.1
-     - 21.2
-     - 13.0
-     - 237.5
-     - 132.4
+     - -0.0
+     - -0.0
+     - 0.0
+     - 0.0
+     - 0.1
+     - 0.1
+     - 0.6
+     - 0.6
    * - map updates
-     - 22.2
-     - 13.5
-     - 20.7
-     - 12.9
-     - 190.6
-     - 104.7
+     - -0.0
+     - -0.0
+     - 0.0
+     - 0.0
+     - 0.2
+     - 0.1
+     - 0.5
+     - 0.6
    * - register ring
-     - 31.2
-     - 18.1
-     - 15.5
-     - 10.3
-     - 8.8
-     - 3.8
+     - 0.1
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - -0.0
    * - scan
-     - 21.1
-     - 12.7
-     - 20.6
-     - 13.0
-     - 19.8
-     - 10.6
+     - 0.0
+     - -0.0
+     - 0.1
+     - 0.0
+     - 0.1
+     - 0.1
+     - -0.0
+     - -0.0
    * - resets
-     - 12.6
-     - 8.7
+     - -0.0
+     - -0.0
+     -
+     -
      -
      -
      -
      -
 
-The late clock-to-output delay of every output agrees with the block's within 0.5 ps, once the
-top applies the same 5% OCV to the model's arcs. Two differences remain, and both come from how
-OpenSTA's ``write_timing_model`` builds a model:
-
-- The model's setup and hold requirements leave out OCV, which the block's own paths carry on
-  both the data and the clock side. The top's cell delay derates do not reach these check arcs, so
-  the requirements are short by about 5% of the clock latency and the data path together.
-- The model has one clock-to-output arc for each output, taken from its latest path. Its early
-  clock-to-output is therefore the late one, up to 237.5 ps later than the block's earliest path
-  (``egr_data[6]`` at SS). Such an output passes one gate after its output register, and the
-  gate's select comes from another register through a buffer tree of high fanout, so its latest
-  and earliest paths start at different registers.
-
-The models therefore serve setup at the top with a margin of 32 ps at the inputs, and must not be
-used for hold against the block's outputs. The clock tree paths of the models also leave out OCV
-(see `Clocks`_).
+The models of release 1.0, one library a corner, failed the same check on 9,589 figures, by up to
+73.2 ps on input setup, 24.0 ps on input hold and 234.2 ps on early clock-to-output at SS.
 
 Hold at the top
 ---------------
 
-Hold across the boundary must be timed flat, with ``pfr_top.v``, ``pfr_top.spef`` and the mode's
-SDC for the block, because the models flatter hold by up to 24.2 ps at the inputs and 237.5 ps at
-the outputs. In that flat timing the top must leave the specification's 8 ps of hold uncertainty
-on every path that crosses the boundary. The block meets hold at every endpoint, inputs included, with no delay outside at SS, TT and FF
+Hold across the boundary can be timed with the models, whose hold requirements and earliest
+clock-to-output lay within 0.6 ps of the block's own in the trial (`Timing models against the
+layout`_), or flat with ``pfr_top.v``, ``pfr_top.spef`` and the mode's SDC for the block. Either
+way the top must leave the specification's 8 ps of hold uncertainty on every path that crosses the
+boundary. The block meets hold at every endpoint, inputs included, with no delay outside at SS, TT and FF
 (sign-off). The input ports' own worst hold figure was not taken from this run.
 
 Inside the block the worst hold slack is 2.3 ps at FF, at the descriptor macro
 ``u_descriptor.u_word_a.u_macro``. The sign-off tool's notes on ASAP7 (``signoff help closing``)
 report hold inside a block 4 to 6 ps worse in flat timing at a top than in the block alone, so a
 flat run at the top may show internal hold misses of that size here. No flat run at a top was made.
-
-Where the top times against the models all the same, it must add 25 ps at SS and 17 ps at FF to the
-hold requirement of every input, and time the early clock-to-output of the outputs from the flat
-netlist.
 
 Clock arrival and hold slack at the macros
 ------------------------------------------
@@ -567,15 +641,16 @@ must keep. They are listed in *PFR engine interface*, section *Write path obliga
 What was run
 ------------
 
-The fifth pass's ``make views`` wrote the views from its final database, one OpenROAD session each
-for the layout views, the two SDC files and the two models, and ``scripts/compare_views.py`` timed
-them at SS and FF. The pin positions above were read from the fourth pass's ``pfr_top.lef`` with a
+The fifth pass's ``make views`` wrote the layout views and the two SDC files from its final
+database, one OpenROAD session each. The timing models and their comparison come from a trial of the
+present ``flow/views.tcl`` and ``scripts/compare_views.py`` on the same database, with the commands
+of the ``views`` and ``compare-views`` targets run by hand (run record *Late and early timing
+models*). The pin positions above were read from the fourth pass's ``pfr_top.lef`` with a
 short Python reading of the ``PIN`` rectangles. The macro tables come from its ``make macro-tables``, the clock
 figures from its ``make clock-checks``, and slack, IR drop and power from its sign-off run.
 
-Not run on the fifth pass's views: a read-back of the GDS in KLayout and of the models in Yosys
-(done on the second pass's views, with 240 cell masters as instances and no shape on M8 or M9), DRC
-and LVS of the view GDS (sign-off judged ``6_final.gds``, from which it differs only by the eight
-placement blockage boxes), a chip-level placement or timing run with these views, a timing model of
-the ``shift`` mode or at TT, and any check of the models at input slews other than an ideal edge.
-The models' setup and hold requirements are single values that do not depend on the input slew.
+Not run on the fifth pass's views: a read-back of the GDS in KLayout (done on the second pass's
+views, with 240 cell masters as instances and no shape on M8 or M9), DRC and LVS of the view GDS (sign-off judged ``6_final.gds``, from which it differs only by the eight
+placement blockage boxes), a chip-level placement or timing run with these views, and a timing model
+of the ``shift`` mode or at TT. The trial's models were read without a warning by Yosys, and they
+were compared with the block at loads of 4 and 20 fF and at slews inside their tables only.

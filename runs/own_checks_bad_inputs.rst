@@ -258,10 +258,57 @@ keeps the instance's origin, so the macro moved 42 um north as well, and the che
 track check, the orientation, its south-west region and 2,078 cells inside its halo (78 passed, 4
 failed).
 
+Timing models
+-------------
+
+``scripts/compare_views.py`` was run later on the fifth pass's final database, in the trial of the run
+record *Late and early timing models*, with the script of that record. The good input was the views
+of that trial. The bad inputs were the single-library models of release 1.0, the SS early library
+replaced by the late one, and the SS early library taken away. The release 1.0 run is the check's
+standing failure case, and it is repeated with the 1.0 views (``pfr_top.v``, ``pfr_top.spef``,
+``pfr_top_ss.lib`` and ``pfr_top_ff.lib`` of the fifth pass) in a folder of their own::
+
+   python3 scripts/compare_views.py --views old_views --table bad/single/compare_views.tsv --single-library
+
+The early library in place of the late one kept the late library's text under the name
+``pfr_top_ss_early``::
+
+   sed '1s/library (pfr_top_ss_late)/library (pfr_top_ss_early)/' pfr_top_ss_late.lib > pfr_top_ss_early.lib
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - corners
+     - result
+     - exit
+   * - the trial's late and early models
+     - SS, FF
+     - ``PASS``, largest optimism 0.6 ps
+     - 0
+   * - the 1.0 models, ``--single-library``
+     - SS, FF
+     - ``FAIL 9589 figures``, up to 234.2 ps on early clock-to-output (``egr_data[6]``, SS)
+     - 1
+   * - SS early library replaced by the late one
+     - SS
+     - ``FAIL 1080 figures``, every early clock-to-output, up to 306.3 ps
+     - 1
+   * - SS early library taken away
+     - SS
+     - ``FAIL missing view .../pfr_top_ss_early.lib``, before any timing
+     - 1
+
+The swapped library failed on early clock-to-output alone, and its setup, hold and latency figures
+passed as in the good run::
+
+   compare_views: 1080 figures flatter the top by more than 5.0 ps, or are missing, or latencies differ by more:
+     ss 15/15/4 egr_channel[0] clock-to-output early: block 422.9, model 633.9 ps
+
 Not run
 -------
 
 The Makefile targets themselves were not run, only their scripts. The ff macro table was not made on
 the bad SPEF, since the target's loop stops at ss. The floorplan check was not run in its CI form
-(``--global-placement`` on ``3_1_global.odb``), and ``scripts/compare_views.py`` was not run here.
-No check was changed.
+(``--global-placement`` on ``3_1_global.odb``), and ``scripts/compare_views.py`` was not run on run H's
+database. No check was changed for these runs.
