@@ -460,7 +460,12 @@ extraction:
      - 350 ps (budget 335 ps)
      - met
 
-Skew before the ECO stage was not measured on this pass either.
+The tree alone was measured afterwards on the same pass's databases by the commands of ``make
+clock-tree-record``. After the clock stage, on placement estimates, it gave 58.0 ps of skew at SS and
+61.3 ps at FF with 379.9 ps of insertion delay (the estimate's wire on M5 is slower than the routed
+trunk on M6 and M7). After routing, on its extraction, it gave 52.2 ps at SS and 43.6 ps at FF with
+309.6 ps. The ECO stage's useful skew therefore added 18.2 ps of skew at SS and 18.6 ps of insertion
+delay.
 
 On the first and second passes the insertion budget of R15 was not met. The local trees below the
 control taps were four levels deep where the budget allowed about three. Routed on M6 and M7, the
