@@ -350,3 +350,13 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - 21,711.0
+   * - *Sixth pass* (release 1.1): clean-checkout ``make signoff`` of 27567dd, with the ECO stage's
+       hold recheck, judged by sign-off
+     - 766ea33 (flow 27567dd)
+     - sign-off: PASS (28 checks); every own check passes, ``make signoff`` exit 0
+     - -17.2, then 9.6, then 8.8
+     - -202.7, then 0, then 0
+     - 2.2, then 10.2, then 2.3 before the recheck, 12.0 after it
+     - 0
+     - 0
+     - 21,713.3

@@ -1,0 +1,115 @@
+Sixth pass: release 1.1 from a clean checkout
+=============================================
+
+The sixth pass is ``make signoff`` of commit 27567dd in a fresh clone of ``main`` (``/work/pass8``),
+with ``build`` linked to an empty folder under ``/var/cache`` and the locked limits beside the
+checkout. It ran at 12 threads from 08:49 to 12:21 UTC on 2026-12-24 and exited 0: SIGNOFF PASS at
+level ``pfr`` with 28 checks (not applicable: frozen, antenna, rebuilt, levels, faults, record), and
+every own check passed. Against the fifth pass the flow carries three changes: the ECO stage checks
+hold again on its routed result (record *Hold margin after the ECO stage*), the timing models are
+written from the block's own timing with a late and an early library a corner (record *Late and
+early timing models*), and the flow scripts' comments no longer narrate run history.
+
+Synthesis and the scan chains came out byte for byte equal to the fifth pass, and the ECO stage's
+first session repeated the fifth pass's edits and figures (setup -17.2 to +9.6 ps on its estimate,
+121 registers skewed, 24 delay cells, 263 nets and the trunk rerouted, DRT-1231 once at
+``u_descriptor.tag[38][3]$_DFFE_PP_/SE`` and a clean second session).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended (UTC)
+   * - synthesis
+     - 08:55
+   * - placement
+     - 09:08
+   * - clock tree
+     - 09:16
+   * - global route
+     - 09:38
+   * - detailed route
+     - 10:09
+   * - ECO, first session
+     - 10:43
+   * - ECO, hold recheck
+     - about 11:05
+   * - final
+     - 11:14
+   * - views and own checks
+     - 11:42
+   * - sign-off
+     - 12:21
+
+The recheck read hold at FF as 2.3 ps, as the fifth pass ended, put ``HB1xp67`` delay cells at 38
+endpoints under 12 ps and rerouted 76 nets with the trunk::
+
+   eco recheck ff: setup wns 187.0 tns 0.0, hold wns 2.3 tns 0.0
+   eco recheck: 38 hold endpoints under 12 ps
+   eco repaired ff: setup wns 187.0 tns 0.0, hold wns 12.0 tns 0.0
+   final ff: setup wns 187.0 tns 0.0, hold wns 12.0 tns 0.0
+
+Before and after
+----------------
+
+Sign-off's extraction, worst over each mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fifth pass (release 1.0)
+     - sixth pass (release 1.1)
+   * - setup at SS, ``func``
+     - +8.8 ps
+     - +8.8 ps
+   * - hold at SS, both modes
+     - +28.5 ps
+     - +33.1 ps
+   * - hold at TT, both modes
+     - +16.3 ps
+     - +21.2 ps
+   * - hold at FF, both modes
+     - +2.3 ps at ``u_descriptor.u_word_a.u_macro/wd_in[1]``
+     - +12.0 ps at ``u_descriptor.state[65][3]$_SDFFCE_PP0P_/SI``
+   * - own check ``hold_margin`` (6 ps at FF)
+     - fails, 1 endpoint under 6 ps
+     - passes, 0 endpoints
+   * - macro clock table, worst hold
+     - 61.4 ps SS, 2.3 ps FF
+     - 62.6 ps SS, 12.5 ps FF
+   * - hold buffers
+     - 3.33% (10,400 cells)
+     - 3.34% (10,438 cells, 726.0 of 21,713.3 um2)
+   * - skew of the tree alone after the clock stage (placement estimates)
+     - 58.0 ps SS, 61.3 ps FF
+     - the same
+   * - skew of the tree alone after routing (extracted)
+     - 52.2 ps SS, 43.6 ps FF, insertion 309.6 ps
+     - the same
+   * - skew after the ECO's useful skew
+     - 70.4 ps SS, 44.3 ps FF
+     - 70.4 ps SS, 44.3 ps FF
+   * - insertion delay
+     - 328.2 ps (``u_descriptor.stage_held``)
+     - 328.2 ps
+   * - SLVT share
+     - 10.6% of 157,114 cells
+     - 10.6% of 157,152 cells
+   * - timing models, worst optimism at SS
+     - 31.2 ps input setup, 24.2 ps input hold, 237.5 ps early clock-to-output
+     - 0.6 ps (program egress and map updates), 0.1 ps or less elsewhere
+   * - ``compare_views``
+     - fails on 3,486 of 4,476 figures
+     - passes on every figure, SS and FF, three conditions
+   * - power at TT, IR drop
+     - 151.0 mW, 2.73%
+     - 151.0 mW, 2.73%
+
+The fifth pass's tree figures were measured afterwards on its databases with the commands of
+``make clock-tree-record``; the sixth pass measured them in its own run. The worst model optimism
+per interface in the sixth pass was 0.1 ps at write ingress, read-back, program status, register
+ring and scan, 0.6 ps at program egress and map updates, and 0.0 ps at the resets.
+
+Not run: ``signoff run signoff/pfr.toml --release`` on this build (the session ended before it
+could), and a new layout picture; ``doc/layout.png`` is still the fifth pass's.

@@ -13,20 +13,18 @@ at 1.1 GHz with 20 fakeram macros.
 | version | commit | clean-checkout `make signoff` | `signoff run signoff/pfr.toml --release` on its build | changes |
 |---|---|---|---|---|
 | 1.0 | 680f617 | SIGNOFF PASS with 28 checks (fifth pass); exit code 2, since the own check `compare_views` failed | SIGNOFF PASS with 29 checks | first release |
-| 1.1 | not yet built | | | timing models with late and early arcs at each corner, a hold margin of 6 ps at FF for flat timing at a top, and flow comments without run history |
+| 1.1 | 27567dd | SIGNOFF PASS with 28 checks (sixth pass, 08:49 to 12:21 UTC on 2026-12-24); exit code 0, every own check passed | not yet run | timing models with late and early arcs at each corner, a hold margin of 6 ps at FF for flat timing at a top, and flow comments without run history |
 
 No release is tagged in this repository; a release is named by its commit. A sign-off run counts the
 lock check (`lock`) only where the locked limits lie beside the checkout, so a run in a checkout
 without them reports 27 checks and the lock as not applicable, where these rows give 28.
 
-**Release 1.0 is signed off at level `pfr`.** The project's own closure checks pass on its
-database but one: the timing models' comparison with the block's own timing (`compare_views`, see
-Open), so `make signoff` itself returned an error for it.
-
-The fifth pass is `make signoff` of commit 680f617 from a clean checkout, with an empty build folder:
-every stage from synthesis to the final database, the ECO stage included, then the views, the
-project's own checks and the whole sign-off run (run record *Fifth pass*). The release run followed
-on the same build and checkout, 01:24 to 02:31 UTC on 2026-12-24.
+**Release 1.1 (commit 27567dd) passed its clean-checkout `make signoff` (the sixth pass) with
+SIGNOFF PASS at level `pfr`, 28 checks, and exit code 0: every own check passed, the timing models'
+comparison included.** Its `signoff run signoff/pfr.toml --release` has not run yet, so release 1.1
+is not yet signed off as a release; release 1.0 (commit 680f617) is, with both verdicts above. The
+figures below are the sixth pass's (run record *Sixth pass*) unless a column names another run. Later
+commits change only documents and records.
 
 | target | specification | fifth pass (commit 680f617, clean checkout) | fourth pass (commit f67ec25, clean checkout) | second pass (RTL 00fe222) | run |
 |---|---|---|---|---|---|
@@ -89,13 +87,16 @@ Closed:
   with the ECO stage's edited nets (commit 680f617), and the fourth pass's skew miss, closed by the
   ECO stage's bound on a skewed register's arrival (commit 9429110).
 
-Open, each listed in `signoff/pending` with its figure where it is a miss:
-- the Liberty models' optimism against the block's own timing (fifth pass: up to 31.2 ps on input
-  setup, 24.2 ps on input hold and 237.5 ps on early clock-to-output at SS, 3,486 figures over the
-  own check's 5 ps; integration notes, *Timing models against the layout*). `make signoff` returns an
-  error for it, although sign-off passed;
-- `signoff/pending` of the release commit still holds the own row `clock_skew`, written before the
-  fifth pass closed that miss; it is removed on later commits;
+- release 1.1's clean-checkout `make signoff` (sixth pass, commit 27567dd): SIGNOFF PASS with 28
+  checks and exit code 0, with the timing models within 0.6 ps of the block's own timing and hold
+  at FF of 12.0 ps in both modes (own check `hold_margin`, 6 ps), which close the 1.0 models'
+  optimism and the 2.3 ps hold of the fifth pass.
+
+Open (the pending list is empty on later commits):
+- `signoff run signoff/pfr.toml --release` on the sixth pass's build has not run, so release 1.1 is
+  not yet signed off as a release;
+- `signoff/pending` of commit 680f617 held a stale own row `clock_skew`, and the layout picture
+  `doc/layout.png` is still the fifth pass's (the sixth pass differs by 38 delay cells);
 - `make ci` at 45 min 31 s on commit 584dcd2 as the CI service reported it, 39 min 46 s (2,386 s)
   on commit 7cc72ec and 46 min 35 s (2,795 s) on commit 8504fc6, against the 20 minutes aimed at
   (within the 180-minute limit);
@@ -114,15 +115,16 @@ Open, each listed in `signoff/pending` with its figure where it is a miss:
 - Every ECO routing session so far (start E, runs F and H, the fourth and fifth passes) stopped once on
   DRT-1231 at a scan-enable pin that no edit touched, and the stage's second session routed clean.
   This costs about 20 minutes a pass.
-- Hold at FF after the ECO stage is +2.3 ps on the fourth and fifth passes, where the stage's own estimate before
-  rerouting read +10.2 ps: the estimate gives new nets no wire. The sign-off tool's notes report hold
-  inside an ASAP7 block 4 to 6 ps worse in flat timing at a top, so the block's 2.3 ps may not hold
-  there (integration notes, *Hold at the top*).
+- The ECO stage's first session still times its edits on the parasitics from before them, so a
+  rerouted net keeps its old wire there (11.1 ps of hold lost at a macro input on the fifth pass).
+  The hold recheck on the routed result mends that, at the cost of a second routing session
+  (about 22 minutes). Its own edits are timed the same way; on the sixth pass estimate and
+  extraction agreed (12.0 ps).
 - `make ci` took 44 min 21 s from a clean clone of commit fcc3ef3 (`.ci/run` with an empty HOME, on
   15 cores, mutants beside synthesis), 2,095 s on commit 94695b8, 2,731 s on commit 584dcd2,
   2,386 s on commit 7cc72ec and 2,795 s on commit 8504fc6 as the CI service reported them. Synthesis
   alone takes 10 to 16 minutes of it, so the 20 minutes aimed at are not reached while CI synthesizes the whole block.
-- The skew before the ECO stage was not measured on the fourth or fifth pass.
+- The skew before the ECO stage was not measured on the fourth pass; the fifth pass's was measured afterwards on its databases.
 - A routing stage of this block peaks at 31 GB, and a sign-off run's own process at 29 GB: nothing
   else memory-heavy may run beside either on a 47 GB machine. Run F's `rtl` error and one mutant
   result came from such sharing.
