@@ -6,12 +6,13 @@ along the sequencer row with its clock corner toward the controller's clock bloc
 layers M1 to M7 and leaves M8 and M9 to the chip grid. Its structure is described in *PFR engine
 plan* and its behaviour in *PFR engine interface*.
 
-Its figures come from the fifth pass, a ``make signoff`` of commit 680f617 from a clean checkout
-(run record *Fifth pass*), and from that pass's own sign-off run, unless a table names another run.
-The views were written by that pass's ``make views`` from its final database, which sign-off passed
-at level ``pfr`` (SIGNOFF PASS, 28 checks). The timing models are not that pass's. They come from
-a trial of the present model writer on its final database (run record *Late and early timing
-models*), and their figures here are the trial's.
+This is release 1.1. Its figures come from the sixth pass, a ``make signoff`` of commit 27567dd
+from a clean checkout (run record *Sixth pass*), and from that pass's own sign-off run, unless a
+table names another run. The views, timing models included, were written by that pass's ``make
+views`` from its final database, which sign-off passed at level ``pfr`` (SIGNOFF PASS, 28 checks),
+and ``make compare-views`` compared the models with the block in the same pass. The port hold table
+was written afterwards on the same build by the commands of ``make port-hold-tables``, a target
+added after commit 27567dd.
 
 Hand-off views
 --------------
@@ -50,6 +51,9 @@ in an OpenROAD session of its own.
    * - ``macro_clock_ss.tsv``, ``macro_clock_ff.tsv``
      - clock arrival and worst hold slack at each of the 20 macros (`Clock arrival and hold slack
        at the macros`_)
+   * - ``port_hold.tsv``
+     - worst hold slack at each interface's inputs and outputs, in both modes at SS, TT and FF
+       (`Hold at the top`_), from ``make port-hold-tables``
    * - ``compare_views.tsv``
      - the timing models against the block's own timing, port by port, written by ``make
        compare-views`` (`Timing models against the layout`_)
@@ -85,9 +89,9 @@ Pins
 Every signal pin lies on the die edge. Pins on the west edge are 0.024 um wide on M4 and 0.032 um
 on M6, and pins on the south and north edges 0.024 um wide on M5. Within an interface's range each
 pin sits across from its port register, so bits are not in order. Positions are in um along the
-edge from the southwest corner (read from the fourth pass's ``pfr_top.lef``; the fifth pass's placement
-and pins repeat the fourth pass's, and its LEF was checked against this table for the pins named
-with positions).
+edge from the southwest corner (read from the fourth pass's ``pfr_top.lef``; the fifth and sixth
+passes' placement and pins repeat the fourth pass's, and the sixth pass's LEF was checked against
+this table for the pins named with positions).
 
 .. list-table::
    :header-rows: 1
@@ -175,11 +179,11 @@ The chip's clock tree must reach the ``clk`` pin that much earlier than the sequ
        the pin
      - 206.4 to 310.5 ps
      - 147.4 to 214.7 ps
-     - trial of the models
-   * - the same in the block with 5% OCV, from an ideal edge at the pin
-     - 205.3 to 309.3 ps
-     - 146.5 to 213.7 ps
      - views
+   * - the same in the block with 5% OCV, 15 ps edge at the pin (model at the same edge)
+     - 208.7 to 313.0 ps (208.6 to 312.9 ps)
+     - 149.0 to 216.4 ps (149.0 to 216.4 ps)
+     - ``make compare-views``
    * - mean arrival at the port registers, from which the port budgets count
      - 269.3 ps
      - 184.9 ps
@@ -196,9 +200,12 @@ The chip's clock tree must reach the ``clk`` pin that much earlier than the sequ
 
 The ECO stage's useful skew delays 121 registers by one clock buffer each, and
 ``u_descriptor.stage_held`` by two. It holds each such register to at most 70 ps after the earliest
-``clk`` sink, so that the skew stays under the limit. The models' ``ring_clk`` tree path
-is 112.6 to 141.9 ps at SS and 75.1 to 106.1 ps at FF at a 5 ps edge (block from an ideal edge:
-111.3 to 140.6 and 74.3 to 105.2 ps), with a buffer at the ``ring_clk`` pin that the ECO stage put
+``clk`` sink, so that the skew stays under the limit. The tree alone, before that useful skew, gave
+58.0 ps at SS and 61.3 ps at FF after the clock stage (placement estimates) and 52.2 and 43.6 ps
+after routing (extracted), with an insertion delay of 309.6 ps (``make clock-tree-record``): the
+useful skew adds 18.2 ps at SS and 18.6 ps of insertion delay. The models' ``ring_clk`` tree path
+is 112.6 to 141.9 ps at SS and 75.1 to 106.1 ps at FF at a 5 ps edge (block at a 15 ps edge:
+114.7 to 144.2 and 76.5 to 107.5 ps), with a buffer at the ``ring_clk`` pin that the ECO stage put
 there. The sign-off figures include the port driver that the SDC sets on every input, clock pins
 included, and the models count from the edge at the pin, whose slew indexes their tables. The
 clock tree paths in the models are the latencies that a clock tree builder at the top should
@@ -314,7 +321,7 @@ It is held low in ``func`` and high in ``shift``.
 Synchronizer stages are left off the chains. The order of every chain is in
 ``3_scan_chains.txt`` of the build, and the shift simulation of ``make own-checks`` shifted every
 chain of the final netlist (1,547 cycles). In ``shift`` (both clocks at 100 MHz, 4.0 ns budgets)
-sign-off gave a setup slack of 580.1 ps at SS, and hold was met at every corner.
+sign-off gave a setup slack of 579.6 ps at SS, and hold was met at every corner.
 
 Supply grid
 -----------
@@ -472,10 +479,12 @@ unreadable, when a port lacks a figure on one side, when the model flatters the 
 5 ps on any figure, or when a latency differs by more than 5 ps. With ``--single-library`` it reads
 one library a corner, in the form of release 1.0.
 
-In the trial on the fifth pass's database the check passed on 12,672 figures and 24 latencies.
-Every model figure lies within 0.6 ps of the block's own, and the latencies within 0.1 ps. The
-table gives the largest amount, in ps, by which the models flatter the top in each interface over
-the three conditions. A negative figure is pessimism.
+In the sixth pass the check passed on 12,648 figures and 24 latencies, at SS and FF over the three
+conditions; 780 rows hold no figure on either side (hold at the resets, and the unread status and
+descriptor bits). Every model figure lies within 0.6 ps of the block's own, and the latencies
+within 0.1 ps. The table gives the largest amount, in ps, by which the models flatter the top in
+each interface over the three conditions, from that pass's ``compare_views.tsv``. A negative figure
+is pessimism.
 
 .. list-table::
    :header-rows: 1
@@ -537,7 +546,7 @@ the three conditions. A negative figure is pessimism.
      - 0.6
    * - register ring
      - 0.1
-     - 0.0
+     - -0.0
      - 0.0
      - 0.0
      - 0.0
@@ -563,23 +572,162 @@ the three conditions. A negative figure is pessimism.
      -
      -
 
-The models of release 1.0, one library a corner, failed the same check on 9,589 figures, by up to
-73.2 ps on input setup, 24.0 ps on input hold and 234.2 ps on early clock-to-output at SS.
+The models of release 1.0, one library a corner, failed the same check on 9,589 figures in a trial
+on the fifth pass's database, by up to 73.2 ps on input setup, 24.0 ps on input hold and 234.2 ps
+on early clock-to-output at SS (run record *Late and early timing models*).
 
 Hold at the top
 ---------------
 
 Hold across the boundary can be timed with the models, whose hold requirements and earliest
-clock-to-output lay within 0.6 ps of the block's own in the trial (`Timing models against the
-layout`_), or flat with ``pfr_top.v``, ``pfr_top.spef`` and the mode's SDC for the block. Either
-way the top must leave the specification's 8 ps of hold uncertainty on every path that crosses the
-boundary. The block meets hold at every endpoint, inputs included, with no delay outside at SS, TT and FF
-(sign-off). The input ports' own worst hold figure was not taken from this run.
+clock-to-output lie within 0.6 ps of the block's own (`Timing models against the layout`_), or flat
+with ``pfr_top.v``, ``pfr_top.spef`` and the mode's SDC for the block. Either way the top must leave
+the specification's 8 ps of hold uncertainty on every path that crosses the boundary.
 
-Inside the block the worst hold slack is 2.3 ps at FF, at the descriptor macro
-``u_descriptor.u_word_a.u_macro``. The sign-off tool's notes on ASAP7 (``signoff help closing``)
-report hold inside a block 4 to 6 ps worse in flat timing at a top than in the block alone, so a
-flat run at the top may show internal hold misses of that size here. No flat run at a top was made.
+The block's own side of each boundary path, with the mode's port budgets, a minimum delay of 0
+outside the block and the 8 ps uncertainty, is in ``port_hold.tsv``. The table below gives the worst
+hold slack over each interface in ps, with the count of ports that a path starts or ends at. An
+input's figure is how much earlier than the budget's reference edge (the mean clock arrival at the
+port registers, `Port budgets`_) the input may change and still meet hold. An output's figure is
+the hold slack at the port with no minimum delay outside, from which the top's own hold requirement
+there is taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 11 11 11 11 11 11
+
+   * - interface, ports
+     - direction
+     - ``func`` SS
+     - ``func`` TT
+     - ``func`` FF
+     - ``shift`` SS
+     - ``shift`` TT
+     - ``shift`` FF
+   * - write ingress, 383 of 391
+     - input
+     - 45.2
+     - 27.2
+     - 23.5
+     - 53.3
+     - 30.1
+     - 15.7
+   * - write ingress, 4
+     - output
+     - 261.2
+     - 185.9
+     - 130.6
+     - 253.1
+     - 183.0
+     - 138.4
+   * - read-back, 267
+     - input
+     - 45.1
+     - 29.1
+     - 24.9
+     - 53.1
+     - 32.0
+     - 17.1
+   * - read-back, 1
+     - output
+     - 126.8
+     - 87.3
+     - 51.7
+     - 118.7
+     - 84.4
+     - 59.5
+   * - program status, 16 of 72
+     - input
+     - 94.9
+     - 54.8
+     - 41.1
+     - 102.9
+     - 57.7
+     - 33.3
+   * - program egress, 1
+     - input
+     - 105.5
+     - 59.0
+     - 44.0
+     - 113.6
+     - 62.0
+     - 36.3
+   * - program egress, 263
+     - output
+     - 103.3
+     - 70.2
+     - 39.5
+     - 95.2
+     - 67.2
+     - 47.2
+   * - map updates, 1
+     - input
+     - 81.4
+     - 44.4
+     - 34.7
+     - 89.5
+     - 47.3
+     - 26.9
+   * - map updates, 67
+     - output
+     - 115.8
+     - 81.1
+     - 49.6
+     - 107.7
+     - 78.2
+     - 57.4
+   * - register ring, 9
+     - input
+     - 123.5
+     - 88.9
+     - 65.3
+     - 123.5
+     - 88.9
+     - 65.3
+   * - register ring, 9
+     - output
+     - 83.8
+     - 49.3
+     - 28.9
+     - 83.8
+     - 49.3
+     - 28.9
+   * - scan, 16 of 17
+     - input
+     - 34.8
+     - 29.0
+     - 32.5
+     - 42.9
+     - 31.9
+     - 24.7
+   * - scan, 16
+     - output
+     - 96.6
+     - 65.8
+     - 36.3
+     - 88.5
+     - 62.8
+     - 44.1
+   * - resets, 0 of 2
+     - input
+     - no hold check
+     - no hold check
+     - no hold check
+     - no hold check
+     - no hold check
+     - no hold check
+
+The worst input is ``wr_desc[18]`` (15.7 ps at FF in ``shift``, 23.5 ps in ``func``), and the worst
+output ``ring_out_data[6]`` (28.9 ps at FF). Inputs that no path reads are counted in the table
+file's ``ports`` column and left out of ``timed_ports``: bits 7:1 of each ``st_status`` byte, the
+reserved ``wr_desc`` bits and ``scan_en``, which case analysis holds in each mode. The resets have no
+hold check.
+
+Inside the block the worst hold slack at FF is 12.0 ps in both modes, at
+``u_descriptor.state[65][3]$_SDFFCE_PP0P_/SI`` (sign-off), and no endpoint lies under 6 ps (own
+check ``hold_margin``). The sign-off tool's notes on ASAP7 (``signoff help closing``) report hold
+inside a block 4 to 6 ps worse in flat timing at a top than in the block alone, which this margin
+covers. No flat run at a top was made.
 
 Clock arrival and hold slack at the macros
 ------------------------------------------
@@ -612,17 +760,18 @@ extracted parasitics, with the ``func`` constraints and the port driver that the
      - worst input hold slack
      - worst output hold slack
    * - SS
-     - 258.4 to 284.7 ps
-     - 61.4 ps (``u_descriptor.u_word_a.u_macro``)
+     - 257.8 to 284.7 ps
+     - 62.6 ps (``u_descriptor.u_word_b.u_macro``)
      - 189.8 ps
    * - FF
-     - 184.1 to 209.6 ps
-     - 2.3 ps (``u_descriptor.u_word_a.u_macro``)
-     - 171.2 ps
+     - 183.6 to 209.7 ps
+     - 12.5 ps (``u_descriptor.u_word_a.u_macro``)
+     - 171.3 ps
 
 The tables are committed as ``doc/macro_clock_ss.tsv`` and ``doc/macro_clock_ff.tsv``, generated by
-``scripts/macro_clock_table.tcl`` in the fifth pass's ``make macro-tables``, with a first line
-naming the generator and the run.
+``scripts/macro_clock_table.tcl`` in the sixth pass's ``make macro-tables``, with a first line
+naming the generator and the run. The port hold table is committed as ``doc/port_hold.tsv`` in the
+same way.
 
 Register ring
 -------------
@@ -641,16 +790,19 @@ must keep. They are listed in *PFR engine interface*, section *Write path obliga
 What was run
 ------------
 
-The fifth pass's ``make views`` wrote the layout views and the two SDC files from its final
-database, one OpenROAD session each. The timing models and their comparison come from a trial of the
-present ``flow/views.tcl`` and ``scripts/compare_views.py`` on the same database, with the commands
-of the ``views`` and ``compare-views`` targets run by hand (run record *Late and early timing
-models*). The pin positions above were read from the fourth pass's ``pfr_top.lef`` with a
-short Python reading of the ``PIN`` rectangles. The macro tables come from its ``make macro-tables``, the clock
-figures from its ``make clock-checks``, and slack, IR drop and power from its sign-off run.
+The sixth pass's ``make views`` wrote the layout views, the two SDC files and the four timing
+models from its final database, one OpenROAD session each, and its ``make compare-views`` compared
+the models with the block. The port hold table was written afterwards on that build with the
+commands of ``make port-hold-tables``, one OpenROAD session a mode and corner. The pin positions
+above were read from the fourth pass's ``pfr_top.lef`` with a short Python reading of the ``PIN``
+rectangles, and the sixth pass's LEF was read the same way for the five pins named with positions.
+The macro tables come from the sixth pass's ``make macro-tables``, the clock figures from its ``make
+clock-checks``, and slack, IR drop and power from its sign-off run.
 
-Not run on the fifth pass's views: a read-back of the GDS in KLayout (done on the second pass's
-views, with 240 cell masters as instances and no shape on M8 or M9), DRC and LVS of the view GDS (sign-off judged ``6_final.gds``, from which it differs only by the eight
-placement blockage boxes), a chip-level placement or timing run with these views, and a timing model
-of the ``shift`` mode or at TT. The trial's models were read without a warning by Yosys, and they
-were compared with the block at loads of 4 and 20 fF and at slews inside their tables only.
+Not run on the sixth pass's views: a read-back of the GDS in KLayout (done on the second pass's
+views, with 240 cell masters as instances and no shape on M8 or M9), DRC and LVS of the view GDS
+(sign-off judged ``6_final.gds``, from which it differs only by the eight placement blockage boxes),
+a chip-level placement or timing run with these views, a flat timing run at a top, and a timing
+model of the ``shift`` mode or at TT. The models were read without a warning by OpenSTA in
+``compare_views``, and they were compared with the block at loads of 4 and 20 fF and at slews
+inside their tables only.

@@ -360,3 +360,13 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - 21,713.3
+   * - *Sixth pass*: ``signoff run signoff/pfr.toml --release`` on its build, in its checkout with
+       the record of 29efb44
+     - 766ea33 (flow 27567dd)
+     - sign-off ``--release``: PASS (29 checks, record 17 of 17)
+     - 8.8
+     - 0
+     - 12.0
+     - 0
+     - 0
+     - 21,713.3

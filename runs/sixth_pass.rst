@@ -111,5 +111,35 @@ The fifth pass's tree figures were measured afterwards on its databases with the
 per interface in the sixth pass was 0.1 ps at write ingress, read-back, program status, register
 ring and scan, 0.6 ps at program egress and map updates, and 0.0 ps at the resets.
 
-Not run: ``signoff run signoff/pfr.toml --release`` on this build (the session ended before it
-could), and a new layout picture; ``doc/layout.png`` is still the fifth pass's.
+After the pass
+--------------
+
+The pass's ``--record`` wrote its figures to ``runs/signoff.csv`` in the pass's checkout (hold
+0.012008 ns, setup 0.008844 ns, cell area 21,713.3 um2, wire length 1.459e+06 um); they are
+committed in 29efb44, and the ``--release`` run's record check compares with them.
+
+``signoff run signoff/pfr.toml --release -D build=/var/cache/pfr-pass8/pfr`` ran in the pass's
+checkout of 27567dd, with that record in place and the locked limits beside it, from 15:00 to 16:12 UTC
+on 2026-12-24, in a session after the pass, on its untouched build. It exited 0 with SIGNOFF PASS
+and 29 checks: the 28 of the pass and the record check, which compared 17 of 17 figures with
+``runs/signoff.csv``. Its last lines::
+
+   PASS  routing      6 of 6 items passed, 4246 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pfr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Also on the pass's build, afterwards:
+
+- ``doc/layout.png``, drawn by ``scripts/layout_image.tcl`` from ``6_final.odb`` with M6 and M7;
+- the port hold table ``doc/port_hold.tsv``, written by ``scripts/port_hold_table.tcl``, one
+  OpenROAD session a mode and corner, first by hand with the target's commands and then by ``make
+  port-hold-tables`` on a copy of the build, which gave the same table and rebuilt no stage. The
+  worst input is ``wr_desc[18]``, 15.7 ps at FF in ``shift`` and 23.5 ps in ``func``; the worst
+  output ``ring_out_data[6]``, 28.9 ps at FF;
+- the integration notes' figures, rebuilt from the pass's views, ``compare_views.tsv``, macro
+  tables and sign-off report.
+
+Not run: a flat timing run of the block inside a top.
