@@ -106,6 +106,117 @@ Sign-off's extraction, worst over each mode.
      - 151.0 mW, 2.73%
      - 151.0 mW, 2.73%
 
+Timing models, largest optimism in ps over the three conditions of ``compare_views``, before (the
+1.0 models, in the trial on the fifth pass's database, run record *Late and early timing models*)
+and after (the sixth pass's models on its own database, from its ``compare_views.tsv``). A negative
+figure is pessimism.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - corner
+     - setup
+     - hold
+     - late clock-to-output
+     - early clock-to-output
+   * - write ingress
+     - SS
+     - 73.2 / 0.1
+     - 24.0 / 0.1
+     - 12.1 / 0.1
+     - 43.2 / -0.0
+   * - write ingress
+     - FF
+     - 49.0 / 0.1
+     - 16.6 / 0.1
+     - 8.0 / 0.1
+     - 21.8 / -0.0
+   * - read-back
+     - SS
+     - 67.0 / 0.1
+     - 22.4 / 0.1
+     - 12.1 / 0.1
+     - 13.8 / -0.0
+   * - read-back
+     - FF
+     - 44.1 / 0.1
+     - 13.4 / 0.1
+     - 8.0 / 0.1
+     - 6.9 / -0.0
+   * - program status
+     - SS
+     - 65.6 / -0.0
+     - 18.6 / 0.1
+     -
+     -
+   * - program status
+     - FF
+     - 43.4 / -0.0
+     - 11.0 / 0.0
+     -
+     -
+   * - program egress
+     - SS
+     - 68.8 / -0.0
+     - 20.0 / 0.0
+     - 12.9 / 0.1
+     - 234.2 / 0.6
+   * - program egress
+     - FF
+     - 41.4 / -0.0
+     - 11.0 / 0.0
+     - 8.8 / 0.1
+     - 129.9 / 0.6
+   * - map updates
+     - SS
+     - 65.6 / -0.0
+     - 19.1 / 0.0
+     - 12.6 / 0.2
+     - 188.9 / 0.5
+   * - map updates
+     - FF
+     - 33.7 / -0.0
+     - 11.3 / 0.0
+     - 8.5 / 0.1
+     - 102.2 / 0.6
+   * - register ring
+     - SS
+     - 65.5 / 0.1
+     - 15.1 / 0.0
+     - 11.3 / 0.0
+     - 5.4 / -0.0
+   * - register ring
+     - FF
+     - 45.8 / -0.0
+     - 8.9 / 0.0
+     - 7.4 / 0.0
+     - 1.5 / -0.0
+   * - scan
+     - SS
+     - 65.5 / -0.0
+     - 19.3 / 0.1
+     - 12.5 / 0.1
+     - 16.5 / -0.0
+   * - scan
+     - FF
+     - 43.5 / -0.0
+     - 11.1 / 0.0
+     - 8.4 / 0.1
+     - 8.1 / -0.0
+   * - resets
+     - SS
+     - 33.8 / -0.0
+     -
+     -
+     -
+   * - resets
+     - FF
+     - 32.7 / -0.0
+     -
+     -
+     -
+
 The fifth pass's tree figures were measured afterwards on its databases with the commands of
 ``make clock-tree-record``; the sixth pass measured them in its own run. The worst model optimism
 per interface in the sixth pass was 0.1 ps at write ingress, read-back, program status, register

@@ -98,7 +98,9 @@ and the comparison::
    program egress: -0.0 (egr_ready at 60/240/20); -0.0 (egr_ready at 60/240/20); +0.0 (egr_ready at 15/15/4); +0.0 (egr_ready at 15/15/4); +0.1 (egr_data[25] at 60/240/20); +0.1 (egr_data[26] at 60/240/20); +0.6 (egr_data[211] at 60/240/20); +0.6 (egr_data[211] at 60/240/20)
    compare_views: PASS, no figure flatters the top by more than 5.0 ps, table /var/cache/pfr-views/views/compare_views.tsv
 
-It compared 12,672 figures and 24 latencies, and 780 figures were absent on both sides (the
+It compared 12,648 figures and 24 latencies (12,672 rows of its table hold a figure; this record
+first gave 12,672 as the count of figures, which counted the latencies twice), and 780 figures were
+absent on both sides (the
 unused bits of ``st_status`` and ``wr_desc``, and hold at the two resets). Every model figure lies
 within 0.6 ps of the block's own, either way. The largest optimism is 0.6 ps, on early
 clock-to-output at 20 fF, and the latencies agree within 0.1 ps. The four libraries were also read
