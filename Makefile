@@ -151,14 +151,14 @@ clock-tree-record: $(BUILD)/5_3_eco.odb
 
 # clock arrival and worst hold slack at every macro, a hand-off table
 macro-tables: $(BUILD)/macro_clock_ss.tsv
-$(BUILD)/macro_clock_ss.tsv: $(BUILD)/6_final.gds scripts/macro_clock_table.tcl
+$(BUILD)/macro_clock_ss.tsv: $(BUILD)/6_final.gds scripts/macro_clock_table.tcl scripts/one_corner.tcl
 	for corner in ss ff; do CORNER=$$corner CHECK_DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef \
 	  TABLE=$(BUILD)/macro_clock_$$corner.tsv $(STAGE) scripts/macro_clock_table.tcl || exit 1; done
 
 # worst hold slack at each interface's inputs and outputs, in both modes at SS, TT and FF, a
 # hand-off table; one session a corner and mode
 port-hold-tables: $(BUILD)/port_hold.tsv
-$(BUILD)/port_hold.tsv: $(BUILD)/6_final.gds scripts/port_hold_table.tcl
+$(BUILD)/port_hold.tsv: $(BUILD)/6_final.gds scripts/port_hold_table.tcl scripts/one_corner.tcl
 	for mode in func shift; do for corner in ss tt ff; do CORNER=$$corner MODE=$$mode CHECK_DB=$(BUILD)/6_final.odb \
 	  SPEF=$(BUILD)/6_final.spef TABLE=$(BUILD)/port_hold_$${corner}_$$mode.tsv $(STAGE) scripts/port_hold_table.tcl \
 	  > $(BUILD)/port_hold_$${corner}_$$mode.log 2>&1 || { cat $(BUILD)/port_hold_$${corner}_$$mode.log; exit 1; }; done; done

@@ -1,25 +1,6 @@
-set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(CORNER)
-set tag [string toupper $corner]
-source $platform/liberty_suppressions.tcl
-
-# one corner a session, so that no view takes another corner's figures
-define_corners $corner
-foreach vt {LVT RVT SLVT} {
-  foreach file [list asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
-      asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
-      asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib] {
-    read_liberty -corner $corner $platform/lib/NLDM/$file
-  }
-}
-foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x28} {
-  read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
-}
-read_db $::env(CHECK_DB)
-set ::clock_tree_built 1
-read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/pfr_func.sdc"}]
-read_spef $::env(SPEF)
-set_propagated_clock [all_clocks]
+set sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/pfr_func.sdc"}]
+source [file join [file dirname [info script]] one_corner.tcl]
 sta::worst_slack_cmd max
 
 set table [open $::env(TABLE) w]

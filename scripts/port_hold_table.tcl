@@ -1,28 +1,10 @@
 # Worst hold slack of the paths that start at each interface's inputs and of those that end at its
 # outputs, under one mode's constraints at one corner: a hand-off table for the top, which times the
 # delay outside the block against it. One corner a session, as sign-off times it.
-set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(CORNER)
-set tag [string toupper $corner]
 set mode $::env(MODE)
-source $platform/liberty_suppressions.tcl
-
-define_corners $corner
-foreach vt {LVT RVT SLVT} {
-  foreach file [list asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
-      asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
-      asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib] {
-    read_liberty -corner $corner $platform/lib/NLDM/$file
-  }
-}
-foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x28} {
-  read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
-}
-read_db $::env(CHECK_DB)
-set ::clock_tree_built 1
-read_sdc constraints/pfr_$mode.sdc
-read_spef $::env(SPEF)
-set_propagated_clock [all_clocks]
+set sdc constraints/pfr_$mode.sdc
+source [file join [file dirname [info script]] one_corner.tcl]
 
 # interfaces by port prefix, in the order of the integration notes; every port must fall in one
 set interfaces {
