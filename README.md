@@ -28,7 +28,9 @@ models' comparison included, and `signoff run signoff/pfr.toml --release` on its
 PASS with 29 checks.** Release 1.0 (commit 680f617) was signed off by its `--release` run, while its
 clean-checkout run exited 2 on the timing models' comparison. The figures below are the sixth
 pass's (run record *Sixth pass*) unless a column names another run; the fifth pass's are release 1.0's. Commits after 27567dd change only documents,
-records, hand-off tables and the `make port-hold-tables` target, which adds a table to the views.
+records, hand-off tables, the `make port-hold-tables` target, which adds a table to the views, and
+the one-corner setup that three own scripts now share (842f6a6), which gave the same results on the
+sixth pass's build.
 
 | target | specification | sixth pass, release 1.1 (commit 27567dd, clean checkout) | fifth pass, release 1.0 (commit 680f617, clean checkout) | run |
 |---|---|---|---|---|
