@@ -136,7 +136,8 @@ Open (the pending list is empty):
 - `make ci` took 44 min 21 s from a clean clone of commit fcc3ef3 (`.ci/run` with an empty HOME, on
   15 cores, mutants beside synthesis), 2,095 s on commit 94695b8, 2,731 s on commit 584dcd2,
   2,386 s on commit 7cc72ec, 2,795 s on commit 8504fc6 and 1,350 s on commit a3db37d as the CI
-  service reported them. Synthesis
+  service reported them; `.ci/run` from a clean clone of commit fc87e20 with an empty HOME took
+  1,386 s here and passed. Synthesis
   alone takes 10 to 16 minutes of it, so the 20 minutes aimed at are not reached while CI synthesizes the whole block.
 - The skew before the ECO stage was not measured on the fourth pass; the fifth pass's was measured afterwards on its databases.
 - A routing stage of this block peaks at 31 GB, and a sign-off run's own process at 29 GB: nothing
