@@ -265,6 +265,104 @@ derates), the write-back schedule of at most 5 cycles over gaps, lone beats, ini
 changes, registers in the core domain, geometry in each descriptor, reservations at stripe open,
 ``rb_error``, the full-table condition, dropped redirected updates and the window's age arithmetic.
 
+Review of the descriptor table's area recovery
+----------------------------------------------
+
+The area recovery in *PFR engine plan*, section *Descriptor life*, was reviewed before its RTL by
+reading the requirements and the changed plan only, with arithmetic. Cases D2, D3 and D5 (c) held
+already in release 1.1's RTL, and only the plan's text lacked them. The run named in the last column
+is the extra bench ``tb/pfr_descriptor_tb.sv`` unless a locked run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A stripe check reads a stripe-mate as waiting in the cycle before its pass is written. If the
+       check is not run again, the lost page waits for ever and holds the head. If it is run again
+       at once and for ever, each run takes the macro port for 64 cycles and starves the release
+       engine.
+     - serious
+     - A check that finds a page still waiting sends the walker back to its scan of the table,
+       which uses no macro port for 256 cycles, and the check runs again when the scan finds the
+       lost page. The release engine is served in that time.
+     - ``+test=stripe``, ``+test=relocation``
+   * - D2
+     - After reset the head's looked-up state says free in the cycle in which the first allocation
+       writes the head entry, and the head moves past a waiting page.
+     - serious
+     - The head moves only if the looked-up entry is free and was not the next age when it was
+       looked up, so an entry allocated in that cycle is never passed.
+     - ``+test=core_reset``, extra bench ``first_allocation``
+   * - D3
+     - A released upper page writes *pairing page passed* into the slot of a lower page that has
+       left the table and whose index has been allocated again.
+     - serious
+     - The pairing write is made only if the lower page's age is not older than the head, and it
+       frees the lower page only if that page is exposed.
+     - ``+test=abandon``, extra bench ``pairing_gone``
+   * - D4
+     - A stripe check's read of age *a* is refused, age *a* + 256 is allocated in between, and the
+       retried read returns the new page's word B.
+     - serious
+     - The query of an age is sent in the cycle of its granted read, so the age that the query
+       gives (from the head in that cycle) belongs to the word read. A reallocated index then
+       has an age 256 later, and its stripe cannot match.
+     - ``+test=stripe``, extra bench ``refused_check``
+   * - D5
+     - (a) After the window hands an update back, a younger page's update completes first. (b) A
+       found page waits for the macro port while an older page becomes releasing. (c) Restarts
+       can each cost up to 256 cycles.
+     - moderate
+     - (a) is release 1.1's order, which *PFR engine interface*, section *Map updates and the
+       younger-write window*, allows: the window compare keeps data safe. (b) A release that has
+       not read its words yet is dropped on a restart and the search starts again. (c) The plan
+       states the wait per restart.
+     - extra bench ``search_order``, ``release_cancel``
+   * - D6
+     - A group completes while the walker fails the same group because one of its pages is
+       disturbed, and both tag writes stand.
+     - moderate
+     - A failure wins. The walker's late failure is applied only while the page is held and its
+       group has not been picked for release, and a group is not picked in a cycle in which the
+       walker's failure of it is in the status stage. Otherwise the page is marked disturbed and
+       goes to lost at its release.
+     - ``+test=recovery``, extra bench ``release_disturb``
+   * - D7
+     - The measured savings of the three changes add to about 21,000 cells, which gives a block of
+       about 121,000 cells, not 100,000.
+     - moderate
+     - The plan records the block figure of each change and what limits it (see *Table size*). The
+       goal stays open.
+     - synthesis of each change
+   * - D8
+     - A move to a spare block writes word A with a new PPA and the old LPN, which is a read and a
+       later write of the word.
+     - minor
+     - Stated in the plan. Nothing else writes word A of a live entry between the walker's read
+       and its write, and a core reset makes the words dead.
+     - ``+test=relocation``
+   * - D9
+     - The 6-bit distance to the stripe's first page holds only if a stripe's pages are allocated
+       within 64 ages. The entry bit count and the word B summary were wrong.
+     - minor
+     - The plan cites the 64-allocation rule of *PFR engine interface*, section *Recovery*, and
+       the text is corrected.
+     - ``+test=stripe``
+
+Checked and found sound in this review: a full table with a failure pending (no allocation refuses
+the walker then), a core reset in a stripe check, a release search or a release (all of it is reset
+and the words are dead), refused reads of a stripe check (at most two allocations in 512 cycles), the
+3-bit state code, the fields of word B and the decoder ahead of each entry's write enable (about nine
+gate levels). The review found the stripe compare after the macro output marginal with a 9-bit
+subtract, so the walker compares the 6-bit distance with the probed age less the stripe's first age,
+which is worked out before the read.
+
 Figures for R13 and R15
 -----------------------
 

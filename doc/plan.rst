@@ -58,8 +58,9 @@ Units
      -
 
 Word A of a descriptor holds the LPN and PPA. Word B holds the buffer handle, member, stripe width,
-group tag and size, pair distance, lower flag, and the die, block and page offset of the stripe's
-first member, from which rebuild addresses are computed. The core registers from ``0x0100`` up are
+group tag and size, pair distance, lower flag, the block at allocation, the distance to the
+stripe's first page and the parity flag, from which rebuild addresses are computed (see
+`Descriptor words`_). The core registers from ``0x0100`` up are
 decoded in the core domain.
 
 Data flow
@@ -195,15 +196,189 @@ then freed. The head is the oldest page that is not free. A full table frees an 
 when its pairing page has not been allocated, which means the write path has broken its pairing
 rule.
 
-The state of each entry is kept in flops. Work that the sustained rate needs is done on all
-entries at once: a group's completion or failure is broadcast by its tag, and the release engine
-picks the oldest releasing page. Each index source (allocation, status, release, walker) is decoded
-once and shared by the 256 entries. Rare work is done one entry a cycle: the walker scans the live
-span for the pages of a failed group, for the oldest lost page and for the other pages of a stripe,
-so a group walk takes at least 256 cycles. The head moves at most every other cycle, because the
-head entry's state is looked up a cycle ahead. The descriptor words are read from the macros only at
-release, reissue and rebuild. The exact behaviour is in *PFR engine interface*, sections *Page allocation and ages*,
-*Write ingress* and *Full table*.
+Only the state that a parallel search or the head needs is kept in flops, 14 bits an entry: a
+3-bit state, the 6-bit group tag and five flags (rebuilt, stale, disturbed, pairing page passed,
+pairing page allocated). Everything that is fixed at allocation and read only at release, reissue
+or rebuild stays in the descriptor words. Work that the sustained rate needs is done on all entries
+at once: a group's completion or failure is broadcast by its tag to every entry, and each entry
+compares the tag itself. Each index source (allocation, status, release, pairing page, head,
+walker) is decoded once from its index register and shared by the 256 entries. Rare work is done
+one entry a cycle: the walker scans the live span for the pages of a failed group, for the oldest
+lost page and for the other pages of a stripe, so a group walk takes at least 256 cycles. The
+release engine searches for the oldest releasing page one entry a cycle from the head. The head
+moves at most every other cycle, because the head entry's state is looked up a cycle ahead, and it
+never passes an entry that was the next age when it was looked up, which may be allocated in that
+very cycle. The
+exact behaviour is in *PFR engine interface*, sections *Page allocation and ages*, *Write ingress*
+and *Full table*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - code
+     - entry state
+   * - 0
+     - free
+   * - 1
+     - waiting for its status
+   * - 2
+     - dropping (lost, its rebuild abandoned)
+   * - 3
+     - passed
+   * - 4
+     - failed
+   * - 5
+     - lost, waiting for its rebuild
+   * - 6
+     - exposed
+   * - 7
+     - releasing
+
+Descriptor words
+~~~~~~~~~~~~~~~~
+
+Word A holds the LPN in bits 31:0 and the PPA in bits 63:32. Word B is written once, at allocation.
+The walker writes word A when it moves a page to a spare block, with the LPN that it read from the
+word before and the new PPA. Nothing else writes the word of a live entry in between, and the words
+are dead after a core reset, so no other word is read, modified and written back and the walker
+needs no bypass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - word B bits
+     - field
+   * - 15:0
+     - DRAM buffer handle
+   * - 18:16
+     - member
+   * - 21:19
+     - stripe width
+   * - 27:22
+     - group tag
+   * - 29:28
+     - group size, minus one
+   * - 37:30
+     - pair distance
+   * - 38
+     - lower page
+   * - 48:39
+     - block at allocation, the key of the page's relocation record
+   * - 54:49
+     - distance back from the page's age to its stripe's first page (0 to 63)
+   * - 59:55
+     - zero
+   * - 60
+     - parity page
+   * - 63:61
+     - zero
+
+The page's die and page offset come from the PPA in word A, because a move to a spare block keeps
+both (a reissued page and a rebuilt page both go to the page offset of the original in a spare block
+of the same die). The distance to the stripe's first page fits 6 bits because the write path
+allocates every page of a stripe within 64 consecutive allocations (*PFR engine interface*, section
+*Write path obligations*). The block at allocation is kept in word B, because the move changes the block in word A.
+
+The release engine reads both words of the page it releases. From word B it takes the lower flag,
+the pairing distance and the parity flag, and it decides the page's next state itself: lost if the
+page was disturbed (in its flag, or by a disturbance in the same cycle), exposed if it is a lower
+page whose pairing page has not passed (nor left the table in the same cycle), and free otherwise.
+A released upper page then marks its lower page's *pairing page passed* flag, and frees the lower
+page if it is exposed, only when the lower page's age is not older than the head, because an older
+index may already hold a newer page.
+The walker takes a page's stripe from word B whenever it needs it: at a reissue, when a lost page
+is found, when a disturbed exposed page may belong to the stripe being rebuilt, and in the checks of
+the 64 ages from a stripe's first page. Those checks read word B of each age in turn through the
+macro port, one a cycle, and an age whose read is refused because an allocation takes the port is
+read again, with the ages behind it. The query of an age's state is sent in the cycle in which its
+read is granted, so the age that the query gives, counted from the head in that cycle, belongs to
+the page whose word is read, and an index allocated again has an age 256 later that cannot match.
+An age is in the stripe when its word B distance equals the age less the stripe's first age, worked
+out before the read, so that only a 6-bit compare follows the macro output. The port serves
+allocation first, then the walker, then the release engine, as before. A check therefore holds the
+release engine off for about 64 cycles, which only delays releases. A check that finds another page
+of the stripe still waiting sends the walker back to its scan of the table, which uses no macro
+port, and the check runs again when the scan reaches the lost page.
+
+The release search keeps one pointer and looks at one entry a cycle, going round the table from its
+start, which is the head. The first releasing entry that it meets is released. Whenever an entry
+becomes releasing (by a broadcast, by a rebuilt page's pass or by the walker) the search starts
+again from its start, and a release that has not yet read its words is dropped, so the entry
+taken is the oldest releasing entry. After the window hands an update back, the start moves past
+that page until an update completes, so that the pairing page of an exposed head is reached, as in
+release 1.1. Each restart can cost up to 256 cycles. A search that has gone once round the table
+without a hit waits for the next entry to become releasing.
+
+Table size
+~~~~~~~~~~
+
+The table's logic was measured by synthesis of the descriptor module alone with the block's
+synthesis settings, once as written for release 1.1 and once for each function removed. The
+differences are below (cells and flops of the ASAP7 netlist).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - function removed (release 1.1 RTL)
+     - cells
+     - flops
+     - change planned
+   * - nothing (the module as synthesized)
+     - 68,965
+     - 7,920
+     -
+   * - walker query port, with the stripe offsets that only it reads
+     - 16,366
+     - 1,760
+     - offsets leave the flops
+   * - six 1-bit arrays
+     - 6,778
+     - 1,536
+     - the lower flag leaves the flops
+   * - tag array and its reads
+     - 5,169
+     - 1,536
+     - kept, the broadcast needs it
+   * - fourth state bit
+     - 3,587
+     - 257
+     - removed
+
+The three changes below were made in turn and each was synthesized with the whole block. A
+change whose saving would need the port behaviour of *PFR engine interface* to change was not
+made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - change
+     - content
+     - cost
+   * - entry storage
+     - 3-bit state; the lower flag read from word B at release, with the release state decided
+       centrally; index decoders instead of the release, pairing page and head one-hot registers
+     - a decoder (about three gate levels) ahead of each entry's write enables
+   * - stripe in word B
+     - the offsets of 256 entries leave the flops; the walker reads the stripe from word B
+     - 64 macro reads (about 0.1 nJ) for each stripe check, and one read at a reissue, a found lost
+       page and a disturbed exposed page; the release engine waits during a check
+   * - release search
+     - the 256-entry picker is replaced by a search one entry a cycle from the head, started again
+       from the head whenever a page becomes releasing
+     - a release waits up to 256 cycles for the search where it waited two; the order of map
+       updates is unchanged (oldest releasing page first)
+
+What the table still holds in flops is what the sustained rate needs: the tag and state that the
+broadcast compares and writes in one cycle, the status stage's read of the tag and state in the
+cycle after a status is matched, and the issue-order lists of the status tracker (2,048 flops), whose
+link is written when a command leaves the egress, long after the word was written. Moving those
+into the descriptor words would need a read-modify-write of word B for every command and every
+status, up to one a cycle, on the one port of each macro. Statuses cannot be held back
+(*PFR engine interface*, section *Program status*), so that port could not always serve them.
 
 Recovery
 --------
