@@ -10,7 +10,6 @@
     "rtl/pfr_sram_64x28.sv",
     "rtl/pfr_ring_crossing.sv",
     "rtl/pfr_ring.sv",
-    "rtl/pfr_pick.sv",
     "rtl/pfr_parity_bank.sv",
     "rtl/pfr_parity.sv",
     "rtl/pfr_ingress.sv",

@@ -270,8 +270,8 @@ Review of the descriptor table's area recovery
 
 The area recovery in *PFR engine plan*, section *Descriptor life*, was reviewed before its RTL by
 reading the requirements and the changed plan only, with arithmetic. Cases D2, D3 and D5 (c) held
-already in release 1.1's RTL, and only the plan's text lacked them. The run named in the last column
-is the extra bench ``tb/pfr_descriptor_tb.sv`` unless a locked run is named.
+already in release 1.1's RTL, and only the plan's text lacked them. Runs named ``../extra/NAME``
+are the extra runs of *Testbench runs*, section *Area recovery runs*.
 
 .. list-table::
    :header-rows: 1
@@ -291,21 +291,21 @@ is the extra bench ``tb/pfr_descriptor_tb.sv`` unless a locked run is named.
      - A check that finds a page still waiting sends the walker back to its scan of the table,
        which uses no macro port for 256 cycles, and the check runs again when the scan finds the
        lost page. The release engine is served in that time.
-     - ``+test=stripe``, ``+test=relocation``
+     - ``+test=../extra/refused_check``, ``+test=stripe``
    * - D2
      - After reset the head's looked-up state says free in the cycle in which the first allocation
        writes the head entry, and the head moves past a waiting page.
      - serious
      - The head moves only if the looked-up entry is free and was not the next age when it was
        looked up, so an entry allocated in that cycle is never passed.
-     - ``+test=core_reset``, extra bench ``first_allocation``
+     - ``+test=core_reset``
    * - D3
      - A released upper page writes *pairing page passed* into the slot of a lower page that has
        left the table and whose index has been allocated again.
      - serious
      - The pairing write is made only if the lower page's age is not older than the head, and it
        frees the lower page only if that page is exposed.
-     - ``+test=abandon``, extra bench ``pairing_gone``
+     - ``+test=../extra/pairing_gone``, ``+test=abandon``
    * - D4
      - A stripe check's read of age *a* is refused, age *a* + 256 is allocated in between, and the
        retried read returns the new page's word B.
@@ -313,7 +313,7 @@ is the extra bench ``tb/pfr_descriptor_tb.sv`` unless a locked run is named.
      - The query of an age is sent in the cycle of its granted read, so the age that the query
        gives (from the head in that cycle) belongs to the word read. A reallocated index then
        has an age 256 later, and its stripe cannot match.
-     - ``+test=stripe``, extra bench ``refused_check``
+     - ``+test=../extra/refused_check``
    * - D5
      - (a) After the window hands an update back, a younger page's update completes first. (b) A
        found page waits for the macro port while an older page becomes releasing. (c) Restarts
@@ -323,7 +323,8 @@ is the extra bench ``tb/pfr_descriptor_tb.sv`` unless a locked run is named.
        younger-write window*, allows: the window compare keeps data safe. (b) A release that has
        not read its words yet is dropped on a restart and the search starts again. (c) The plan
        states the wait per restart.
-     - extra bench ``search_order``, ``release_cancel``
+     - ``+test=../extra/search_order`` for the order; no run forces (b), a restart while a found
+       page waits for the port
    * - D6
      - A group completes while the walker fails the same group because one of its pages is
        disturbed, and both tag writes stand.
@@ -332,7 +333,7 @@ is the extra bench ``tb/pfr_descriptor_tb.sv`` unless a locked run is named.
        group has not been picked for release, and a group is not picked in a cycle in which the
        walker's failure of it is in the status stage. Otherwise the page is marked disturbed and
        goes to lost at its release.
-     - ``+test=recovery``, extra bench ``release_disturb``
+     - ``+test=recovery``, ``+test=order``; no run forces the two into one cycle
    * - D7
      - The measured savings of the three changes add to about 21,000 cells, which gives a block of
        about 121,000 cells, not 100,000.

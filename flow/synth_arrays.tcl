@@ -11,7 +11,7 @@ yosys memory_collect
 # memory_map then rebuilds as unnamed copies. The remaining large arrays (many read ports) keep the
 # stock path, because mapping them before optimization takes gigabytes.
 yosys select -set early_arrays t:\$mem_v2 r:SIZE<=64 %i t:\$mem_v2 r:RD_PORTS<=8 %i %u
-yosys select -assert-count 65 @early_arrays
+yosys select -assert-count 64 @early_arrays
 yosys memory -nowiden -nordff @early_arrays
 
 # Registers whose next states are equal in the RTL: opt_merge would keep one flip-flop under one name.

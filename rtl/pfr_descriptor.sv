@@ -39,9 +39,8 @@ module pfr_descriptor (
   input  logic         update_rejected,
 
   input  logic [7:0]   query_index,
-  output logic [3:0]   query_state,
+  output logic [2:0]   query_state,
   output logic [5:0]   query_tag,
-  output logic [8:0]   query_stripe,
   output logic         query_rebuilt,
   output logic [8:0]   query_age,
   output logic         query_in_table,
@@ -51,7 +50,7 @@ module pfr_descriptor (
 
   input  logic         walker_state_valid,
   input  logic [7:0]   walker_state_index,
-  input  logic [3:0]   walker_state_value,
+  input  logic [2:0]   walker_state_value,
   input  logic         walker_set_rebuilt,
   input  logic         walker_set_stale,
   input  logic         walker_pair_left,
@@ -76,13 +75,13 @@ module pfr_descriptor (
   output logic         abandoned_event
 );
 
-  localparam logic [3:0] FREE = 4'd0;
-  localparam logic [3:0] WAITING = 4'd1;
-  localparam logic [3:0] PASSED = 4'd3;
-  localparam logic [3:0] FAILED = 4'd4;
-  localparam logic [3:0] LOST = 4'd5;
-  localparam logic [3:0] EXPOSED = 4'd6;
-  localparam logic [3:0] RELEASING = 4'd7;
+  localparam logic [2:0] FREE = 3'd0;
+  localparam logic [2:0] WAITING = 3'd1;
+  localparam logic [2:0] PASSED = 3'd3;
+  localparam logic [2:0] FAILED = 3'd4;
+  localparam logic [2:0] LOST = 3'd5;
+  localparam logic [2:0] EXPOSED = 3'd6;
+  localparam logic [2:0] RELEASING = 3'd7;
 
   localparam logic [1:0] GROUP_START = 2'd0;
   localparam logic [1:0] GROUP_REISSUE = 2'd1;
@@ -94,11 +93,9 @@ module pfr_descriptor (
   localparam logic [1:0] KIND_REDIRECTED = 2'd2;
 
   // entry state in flops
-  logic [3:0]   state [256];
-  logic [3:0]   state_next [256];
+  logic [2:0]   state [256];
+  logic [2:0]   state_next [256];
   logic [5:0]   tag [256];
-  logic [5:0]   offset [256];
-  logic [255:0] lower;
   logic [255:0] pair_passed;
   logic [255:0] pair_allocated;
   logic [255:0] rebuilt;
@@ -156,7 +153,7 @@ module pfr_descriptor (
   logic [5:0]   release_pick_tag;
   logic         release_pick_load;
   logic         stage_force;
-  logic [3:0]   stage_value;
+  logic [2:0]   stage_value;
 
   // release engine
   typedef enum logic [2:0] {
@@ -172,7 +169,11 @@ module pfr_descriptor (
   release_state_t release_state;
   logic [255:0] releasing_mask;
   logic         release_found;
-  logic [7:0]   release_pick_index;
+  logic         release_restart;
+  logic         search_restart;
+  logic         search_active;
+  logic [7:0]   search_index;
+  logic [7:0]   search_count;
   logic [7:0]   release_index;
   logic [7:0]   release_base;
   logic         release_rotate;
@@ -180,6 +181,10 @@ module pfr_descriptor (
   logic         release_rebuilt;
   logic         release_parity;
   logic         release_stale;
+  logic         release_lower;
+  logic         release_disturbed;
+  logic         release_exposed;
+  logic [2:0]   release_value;
   logic [7:0]   release_pair;
   logic         release_pair_valid;
   logic         release_take;
@@ -238,7 +243,6 @@ module pfr_descriptor (
     if (reset) begin
       alloc_age <= 9'd0;
       head <= 9'd0;
-      head_hit <= 256'd1;
       free_count <= 9'd256;
       abandoned_event <= 1'b0;
     end else begin
@@ -247,7 +251,6 @@ module pfr_descriptor (
       end
       if (head_advance) begin
         head <= head + 9'd1;
-        head_hit <= {head_hit[254:0], head_hit[255]};
       end
       free_count <= free_count - {8'd0, alloc_valid} + {8'd0, head_advance};
       abandoned_event <= abandon_now;
@@ -447,6 +450,27 @@ module pfr_descriptor (
   assign stage_hit = stage_valid ? (256'd1 << stage_index) : 256'd0;
   assign walker_hit = (walker_state_valid || walker_pair_left || walker_disturb_valid)
     ? (256'd1 << walker_index) : 256'd0;
+  assign head_hit = 256'd1 << head[7:0];
+  assign release_hit = 256'd1 << release_index;
+  assign pair_hit = 256'd1 << pair_index;
+
+  // the released page's next state, from its word B and its flags, with this cycle's disturbance or
+  // pairing page exit on the same entry
+  assign release_disturbed = disturbed[release_index]
+    || (walker_disturb_valid && (walker_index == release_index))
+    || (stage_late && (stage_index == release_index));
+  assign release_exposed = release_lower && !pair_passed[release_index]
+    && !(walker_pair_left && (walker_index == release_index));
+
+  always_comb begin
+    if (release_disturbed) begin
+      release_value = LOST;
+    end else if (release_exposed) begin
+      release_value = EXPOSED;
+    end else begin
+      release_value = FREE;
+    end
+  end
 
   for (genvar j = 0; j < 256; j++) begin : entry
     logic held;
@@ -455,30 +479,19 @@ module pfr_descriptor (
     logic pair_left;
     logic central_write;
     logic disturb_now;
-    logic [3:0] release_value;
+    logic [2:0] central_value;
 
     assign held = !rebuilt[j] && ((state[j] == WAITING) || (state[j] == PASSED));
     assign tag_match = broadcast_valid && (tag[j] == broadcast_tag);
 
-    // the release, pairing page and full-table writes are selected by one-hot registers, and each entry
-    // works out its own release value, so that no 256:1 read or index decode sits before the state
+    // release, pairing page and full-table writes
     assign release_write = release_finish && release_hit[j];
     assign disturb_now = (walker_hit[j] && walker_disturb_valid) || (stage_late && stage_hit[j]);
     assign pair_left = walker_pair_left && walker_hit[j];
     assign central_write = release_write || (pair_apply && pair_hit[j] && exposed[j])
       || (pair_left && exposed[j]) || (abandon_gate && head_hit[j] && exposed[j] && !pair_allocated[j]);
 
-    always_comb begin
-      if (!release_write) begin
-        release_value = FREE;
-      end else if (disturbed[j] || disturb_now) begin
-        release_value = LOST;
-      end else if (lower[j] && !pair_passed[j] && !pair_left) begin
-        release_value = EXPOSED;
-      end else begin
-        release_value = FREE;
-      end
-    end
+    assign central_value = release_write ? release_value : FREE;
 
     always_comb begin
       state_next[j] = state[j];
@@ -492,7 +505,7 @@ module pfr_descriptor (
         state_next[j] = RELEASING;
       end
       if (central_write) begin
-        state_next[j] = release_value;
+        state_next[j] = central_value;
       end
       if (disturb_now && exposed[j]) begin
         state_next[j] = LOST;
@@ -549,8 +562,6 @@ module pfr_descriptor (
     always_ff @(posedge clk) begin
       if (alloc_hit[j]) begin
         tag[j] <= alloc_group;
-        offset[j] <= 6'(alloc_age - alloc_stripe);
-        lower[j] <= alloc_lower;
       end
     end
 
@@ -565,7 +576,6 @@ module pfr_descriptor (
   always_ff @(posedge clk) begin
     query_state <= state[query_index];
     query_tag <= tag[query_index];
-    query_stripe <= query_age_next - 9'(offset[query_index]);
     query_rebuilt <= rebuilt[query_index];
     query_age <= query_age_next;
     query_in_table <= ((query_index - head[7:0]) < span[7:0]) || span[8];
@@ -575,15 +585,37 @@ module pfr_descriptor (
       && (group_returned[query_tag] == group_allocated[query_tag]);
   end
 
-  // release engine, oldest releasing page first
-  pfr_pick u_release_pick (
-    .clk     (clk),
-    .reset   (reset),
-    .request (releasing_mask),
-    .base    (release_base),
-    .found   (release_found),
-    .index   (release_pick_index)
-  );
+  // release search, one entry a cycle round the table from its start
+  assign release_restart = (broadcast_valid && !broadcast_fail)
+    || (stage_valid && stage_force && (stage_value == RELEASING))
+    || (walker_state_valid && (walker_state_value == RELEASING))
+    || ((release_state == RELEASE_PAIR) && release_parity)
+    || ((release_state == RELEASE_DONE) && (update_done || update_rejected));
+  assign release_found = search_active && releasing_mask[search_index];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      search_restart <= 1'b0;
+      search_active <= 1'b0;
+    end else begin
+      search_restart <= release_restart;
+      if (search_restart) begin
+        search_active <= 1'b1;
+      end else if (search_active && !release_found && (search_count == 8'd255)) begin
+        search_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (search_restart) begin
+      search_index <= release_base;
+      search_count <= 8'd0;
+    end else if (search_active && !release_found) begin
+      search_index <= search_index + 8'd1;
+      search_count <= search_count + 8'd1;
+    end
+  end
 
   // after a full window hands an update back, the scan moves past it so that the pairing page of an
   // exposed head is reached and frees the head
@@ -602,8 +634,10 @@ module pfr_descriptor (
     end
   end
 
+  // an entry that became releasing in this cycle may be older than the one found, so the search
+  // starts again before anything is taken
   assign release_take = (release_state == RELEASE_IDLE) && release_found
-    && releasing_mask[release_pick_index];
+    && !release_restart && !search_restart;
   assign release_mem_request = release_state == RELEASE_MEMORY;
 
   always_ff @(posedge clk) begin
@@ -619,8 +653,12 @@ module pfr_descriptor (
             release_state <= RELEASE_MEMORY;
           end
         end
+        // an entry that became releasing while the port was busy may be older, so nothing read yet
+        // is kept and the search starts again
         RELEASE_MEMORY: begin
-          if (release_mem_grant) begin
+          if (release_restart) begin
+            release_state <= RELEASE_IDLE;
+          end else if (release_mem_grant) begin
             release_state <= RELEASE_WAIT;
           end
         end
@@ -657,9 +695,8 @@ module pfr_descriptor (
 
   always_ff @(posedge clk) begin
     if (release_take) begin
-      release_index <= release_pick_index;
-      release_hit <= 256'd1 << release_pick_index;
-      release_age <= {head[8] ^ (release_pick_index < head[7:0]), release_pick_index};
+      release_index <= search_index;
+      release_age <= {head[8] ^ (search_index < head[7:0]), search_index};
     end
     if (release_state == RELEASE_WAIT) begin
       release_rebuilt <= rebuilt[release_index];
@@ -671,6 +708,7 @@ module pfr_descriptor (
       update_ppa <= mem_rdata_a[63:32];
       update_buffer <= mem_rdata_b[15:0];
       release_pair <= mem_rdata_b[37:30];
+      release_lower <= mem_rdata_b[38];
       if (release_rebuilt) begin
         update_kind <= KIND_REDIRECTED;
       end else if (release_stale) begin
@@ -681,7 +719,6 @@ module pfr_descriptor (
     end
     if (release_state == RELEASE_PAIR) begin
       pair_index <= release_index - release_pair;
-      pair_hit <= 256'd1 << (release_index - release_pair);
     end
   end
 
@@ -736,7 +773,7 @@ module pfr_descriptor (
       word_a_addr <= alloc_age[7:0];
       word_b_addr <= alloc_age[7:0];
       word_a_wdata <= {alloc_ppa, alloc_lpn};
-      word_b_wdata <= {3'd0, alloc_parity, alloc_ppa[20:18], alloc_ppa[7:0], alloc_ppa[17:8], alloc_lower,
+      word_b_wdata <= {3'd0, alloc_parity, 5'd0, 6'(alloc_age - alloc_stripe), alloc_ppa[17:8], alloc_lower,
                        alloc_pair, alloc_group_size, alloc_group, alloc_width, alloc_member, alloc_buffer};
     end else if (walker_mem_request) begin
       word_a_addr <= walker_mem_index;
@@ -771,12 +808,6 @@ module pfr_descriptor (
   // invariants
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!((head_advance || abandon_now) && (head_hit != (256'd1 << head[7:0]))))
-        else $error("descriptor: head one-hot out of step");
-      assert (!((release_state != RELEASE_IDLE) && (release_hit != (256'd1 << release_index))))
-        else $error("descriptor: release one-hot out of step");
-      assert (!(pair_apply && (pair_hit != (256'd1 << pair_index))))
-        else $error("descriptor: pairing page one-hot out of step");
       assert (!(release_finish && pair_apply))
         else $error("descriptor: release and pairing page write in one cycle");
       assert (!(alloc_valid && (free_count == 9'd0)))

@@ -175,9 +175,8 @@ module pfr_top #(
 
   // walker
   logic [7:0]   query_index;
-  logic [3:0]   query_state;
+  logic [2:0]   query_state;
   logic [5:0]   query_tag;
-  logic [8:0]   query_stripe;
   logic         query_rebuilt;
   logic [8:0]   query_age;
   logic         query_in_table;
@@ -185,7 +184,7 @@ module pfr_top #(
   logic         query_group_active;
   logic         walker_state_valid;
   logic [7:0]   walker_state_index;
-  logic [3:0]   walker_state_value;
+  logic [2:0]   walker_state_value;
   logic         walker_set_rebuilt;
   logic         walker_set_stale;
   logic         walker_pair_left;
@@ -499,7 +498,6 @@ module pfr_top #(
     .query_index              (query_index),
     .query_state              (query_state),
     .query_tag                (query_tag),
-    .query_stripe             (query_stripe),
     .query_rebuilt            (query_rebuilt),
     .query_age                (query_age),
     .query_in_table           (query_in_table),
@@ -553,7 +551,6 @@ module pfr_top #(
     .query_index              (query_index),
     .query_state              (query_state),
     .query_tag                (query_tag),
-    .query_stripe             (query_stripe),
     .query_rebuilt            (query_rebuilt),
     .query_age                (query_age),
     .query_in_table           (query_in_table),

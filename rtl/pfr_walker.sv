@@ -7,9 +7,8 @@ module pfr_walker (
   input  logic [7:0]   fail_index,
 
   output logic [7:0]   query_index,
-  input  logic [3:0]   query_state,
+  input  logic [2:0]   query_state,
   input  logic [5:0]   query_tag,
-  input  logic [8:0]   query_stripe,
   input  logic         query_rebuilt,
   input  logic [8:0]   query_age,
   input  logic         query_in_table,
@@ -19,7 +18,7 @@ module pfr_walker (
 
   output logic         walker_state_valid,
   output logic [7:0]   walker_state_index,
-  output logic [3:0]   walker_state_value,
+  output logic [2:0]   walker_state_value,
   output logic         walker_set_rebuilt,
   output logic         walker_set_stale,
   output logic         walker_pair_left,
@@ -85,14 +84,14 @@ module pfr_walker (
   output logic         error_unrecoverable
 );
 
-  localparam logic [3:0] FREE = 4'd0;
-  localparam logic [3:0] WAITING = 4'd1;
-  localparam logic [3:0] DROPPING = 4'd2;
-  localparam logic [3:0] PASSED = 4'd3;
-  localparam logic [3:0] FAILED = 4'd4;
-  localparam logic [3:0] LOST = 4'd5;
-  localparam logic [3:0] EXPOSED = 4'd6;
-  localparam logic [3:0] RELEASING = 4'd7;
+  localparam logic [2:0] FREE = 3'd0;
+  localparam logic [2:0] WAITING = 3'd1;
+  localparam logic [2:0] DROPPING = 3'd2;
+  localparam logic [2:0] PASSED = 3'd3;
+  localparam logic [2:0] FAILED = 3'd4;
+  localparam logic [2:0] LOST = 3'd5;
+  localparam logic [2:0] EXPOSED = 3'd6;
+  localparam logic [2:0] RELEASING = 3'd7;
 
   localparam logic [1:0] GROUP_START = 2'd0;
   localparam logic [1:0] GROUP_REISSUE = 2'd1;
@@ -117,9 +116,13 @@ module pfr_walker (
     P_DISTURB,
     P_DISTURB_QUERY,
     P_DISTURB_ACT,
+    P_DISTURB_READ,
+    P_DISTURB_WAIT,
     P_FAIL,
     G_END,
     L_SCAN,
+    L_STRIPE,
+    L_STRIPE_WAIT,
     L_CHECK,
     L_EVALUATE,
     L_READ,
@@ -161,10 +164,16 @@ module pfr_walker (
   logic [7:0]    scan_base;
   logic [8:0]    scan_offset;
   logic [8:0]    scan_limit;
-  logic [1:0]    probe_valid;
+  logic [2:0]    probe_valid;
   logic [8:0]    probe_offset [2];
   logic          probe_hit;
   logic          scan_flush;
+  logic          check_scan;
+  logic          probe_refused;
+  logic [7:0]    check_index;
+  logic [2:0]    check_state;
+  logic [8:0]    check_distance;
+  logic          check_member;
   logic          failure_seen;
   logic [7:0]    lost_resume_base;
   logic [8:0]    lost_resume_offset;
@@ -182,6 +191,7 @@ module pfr_walker (
   logic [8:0]    page_age;
   logic [8:0]    page_stripe;
   logic          stripe_open;
+  logic [8:0]    exposed_distance;
 
   // page fields read from the descriptor macros
   logic          gated_clk;
@@ -276,7 +286,7 @@ module pfr_walker (
 
   // one index a cycle, each answer two cycles later
   assign probe_index = scan_base + probe_offset[1][7:0];
-  assign scan_done = !scan_run && (probe_valid == 2'd0);
+  assign scan_done = !scan_run && (probe_valid == 3'd0);
 
   always_comb begin
     case (state)
@@ -287,12 +297,17 @@ module pfr_walker (
     endcase
   end
 
+  // a stripe check also reads word B of each index, which arrives a cycle after the answer
+  assign check_scan = (state == L_EVALUATE) || (state == R_CHECK);
+  assign probe_refused = check_scan && probe_valid[0] && !walker_mem_grant;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      probe_valid <= 2'd0;
+      probe_valid <= 3'd0;
     end else begin
-      probe_valid[0] <= scan_run && !scan_flush;
-      probe_valid[1] <= probe_valid[0] && !scan_flush;
+      probe_valid[0] <= scan_run && !scan_flush && !probe_refused;
+      probe_valid[1] <= probe_valid[0] && !scan_flush && !probe_refused;
+      probe_valid[2] <= probe_valid[1] && check_scan;
     end
   end
 
@@ -301,7 +316,14 @@ module pfr_walker (
   always_ff @(posedge clk) begin
     probe_offset[0] <= scan_offset;
     probe_offset[1] <= probe_offset[0];
+    check_index <= probe_index;
+    check_state <= query_state;
+    check_distance <= query_age - page_stripe;
   end
+
+  // same stripe when the age's distance from the stripe start equals the one in word B
+  assign check_member = probe_valid[2] && (check_index != page_index)
+    && (check_distance == {3'd0, mem_rdata_b[54:49]});
 
   always_comb begin
     stripe_open = 1'b0;
@@ -398,8 +420,6 @@ module pfr_walker (
       page_width <= mem_rdata_b[21:19];
       page_pair <= mem_rdata_b[37:30];
       page_block <= mem_rdata_b[48:39];
-      page_offset <= mem_rdata_b[56:49];
-      page_die <= mem_rdata_b[59:57];
       page_parity <= mem_rdata_b[60];
     end
     for (int r = 0; r < 16; r++) begin
@@ -413,6 +433,9 @@ module pfr_walker (
     end
   end
 
+  // a move to a spare block keeps the die and page offset
+  assign page_offset = page_ppa[7:0];
+  assign page_die = page_ppa[20:18];
   assign new_ppa = {page_ppa[31:18], spare_block, page_ppa[7:0]};
 
   // read-back of a rebuild
@@ -568,6 +591,19 @@ module pfr_walker (
         end
       end
 
+      // stripe check reads, one for each query
+      if (check_scan) begin
+        walker_mem_request <= scan_run && !probe_refused;
+        walker_mem_write <= 1'b0;
+        walker_mem_index <= scan_base + scan_offset[7:0];
+      end
+
+      // a refused read sends the scan back to its index, and the index queried behind it is dropped
+      if (probe_refused) begin
+        scan_offset <= probe_offset[0];
+        scan_run <= 1'b1;
+      end
+
       case (state)
         IDLE: begin
           if (rebuild_waiting && (read_failed || timed_out || rebuild_restart || rebuild_arrived)) begin
@@ -687,7 +723,6 @@ module pfr_walker (
         P_QUERY: begin
           if (delay == 2'd0) begin
             page_age <= query_age;
-            page_stripe <= query_stripe;
             walker_mem_index <= page_index;
             walker_mem_request <= 1'b1;
             walker_mem_write <= 1'b0;
@@ -702,6 +737,7 @@ module pfr_walker (
         end
         P_READ_WAIT: begin
           if (walker_mem_rvalid) begin
+            page_stripe <= page_age - 9'(mem_rdata_b[54:49]);
             state <= P_ACT;
           end
         end
@@ -792,12 +828,36 @@ module pfr_walker (
           end else if (query_state == EXPOSED) begin
             walker_state_valid <= 1'b1;
             walker_state_value <= spare_ok ? LOST : FREE;
-            if (rebuild_active && (query_stripe == rebuild_stripe)) begin
-              rebuild_restart <= 1'b1;
+            if (rebuild_active) begin
+              exposed_distance <= query_age - rebuild_stripe;
+              walker_mem_index <= query_index;
+              walker_mem_request <= 1'b1;
+              walker_mem_write <= 1'b0;
+              scan_run <= 1'b0;
+              state <= P_DISTURB_READ;
             end
           end else if (query_state == RELEASING) begin
             walker_disturb_valid <= 1'b1;
             walker_disturb_index <= query_index;
+          end
+        end
+
+        // an exposed page of the stripe being rebuilt sends the rebuild back to waiting. The page may
+        // have just been freed, but it cannot be allocated again before this read, because allocations
+        // come at most two cycles in a row.
+        P_DISTURB_READ: begin
+          if (walker_mem_grant) begin
+            walker_mem_request <= 1'b0;
+            state <= P_DISTURB_WAIT;
+          end
+        end
+        P_DISTURB_WAIT: begin
+          if (walker_mem_rvalid) begin
+            if (exposed_distance == {3'd0, mem_rdata_b[54:49]}) begin
+              rebuild_restart <= 1'b1;
+            end
+            scan_run <= scan_offset != scan_limit;
+            state <= G_SCAN;
           end
         end
         P_FAIL: begin
@@ -820,18 +880,29 @@ module pfr_walker (
             scan_run <= 1'b0;
             scan_offset <= probe_offset[1] + 9'd1;
             page_index <= probe_index;
-            page_stripe <= query_stripe;
             page_age <= query_age;
+            walker_mem_index <= probe_index;
+            walker_mem_request <= 1'b1;
+            walker_mem_write <= 1'b0;
             if (query_state == DROPPING) begin
-              walker_mem_index <= probe_index;
-              walker_mem_request <= 1'b1;
-              walker_mem_write <= 1'b0;
               state <= D_READ;
             end else begin
-              state <= L_CHECK;
+              state <= L_STRIPE;
             end
           end else if (scan_done) begin
             state <= IDLE;
+          end
+        end
+        L_STRIPE: begin
+          if (walker_mem_grant) begin
+            walker_mem_request <= 1'b0;
+            state <= L_STRIPE_WAIT;
+          end
+        end
+        L_STRIPE_WAIT: begin
+          if (walker_mem_rvalid) begin
+            page_stripe <= page_age - 9'(mem_rdata_b[54:49]);
+            state <= L_CHECK;
           end
         end
         L_CHECK: begin
@@ -848,14 +919,14 @@ module pfr_walker (
           end
         end
         L_EVALUATE: begin
-          if (probe_valid[1] && (probe_index != page_index) && (query_stripe == page_stripe)) begin
-            if ((query_state == WAITING) || (query_state == FAILED)) begin
+          if (check_member) begin
+            if ((check_state == WAITING) || (check_state == FAILED)) begin
               check_pending <= 1'b1;
             end
-            if ((query_state == LOST) || (query_state == DROPPING)) begin
+            if ((check_state == LOST) || (check_state == DROPPING)) begin
               check_lost <= 1'b1;
-              walker_state_valid <= query_state == LOST;
-              walker_state_index <= probe_index;
+              walker_state_valid <= check_state == LOST;
+              walker_state_index <= check_index;
               walker_state_value <= DROPPING;
             end
           end
@@ -941,14 +1012,14 @@ module pfr_walker (
 
         // all reads in, stripe checked again before the page is relocated
         R_CHECK: begin
-          if (probe_valid[1] && (probe_index != page_index) && (query_stripe == page_stripe)) begin
-            if ((query_state == WAITING) || (query_state == FAILED)) begin
+          if (check_member) begin
+            if ((check_state == WAITING) || (check_state == FAILED)) begin
               check_pending <= 1'b1;
             end
-            if ((query_state == LOST) || (query_state == DROPPING)) begin
+            if ((check_state == LOST) || (check_state == DROPPING)) begin
               check_lost <= 1'b1;
-              walker_state_valid <= query_state == LOST;
-              walker_state_index <= probe_index;
+              walker_state_valid <= check_state == LOST;
+              walker_state_index <= check_index;
               walker_state_value <= DROPPING;
             end
           end
@@ -1091,6 +1162,8 @@ module pfr_walker (
         else $error("walker: failure queue overflow");
       assert (!(rb_accept && page_active && (page_count == 9'd0)))
         else $error("walker: read-back page count out of step");
+      assert (!(probe_valid[2] && !walker_mem_rvalid))
+        else $error("walker: stripe check read out of step");
     end
   end
 

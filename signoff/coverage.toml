@@ -21,4 +21,4 @@ reason = "state is assigned only its eleven named values"
 [[coverage.exclude]]
 module = "pfr_walker"
 text = ["default: state <= IDLE;"]
-reason = "state is assigned only its 43 named values"
+reason = "state is assigned only its 47 named values"

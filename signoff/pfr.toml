@@ -61,6 +61,13 @@ modes = ["shift"]
 input_ns = [0.0, 0.410]
 output_ns = [0.0, 0.410]
 
+# runs of the descriptor table's area recovery hazards; the main bench's twelve runs are the most it
+# takes, so these scripts come from tests/extra through the bench's +test path
+[[extra_bench]]
+top = "pfr_tb"
+files = ["tb/pfr_tb.sv"]
+plusargs = ["+test=../extra/search_order", "+test=../extra/refused_check", "+test=../extra/pairing_gone"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
