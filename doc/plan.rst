@@ -542,8 +542,12 @@ With macro area :math:`A_m` and synthesized cell area :math:`A_c`, the core heig
 
 With the estimate of about 7,000 um2 of cells, this gives 344 x 172 um. The outline is set at the
 first synthesis, from its cell area, and is fixed at RTL freeze. The utilization is not changed.
-At freeze (the RTL of commit d1ebd8b) the synthesized cells and macros set the core at
-398.52 x 199.26 um, 52.96% utilized, and the die at 402.84 x 201.42 um with a margin of four rows.
+Release 1.1 was frozen at the RTL of commit d1ebd8b, with a core of 398.52 x 199.26 um and a die of
+402.84 x 201.42 um. Release 2.0 is frozen at the RTL of commit f831189, the descriptor table's area
+recovery. Its synthesis gives 15,597 um2 of cells by their LEF outlines and 24,315 um2 of macros, so
+the formula gives a height of 194.04 um, rounded up to 719 rows. The core is 388.26 x 194.13 um,
+52.95% utilized, and the die 392.58 x 196.29 um (77,060 um2) with a margin of four rows. The parity
+tiers then have about 26 um between them, and the control region is about 190 um wide.
 
 The parity tiers need at least 170 um of core height, two 84 um macros with 2 um between them. From
 the formula, that needs :math:`A_c \geq 2 \times 170^2 \times 0.53 - 24{,}315`, about 6,300 um2 of

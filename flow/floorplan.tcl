@@ -27,8 +27,8 @@ foreach inst [$block getInsts] {
 }
 set row_height 0.27
 set site_width 0.054
-# The outline is fixed at RTL freeze, where the synthesized area gave 52.96%.
-set core_height 199.26
+# The outline is fixed at RTL freeze, where the synthesized area gave 52.95%.
+set core_height 194.13
 set core_width [expr {2 * $core_height}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \

@@ -68,6 +68,20 @@ top = "pfr_tb"
 files = ["tb/pfr_tb.sv"]
 plusargs = ["+test=../extra/search_order", "+test=../extra/refused_check", "+test=../extra/pairing_gone"]
 
+# release 2.0 goals: the specification's planned size, the die at the re-derived outline, and the
+# power of release 1.1 on the same workload
+[[goal]]
+figure = "synth_cells"
+max = 100000
+
+[[goal]]
+figure = "die_area_um2"
+max = 77060
+
+[[goal]]
+figure = "power_mw"
+max = 151.1
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
