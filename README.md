@@ -32,6 +32,18 @@ records, hand-off tables, the `make port-hold-tables` target, which adds a table
 the one-corner setup that three own scripts now share (842f6a6), which gave the same results on the
 sixth pass's build.
 
+**Release 2.0 is in progress and not signed off.** Its RTL is frozen at commit f831189, the
+descriptor table's area recovery (run record *Descriptor table area recovery*): synthesis gives
+125,705 cells and 18,904 flops, where release 1.1 gave 142,264 and 21,859 (the `make synth`
+statistics; sign-off counted 142,244 for 1.1). The goal of at most 100,000 synthesized cells is not
+reached after the three changes that the plan names, and stands in `signoff/pending`. The outline
+is re-derived from that synthesis at 53%: core 388.26 x 194.13 um, die 392.58 x 196.29 um
+(77,060 um2), against 81,140 um2 for 1.1. On f831189's RTL, lock, design, bench, mutants and
+coverage pass (`signoff run --only lock,design,bench,mutants,coverage`: 16 of 16 bench items,
+mutants 27 of 30 and 19 of 20, coverage 97.8% of lines). No layout of release 2.0 has been
+signed off yet. Commits from f0edb99 on build release 2.0's design; release 1.1 is built from a
+checkout of 27567dd, and release 1.0 from 680f617. The figures below are release 1.1's.
+
 | target | specification | sixth pass, release 1.1 (commit 27567dd, clean checkout) | fifth pass, release 1.0 (commit 680f617, clean checkout) | run |
 |---|---|---|---|---|
 | sustained ingress rate | 100% of cycles | 100.00% | 100.00% | bench `+test=workload` in each sign-off run |
