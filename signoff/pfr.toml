@@ -132,7 +132,7 @@ from = ["u_ring.u_crossing.response_error", "u_ring.u_crossing.response_data"]
 reason = "the response changes only together with the acknowledge toggle, which the ring half samples through its synchronizer"
 
 # sources where chip M8 straps, 40 um apart, cross the M7 supply straps; scripts/power_sources.py
-# wrote them from the grid with M7 pairs every 10.8 um (core 398.52 x 199.26 um)
+# wrote them from the grid with M7 pairs every 10.8 um (core 388.26 x 194.13 um)
 [power]
 mode = "func"
 sources.VDD = [
@@ -166,7 +166,6 @@ sources.VDD = [
   ["M7", 351.548, 101.08], ["M7", 351.548, 141.08], ["M7", 351.548, 181.08], ["M7", 362.348, 21.08], ["M7", 362.348, 61.08], ["M7", 362.348, 101.08],
   ["M7", 362.348, 141.08], ["M7", 362.348, 181.08], ["M7", 373.148, 21.08], ["M7", 373.148, 61.08], ["M7", 373.148, 101.08], ["M7", 373.148, 141.08],
   ["M7", 373.148, 181.08], ["M7", 383.948, 21.08], ["M7", 383.948, 61.08], ["M7", 383.948, 101.08], ["M7", 383.948, 141.08], ["M7", 383.948, 181.08],
-  ["M7", 394.748, 21.08], ["M7", 394.748, 61.08], ["M7", 394.748, 101.08], ["M7", 394.748, 141.08], ["M7", 394.748, 181.08],
 ]
 sources.VSS = [
   ["M7", 4.86, 21.08], ["M7", 4.86, 61.08], ["M7", 4.86, 101.08], ["M7", 4.86, 141.08], ["M7", 4.86, 181.08], ["M7", 15.66, 21.08],
@@ -199,7 +198,6 @@ sources.VSS = [
   ["M7", 350.46, 101.08], ["M7", 350.46, 141.08], ["M7", 350.46, 181.08], ["M7", 361.26, 21.08], ["M7", 361.26, 61.08], ["M7", 361.26, 101.08],
   ["M7", 361.26, 141.08], ["M7", 361.26, 181.08], ["M7", 372.06, 21.08], ["M7", 372.06, 61.08], ["M7", 372.06, 101.08], ["M7", 372.06, 141.08],
   ["M7", 372.06, 181.08], ["M7", 382.86, 21.08], ["M7", 382.86, 61.08], ["M7", 382.86, 101.08], ["M7", 382.86, 141.08], ["M7", 382.86, 181.08],
-  ["M7", 393.66, 21.08], ["M7", 393.66, 61.08], ["M7", 393.66, 101.08], ["M7", 393.66, 141.08], ["M7", 393.66, 181.08],
 ]
 
 [[macro]]
