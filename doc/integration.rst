@@ -6,7 +6,8 @@ along the sequencer row with its clock corner toward the controller's clock bloc
 layers M1 to M7 and leaves M8 and M9 to the chip grid. Its structure is described in *PFR engine
 plan* and its behaviour in *PFR engine interface*.
 
-This is release 1.1. Its figures come from the sixth pass, a ``make signoff`` of commit 27567dd
+The outline below is release 2.0's, whose RTL is frozen at commit f831189 and whose layout is not
+yet signed off. Every other figure is still release 1.1's. Release 1.1's figures come from the sixth pass, a ``make signoff`` of commit 27567dd
 from a clean checkout (run record *Sixth pass*), and from that pass's own sign-off run, unless a
 table names another run. The views, timing models included, were written by that pass's ``make
 views`` from its final database, which sign-off passed at level ``pfr`` (SIGNOFF PASS, 28 checks),
@@ -71,11 +72,12 @@ Outline
      - value
      - run
    * - die
-     - 402.84 x 201.42 um (81,140 um2), origin at the southwest corner
-     - floorplan, fixed at RTL freeze
+     - 392.58 x 196.29 um (77,060 um2), origin at the southwest corner (release 1.1: 402.84 x
+       201.42 um, 81,140 um2)
+     - floorplan, fixed at release 2.0's RTL freeze (f831189)
    * - core
-     - 398.52 x 199.26 um, from (2.16, 1.08) to (400.68, 200.34)
-     - floorplan, fixed at RTL freeze
+     - 388.26 x 194.13 um, from (2.16, 1.08) to (390.42, 195.21) (release 1.1: 398.52 x 199.26 um)
+     - floorplan, fixed at release 2.0's RTL freeze (f831189)
    * - orientation
      - as drawn (R0), pins on the west, south and north edges, none on the east
      -
