@@ -347,9 +347,12 @@ differences are below (cells and flops of the ASAP7 netlist).
      - 257
      - removed
 
-The three changes below were made in turn and each was synthesized with the whole block. A
-change whose saving would need the port behaviour of *PFR engine interface* to change was not
-made.
+The three changes below were made together (commit f831189), so the table above gives their
+shares. With them the block synthesizes to 125,705 cells and 18,904 flops, where release 1.1 gave
+142,264 and 21,859, and the descriptor module falls from 68,070 to 51,186 cells in the hierarchical
+synthesis (run record *Descriptor table area recovery*). The planned size of 100,000 cells is not
+reached. A change whose saving would need the port behaviour of *PFR engine interface* to change was
+not made.
 
 .. list-table::
    :header-rows: 1
