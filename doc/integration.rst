@@ -91,9 +91,9 @@ Pins
 Every signal pin lies on the die edge. Pins on the west edge are 0.024 um wide on M4 and 0.032 um
 on M6, and pins on the south and north edges 0.024 um wide on M5. Within an interface's range each
 pin sits across from its port register, so bits are not in order. Positions are in um along the
-edge from the southwest corner (read from the fourth pass's ``pfr_top.lef``; the fifth and sixth
-passes' placement and pins repeat the fourth pass's, and the sixth pass's LEF was checked against
-this table for the pins named with positions).
+edge from the southwest corner, for release 2.0's outline, read from the placed database of a trial
+pass on the RTL of commit f831189 (``3_place.odb``; pins are placed at global placement and do not
+move afterwards). Release 1.1's positions are in this document at commit 27567dd.
 
 .. list-table::
    :header-rows: 1
@@ -115,37 +115,37 @@ this table for the pins named with positions).
      - ``rst_n``
      - 1
    * - west
-     - 37.60 to 66.11
+     - 38.75 to 64.40
      - M4, M6
      - read-back: ``rb_valid``, ``rb_data[255:0]``, ``rb_last``, ``rb_error``, ``rb_tag[7:0]``,
        ``rb_ready``
      - 268
    * - west
-     - 68.22 to 133.21
+     - 66.45 to 129.85
      - M4, M6
      - write ingress: ``wr_valid``, ``wr_ready[3:0]``, ``wr_data[255:0]``, ``wr_first``,
        ``wr_last``, ``wr_open``, ``wr_close``, ``wr_stripe[1:0]``, ``wr_desc[127:0]``
      - 395
    * - west
-     - 135.32 to 183.70
+     - 131.87 to 193.31
      - M4, M6
-     - register ring: ``ring_clk`` (160.96), ``ring_rst_n`` (149.92), ``ring_in_valid``,
-       ``ring_in_data[7:0]``, ``ring_out_valid``, ``ring_out_data[7:0]``; scan: ``scan_en``
-       (153.56), ``scan_in[15:0]``, ``scan_out[15:0]``
+     - register ring: ``ring_clk`` (136.67), ``ring_rst_n`` (137.23), ``ring_in_valid``,
+       ``ring_in_data[7:0]``, ``ring_out_valid``, ``ring_out_data[7:0]`` (138.00 to 157.20); scan:
+       ``scan_in[15:0]``, ``scan_out[15:0]`` (131.87 to 175.25), ``scan_en`` (193.31)
      - 53
    * - south
-     - 4.09 to 147.04
+     - 4.09 to 127.93
      - M5
-     - program status: ``st_valid[7:0]``, ``st_status[63:0]``; all but three pins lie below 93 um
+     - program status: ``st_valid[7:0]``, ``st_status[63:0]``; all but four pins lie below 93 um
      - 72
    * - south
-     - 122.94 to 182.08
+     - 103.07 to 171.80
      - M5
      - program egress: ``egr_valid``, ``egr_data[255:0]``, ``egr_channel[2:0]``,
        ``egr_kind[1:0]``, ``egr_last``, ``egr_ready``
      - 264
    * - north
-     - 169.79 to 182.08
+     - 149.15 to 171.80
      - M5
      - map updates: ``map_valid``, ``map_kind[1:0]``, ``map_data[63:0]``, ``map_ready``
      - 68
