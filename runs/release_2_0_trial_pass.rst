@@ -1,0 +1,37 @@
+Release 2.0 trial pass
+======================
+
+The first pass on release 2.0's frozen RTL (commit f831189) and re-derived outline, run with
+``make signoff`` in a working checkout of commit a7d8e4e (build ``build/pfr``, 12 threads), not from
+a clean checkout. It judges whether the smaller table and outline close as release 1.1 did before a
+release pass is started.
+
+Synthesis gave 125,705 cells, the floorplan a core of 388.26 x 194.13 um at 52.95% and a die of
+392.58 x 196.29 um. The floorplan check passed 82 of 82 items on the placed database. The
+floorplan keeps release 1.1's arrangement: the four bank columns against the east edge, the
+descriptor macros on the south edge against bank 0 and the retire macros at the north. The parity
+tiers have 25.85 um between them, where they had about 31 um.
+
+.. list-table:: stage figures from each stage's own report
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS at SS (ps)
+     - hold at FF (ps)
+     - other
+   * - placement (ideal clocks)
+     - -38.4 / -577.5
+     - -10.2
+     - 42,532 um2 of cells and macros, 56% of the core
+   * - clock tree, after repair
+     - -5.8 / -164.3
+     - +5.0 (+19.8 at SS)
+     - 109 delay cells in the tree, 1,924 at macro inputs
+   * - global route, before repair
+     - -36.4 / -2,275.1
+     - -9.4
+     - overflow 0 after 10 extra iterations, 1,573,718 um of wire
+
+The worst placement path runs from ``u_status.apply_valid`` into ``u_descriptor.stage_held``, the
+status stage's read of the entry state, which was also release 1.1's tightest path and is closed
+there by the ECO stage's useful skew.
