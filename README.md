@@ -115,7 +115,18 @@ Closed:
   FF in `shift`);
 - release 1.0 (commit 680f617), signed off by its `--release` run.
 
-Open (the pending list is empty):
+Open for release 2.0 (the pending list holds one row, the synthesized cell count):
+- the goal of at most 100,000 synthesized cells: 125,705 after the three changes of the plan
+  (*PFR engine plan*, section *Table size*); what limits it is the tag broadcast, the group table
+  and the status tracker's issue-order links, which stay in flops because statuses cannot be held
+  back;
+- release 2.0's layout: a trial pass on f831189 (run record *Release 2.0 trial pass*) has reached
+  routing; no release 2.0 database is signed off, and the targets table above is release 1.1's;
+- review findings D5 (b) and D6 have no run that forces their case, and the walker's word B read of
+  a disturbed exposed page after it is freed rests on a timing argument (allocations come at most
+  two cycles in a row) that no run reaches.
+
+Open for release 1.1 (its pending list was empty):
 - `make ci` at 22 min 30 s (1,350 s) on commit a3db37d as the CI service last reported it, against
   the 20 minutes aimed at (within the 180-minute limit); it was 46 min 35 s on commit 8504fc6. The
   `ci` target and `.ci/run` did not change in between, and the cause of the difference was not
