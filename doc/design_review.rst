@@ -338,9 +338,9 @@ are the extra runs of *Testbench runs*, section *Area recovery runs*.
      - The measured savings of the three changes add to about 21,000 cells, which gives a block of
        about 121,000 cells, not 100,000.
      - moderate
-     - The plan records the block figure of each change and what limits it (see *Table size*). The
-       goal stays open.
-     - synthesis of each change
+     - The plan records the block figure of the changes and what limits it (see *Table size*). The
+       goal stays open, at 125,705 cells.
+     - synthesis of the three changes together (run record *Descriptor table area recovery*)
    * - D8
      - A move to a spare block writes word A with a new PPA and the old LPN, which is a read and a
        later write of the word.
