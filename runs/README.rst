@@ -370,3 +370,21 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - 21,713.3
+   * - *Release 2.0 trial pass*, placement (ideal clocks)
+     - f831189 (flow a7d8e4e)
+     - placement
+     - -38.4
+     - -577.5
+     - -10.2
+     - -
+     - -
+     - -
+   * - *Release 2.0 trial pass*, global route before and after repair
+     - f831189 (flow a7d8e4e)
+     - routing stage, global route
+     - -36.4, then 18.4
+     - -2,275.1, then 0
+     - -9.4, then 15.0
+     - 0
+     - -
+     - -

@@ -31,6 +31,10 @@ tiers have 25.85 um between them, where they had about 31 um.
      - -36.4 / -2,275.1
      - -9.4
      - overflow 0 after 10 extra iterations, 1,573,718 um of wire
+   * - global route, after repair
+     - +18.4 / 0
+     - +15.0 (+35.8 at SS)
+     - 1,006 cells resized and 274 buffers for setup, hold cells as the stage inserts them
 
 The worst placement path runs from ``u_status.apply_valid`` into ``u_descriptor.stage_held``, the
 status stage's read of the entry state, which was also release 1.1's tightest path and is closed
