@@ -34,7 +34,8 @@ tiers have 25.85 um between them, where they had about 31 um.
    * - global route, after repair
      - +18.4 / 0
      - +15.0 (+35.8 at SS)
-     - 1,006 cells resized and 274 buffers for setup, hold cells as the stage inserts them
+     - setup repair resized 1,090 cells and added 274 buffers and 12 clones; hold repair added
+       1,006 buffers
 
 The worst placement path runs from ``u_status.apply_valid`` into ``u_descriptor.stage_held``, the
 status stage's read of the entry state, which was also release 1.1's tightest path and is closed
