@@ -36,7 +36,23 @@ tiers have 25.85 um between them, where they had about 31 um.
      - +15.0 (+35.8 at SS)
      - setup repair resized 1,090 cells and added 274 buffers and 12 clones; hold repair added
        1,006 buffers
+   * - detailed route and extraction (``5_route.odb``), before the ECO stage
+     - -14.9 / -53.2 (8 endpoints)
+     - -6.7 (2 endpoints; +29.3 at SS)
+     - no violation after the router's iterations (39,221, 4,979 and on to 0), 47 min 58 s,
+       peak 28.3 GB; 9 pins over slew
+   * - ECO stage, its estimate before rerouting
+     - +10.1 / 0
+     - +10.2
+     - 13 registers skewed by one clock buffer, 16 cells to SLVT, 2 upsized, slew buffers, 21 delay
+       cells for hold; 84 nets and the 8 trunk nets rerouted
 
 The worst placement path runs from ``u_status.apply_valid`` into ``u_descriptor.stage_held``, the
 status stage's read of the entry state, which was also release 1.1's tightest path and is closed
 there by the ECO stage's useful skew.
+
+Detailed routing took 47 min 58 s, where the sixth pass took 25 min, with a peak of 28.3 GB. Its
+first iteration left 25,483 violations at the end of the pass over the die and 39,221 after it, so
+the smaller control region routes with more rework than release 1.1's. The routed slack misses of
+8 setup endpoints are all in the descriptor's release path (``update_age``, ``release_index``),
+from the release search's index to the word addresses and the update's age.
