@@ -56,3 +56,37 @@ first iteration left 25,483 violations at the end of the pass over the die and 3
 the smaller control region routes with more rework than release 1.1's. The routed slack misses of
 8 setup endpoints are all in the descriptor's release path (``update_age``, ``release_index``),
 from the release search's index to the word addresses and the update's age.
+
+DRT-1231 in the ECO stage's routing session
+-------------------------------------------
+
+The ECO stage's first routing session stopped once more on DRT-1231, at a scan-enable pin that no
+edit touched::
+
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 30% with 668 violations.
+   [ERROR DRT-1231] Pin u_descriptor.release_base\[6\]$_SDFFE_PP0P_/SE does not have access point
+
+What was read to find the cause:
+
+- The session's own pin access step had finished with every pin served: ``#stdCellPinNoAp = 0``
+  over 487,186 standard-cell pins of 146,828 instances in 667 unique instances (the routing stage
+  had 753 unique instances). The error is raised later, in the first optimization iteration, while
+  the router rips up and reroutes a region around violations left by the edits, and not at pin
+  access.
+- The instance (``SDFHx1_ASAP7_75t_L``, R0, at x 98.388 um, y 139.86 um) has the same neighbours
+  in the routed database (``5_route.odb``) and in the edited one (``5_3_eco_edited.odb``):
+  ``_151647_`` and ``_151693_`` to the west, ``_215831_`` and ``_215835_`` to the east. Only the
+  filler and decap cells between them were taken out, as the stage does before its edits. No
+  inserted or moved cell stands beside it.
+- The pin lies among the 13 registers that the stage skewed, in the descriptor's release
+  registers (``release_index`` and ``update_age`` took clock buffers), so its region is one that the
+  reroute of the edited clock nets opens.
+
+So the pin had an access point when the session started and lost it in the rip-up of its region,
+which points at the router's handling of an instance whose access pattern is shared with its unique
+instance class while neighbouring wires are ripped up, rather than at the placement. The router's
+source is not on this machine, and the step that would show the pin's access points inside the
+failing worker (``detailed_route_debug`` on that instance) was not run in this session. The stage's
+retry, which destroys that net's wires and routes again in a fresh session, stands. The cause is
+recorded as not found.
