@@ -79,9 +79,9 @@ What was read to find the cause:
   ``_151647_`` and ``_151693_`` to the west, ``_215831_`` and ``_215835_`` to the east. Only the
   filler and decap cells between them were taken out, as the stage does before its edits. No
   inserted or moved cell stands beside it.
-- The pin lies among the 13 registers that the stage skewed, in the descriptor's release
-  registers (``release_index`` and ``update_age`` took clock buffers), so its region is one that the
-  reroute of the edited clock nets opens.
+- The register belongs to the descriptor's release engine, whose registers ``release_index`` and
+  ``update_age`` took clock buffers in this stage. Whether those buffers stand in the failing
+  worker's region was not measured.
 
 So the pin had an access point when the session started and lost it in the rip-up of its region,
 which points at the router's handling of an instance whose access pattern is shared with its unique
