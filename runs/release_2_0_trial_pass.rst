@@ -46,6 +46,15 @@ tiers have 25.85 um between them, where they had about 31 um.
      - +10.2
      - 13 registers skewed by one clock buffer, 16 cells to SLVT, 2 upsized, slew buffers, 21 delay
        cells for hold; 84 nets and the 8 trunk nets rerouted
+   * - ECO stage, rerouted (second session after DRT-1231) and extracted
+     - +5.0 / 0
+     - +8.7 (+27.6 at SS)
+     - no routing violation, 0 pins over slew; the second session's first iteration left 1,007
+       violations, then 5, then 0
+   * - ECO stage, hold recheck, its estimate before its own reroute
+     - +5.0 / 0
+     - +12.0
+     - 36 hold endpoints under 12 ps got one delay cell each (macro write data and scan inputs)
 
 The worst placement path runs from ``u_status.apply_valid`` into ``u_descriptor.stage_held``, the
 status stage's read of the entry state, which was also release 1.1's tightest path and is closed
