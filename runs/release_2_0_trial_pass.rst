@@ -55,6 +55,10 @@ tiers have 25.85 um between them, where they had about 31 um.
      - +5.0 / 0
      - +12.0
      - 36 hold endpoints under 12 ps got one delay cell each (macro write data and scan inputs)
+   * - ECO stage, hold recheck rerouted (70 nets and the trunk) and extracted
+     - +5.0 / 0
+     - +12.1 (+27.6 at SS)
+     - no routing violation and no DRT-1231 in this session, 0 pins over slew
 
 The worst placement path runs from ``u_status.apply_valid`` into ``u_descriptor.stage_held``, the
 status stage's read of the entry state, which was also release 1.1's tightest path and is closed
