@@ -103,3 +103,13 @@ source is not on this machine, and the step that would show the pin's access poi
 failing worker (``detailed_route_debug`` on that instance) was not run in this session. The stage's
 retry, which destroys that net's wires and routes again in a fresh session, stands. The cause is
 recorded as not found.
+
+.. figure:: release_2_0_trial_pass.png
+
+   The trial pass's final database (``6_final.odb``), drawn by ``scripts/layout_image.tcl`` with M6
+   and M7 and reduced to 800 px.
+
+The final stage ran after the recheck. The pass's own sign-off run, views and closure checks had
+not finished when this record was written, so none of the sign-off figures (slack with sign-off's
+extraction, skew, insertion delay, IR drop, power, DRC, LVS, equivalence, gate-level simulation) are
+known for release 2.0 yet. Not run in this pass either: a clean checkout and ``--release``.
