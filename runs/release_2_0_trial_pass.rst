@@ -109,7 +109,11 @@ recorded as not found.
    The trial pass's final database (``6_final.odb``), drawn by ``scripts/layout_image.tcl`` with M6
    and M7 and reduced to 800 px.
 
-The final stage ran after the recheck. The pass's own sign-off run, views and closure checks had
-not finished when this record was written, so none of the sign-off figures (slack with sign-off's
-extraction, skew, insertion delay, IR drop, power, DRC, LVS, equivalence, gate-level simulation) are
-known for release 2.0 yet. Not run in this pass either: a clean checkout and ``--release``.
+The final stage ran after the recheck. The pass's own sign-off run was still running when this
+record was written. These of its checks had passed: lock (3 of 3 items), size, placement,
+structure, design, bench (16 of 16), grid, equivalence (6 of 6), crossings, coverage and gate-level
+simulation (24 of 24 items, every run on the synthesized and on the final netlist). The macro clock
+table gave a worst input hold slack of 63.2 ps at SS and 12.1 ps at FF (``make macro-tables``
+commands). Not known yet for release 2.0: slack with sign-off's extraction, skew, insertion delay,
+IR drop, power, DRC, LVS, mutants with the extra runs, and the own closure checks. Not run in this
+pass either: a clean checkout and ``--release``.
