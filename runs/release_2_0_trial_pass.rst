@@ -111,9 +111,11 @@ recorded as not found.
 
 The final stage ran after the recheck. The pass's own sign-off run was still running when this
 record was written. These of its checks had passed: lock (3 of 3 items), size, placement,
-structure, design, bench (16 of 16), grid, equivalence (6 of 6), crossings, coverage and gate-level
-simulation (24 of 24 items, every run on the synthesized and on the final netlist). The macro clock
+structure, design, bench (16 of 16), grid, equivalence (6 of 6), crossings, coverage, gate-level
+simulation (24 of 24 items, every run on the synthesized and on the final netlist), LVS (7 of 7),
+power (4 of 4), electrical (13 of 13), parasitics, slack (36 of 36) and corners (11 of 11). Its
+figures (slack, power, IR drop) are written only when the run ends, and were not read. The macro clock
 table gave a worst input hold slack of 63.2 ps at SS and 12.1 ps at FF (``make macro-tables``
-commands). Not known yet for release 2.0: slack with sign-off's extraction, skew, insertion delay,
-IR drop, power, DRC, LVS, mutants with the extra runs, and the own closure checks. Not run in this
+commands). Not known yet for release 2.0: the figures of slack with sign-off's extraction, skew, insertion
+delay, IR drop and power, the DRC, mutant, goal and remaining checks, and the own closure checks. Not run in this
 pass either: a clean checkout and ``--release``.

@@ -122,8 +122,8 @@ Open for release 2.0 (the pending list holds one row, the synthesized cell count
   back;
 - release 2.0's layout: a trial pass on f831189 (run record *Release 2.0 trial pass*) reached the
   final database with setup +5.0 ps at SS and hold +12.1 ps at FF by the flow's extraction, and its
-  sign-off run had passed 11 checks, gate-level simulation on both netlists among them, when the
-  record was written; no release 2.0 database is signed off, and the targets table above is
+  sign-off run had passed 17 checks, gate-level simulation on both netlists, slack, corners and LVS
+  among them, when the record was written; no release 2.0 database is signed off, and the targets table above is
   release 1.1's;
 - DRT-1231 stopped the trial pass's ECO routing session once more, at
   `u_descriptor.release_base[6]$_SDFFE_PP0P_/SE`; the cause was not found (the pin had an access
