@@ -77,6 +77,7 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [power]
+corner = "SS"                  # the static drop is judged at SS, 0.63 V, 100 C, as every target
 macro_mw.fakeram_256x128 = 2.0
 macro_mw.fakeram_256x64 = 1.2
 macro_mw.fakeram7_256x32 = 0.5
