@@ -174,7 +174,8 @@ module pfr_walker (
   logic [2:0]    check_state;
   logic [8:0]    check_distance;
   logic          check_member;
-  logic          failure_seen;
+  logic          failure_waiting;
+  logic          open_seen;
   logic [7:0]    lost_resume_base;
   logic [8:0]    lost_resume_offset;
   logic [7:0]    probe_index;
@@ -227,8 +228,8 @@ module pfr_walker (
   logic          overflow_valid;
   logic [8:0]    overflow_age;
   logic          overflow_set;
-  logic [8:0]    overflow_behind;
-  logic [8:0]    overflow_ahead;
+  logic [8:0]    overflow_page;
+  logic [8:0]    overflow_mark;
   logic          overflow_near;
 
   // rebuild in the background
@@ -379,11 +380,13 @@ module pfr_walker (
     end
   end
 
-  // a page relocated without a record marks its stripe's neighbourhood as unsafe to rebuild
+  // A page relocated without a record may belong to any stripe older than the youngest one so
+  // marked, so every stripe up to 64 ages past that one is unsafe to rebuild. Ages are compared
+  // from 64 behind the head, where the oldest stripe with a page in the table can start.
   assign overflow_set = ((state == P_RELOCATE) || (state == R_RELOCATE)) && !record_room;
-  assign overflow_behind = page_stripe - overflow_age;
-  assign overflow_ahead = overflow_age - page_stripe;
-  assign overflow_near = overflow_valid && ((overflow_behind < 9'd64) || (overflow_ahead < 9'd64));
+  assign overflow_page = page_stripe - head_age + 9'd64;
+  assign overflow_mark = overflow_age - head_age + 9'd64;
+  assign overflow_near = overflow_valid && ({1'b0, overflow_page} < {1'b0, overflow_mark} + 10'd64);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -391,7 +394,7 @@ module pfr_walker (
       overflow_age <= 9'd0;
     end else if (overflow_set) begin
       overflow_valid <= 1'b1;
-      if (!overflow_valid || !overflow_behind[8]) begin
+      if (!overflow_valid || (overflow_page >= overflow_mark)) begin
         overflow_age <= page_stripe;
       end
     end else if (overflow_valid && (head_age == overflow_age + 9'd64)) begin
@@ -480,10 +483,11 @@ module pfr_walker (
     end
   end
 
+  // the count stops once every page has returned, since a queued failure may hold the rebuild back
   always_ff @(posedge clk) begin
     if (reset || !rebuild_waiting || (expected == 8'd0)) begin
       timer <= 18'd0;
-    end else if (timer != 18'h3ffff) begin
+    end else if ((timer != 18'h3ffff) && !rebuild_arrived) begin
       timer <= timer + 18'd1;
     end
   end
@@ -521,12 +525,17 @@ module pfr_walker (
     end
   end
 
-  // a failure queued while a rebuild is being set up may disturb its stripe, so the reads wait for it
+  // A queued failure disturbs its lower page only when its group is walked, so no rebuild reads
+  // its stripe or programs its bank while a failure waits in the queue.
+  assign failure_waiting = (queue_count != 7'd0) || fail_valid;
+
+  // the parity page can be allocated behind the stripe check, so a stripe seen open at any time
+  // during the check counts as open
   always_ff @(posedge clk) begin
-    if (reset || (state == L_CHECK)) begin
-      failure_seen <= 1'b0;
-    end else if (fail_valid) begin
-      failure_seen <= 1'b1;
+    if (state == L_CHECK) begin
+      open_seen <= stripe_open;
+    end else if (stripe_open) begin
+      open_seen <= 1'b1;
     end
   end
 
@@ -606,7 +615,8 @@ module pfr_walker (
 
       case (state)
         IDLE: begin
-          if (rebuild_waiting && (read_failed || timed_out || rebuild_restart || rebuild_arrived)) begin
+          if (rebuild_waiting && (read_failed || timed_out || rebuild_restart
+              || (rebuild_arrived && ((queue_count == 7'd0) || prefer_lost)))) begin
             page_index <= rebuild_page;
             page_stripe <= rebuild_stripe;
             rebuild_waiting <= 1'b0;
@@ -937,7 +947,8 @@ module pfr_walker (
               walker_state_index <= page_index;
               walker_state_value <= DROPPING;
               state <= IDLE;
-            end else if (stripe_open || check_pending || (sequence_reads[sequence_number] != 4'd0)) begin
+            end else if (stripe_open || open_seen || check_pending || failure_waiting
+                         || (sequence_reads[sequence_number] != 4'd0)) begin
               scan_base <= lost_resume_base;
               scan_offset <= lost_resume_offset;
               scan_limit <= 9'd256;
@@ -965,7 +976,7 @@ module pfr_walker (
           end
         end
         L_CLAIM: begin
-          if (claim_grant && (failure_seen || fail_valid)) begin
+          if (claim_grant && failure_waiting) begin
             claim_request <= 1'b0;
             rebuild_abort <= 1'b1;
             rebuild_target <= claim_bank;
@@ -1031,7 +1042,7 @@ module pfr_walker (
           if (check_lost || overflow_near) begin
             error_unrecoverable <= 1'b1;
             state <= R_ABORT;
-          end else if (check_pending) begin
+          end else if (check_pending || failure_waiting) begin
             state <= R_RETREAT;
           end else begin
             walker_mem_index <= page_index;
@@ -1068,7 +1079,9 @@ module pfr_walker (
           end
         end
         R_WRITE: begin
-          if (!walker_mem_request && !walker_mem_grant) begin
+          if (!walker_mem_request && failure_waiting) begin
+            state <= R_RETREAT;
+          end else if (!walker_mem_request && !walker_mem_grant) begin
             walker_mem_index <= page_index;
             walker_mem_wdata <= {new_ppa, page_lpn};
             walker_mem_request <= 1'b1;
@@ -1105,7 +1118,7 @@ module pfr_walker (
           state <= IDLE;
         end
 
-        // a page of the stripe failed while the reads were out, so the page waits again
+        // a page of the stripe failed or a failure waits, so the page waits again
         R_RETREAT: begin
           rebuild_abort <= 1'b1;
           rebuild_target <= bank;
