@@ -281,8 +281,10 @@ to clear that domain's half of the ring handshake.
    * - ``rst_n``
      - descriptor table, age counter, window, walker and relocation table, banks, egress, command
        queue, status order and the core registers. ``wr_ready``, ``rb_ready``, ``egr_valid`` and
-       ``map_valid`` stay low, and statuses are ignored, until at most three ``clk`` cycles after
-       ``rst_n`` rises. Ring accesses to core registers meanwhile get an error response.
+       ``map_valid`` are low from at most four ``clk`` cycles after ``rst_n`` falls. After it
+       rises, ``rb_ready`` rises three cycles later and ``wr_ready`` five, and statuses are taken
+       from the third cycle. Ring accesses to core registers get an error response while the core
+       is in reset.
      - ring node, ``BITMAP``, ``SPARE``
    * - ``ring_rst_n``
      - ring node and ``RING_STATUS``. ``ring_out_valid`` stays low and ring bytes are ignored until

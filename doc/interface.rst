@@ -270,15 +270,17 @@ A page passes through these states:
    * - free
      - no longer held
 
-A page is *held* while its DRAM buffer still holds its data, which is from allocation until release. A
-data page is *released* when it and every other page of its wordline group have passed. Release
-queues the page's map update, which returns its buffer once it is sent. Release does not wait for
-the update to be sent. A released page becomes free, unless it is a lower page whose pairing page has
-not yet been released, in which case it becomes exposed. An exposed page becomes free when its
-pairing page is released. For this rule a pairing page that leaves the table by any other path (an
-abandoned rebuild, or no spare block) counts as released, whether it leaves before or after the lower
-page is released. A parity page is released in the same way but sends no map update. A page is never
-freed while one of its map updates is still waiting for the window compare.
+A page, data or parity, is *held* from allocation until it is released, or until a walk of its group
+makes it lost or frees it. A data page is *released* when it and every other page of its wordline
+group have passed. Release queues the page's map update, which returns its buffer once it is sent.
+Release does not wait for the update to be sent, but pages are released one at a time, so a release
+waits while an earlier update holds the window's input (``map_ready`` low). A released page becomes
+free, unless it is a lower page whose pairing page has not yet been released, in which case it
+becomes exposed. An exposed page becomes free when its pairing page is released. For this rule a
+pairing page that leaves the table by any other path (an abandoned rebuild, or no spare block)
+counts as released, whether it leaves before or after the lower page is released. A parity page is
+released in the same way but sends no map update. A page is never freed while one of its map updates
+is still waiting for the window compare.
 
 Write ingress
 -------------
@@ -286,7 +288,7 @@ Write ingress
 A page crosses the ingress as 512 consecutive accepted beats of one stripe slot. The first carries
 ``wr_first`` with ``wr_open``, ``wr_close`` and ``wr_desc``, and the last carries ``wr_last``. Beat
 ``k`` of the page (0 to 511) is row ``k/2`` of the page, bits 255:0 for even ``k`` and bits 511:256
-for odd ``k``.
+for odd ``k``. ``wr_valid`` may be low between the beats of a page.
 
 A beat is accepted when ``wr_valid`` and ``wr_ready[wr_stripe]`` are both high. Each ready bit is
 decided from registers a cycle ahead, never from the pins, and allows for a beat in the current cycle.
@@ -320,8 +322,9 @@ Program status
 Bit 0 of a channel's status byte is 1 for a failed program and 0 for a pass. The other bits are
 ignored. Each channel returns the statuses of its program commands (``egr_kind`` program or program
 with data) in the order in which their command beats left the egress, at most one every 8 cycles.
-Statuses on all eight channels in one cycle are all taken. A status that arrives on a channel with no
-program outstanding is ignored and sets ``ERRORS.status``.
+The status of a program with data may return as soon as its command beat has left, before its data
+beats. Statuses on all eight channels in one cycle are all taken. A status that arrives on a channel
+with no program outstanding is ignored and sets ``ERRORS.status``.
 
 A pass moves the page to passed and, when every page of its group has passed, releases the group. A
 failure moves the whole group to failed and queues it for the recovery walker.
@@ -367,16 +370,20 @@ high on the last beat of every transfer, so on every one-beat command. A command
 
 A data beat ``k`` of a kind 1 transfer carries beat ``k`` of the page, in the order of the ingress.
 
-Between transfers the egress chooses, in this order: a recovery walker command (one beat), the oldest
-queued program command, a rebuilt page, then a parity page from the lowest numbered bank. A page joins
-its channel's status order when its command beat leaves the egress.
+The egress chooses the next transfer in the cycle after the last beat of the previous one has entered
+its two-entry output stage, so the choice can be made two beats ahead of the port while ``egr_ready``
+is low. It chooses, in this order: a recovery walker command (one beat), the oldest queued program
+command, a rebuilt page, then a parity page from the lowest numbered bank. A chosen transfer is never
+overtaken, so a command that arrives after the choice, a walker command included, follows it. A page
+joins its channel's status order when its command beat leaves the egress.
 
 Read-back
 ---------
 
-Read-back pages return whole, as 512 consecutive beats with one tag, ``rb_last`` on the last. The
-engine holds ``rb_ready`` high whenever the core is out of reset. A page whose tag matches a read
-that the recovery walker is waiting for is accumulated into the rebuild bank. A beat with any other
+Read-back pages return whole, as 512 consecutive beats with one tag, ``rb_last`` on the last.
+``rb_valid`` may be low between the beats of a page. The engine holds ``rb_ready`` high whenever the
+core is out of reset. A page whose tag matches a read that the recovery walker is waiting for is
+accumulated into the rebuild bank. A beat with any other
 tag is taken and dropped. ``rb_error`` on the last beat marks the page as uncorrectable and stops the
 rebuild (see `Recovery`_).
 
@@ -397,7 +404,7 @@ until every page of the group has been allocated and has its status, then:
    entry and sets the bit, and the entry written before the reset stays used. Where two entries record
    one block, the lower numbered one is used. Without a spare entry the bit is still set. ``RETIRED``
    counts blocks whose bit the walker sets.
-#. It reissues every held page of the group to the same die and page offset in the spare block, with a
+#. It reissues every data page of the group to the same die and page offset in the spare block, with a
    program command (kind 0), and updates the page's PPA. The group's statuses start again.
    The walker then goes on with the next failed group. It does not wait for rebuilds.
 #. For each page of the group with a pair distance, the lower page at that distance is disturbed. A
@@ -405,8 +412,8 @@ until every page of the group has been allocated and has its status, then:
    is exposed is lost and is rebuilt. The failed program has disturbed the lower page whether or not
    step 1 found a spare block, so a held lower page fails its group in both cases. Without a spare
    block an exposed lower page is freed instead of rebuilt.
-#. Every page of the group that is no longer held (a rebuilt page, or a parity page whose bank has
-   been freed) is lost and is rebuilt.
+#. Every parity page of the group, and a rebuilt page that has failed alone, is lost and is rebuilt,
+   because no DRAM buffer holds its data. Without a spare block it is freed instead.
 
 Each relocated page is recorded in a relocation table of 16 entries, keyed by the die, block and page
 offset that the stripe geometry gives it (its original address). A page that moves again overwrites its
@@ -450,13 +457,17 @@ A rebuild is abandoned, and its bank freed, in these cases, each of which sets a
      - outcome for the page
    * - no valid, unused spare entry for the die
      - ``no_spare``
-     - held pages of the group are released with stale updates, which return their buffers
-       unmapped, exposed pages that they disturb are freed, and held pages that they disturb fail
-       their own groups (step 3)
+     - data pages of the group are released with stale updates, which return their buffers
+       unmapped, its parity pages are freed, exposed pages that they disturb are freed, and held
+       pages that they disturb fail their own groups (step 3)
    * - a returned page has ``rb_error``
      - ``read_error``
      - freed, no map update
-   * - not every page returned within ``CONTROL.timeout`` x 1,024 cycles of the first read
+   * - not every page returned (a page returns with its last beat) within ``CONTROL.timeout`` x
+       1,024 cycles, counted from the cycle after the first read command is offered to the egress,
+       with the value of ``CONTROL.timeout`` as it stands in each cycle. The walk of a failed group
+       delays the check, so pages that all return during a walk still time out if the count expires
+       before the walk ends.
      - ``read_timeout``
      - freed, no map update, and later beats with its tags are dropped
    * - another page of the same stripe is also lost, or the stripe is within 64 allocations of the
@@ -494,10 +505,12 @@ entry. If an entry holds the same LPN and a younger age, a normal update becomes
 redirected update is dropped with no transfer on the map port. An update that passes the compare
 enters the window in the same cycle, with its LPN and age, unless its page is the head. An entry is
 dropped as soon as the head is younger than it. Waiting updates, normal or redirected, are taken
-oldest page first, so the head's update always goes first. A full window stops every update except
-the head's before it enters the compare, so the head's update is never held behind a stopped one. A
-page whose normal update is still waiting when it is disturbed sends that update before its
-redirected one.
+oldest page first, with one exception. After the window hands an update back because it is full, the
+updates of younger pages are taken first, from the page after that one, until an update passes the
+compare. Older updates, the head's included, wait meanwhile, which can take long while an exposed
+head keeps the window full. A full window stops every update except the head's before it enters the
+compare, so the head's update is never held behind a stopped one. A page whose normal update is
+still waiting when it is disturbed sends that update before its redirected one.
 
 Registers
 ---------
@@ -528,8 +541,9 @@ A packet for another node leaves on ``ring_out`` unchanged, each byte one ``ring
 arrived. A packet for this node is replaced by its response, sent as 8 consecutive bytes once the
 access has completed. Only one packet may be on the ring at a time. A byte that arrives while an
 access of this node is in progress or its response is being sent is dropped and sets
-``RING_STATUS.overrun``. An unknown opcode or address gets an error response. A write to ``ID`` is
-ignored and gets a normal response.
+``RING_STATUS.overrun``. An unknown opcode or address gets an error response. A write to any
+read-only register or bit is ignored and gets a normal response. Bits not named read as zero, and
+writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -581,7 +595,7 @@ ignored and gets a normal response.
      - ``SPARE[i]``
      - RW
      - spare entry ``i`` = 8 x die + slot, ``i`` = 0 to 63, with bit 27 valid, bit 26 used, bits
-       25:16 spare block, bits 15:6 retired block and bits 5:0 reserved
+       25:16 spare block, bits 15:6 retired block, and bits 5:0 stored but not used
 
 Registers from ``0x0100`` up live in the core domain. ``ID`` and ``RING_STATUS`` live in the ring node
 and answer in every state. ``BITMAP`` and ``SPARE`` are held in macros whose contents survive both
@@ -617,22 +631,25 @@ Each reset is synchronized in its own domain and acts synchronously.
      - ring node and ``RING_STATUS``
      - everything in the core domain, ``CONTROL`` included
 
-While ``rst_n`` is asserted and for the synchronizer's latency after it ends, ``wr_ready`` and
-``rb_ready`` are low, ``egr_valid`` and ``map_valid`` are low, and statuses are ignored without an
-error. While the core is in reset, the ring node answers accesses to core registers with an error response. While
-``ring_rst_n`` is asserted and for the synchronizer's latency of two ``ring_clk`` cycles after it
-ends, ``ring_out_valid`` is low and ring bytes are ignored. The ring has no back-pressure, so the
-ring master must not send a byte in those two cycles. A byte sent then is lost and breaks the
-framing of its packet, and the node takes the bytes that follow as a new packet.
+``wr_ready``, ``rb_ready``, ``egr_valid`` and ``map_valid`` are low from at most four ``clk`` cycles
+after ``rst_n`` falls. After ``rst_n`` rises, ``rb_ready`` rises three cycles later and ``wr_ready``
+five, because the ingress works out its room in its first cycle out of reset and its ready follows a
+cycle later. Statuses are ignored without an error from ``rst_n`` falling until two cycles after it
+rises, and are taken from the third cycle on. While the core is in reset, the ring node answers
+accesses to core registers with an error response. While ``ring_rst_n`` is asserted and for the
+synchronizer's latency of two ``ring_clk`` cycles after it ends, ``ring_out_valid`` is low and ring
+bytes are ignored. The ring has no back-pressure, so the ring master must not send a byte in those
+two cycles. A byte sent then is lost and breaks the framing of its packet, and the node takes the
+bytes that follow as a new packet.
 
 A ring access crosses to ``clk`` by a request toggle and an acknowledge toggle, each through a
 two-stage synchronizer, with address and data held stable. Each reset is also synchronized into the
 other domain and clears that domain's half of the handshake. A core reset during a ring access
 completes the access with an error response, and a ring reset abandons it without a response. The
 core may already have performed an abandoned access once. Neither reset replays an access or performs
-one twice. A reset ends when its domain leaves it, at most three ``clk`` cycles after ``rst_n`` rises
-(two synchronizer stages and the units' own reset copies) and two ``ring_clk`` cycles after
-``ring_rst_n`` rises. The first access after either reset ends is served normally.
+one twice. A reset ends when its domain leaves it, three ``clk`` cycles after ``rst_n`` rises (two
+synchronizer stages and the units' own reset copies) and two ``ring_clk`` cycles after ``ring_rst_n``
+rises. The first access after either reset ends is served normally.
 
 ``rst_n`` is shared with the sequencers' egress and status logic and the decoder's read-back queue, so
 a core reset clears both sides of those interfaces together.
@@ -659,9 +676,9 @@ Where requests meet
    * - a queued command and a 513-beat transfer
      - the command waits for the transfer's last beat
    * - a walker command and a queued command
-     - the walker's command goes first
-   * - two failures in one cycle
-     - queued oldest first
+     - the walker's command goes first, unless the queued command was chosen before it arrived
+   * - failing statuses on two channels in one cycle
+     - queued in channel order, lowest channel first
    * - a lower page's group completes as the walk of its pairing page disturbs it
      - either the group fails and is reissued, or the lower page is released and then lost and
        rebuilt, whichever comes first; the page is never left failed, nor released with the
@@ -682,8 +699,16 @@ The engine relies on these rules. Where one is broken the outcome is undefined u
 - A lower page's pairing page, and every other page of the pairing page's wordline group, are
   allocated within 192 allocations of the lower page. The pairing page lies on the same die and block,
   and carries the distance back to the lower page. A larger distance is taken as no pair.
-- The pages of one wordline group lie on one die and block, are allocated within 64 consecutive
-  allocations, and a group tag is not reused while any of its pages is held.
+- The pages of one wordline group lie on one die and block and are allocated within 64 consecutive
+  allocations.
+- A group tag is given to a new page only while it is free. The engine frees a tag when every page of
+  its group has passed, or when a walk of the group ends without reissuing a page. Pages that a walk
+  reissues keep the tag until they have all passed again. The write path can take a tag as free once
+  it has seen a normal update of a data page that last carried it, or for a page allocated at least
+  256 allocations after the youngest page that last carried it, because the table then holds no page
+  of that group. A walk that finds no spare block frees the group's pages as it goes and the tag only
+  at its end, which is not seen at the ports, so until that walk ends the count of 256 allocations
+  can show its tag as free too early.
 - Buffer handles are unique among held pages.
 - Each channel returns statuses in order, at most one every 8 cycles.
 - Each read command is answered by exactly one read-back page, which arrives whole, possibly with
