@@ -203,7 +203,8 @@ the same way, by reading and arithmetic only.
        the head.
      - serious
      - The walker never waits for a record. A page relocated without one leaves its stripe age in
-       an overflow register, and rebuilds near that age are abandoned as unrecoverable.
+       an overflow register, and every rebuild whose stripe starts no later than 64 allocations
+       after that age is abandoned as unrecoverable.
      - ``+test=relocation``
    * - C2
      - Free entries were counted as a number, but the table is a ring indexed by age. An old

@@ -419,10 +419,10 @@ Each relocated page is recorded in a relocation table of 16 entries, keyed by th
 offset that the stripe geometry gives it (its original address). A page that moves again overwrites its
 record's target. The head passes every age in turn, at most one a cycle. A record is dropped when the
 head reaches the age 64 past the first page of the record's stripe, because no page of that stripe can
-then still be in the table. The walker never waits for a record,
-because the head may be held by the very group it is relocating. When the table is full, the page is
-relocated without a record, and the walker keeps the stripe age of the youngest such page in an
-overflow register. A rebuild whose stripe starts within 64 allocations of that age is abandoned as
+then still be in the table. The walker never waits for a record, because the head may be held by
+the very group it is relocating. When the table is full, the page is relocated without a record, and
+the walker keeps the stripe age of the youngest such page in an overflow register. Every rebuild whose
+stripe starts no later than 64 allocations after that age, older stripes included, is abandoned as
 unrecoverable, because one of its reads could be misdirected. The overflow register clears when the
 head reaches the age 64 past it.
 
@@ -443,6 +443,9 @@ rebuilt program passes, a data page sends a redirected map update and a parity p
 ``X`` then becomes exposed or free as a released page does (see `Page allocation and ages`_). If the
 rebuilt program fails, ``X`` alone is failed and recovered like any group.
 
+No rebuild sends its reads or programs its bank while a failed group waits in the failure queue, and
+a rebuild whose reads have returned while a failure waits goes back to waiting, is tried again after
+the walk, and is abandoned as unrecoverable if that walk has made a second page of its stripe lost.
 If a page of ``X``'s stripe fails while the rebuild's reads are outstanding, the rebuild goes back to
 waiting, with no error, and its bank is freed. The page it waits for is then relocated before it is
 read.
@@ -470,8 +473,8 @@ A rebuild is abandoned, and its bank freed, in these cases, each of which sets a
        before the walk ends.
      - ``read_timeout``
      - freed, no map update, and later beats with its tags are dropped
-   * - another page of the same stripe is also lost, or the stripe is within 64 allocations of the
-       relocation overflow age
+   * - another page of the same stripe is also lost, or the stripe starts no later than 64
+       allocations after the relocation overflow age
      - ``unrecoverable``
      - freed, no map update
 
