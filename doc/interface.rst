@@ -468,9 +468,7 @@ A rebuild is abandoned, and its bank freed, in these cases, each of which sets a
      - freed, no map update
    * - not every page returned (a page returns with its last beat) within ``CONTROL.timeout`` x
        1,024 cycles, counted from the cycle after the first read command is offered to the egress,
-       with the value of ``CONTROL.timeout`` as it stands in each cycle. The walk of a failed group
-       delays the check, so pages that all return during a walk still time out if the count expires
-       before the walk ends.
+       with the value of ``CONTROL.timeout`` as it stands in each cycle
      - ``read_timeout``
      - freed, no map update, and later beats with its tags are dropped
    * - another page of the same stripe is also lost, or the stripe starts no later than 64
@@ -709,9 +707,9 @@ The engine relies on these rules. Where one is broken the outcome is undefined u
   reissues keep the tag until they have all passed again. The write path can take a tag as free once
   it has seen a normal update of a data page that last carried it, or for a page allocated at least
   256 allocations after the youngest page that last carried it, because the table then holds no page
-  of that group. A walk that finds no spare block frees the group's pages as it goes and the tag only
-  at its end, which is not seen at the ports, so until that walk ends the count of 256 allocations
-  can show its tag as free too early.
+  of that group. The count is not enough for a group whose walk finds no spare block
+  (``ERRORS.no_spare``). That walk frees the group's pages as it goes and the tag only when it ends,
+  which the ports do not show, and a tag reused before then leaves the outcome undefined.
 - Buffer handles are unique among held pages.
 - Each channel returns statuses in order, at most one every 8 cycles.
 - Each read command is answered by exactly one read-back page, which arrives whole, possibly with
