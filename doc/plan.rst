@@ -617,7 +617,8 @@ Neighbouring columns stand back to back, where there are no pins. The west regio
 ingress and read-back registers at the west edge, the walker in the middle, and the status tracker
 and the egress at the south. The retire unit, the window and the map port sit at the north, and the
 ring node in the northwest. The two descriptor macros stand on the south edge and the bitmap and
-spare list macros at the north edge, each against the west side of bank 0. Fences are used only
+spare list macros in the north, each against the west side of bank 0, the bitmap at the edge and
+the spare lists across the chip's M8 row below it. Fences are used only
 where placement fails to keep a unit near its pins.
 
 Every macro's pins lie on M4 at its edge, under the macro's own obstruction from M1 to M4, so the
@@ -739,11 +740,13 @@ leaves aimed 15 ps early to help the macros' input hold.
 Power grid
 ----------
 
-The grid uses M1 and M2 followpins, M5 and M6 straps as in the platform grid, and M7 straps that
+The grid uses M1 and M2 followpins, M5 and M6 straps at the platform's pitch, and M7 straps that
 carry the block's supply pins. M8 and M9 belong to the chip grid, and the block places nothing
-there. Each macro's M4 supply pins connect to the grid through M5. The M7 strap pairs repeat every
-10.8 um, half the platform's pitch, to shorten the M7 run from each of the chip's M8 crossings to the
-small retire macros, where the static drop is largest.
+there. Each macro's M4 supply pins connect to the grid through M5. The static drop is largest at the
+small spare-list macro, whose eight M4 rails are fed only by the M5 straps that cross them. The M5
+straps are therefore 0.216 um wide rather than the platform's 0.12 um, the spare-list macro sits
+across one of the chip's M8 rows, and the M7 strap pairs repeat every 10.8 um, half the platform's
+pitch, to shorten the M7 run from each of the chip's M8 crossings.
 
 For static IR drop, the block is fed where the chip's M8 straps cross its M7 straps, at the pitch
 given in *PFR engine integration notes*, section *Power*. The limit is 3% on each rail.

@@ -120,10 +120,13 @@ set descriptor_x [expr {$parity_west - 16.72}]
 place_fixed [dict get $descriptor a] $descriptor_x 0 R0
 place_fixed [dict get $descriptor b] $descriptor_x [expr {42.0 + $row_height}] MX
 
-# bitmap on the north edge and spare lists below it, back to back with bank 0
+# bitmap on the north edge and spare lists below it, back to back with bank 0. The spare lists sit
+# across the chip's supply row below the bitmap (rows 40 um apart from 20 um above the core's edge,
+# as in the sources of signoff/pfr.toml), which keeps the static drop at this small macro in bounds.
 set bitmap_y [expr {$core_height - 42.0}]
 place_fixed $bitmap [expr {$parity_west - 8.36}] $bitmap_y MX
-place_fixed $spares [expr {$parity_west - 14.63}] [expr {$bitmap_y - 6.0 - 2 * $row_height}] R0
+set feed_y [expr {20.0 + 40.0 * floor(($bitmap_y - 23.0) / 40.0)}]
+place_fixed $spares [expr {$parity_west - 14.63}] [expr {$feed_y - 3.0}] R0
 
 # rows end 2 um from every macro, and taps go at most 25 um apart
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
