@@ -386,17 +386,31 @@ class Engine:
                 page.state = "lost"
                 page.rebuild_done = False
 
+    # a rebuild waits while a failed group that is not yet walked disturbs one of its stripe-mates,
+    # because that page may already be lost
+    def rebuild_waits(self, page, walks):
+        others = [p for p in page.stripe.pages() if p is not page]
+        for group in walks:
+            for failed in group:
+                if self.lower_page(failed) in others:
+                    return True
+        return False
+
     def run_rebuilds(self, queue, walks):
         while True:
-            lost = [p for p in self.allocations if p.state == "lost" and not getattr(p, "rebuild_done", False)]
+            lost = [p for p in self.allocations if p.state == "lost" and not getattr(p, "rebuild_done", False)
+                    and not self.rebuild_waits(p, walks)]
             if not lost:
                 return
             page = lost[0]
             page.rebuild_done = True
             others = [p for p in page.stripe.pages() if p is not page]
             self.age_records()
+
+            # a move without a record may belong to any older stripe, so every stripe up to 64
+            # allocations past the overflow age counts
             first = page.stripe.members[0].serial
-            near_overflow = self.overflow is not None and abs(first - self.overflow) < 64
+            near_overflow = self.overflow is not None and first - self.overflow < 64
             if near_overflow or any(p.state == "lost" or p.data_lost for p in others):
                 self.errors |= ERR_UNRECOVERABLE
                 self.abandon(page)

@@ -61,12 +61,14 @@ modes = ["shift"]
 input_ns = [0.0, 0.410]
 output_ns = [0.0, 0.410]
 
-# runs of the descriptor table's area recovery hazards; the main bench's twelve runs are the most it
-# takes, so these scripts come from tests/extra through the bench's +test path
+# runs of the descriptor table's area recovery hazards and of the walker's recovery order; the main
+# bench's twelve runs are the most it takes, so these scripts come from tests/extra through the
+# bench's +test path
 [[extra_bench]]
 top = "pfr_tb"
 files = ["tb/pfr_tb.sv"]
-plusargs = ["+test=../extra/search_order", "+test=../extra/refused_check", "+test=../extra/pairing_gone"]
+plusargs = ["+test=../extra/search_order", "+test=../extra/refused_check", "+test=../extra/pairing_gone",
+            "+test=../extra/pending_disturb", "+test=../extra/unrecorded_move", "+test=../extra/closing_parity"]
 
 # release 2.0 goals: the specification's planned size, the die at the re-derived outline, and the
 # power of release 1.1 on the same workload
