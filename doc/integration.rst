@@ -345,7 +345,7 @@ straps cross them, and the chip must connect to every M7 strap.
      - followpins on every row, 0.018 um wide, 0.54 um pitch
    * - M5
      - vertical
-     - 0.12 um wide, 5.4 um pitch; also the connection to the macros' M4 supply pins
+     - 0.216 um wide, 5.4 um pitch; also the connection to the macros' M4 supply pins
    * - M6
      - horizontal
      - 0.288 um wide, 5.4 um pitch
@@ -353,9 +353,9 @@ straps cross them, and the chip must connect to every M7 strap.
      - vertical
      - ``VDD`` and ``VSS`` straps 0.544 um wide and 0.544 um apart, each pair repeated every 10.8 um,
        ``VDD`` centred at x = 5.948 um and ``VSS`` at x = 4.86 um plus a whole number of
-       pitches, each from y = 1.07 to 200.35 um. These are the block's pins.
+       pitches, each from y = 1.07 to 195.22 um. These are the block's pins.
 
-Each net has 37 M7 straps, and so 185 crossings with the M8 straps below.
+Each net has 36 M7 straps, and so 180 crossings with the M8 straps below.
 
 The static IR-drop analysis assumes chip M8 straps 40 um apart, crossing the block at y = 21.08,
 61.08, 101.08, 141.08 and 181.08 um, and takes each crossing of an M7 strap as an ideal source. Each
