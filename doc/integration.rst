@@ -370,21 +370,23 @@ the power of the sustained workload.
      - drop
      - where
    * - ``VDD``
-     - 2.73% (19.1 mV), within the 3% limit
+     - 2.04% (12.9 mV of 0.63 V), within the 3% limit
      - the spare-list macro ``u_retire.u_spares.u_macro``
    * - ``VSS``
-     - 2.73% (19.1 mV), within the 3% limit
+     - 1.96% (12.3 mV), within the 3% limit
      - the same macro
 
 The block's drop counts from the M8 crossings. The drop in the chip grid down to them adds to it,
 so the chip must share its own limit between the two levels, and a coarser M8 pitch than 40 um
-raises the block's drop.
+raises the block's drop. The analysis runs at SS (0.63 V, 100 C). The spare-list macro is placed
+across the row at y = 141.08 um, so a chip whose M8 straps miss that row raises the drop there most.
 
 Power
 -----
 
-On the sustained workload (``+test=workload``, 100% ingress) at TT, sign-off gave 151.0 mW, the
-total that its IR-drop analysis read.
+On the sustained workload (``+test=workload``, 100% ingress) at SS (0.63 V, 100 C), sign-off gave
+137.3 mW, the total that its IR-drop analysis read. The figures are those of the release 2.0 first
+pass (clean-checkout ``make signoff`` of commit 6c60bf7).
 
 .. list-table::
    :header-rows: 1
@@ -394,15 +396,15 @@ total that its IR-drop analysis read.
    * - macros (estimate)
      - 97.8 mW
    * - registers
-     - 25.7 mW
+     - 18.1 mW
    * - clock tree
-     - 17.2 mW
+     - 12.9 mW
    * - combinational logic
-     - 10.3 mW
+     - 8.4 mW
    * - total
-     - 151.0 mW
+     - 137.3 mW
 
-Leakage is 3.0 mW of the total at TT. The
+Leakage is 4.9 mW of the total at SS. The
 macros' part comes from their typical-only Liberty views and is an estimate. Activity comes from a
 simulation without cell delays, so glitch power is left out.
 

@@ -388,3 +388,32 @@ marks a figure that the stage does not give.
      - 0
      - -
      - -
+   * - *Release 2.0 first pass*, clean-checkout ``make signoff`` of 6c60bf7: placement (ideal
+       clocks)
+     - 6c60bf7
+     - placement
+     - -136.9
+     - -603.8
+     - -10.3
+     - -
+     - -
+     - -
+   * - *Release 2.0 first pass*: global route before and after repair
+     - 6c60bf7
+     - routing stage, global route
+     - -38.8, then 23.3
+     - -2,621.8, then 0
+     - -4.6, then 15.0
+     - 0
+     - -
+     - -
+   * - *Release 2.0 first pass*: routed, then the ECO stage and its hold recheck, judged by sign-off
+     - 6c60bf7
+     - sign-off: OPEN (27 checks passed, goals open on the pending cell count); every own check
+       passes, ``make signoff`` exit 0
+     - -1.7, then 10.0
+     - -3.2, then 0
+     - 4.5, then 8.9 before the recheck, 12.0 after it
+     - 0
+     - 0
+     - 19,210.7

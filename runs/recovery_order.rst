@@ -1,5 +1,5 @@
-Recovery order: rebuilds that read lost or unfinished pages
-==========================================================
+Recovery order
+==============
 
 Three faults of the walker let a rebuild XOR a page that was lost or not yet programmed into the page
 it rebuilt. The engine then programmed that page and mapped it with a redirected update, and no error

@@ -6,7 +6,7 @@ or rebuilds pages after a program failure, retires failed blocks, and sends dura
 mappings to the flash translation layer. It is one flat ASAP7 block (`pfr_top`, sign-off level `pfr`)
 at 1.1 GHz with 20 fakeram macros.
 
-![The sixth pass's final database (clean-checkout make signoff of commit 27567dd, release 1.1), drawn by scripts/layout_image.tcl with M6 and M7: control logic in the west, the four parity banks and their macros in the east, the supply straps over all](doc/layout.png)
+![The final database of the clean-checkout make signoff of commit 6c60bf7 (release 2.0's RTL with the recovery order fixes), drawn by scripts/layout_image.tcl with M6 and M7: control logic in the west, the four parity banks and their macros in the east, the supply straps over all](doc/layout.png)
 
 ## Releases
 
@@ -14,6 +14,7 @@ at 1.1 GHz with 20 fakeram macros.
 |---|---|---|---|---|
 | 1.0 | 680f617 | SIGNOFF PASS with 28 checks (fifth pass); exit code 2, since the own check `compare_views` failed | SIGNOFF PASS with 29 checks | first release |
 | 1.1 | 27567dd | SIGNOFF PASS with 28 checks (sixth pass, 08:49 to 12:21 UTC on 2026-12-24); exit code 0, every own check passed | SIGNOFF PASS with 29 checks (record 17 of 17), exit code 0, 15:00 to 16:12 UTC on 2026-12-24 | timing models with late and early arcs at each corner, a hold margin of 6 ps at FF for flat timing at a top, and flow comments without run history |
+| 2.0, not released | 6c60bf7 | SIGNOFF OPEN with 27 checks passed and the goals check open on its pending row (release 2.0 first pass, 13:35 to 17:10 UTC on 2026-12-25); exit code 0, every own check passed | not run | the descriptor table's area recovery, three recovery order fixes of the walker, and the static drop judged at SS with a wider M5 grid |
 
 No release is tagged in this repository; a release is named by its commit. A sign-off run counts the
 lock check (`lock`) only where the locked limits lie beside the checkout, so a run in a checkout
@@ -26,55 +27,59 @@ sixth pass's checkout of 27567dd with that record beside it.
 gave SIGNOFF PASS at level `pfr` with 28 checks and exit code 0, every own check passed, the timing
 models' comparison included, and `signoff run signoff/pfr.toml --release` on its build gave SIGNOFF
 PASS with 29 checks.** Release 1.0 (commit 680f617) was signed off by its `--release` run, while its
-clean-checkout run exited 2 on the timing models' comparison. The figures below are the sixth
-pass's (run record *Sixth pass*) unless a column names another run; the fifth pass's are release 1.0's. Commits after 27567dd change only documents,
-records, hand-off tables, the `make port-hold-tables` target, which adds a table to the views, and
-the one-corner setup that three own scripts now share (842f6a6), which gave the same results on the
-sixth pass's build.
+clean-checkout run exited 2 on the timing models' comparison. Commits after 27567dd and before
+f831189 change only documents, records, hand-off tables, the `make port-hold-tables` target, which
+adds a table to the views, and the one-corner setup that three own scripts now share (842f6a6),
+which gave the same results on the sixth pass's build. Release 1.1 is built from a checkout of
+27567dd, and release 1.0 from 680f617.
 
-**Release 2.0 is in progress and not signed off.** Its RTL is frozen at commit f831189, the
-descriptor table's area recovery (run record *Descriptor table area recovery*): synthesis gives
-125,705 cells and 18,904 flops, where release 1.1 gave 142,264 and 21,859 (the `make synth`
-statistics; sign-off counted 142,244 for 1.1). The goal of at most 100,000 synthesized cells is not
-reached after the three changes that the plan names, and stands in `signoff/pending`. The outline
-is re-derived from that synthesis at 53%: core 388.26 x 194.13 um, die 392.58 x 196.29 um
-(77,060 um2), against 81,140 um2 for 1.1. On f831189's RTL, lock, design, bench, mutants and
-coverage pass (`signoff run --only lock,design,bench,mutants,coverage`: 16 of 16 bench items,
-mutants 27 of 30 and 19 of 20, coverage 97.8% of lines). No layout of release 2.0 has been
-signed off yet. Commits from f0edb99 on build release 2.0's design; release 1.1 is built from a
-checkout of 27567dd, and release 1.0 from 680f617. The figures below are release 1.1's.
+**Release 2.0 is not released and not signed off.** Its RTL is the freeze of commit f831189, the
+descriptor table's area recovery (run record *Descriptor table area recovery*), with three fixes of
+the walker's recovery order (commit 34895e8, run record *Recovery order*). The static IR drop is now
+judged at SS, as every other target, and the supply grid was widened for it (commit a42a170, run
+record *Supply grid: static IR drop at SS*). The clean-checkout `make signoff` of commit 6c60bf7,
+the release 2.0 first pass (run record *Release 2.0 first pass*), gave SIGNOFF OPEN at level `pfr`
+with 27 checks passed and exit code 0. Every target of the specification was met and every own
+check passed. The goals check stays open on the one pending row, the synthesized cell count
+(126,239 against the plan's 100,000), so the design is not signed off. `--release` was not run on it. Synthesis gives
+126,259 cells and 18,904 flops, where release 1.1 gave 142,264 and 21,859 (the `make synth`
+statistics; sign-off counted 126,239 for this pass and 142,244 for 1.1). The outline is re-derived
+from release 2.0's synthesis at 53%: core 388.26 x 194.13 um, die 392.58 x 196.29 um (77,060 um2),
+against 81,140 um2 for 1.1. Commits from f0edb99 on build release 2.0's design. The table gives
+that pass beside release 1.1 (the sixth pass); the pass's power and IR drop are at SS, and release
+1.1's at TT, since the limits named no corner for them until then.
 
-| target | specification | sixth pass, release 1.1 (commit 27567dd, clean checkout) | fifth pass, release 1.0 (commit 680f617, clean checkout) | run |
+| target | specification | release 2.0 first pass (commit 6c60bf7, clean checkout) | sixth pass, release 1.1 (commit 27567dd, clean checkout) | run |
 |---|---|---|---|---|
 | sustained ingress rate | 100% of cycles | 100.00% | 100.00% | bench `+test=workload` in each sign-off run |
-| parity write-back | 8 cycles at most | 4 cycles (`WB_MAX`) | 4 cycles | the same |
+| parity write-back | 8 cycles at most | 4 cycles (`WB_MAX`) | 4 cycles (`WB_MAX`) | the same |
 | mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | each sign-off run; run record *Mutant runs* |
-| coverage | 90% of lines and branches | 98.5% and 97.1% | 98.5% and 97.1% | each sign-off run |
-| setup at SS, 909 ps | no negative slack | met: WNS +8.8 ps in `func`; `shift` +579.6 ps | +8.8 ps; `shift` +580.1 ps | sign-off's extraction |
-| hold at SS, TT, FF | no negative slack | met in `func` and `shift`: +33.1 ps SS, +21.2 ps TT, +12.0 ps FF (`u_descriptor.state[65][3]$_SDFFCE_PP0P_/SI`) | +28.5, +16.3, +2.3 ps (`u_descriptor.u_word_a.u_macro/wd_in[1]`) | sign-off's extraction |
-| hold margin for flat timing at a top | 6 ps at FF after the 8 ps uncertainty, both modes (own check `hold_margin`) | 12.0 ps in both modes, no endpoint under 6 ps | 2.3 ps, 1 endpoint under 6 ps (missed) | `make clock-checks` commands |
-| skew, every `clk` sink incl. macro pins | 80 ps at SS and FF | 70.4 ps SS, 44.3 ps FF | 70.4, 44.3 ps | `make clock-checks` commands |
-| skew of the tree alone, before the ECO's useful skew | record | 58.0 ps SS, 61.3 ps FF after the clock stage (placement estimates); 52.2, 43.6 ps after routing (extracted) | the same, measured afterwards on its databases | `make clock-tree-record` |
-| insertion delay from the corner pin | 350 ps | 328.2 ps at SS (`u_descriptor.stage_held`, behind two skew buffers); 309.6 ps for the tree alone after routing | 328.2 ps | `make clock-checks` commands |
-| macro hold (macro clock table) | no negative slack | worst 62.6 ps SS, 12.5 ps FF | 61.4, 2.3 ps | `make macro-tables` commands |
-| signal slew and load | Liberty limits | met (13 of 13 items) | met | sign-off |
-| hold buffers | under 10% of cell area | 3.34% (10,438 cells, 726.0 of 21,713.3 um2) | 3.33% (10,400 cells) | `make clock-checks` commands |
-| SLVT share | 35% of cells at most | 10.6% of 157,152 cells | 10.6% of 157,114 | `make clock-checks` commands |
-| global route | no overflow | 0; after repair setup -8.1 ps SS, hold 15.0 ps FF | the same | routing stage |
-| detailed route | no violation | 0 (25 min, peak 30.4 GB); the ECO's reroute 0 in a second session after DRT-1231; the hold recheck's reroute of 76 nets 0 | 0; ECO reroute 0 after DRT-1231 | routing stage, ECO stage |
-| routing, sign-off's check | no violation | passed (6 of 6 items) | passed | sign-off |
+| coverage | 90% of lines and branches | 97.8% and 96.1% | 98.5% and 97.1% | each sign-off run |
+| setup at SS, 909 ps | no negative slack | met: WNS +10.0 ps in `func`; `shift` +567.9 ps | met: WNS +8.8 ps in `func`; `shift` +579.6 ps | sign-off's extraction |
+| hold at SS, TT, FF | no negative slack | met in `func` and `shift`: +33.7 ps SS, +21.8 ps TT (`u_descriptor.state[54][0]$_SDFFCE_PN0P_/SI`), +12.0 ps FF (`u_parity.bank[2].u_bank.entry_data[0][31]$_DFFE_PP_/SI`) | met in `func` and `shift`: +33.1 ps SS, +21.2 ps TT, +12.0 ps FF (`u_descriptor.state[65][3]$_SDFFCE_PP0P_/SI`) | sign-off's extraction |
+| hold margin for flat timing at a top | 6 ps at FF after the 8 ps uncertainty, both modes (own check `hold_margin`) | 12.0 ps in `func`, 11.8 ps in `shift`, no endpoint under 6 ps | 12.0 ps in both modes, no endpoint under 6 ps | `make clock-checks` commands |
+| skew, every `clk` sink incl. macro pins | 80 ps at SS and FF | 52.6 ps SS, 38.9 ps FF | 70.4 ps SS, 44.3 ps FF | `make clock-checks` commands |
+| skew of the tree alone, before the ECO's useful skew | record | 55.2 ps SS, 57.4 ps FF after the clock stage (placement estimates); 43.8, 37.6 ps after routing (extracted) | 58.0 ps SS, 61.3 ps FF after the clock stage (placement estimates); 52.2, 43.6 ps after routing (extracted) | `make clock-tree-record` |
+| insertion delay from the corner pin | 350 ps | 326.2 ps at SS (`u_descriptor.state[46][1]$_SDFFCE_PP0P_`); 318.8 ps for the tree alone after routing, 386.3 ps on the clock stage's placement estimates | 328.2 ps at SS (`u_descriptor.stage_held`, behind two skew buffers); 309.6 ps for the tree alone after routing | `make clock-checks` commands |
+| macro hold (macro clock table) | no negative slack | worst 71.1 ps SS, 12.2 ps FF | worst 62.6 ps SS, 12.5 ps FF | `make macro-tables` commands |
+| signal slew and load | Liberty limits | met (13 of 13 items) | met (13 of 13 items) | sign-off |
+| hold buffers | under 10% of cell area | 2.64% (7,370 cells, 507.1 of 19,210.7 um2) | 3.34% (10,438 cells, 726.0 of 21,713.3 um2) | `make clock-checks` commands |
+| SLVT share | 35% of cells at most | 9.3% of 138,461 cells | 10.6% of 157,152 cells | `make clock-checks` commands |
+| global route | no overflow | 0; after repair setup +23.3 ps SS, hold 15.0 ps FF | 0; after repair setup -8.1 ps SS, hold 15.0 ps FF | routing stage |
+| detailed route | no violation | 0 (27 min, peak 28.8 GB); the ECO's reroute 0 in a second session after DRT-1231; the hold recheck's reroute of 34 nets 0 | 0 (25 min, peak 30.4 GB); the ECO's reroute 0 in a second session after DRT-1231; the hold recheck's reroute of 76 nets 0 | routing stage, ECO stage |
+| routing, sign-off's check | no violation | passed (6 of 6 items) | passed (6 of 6 items) | sign-off |
 | DRC | no violation in judged rules | clean | clean | sign-off |
-| LVS | clean | clean (metal and vias traced to the cells' pins; the kit has no deck) | clean | sign-off |
-| RTL to netlist (`rtl`) | every register paired and proved | passed (6 of 6 items) | passed | sign-off |
-| static IR drop | 3% per rail | 2.73% (19.1 mV) on each rail | 2.73% | sign-off |
-| clock slew | 60 ps at TT | 44.9 ps | 44.9 ps | sign-off |
+| LVS | clean | clean (7 of 7 items) | clean (metal and vias traced to the cells' pins; the kit has no deck) | sign-off |
+| RTL to netlist (`rtl`) | every register paired and proved | passed (6 of 6 items) | passed (6 of 6 items) | sign-off |
+| static IR drop | 3% per rail, at SS | 2.04% (12.9 mV) on `VDD`, 1.96% (12.3 mV) on `VSS`, at SS | 2.73% (19.1 mV) on each rail, at TT | sign-off |
+| clock slew | 60 ps at TT | 54.4 ps | 44.9 ps | sign-off |
 | SDC, constraints, exceptions, clocks, macros, crossings, equivalence | | passed | passed | sign-off |
-| power, sustained workload | | 151.0 mW at TT | 151.0 mW | sign-off |
-| scan shift, 16 chains; four-state reset | pass | pass (1,547 cycles); pass | pass | `make own-checks` commands |
-| outline, fixed at RTL freeze | 2:1, 53% starting utilization | core 398.52 x 199.26 um, die 402.84 x 201.42 um (81,140 um2); floorplan check 82 of 82 | the same | floorplan stage, `make check-floorplan`, sign-off `goals` |
+| power, sustained workload | | 137.3 mW at SS | 151.0 mW at TT | sign-off |
+| scan shift, 16 chains; four-state reset | pass | pass (16 chains, 1,350 cycles); pass | pass (1,547 cycles); pass | `make own-checks` commands |
+| outline, fixed at RTL freeze | 2:1, 53% starting utilization | core 388.26 x 194.13 um, die 392.58 x 196.29 um (77,060 um2); floorplan check 82 of 82 | core 398.52 x 199.26 um, die 402.84 x 201.42 um (81,140 um2); floorplan check 82 of 82 | floorplan stage, `make check-floorplan`, sign-off `goals` |
 | macro area | 24,315 um2 | 24,315 um2 | 24,315 um2 | sign-off |
-| timing models against the layout | within 5 ps (own check `compare_views`) | within 0.6 ps (program egress and map updates), 0.1 ps elsewhere; passed on 12,648 figures and 24 latencies (sixth pass's table) | up to 31.2 ps optimistic on input setup, 237.5 ps on early clock-to-output (failed) | `make compare-views` |
-| cells | about 50,000 (estimate) | 142,244 after synthesis, 157,152 placed and routed | 142,244, 157,114 | synthesis, `make clock-checks` commands |
+| timing models against the layout | within 5 ps (own check `compare_views`) | within 0.8 ps, passed on 12,672 figures | within 0.6 ps (program egress and map updates), 0.1 ps elsewhere; passed on 12,648 figures and 24 latencies (sixth pass's table) | `make compare-views` |
+| cells | about 50,000 (estimate) | 126,239 after synthesis, 138,461 placed and routed | 142,244 after synthesis, 157,152 placed and routed | synthesis, `make clock-checks` commands |
 
 The fourth and earlier passes' figures are in their run records (*Fourth pass* and before).
 
@@ -82,61 +87,71 @@ The block is one flat level, so its flat timing is its own, and no other level's
 
 ## Closed and open
 
-Figures here are the sixth pass's (commit 27567dd) unless named otherwise.
+Figures here are the release 2.0 first pass's (commit 6c60bf7) unless named otherwise.
 
 Closed:
 - the specification (*PFR engine interface*), the plan with its floorplan and clocking (*PFR engine
-  plan*), the design review with the plan's two reviews and the figures for R13 and R15 (*Design
-  review*), and the integration notes, rebuilt on the sixth pass's views;
+  plan*), the design review with the plan's reviews and the figures for R13 and R15 (*Design
+  review*), and the integration notes, rebuilt on the sixth pass's views, with release 2.0's
+  outline, pins, supply grid, IR drop and power;
 - Murphi models of the protocol and of the bank and window pipelines (`make model`, outside CI);
-- RTL of every unit, frozen with four later changes named with their reasons, and a twelve-run
-  self-checking testbench written from the specification against a Python reference model: lock,
-  design, bench, mutants and coverage pass on the current RTL, and CI runs them;
+- RTL of every unit and a self-checking testbench written from the specification against a Python
+  reference model, with twelve locked runs and six extra runs: lock, design, bench, mutants and
+  coverage pass on the current RTL, and CI runs them;
+- the walker's recovery order (commit 34895e8): a rebuild no longer reads or programs while a failed
+  group waits in the queue, a move without a relocation record now guards every older stripe, and a
+  stripe that closes during the stripe check counts as open; each has an extra run that fails on
+  the walker before the fix (run record *Recovery order*);
+- the static IR drop at SS: 2.04% on `VDD` and 1.96% on `VSS` at the spare-list macro, with M5
+  straps 0.216 um wide and the macro across a chip M8 row (run record *Supply grid: static IR drop
+  at SS*);
 - the flow from synthesis to GDS and hand-off views (`make signoff`), with the floorplan check and the
   early sign-off run in CI, and the ECO stage in the chain: useful skew, Vt swaps, resizing, slew
-  buffers (one at the `ring_clk` pin) and delay cells, a reroute in a session of its own with a retry
-  after DRT-1231, a hold recheck on the routed and extracted result, and failure on any violation
-  that the router reports;
-- release 1.1: the clean-checkout `make signoff` of 27567dd, SIGNOFF PASS with 28 checks (lock, size,
-  design, structure, placement, bench, grid, equivalence, coverage, crossings, gate-level
-  simulation, power, `rtl`, DRC, LVS, mutants, parasitics, electrical, slack, corners, exceptions,
-  constraints, clocks, SDC, IR drop, macros, routing and goals) and exit code 0, and `--release` on
-  its build, SIGNOFF PASS with 29 (the record check added);
-- the project's closure checks on the sixth pass's final database: skew (70.4 ps SS, 44.3 ps FF),
-  insertion delay (328.2 ps), hold buffers (3.34%), SLVT share (10.6%), hold margin for flat timing
-  at a top (12.0 ps at FF in both modes, 6 ps asked), macro hold (62.6 ps SS, 12.5 ps FF), the
-  timing models against the layout (within 0.6 ps, 5 ps asked), the floorplan check, the scan shift
-  simulation through all 16 chains and the four-state reset check; each own check was also seen to
-  fail once on a bad input (run record *Own checks on bad inputs*);
-- the 1.0 models' optimism (up to 237.5 ps on early clock-to-output) and the fifth pass's 2.3 ps of
-  hold at FF, closed by the late and early models and the ECO stage's hold recheck (commit 27567dd);
-- the skew of the clock tree alone, recorded beside the skew after the ECO (`make
-  clock-tree-record`), and the input ports' own worst hold (`doc/port_hold.tsv`, worst 15.7 ps at
-  FF in `shift`);
+  buffers and delay cells, a reroute in a session of its own with a retry after DRT-1231, a hold
+  recheck on the routed and extracted result, and failure on any violation that the router reports;
+- the release 2.0 first pass: every target of the specification met in the clean-checkout `make
+  signoff` of 6c60bf7 (27 checks passed, exit code 0) and in the project's closure checks on its
+  final database: skew (52.6 ps SS, 38.9 ps FF), insertion delay (326.2 ps), hold buffers (2.64%),
+  SLVT share (9.3%), hold margin for flat timing at a top (11.8 ps at FF, 6 ps asked), macro hold
+  (71.1 ps SS, 12.2 ps FF), the timing models against the layout (within 0.8 ps, 5 ps asked), the
+  floorplan check (82 of 82), the scan shift simulation through all 16 chains and the four-state
+  reset check;
+- release 1.1: the clean-checkout `make signoff` of 27567dd, SIGNOFF PASS with 28 checks and exit
+  code 0, and `--release` on its build, SIGNOFF PASS with 29 (the record check added); its closure
+  figures are in the run record *Sixth pass*;
 - release 1.0 (commit 680f617), signed off by its `--release` run.
 
 Open for release 2.0 (the pending list holds one row, the synthesized cell count):
-- the goal of at most 100,000 synthesized cells: 125,705 after the three changes of the plan
-  (*PFR engine plan*, section *Table size*); what limits it is the tag broadcast, the group table
-  and the status tracker's issue-order links, which stay in flops because statuses cannot be held
-  back;
-- release 2.0's layout: a trial pass on f831189 (run record *Release 2.0 trial pass*) reached the
-  final database with setup +5.0 ps at SS and hold +12.1 ps at FF by the flow's extraction, and its
-  sign-off run had passed 17 checks, gate-level simulation on both netlists, slack, corners and LVS
-  among them, when the record was written; no release 2.0 database is signed off, and the targets table above is
-  release 1.1's;
-- DRT-1231 stopped the trial pass's ECO routing session once more, at
-  `u_descriptor.release_base[6]$_SDFFE_PP0P_/SE`; the cause was not found (the pin had an access
-  point at the session's pin access step), and the retry in a second session stands;
+- the goal of at most 100,000 synthesized cells: 126,239 by sign-off (125,705 at the freeze, before
+  the recovery order fixes) after the three changes of the plan (*PFR engine plan*, section *Table
+  size*); what limits it is the tag broadcast, the group table and the status tracker's
+  issue-order links, which stay in flops because statuses cannot be held back;
+- `signoff run signoff/pfr.toml --release` was not run on the first pass's build, and release 2.0's
+  run record with its before and after table by unit is not written; the integration notes' timing
+  model, port hold and macro clock tables, and `doc/*.tsv`, are still the sixth pass's;
+- DRT-1231 stopped the first pass's ECO routing session once more, at
+  `u_ingress.close_group[0][3]$_DFFE_PP_/SE` (the trial pass's was at
+  `u_descriptor.release_base[6]$_SDFFE_PP0P_/SE`); the cause was not found, and the retry in a second
+  session stands;
+- the walker holds every rebuild while any failed group waits in the queue, not only one whose walk
+  could disturb the stripe. A group whose last status is held back (no status latency is bounded)
+  therefore holds back every rebuild, and reads that returned meanwhile are sent again after the
+  walk. The reference model holds a rebuild only for a group that disturbs its stripe; every run's
+  outcome agrees;
+- a group tag reused by the count of 256 allocations while a walk without a spare block is still
+  running leaves the outcome undefined (*PFR engine interface*, section *Write path obligations*),
+  because that walk frees the tag only when it ends, which the ports do not show;
+- only one of the six phases of the `closing_parity` run meets its fault on the RTL before the fix, so
+  a timing change in another unit could move it out of the window;
 - review findings D5 (b) and D6 have no run that forces their case, and the walker's word B read of
   a disturbed exposed page after it is freed rests on a timing argument (allocations come at most
   two cycles in a row) that no run reaches.
 
 Open for release 1.1 (its pending list was empty):
-- `make ci` at 22 min 30 s (1,350 s) on commit a3db37d as the CI service last reported it, against
-  the 20 minutes aimed at (within the 180-minute limit); it was 46 min 35 s on commit 8504fc6. The
-  `ci` target and `.ci/run` did not change in between, and the cause of the difference was not
-  examined;
+- `make ci` at 29 min 52 s (1,792 s) on commit 506b8a9 as the CI service last reported it, and
+  22 min 30 s on commit a3db37d, against the 20 minutes aimed at (within the 180-minute limit); it
+  was 46 min 35 s on commit 8504fc6. The `ci` target and `.ci/run` did not change in between, and
+  the cause of the differences was not examined;
 - the cell count, 157,152 placed, about 3.1 times the plan's estimate of 50,000 (2.8 times after
   synthesis, 142,244), which also set the outline;
 - each pass's ECO routing session stops once on DRT-1231 and routes clean in a second session, and
@@ -149,12 +164,13 @@ Open for release 1.1 (its pending list was empty):
 - After freeze the RTL took changes, each named with its reason in its commit: the lower page freed
   when its pairing page leaves the table first, ingress beat counters fed from registers only,
   `WINDOW_DEPTH` 16, and the descriptor race between a walker disturbance and a group release. The
-  first and second passes' figures are of the RTL before the last of these.
+  first and second passes' figures are of the RTL before the last of these. After release 2.0's
+  freeze (f831189) the walker took the recovery order fixes (34895e8).
 - A failing page that finds no spare block while a lower page of its group is held: the interface
   says that the RTL's behaviour stands (the lower page's group fails), the reference model follows
   it, and a run step covers it.
 - Surviving mutants and their reasons are in the run record *Mutant runs*.
-- Every ECO routing session so far (start E, runs F and H, the fourth, fifth and sixth passes) stopped once on
+- Every ECO routing session so far (start E, runs F and H, the fourth, fifth and sixth passes, and release 2.0's trial and first passes) stopped once on
   DRT-1231 at a scan-enable pin that no edit touched, and the stage's second session routed clean.
   This costs about 20 minutes a pass.
 - The ECO stage's first session still times its edits on the parasitics from before them, so a
@@ -164,8 +180,8 @@ Open for release 1.1 (its pending list was empty):
   extraction agreed (12.0 ps).
 - `make ci` took 44 min 21 s from a clean clone of commit fcc3ef3 (`.ci/run` with an empty HOME, on
   15 cores, mutants beside synthesis), 2,095 s on commit 94695b8, 2,731 s on commit 584dcd2,
-  2,386 s on commit 7cc72ec, 2,795 s on commit 8504fc6 and 1,350 s on commit a3db37d as the CI
-  service reported them; `.ci/run` from a clean clone of commit fc87e20 with an empty HOME took
+  2,386 s on commit 7cc72ec, 2,795 s on commit 8504fc6, 1,350 s on commit a3db37d and 1,792 s on
+  commit 506b8a9 as the CI service reported them; `.ci/run` from a clean clone of commit fc87e20 with an empty HOME took
   1,386 s here and passed. Synthesis
   alone takes 10 to 16 minutes of it, so the 20 minutes aimed at are not reached while CI synthesizes the whole block.
 - The skew before the ECO stage was not measured on the fourth pass; the fifth pass's was measured afterwards on its databases.
