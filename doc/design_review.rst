@@ -150,16 +150,18 @@ specification.
      - A rebuild reads a stripe member whose program has just failed, or a page that the decoder
        cannot correct, and programs and maps the XOR as good data.
      - serious
-     - A rebuild waits until every other page of its stripe has passed. ``rb_error`` on the last
+     - A rebuild waits until its stripe has closed and every other page of it has passed, and no
+       rebuild reads or programs while a failed group waits to be walked. ``rb_error`` on the last
        beat abandons the rebuild.
-     - ``+test=errors``, ``+test=stripe``
+     - ``+test=errors``, ``+test=stripe``, ``+test=../extra/closing_parity``,
+       ``+test=../extra/pending_disturb``
    * - 3
      - After a retirement only some pages of the block move, but a block remap sends rebuild reads
        of the unmoved pages to the spare block, where they were never written.
      - serious
      - Relocations are recorded by page in a table of 16 entries. Pages without a record are read
        at their original address.
-     - ``+test=recovery``, ``+test=stripe``
+     - ``+test=recovery``, ``+test=stripe``, ``+test=../extra/unrecorded_move``
    * - 4
      - A rebuilt page's redirected update is superseded by a younger write and turned into a stale
        update, which returns a buffer already returned at release and now in use by another page.
