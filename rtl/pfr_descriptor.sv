@@ -46,6 +46,9 @@ module pfr_descriptor (
   output logic         query_in_table,
   output logic         query_group_ready,
   output logic         query_group_active,
+  output logic         query_group_failed,
+  output logic         query_group_allocated,
+  output logic         query_disturbed,
 
 
   input  logic         walker_state_valid,
@@ -579,7 +582,10 @@ module pfr_descriptor (
     query_rebuilt <= rebuilt[query_index];
     query_age <= query_age_next;
     query_in_table <= ((query_index - head[7:0]) < span[7:0]) || span[8];
+    query_disturbed <= disturbed[query_index];
     query_group_active <= group_active[query_tag];
+    query_group_failed <= group_failed[query_tag];
+    query_group_allocated <= group_allocated[query_tag] == group_target[query_tag];
     query_group_ready <= group_active[query_tag] && !group_walking[query_tag]
       && (group_allocated[query_tag] == group_target[query_tag])
       && (group_returned[query_tag] == group_allocated[query_tag]);

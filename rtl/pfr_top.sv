@@ -182,6 +182,9 @@ module pfr_top #(
   logic         query_in_table;
   logic         query_group_ready;
   logic         query_group_active;
+  logic         query_group_failed;
+  logic         query_group_allocated;
+  logic         query_disturbed;
   logic         walker_state_valid;
   logic [7:0]   walker_state_index;
   logic [2:0]   walker_state_value;
@@ -503,6 +506,9 @@ module pfr_top #(
     .query_in_table           (query_in_table),
     .query_group_ready        (query_group_ready),
     .query_group_active       (query_group_active),
+    .query_group_failed       (query_group_failed),
+    .query_group_allocated    (query_group_allocated),
+    .query_disturbed          (query_disturbed),
     .walker_state_valid       (walker_state_valid),
     .walker_state_index       (walker_state_index),
     .walker_state_value       (walker_state_value),
@@ -556,7 +562,12 @@ module pfr_top #(
     .query_in_table           (query_in_table),
     .query_group_ready        (query_group_ready),
     .query_group_active       (query_group_active),
+    .query_group_failed       (query_group_failed),
+    .query_group_allocated    (query_group_allocated),
+    .query_disturbed          (query_disturbed),
     .head_age                 (head_age),
+    .alloc_valid              (alloc_valid),
+    .alloc_age                (alloc_age),
     .walker_state_valid       (walker_state_valid),
     .walker_state_index       (walker_state_index),
     .walker_state_value       (walker_state_value),

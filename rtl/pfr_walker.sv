@@ -14,7 +14,12 @@ module pfr_walker (
   input  logic         query_in_table,
   input  logic         query_group_ready,
   input  logic         query_group_active,
+  input  logic         query_group_failed,
+  input  logic         query_group_allocated,
+  input  logic         query_disturbed,
   input  logic [8:0]   head_age,
+  input  logic         alloc_valid,
+  input  logic [8:0]   alloc_age,
 
   output logic         walker_state_valid,
   output logic [7:0]   walker_state_index,
@@ -158,6 +163,7 @@ module pfr_walker (
   logic [5:0]    queue_write;
   logic [6:0]    queue_count;
   logic          queue_pop;
+  logic          queue_rotate;
 
   // sequential scan of table entries through the query port
   logic          scan_run;
@@ -174,7 +180,14 @@ module pfr_walker (
   logic [2:0]    check_state;
   logic [8:0]    check_distance;
   logic          check_member;
-  logic          failure_waiting;
+  logic          check_rebuilt;
+  logic          check_disturbed;
+  logic [63:0]   member_held;
+  logic [63:0]   member_released;
+  logic [8:0]    lower_distance;
+  logic          lower_valid;
+  logic          disturber;
+  logic          fail_seen;
   logic          open_seen;
   logic [7:0]    lost_resume_base;
   logic [8:0]    lost_resume_offset;
@@ -192,7 +205,8 @@ module pfr_walker (
   logic [8:0]    page_age;
   logic [8:0]    page_stripe;
   logic          stripe_open;
-  logic [8:0]    exposed_distance;
+  logic [8:0]    exposed_age;
+  logic [8:0]    lower_stripe;
 
   // page fields read from the descriptor macros
   logic          gated_clk;
@@ -232,6 +246,12 @@ module pfr_walker (
   logic [8:0]    overflow_mark;
   logic          overflow_near;
 
+  // stripes that lost a member without a rebuild, by the age of their first page
+  logic [511:0]  gone_map;
+  logic [8:0]    mark_stripe;
+  logic          gone_insert;
+  logic          gone_hit;
+
   // rebuild in the background
   logic [1:0]    bank;
   logic [2:0]    sequence_number;
@@ -263,16 +283,21 @@ module pfr_walker (
   assign queue_pop = (state == G_QUERY) && (delay == 2'd0)
     && (query_rebuilt || query_group_ready || !query_group_active);
 
+  // a group still waiting for allocations may need room that only later recovery frees, so it moves
+  // behind the others. The write port belongs to a new failure in the same cycle, which retries it.
+  assign queue_rotate = (state == G_QUERY) && (delay == 2'd0) && !queue_pop && !query_group_allocated
+    && !fail_valid;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_read <= 6'd0;
       queue_write <= 6'd0;
       queue_count <= 7'd0;
     end else begin
-      if (fail_valid) begin
+      if (fail_valid || queue_rotate) begin
         queue_write <= queue_write + 6'd1;
       end
-      if (queue_pop) begin
+      if (queue_pop || queue_rotate) begin
         queue_read <= queue_read + 6'd1;
       end
       queue_count <= queue_count + {6'd0, fail_valid} - {6'd0, queue_pop};
@@ -282,6 +307,8 @@ module pfr_walker (
   always_ff @(posedge clk) begin
     if (fail_valid) begin
       queue_memory[queue_write] <= fail_index;
+    end else if (queue_rotate) begin
+      queue_memory[queue_write] <= query_index;
     end
   end
 
@@ -319,12 +346,36 @@ module pfr_walker (
     probe_offset[1] <= probe_offset[0];
     check_index <= probe_index;
     check_state <= query_state;
+    check_rebuilt <= query_rebuilt;
+    check_disturbed <= query_disturbed;
     check_distance <= query_age - page_stripe;
   end
 
   // same stripe when the age's distance from the stripe start equals the one in word B
   assign check_member = probe_valid[2] && (check_index != page_index)
     && (check_distance == {3'd0, mem_rdata_b[54:49]});
+
+  // A page of a failed group not yet walked has already disturbed its lower page. Members come
+  // first in the scan, so the lower page's distance finds it among those already seen.
+  assign disturber = probe_valid[2] && ((check_state == FAILED) || (!check_rebuilt && query_group_failed
+    && ((check_state == WAITING) || (check_state == PASSED))));
+  assign lower_distance = check_distance - {1'b0, mem_rdata_b[37:30]};
+  assign lower_valid = disturber && (mem_rdata_b[37:30] != 8'd0) && (mem_rdata_b[37:30] <= 8'd192)
+    && !check_distance[8] && (lower_distance[8:6] == 3'd0);
+
+  always_ff @(posedge clk) begin
+    if ((state == L_CHECK) || (state == IDLE)) begin
+      member_held <= 64'd0;
+      member_released <= 64'd0;
+    end else if (check_member && !check_disturbed) begin
+      if (check_state == PASSED) begin
+        member_held[check_distance[5:0]] <= 1'b1;
+      end
+      if ((check_state == EXPOSED) || (check_state == RELEASING)) begin
+        member_released[check_distance[5:0]] <= 1'b1;
+      end
+    end
+  end
 
   always_comb begin
     stripe_open = 1'b0;
@@ -399,6 +450,28 @@ module pfr_walker (
       end
     end else if (overflow_valid && (head_age == overflow_age + 9'd64)) begin
       overflow_valid <= 1'b0;
+    end
+  end
+
+  // A member freed without a rebuild leaves its copy disturbed, so its stripe is marked until the
+  // stripe's first age is allocated again. Ages reach 320 apart at most, so they never alias.
+  assign lower_stripe = exposed_age - 9'(mem_rdata_b[54:49]);
+  assign mark_stripe = (state == P_DISTURB_WAIT) ? lower_stripe : page_stripe;
+  assign gone_insert = (state == D_FREE) || ((state == P_ACT) && !spare_ok && (page_parity || single))
+    || ((state == P_DISTURB_WAIT) && walker_mem_rvalid && !spare_ok);
+  assign gone_hit = gone_map[page_stripe];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      gone_map <= 512'd0;
+    end else begin
+      for (int a = 0; a < 512; a++) begin
+        if (gone_insert && (mark_stripe == 9'(a))) begin
+          gone_map[a] <= 1'b1;
+        end else if (alloc_valid && (alloc_age == 9'(a))) begin
+          gone_map[a] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -525,9 +598,15 @@ module pfr_walker (
     end
   end
 
-  // A queued failure disturbs its lower page only when its group is walked, so no rebuild reads
-  // its stripe or programs its bank while a failure waits in the queue.
-  assign failure_waiting = (queue_count != 7'd0) || fail_valid;
+  // The stripe check finds the pages of failed groups that the table holds, so a failure that
+  // arrives after the check has begun sends the rebuild back to be checked again.
+  always_ff @(posedge clk) begin
+    if ((state == L_CHECK) || (state == IDLE)) begin
+      fail_seen <= fail_valid;
+    end else if (fail_valid) begin
+      fail_seen <= 1'b1;
+    end
+  end
 
   // the parity page can be allocated behind the stripe check, so a stripe seen open at any time
   // during the check counts as open
@@ -631,7 +710,7 @@ module pfr_walker (
             end else begin
               scan_base <= rebuild_stripe[7:0];
               scan_offset <= 9'd0;
-              scan_limit <= 9'd64;
+              scan_limit <= 9'd256;
               scan_run <= 1'b1;
               check_pending <= 1'b0;
               check_lost <= 1'b0;
@@ -838,8 +917,8 @@ module pfr_walker (
           end else if (query_state == EXPOSED) begin
             walker_state_valid <= 1'b1;
             walker_state_value <= spare_ok ? LOST : FREE;
-            if (rebuild_active) begin
-              exposed_distance <= query_age - rebuild_stripe;
+            if (rebuild_active || !spare_ok) begin
+              exposed_age <= query_age;
               walker_mem_index <= query_index;
               walker_mem_request <= 1'b1;
               walker_mem_write <= 1'b0;
@@ -852,9 +931,9 @@ module pfr_walker (
           end
         end
 
-        // an exposed page of the stripe being rebuilt sends the rebuild back to waiting. The page may
-        // have just been freed, but it cannot be allocated again before this read, because allocations
-        // come at most two cycles in a row.
+        // an exposed page of the stripe being rebuilt sends the rebuild back to waiting, and one freed
+        // for lack of a spare records its stripe. The page may have just been freed, but it cannot be
+        // allocated again before this read, because allocations come at most two cycles in a row.
         P_DISTURB_READ: begin
           if (walker_mem_grant) begin
             walker_mem_request <= 1'b0;
@@ -863,7 +942,7 @@ module pfr_walker (
         end
         P_DISTURB_WAIT: begin
           if (walker_mem_rvalid) begin
-            if (exposed_distance == {3'd0, mem_rdata_b[54:49]}) begin
+            if (rebuild_active && (lower_stripe == rebuild_stripe)) begin
               rebuild_restart <= 1'b1;
             end
             scan_run <= scan_offset != scan_limit;
@@ -921,7 +1000,7 @@ module pfr_walker (
             lost_resume_offset <= scan_offset;
             scan_base <= page_stripe[7:0];
             scan_offset <= 9'd0;
-            scan_limit <= 9'd64;
+            scan_limit <= 9'd256;
             scan_run <= 1'b1;
             check_pending <= 1'b0;
             check_lost <= 1'b0;
@@ -933,21 +1012,27 @@ module pfr_walker (
             if ((check_state == WAITING) || (check_state == FAILED)) begin
               check_pending <= 1'b1;
             end
-            if ((check_state == LOST) || (check_state == DROPPING)) begin
+            if ((check_state == LOST) || (check_state == DROPPING) || check_disturbed) begin
               check_lost <= 1'b1;
               walker_state_valid <= check_state == LOST;
               walker_state_index <= check_index;
               walker_state_value <= DROPPING;
             end
           end
+          if (lower_valid && member_held[lower_distance[5:0]]) begin
+            check_pending <= 1'b1;
+          end
+          if (lower_valid && member_released[lower_distance[5:0]]) begin
+            check_lost <= 1'b1;
+          end
           if (scan_done && !walker_state_valid) begin
-            if (check_lost || overflow_near) begin
+            if (check_lost || overflow_near || gone_hit) begin
               error_unrecoverable <= 1'b1;
               walker_state_valid <= 1'b1;
               walker_state_index <= page_index;
               walker_state_value <= DROPPING;
               state <= IDLE;
-            end else if (stripe_open || open_seen || check_pending || failure_waiting
+            end else if (stripe_open || open_seen || check_pending || fail_seen
                          || (sequence_reads[sequence_number] != 4'd0)) begin
               scan_base <= lost_resume_base;
               scan_offset <= lost_resume_offset;
@@ -976,7 +1061,7 @@ module pfr_walker (
           end
         end
         L_CLAIM: begin
-          if (claim_grant && failure_waiting) begin
+          if (claim_grant && fail_seen) begin
             claim_request <= 1'b0;
             rebuild_abort <= 1'b1;
             rebuild_target <= claim_bank;
@@ -1027,22 +1112,28 @@ module pfr_walker (
             if ((check_state == WAITING) || (check_state == FAILED)) begin
               check_pending <= 1'b1;
             end
-            if ((check_state == LOST) || (check_state == DROPPING)) begin
+            if ((check_state == LOST) || (check_state == DROPPING) || check_disturbed) begin
               check_lost <= 1'b1;
               walker_state_valid <= check_state == LOST;
               walker_state_index <= check_index;
               walker_state_value <= DROPPING;
             end
           end
+          if (lower_valid && member_held[lower_distance[5:0]]) begin
+            check_pending <= 1'b1;
+          end
+          if (lower_valid && member_released[lower_distance[5:0]]) begin
+            check_lost <= 1'b1;
+          end
           if (scan_done && !walker_state_valid) begin
             state <= R_EVALUATE;
           end
         end
         R_EVALUATE: begin
-          if (check_lost || overflow_near) begin
+          if (check_lost || overflow_near || gone_hit) begin
             error_unrecoverable <= 1'b1;
             state <= R_ABORT;
-          end else if (check_pending || failure_waiting) begin
+          end else if (check_pending || fail_seen) begin
             state <= R_RETREAT;
           end else begin
             walker_mem_index <= page_index;
@@ -1079,7 +1170,7 @@ module pfr_walker (
           end
         end
         R_WRITE: begin
-          if (!walker_mem_request && failure_waiting) begin
+          if (!walker_mem_request && fail_seen) begin
             state <= R_RETREAT;
           end else if (!walker_mem_request && !walker_mem_grant) begin
             walker_mem_index <= page_index;
@@ -1136,6 +1227,7 @@ module pfr_walker (
         end
         D_READ_WAIT: begin
           if (walker_mem_rvalid) begin
+            page_stripe <= page_age - 9'(mem_rdata_b[54:49]);
             state <= D_PAIR;
           end
         end
