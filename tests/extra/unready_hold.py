@@ -40,7 +40,7 @@ def build(case):
     case.knob(KNOB_HOLD_CHANNELS, 0)
     case.latency(6, 300)
 
-    # G1 is offered only once the table is full from X, so it can be allocated only after X's
+    # G1 comes after enough pages to fill the table from X, so it can be allocated only after X's
     # rebuild has let the head move on
     fill(case, 252, state)
     case.stripe(3, 6, 1, 7, 1, lower=False, parity_lower=False, partners={0: first.members[0]},

@@ -18,8 +18,8 @@ def fill(case, target, state):
 def build(case):
     case.knob(KNOB_SEED, 231)
     case.knob(6, 300)
-    case.knob(KNOB_WATCHDOG, 120000)
-    case.init_retire([0, 6], blocks=(4, 7))
+    case.knob(KNOB_WATCHDOG, 200000)
+    case.init_retire([0, 6], blocks=(4, 5, 7, 8))
     state = {"tag": 0, "count": 0}
 
     # X, a lower page on die 0, is exposed and holds the head, and its pairing page P comes 150
@@ -40,9 +40,30 @@ def build(case):
     case.knob(KNOB_HOLD_CHANNELS, 0)
     case.latency(6, 300)
 
-    # G1 is offered only once the table is full from X, so it can be allocated only after P's walk
-    # and X's rebuild have let the head move on
+    # G1 comes after enough pages to fill the table from X, so it can be allocated only after P's
+    # walk and X's rebuild have let the head move on
     fill(case, 250, state)
     case.stripe(3, 6, 1, 7, 1, lower=False, parity_lower=False, partners={0: first.members[0]},
+                parity_tag=63)
+    case.wait(WAIT_QUIET)
+
+    # the same from age 258 in blocks 5 and 8, with the pairing page's status held until the ingress
+    # has stalled on the full table, so that the rebuild runs while the table is full from X
+    fill(case, 258, state)
+    case.stripe(0, 0, 1, 5, 0, lower=True, parity_lower=False, tag=57, parity_tag=58)
+    fill(case, 408, state)
+    case.knob(KNOB_HOLD_CHANNELS, 0x01)
+    pairing = case.stripe(0, 0, 1, 5, 1, lower=False, parity_lower=False, tag=59, parity_tag=60)
+    case.fail(pairing.members[0].ppa)
+    case.knob(KNOB_RELEASE_ON_STALL, 2000)
+    case.knob(KNOB_PIN_AGE, 258 + 1)
+    fill(case, 474, state)
+    case.latency(6, 100)
+    first = case.stripe(3, 6, 1, 8, 0, lower=False, parity_lower=False, tag=61, parity_tag=62,
+                        group_size=1, parity_group_size=0)
+    case.fail(first.members[0].ppa)
+    case.latency(6, 300)
+    fill(case, 508, state)
+    case.stripe(3, 6, 1, 8, 1, lower=False, parity_lower=False, partners={0: first.members[0]},
                 parity_tag=63)
     case.wait(WAIT_QUIET)
