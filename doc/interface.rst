@@ -390,8 +390,11 @@ rebuild (see `Recovery`_).
 Recovery
 --------
 
-The recovery walker takes failed groups from its queue one at a time, oldest failure first. It waits
-until every page of the group has been allocated and has its status, then:
+The recovery walker takes failed groups from its queue one at a time, oldest failure first. A group
+is walked once every page of it has been allocated and has its status. The walker waits at the head
+of the queue for a group whose pages are all allocated, because its statuses will come. A group that
+still waits for an allocation is moved behind the others instead, since the room it needs may be held
+by a lost page that only a later walk or rebuild frees. Each walk then goes as follows:
 
 #. It retires the block of the group's current PPA, which is a spare block if the group has been
    relocated before. It holds the bitmap from its first access to its last. It reads the block's
@@ -443,12 +446,22 @@ rebuilt program passes, a data page sends a redirected map update and a parity p
 ``X`` then becomes exposed or free as a released page does (see `Page allocation and ages`_). If the
 rebuilt program fails, ``X`` alone is failed and recovered like any group.
 
-No rebuild sends its reads or programs its bank while a failed group waits in the failure queue, and
-a rebuild whose reads have returned while a failure waits goes back to waiting, is tried again after
-the walk, and is abandoned as unrecoverable if that walk has made a second page of its stripe lost.
-If a page of ``X``'s stripe fails while the rebuild's reads are outstanding, the rebuild goes back to
-waiting, with no error, and its bank is freed. The page it waits for is then relocated before it is
-read.
+A failed group that has not yet been walked has already disturbed the lower page of each of its
+pages (step 3). Before ``X``'s reads are sent, and again before its bank is programmed, the walker
+checks the whole table for such pages whose lower page is another page of ``X``'s stripe. If that
+page is still held by its own group, the rebuild waits for the walk, which fails that group and
+reissues the page. If it has already been released (exposed or releasing), it will be lost, so the
+rebuild is abandoned as unrecoverable at once. A failed group that disturbs no page of the stripe
+does not hold the rebuild back. A failure that arrives after a check has begun sends the rebuild
+back to waiting, with no error, and frees its bank, and reads that have returned are sent again
+later. If a page of ``X``'s stripe fails while the rebuild's reads are outstanding, the rebuild goes
+back to waiting in the same way, and the page it waits for is relocated before it is read.
+
+Another page of the stripe counts as lost while it is lost or being dropped, while it carries a
+disturbance that waits for the end of its release, and after it has left the table without a good
+copy. A page leaves the table without a good copy when its own rebuild is abandoned, and when a walk
+without a spare block frees it (a parity page, a rebuilt page or an exposed lower page). The walker
+marks such a stripe by the age of its first page until that age is allocated again.
 
 A rebuild is abandoned, and its bank freed, in these cases, each of which sets an error bit:
 
@@ -471,8 +484,9 @@ A rebuild is abandoned, and its bank freed, in these cases, each of which sets a
        with the value of ``CONTROL.timeout`` as it stands in each cycle
      - ``read_timeout``
      - freed, no map update, and later beats with its tags are dropped
-   * - another page of the same stripe is also lost, or the stripe starts no later than 64
-       allocations after the relocation overflow age
+   * - another page of the same stripe counts as lost, a released page of the stripe is disturbed
+       by a failed group not yet walked, or the stripe starts no later than 64 allocations after the
+       relocation overflow age
      - ``unrecoverable``
      - freed, no map update
 

@@ -289,8 +289,10 @@ A released upper page then marks its lower page's *pairing page passed* flag, an
 page if it is exposed, only when the lower page's age is not older than the head, because an older
 index may already hold a newer page.
 The walker takes a page's stripe from word B whenever it needs it: at a reissue, when a lost page
-is found, when a disturbed exposed page may belong to the stripe being rebuilt, and in the checks of
-the 64 ages from a stripe's first page. Those checks read word B of each age in turn through the
+is found, when a disturbed exposed page may belong to the stripe being rebuilt or is freed, and in
+the checks of the 256 ages from a stripe's first page. The first 64 ages hold the stripe's pages, and
+the rest reach every page that can pair with one of them, so that a failed group not yet walked is
+found by the lower page it has disturbed. Those checks read word B of each age in turn through the
 macro port, one a cycle, and an age whose read is refused because an allocation takes the port is
 read again, with the ages behind it. The query of an age's state is sent in the cycle in which its
 read is granted, so the age that the query gives, counted from the head in that cycle, belongs to
@@ -298,7 +300,7 @@ the page whose word is read, and an index allocated again has an age 256 later t
 An age is in the stripe when its word B distance equals the age less the stripe's first age, worked
 out before the read, so that only a 6-bit compare follows the macro output. The port serves
 allocation first, then the walker, then the release engine, as before. A check therefore holds the
-release engine off for about 64 cycles, which only delays releases. A check that finds another page
+release engine off for about 256 cycles, which only delays releases. A check that finds another page
 of the stripe still waiting sends the walker back to its scan of the table, which uses no macro
 port, and the check runs again when the scan reaches the lost page.
 
@@ -386,7 +388,8 @@ status, up to one a cycle, on the one port of each macro. Statuses cannot be hel
 Recovery
 --------
 
-The walker takes failed groups oldest first once each group has all its statuses. It sets the
+The walker takes failed groups oldest first once each group has all its statuses, and a group that
+still waits for an allocation is moved to the back of the queue. It sets the
 block's bit in the bitmap, holding the bitmap word between the read and the write so that a ring
 access cannot land in between, and takes a spare block from the die's list. It reissues each held
 page of the group to the same page offset in the spare block. Every exposed page that the failure
@@ -400,7 +403,9 @@ page of the stripe through its relocation record or at its original address, pro
 the spare block and frees the bank. A data page sends a redirected map update when the rebuilt
 program passes, and a parity page sends none. A missing spare block, a read-back page with
 ``rb_error``, a read-back time-out or a second lost page in the stripe abandons the rebuild and sets
-an error bit. The exact behaviour is in *PFR engine interface*, section *Recovery*.
+an error bit, as does a second page of the stripe without a good copy. A 512-bit map, indexed by the
+age of a stripe's first page and cleared when that age is allocated, marks the stripes that lost a
+page without a rebuild. The exact behaviour is in *PFR engine interface*, section *Recovery*.
 
 Younger-write window
 --------------------
