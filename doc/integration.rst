@@ -370,7 +370,7 @@ the power of the sustained workload.
      - drop
      - where
    * - ``VDD``
-     - 2.04% (12.9 mV of 0.63 V), within the 3% limit
+     - 2.04% (12.8 mV of 0.63 V), within the 3% limit
      - the spare-list macro ``u_retire.u_spares.u_macro``
    * - ``VSS``
      - 1.96% (12.3 mV), within the 3% limit
@@ -385,8 +385,8 @@ Power
 -----
 
 On the sustained workload (``+test=workload``, 100% ingress) at SS (0.63 V, 100 C), sign-off gave
-137.3 mW, the total that its IR-drop analysis read. The figures are those of the release 2.0 first
-pass (clean-checkout ``make signoff`` of commit 6c60bf7).
+138.9 mW, the total that its IR-drop analysis read. The figures are those of the release 2.0 second
+pass (clean-checkout ``make signoff`` of commit ed6378b).
 
 .. list-table::
    :header-rows: 1
@@ -396,15 +396,15 @@ pass (clean-checkout ``make signoff`` of commit 6c60bf7).
    * - macros (estimate)
      - 97.8 mW
    * - registers
-     - 18.1 mW
+     - 18.9 mW
    * - clock tree
-     - 12.9 mW
+     - 13.3 mW
    * - combinational logic
-     - 8.4 mW
+     - 8.9 mW
    * - total
-     - 137.3 mW
+     - 138.9 mW
 
-Leakage is 4.9 mW of the total at SS. The
+Leakage is 5.1 mW of the total at SS. The
 macros' part comes from their typical-only Liberty views and is an estimate. Activity comes from a
 simulation without cell delays, so glitch power is left out.
 

@@ -417,3 +417,32 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - 19,210.7
+   * - *Release 2.0 second pass*, clean-checkout ``make signoff`` of ed6378b: placement (ideal
+       clocks)
+     - ed6378b
+     - placement
+     - -9.1
+     - -51.6
+     - -10.3
+     - -
+     - -
+     - -
+   * - *Release 2.0 second pass*: global route before and after repair
+     - ed6378b
+     - routing stage, global route
+     - -35.0, then 21.2
+     - -3,083.1, then 0
+     - -2.1, then 15.0
+     - 0
+     - -
+     - -
+   * - *Release 2.0 second pass*: routed, then the ECO stage and its hold recheck, judged by sign-off
+     - ed6378b
+     - sign-off: OPEN (27 checks passed, goals open on the pending cell count); every own check
+       passes, ``make signoff`` exit 0
+     - -12.4, then 10.5
+     - -29.2, then 0
+     - -0.4, then 7.7 before the recheck, 12.1 after it
+     - 0
+     - 0
+     - 19,720.4

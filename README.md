@@ -6,7 +6,7 @@ or rebuilds pages after a program failure, retires failed blocks, and sends dura
 mappings to the flash translation layer. It is one flat ASAP7 block (`pfr_top`, sign-off level `pfr`)
 at 1.1 GHz with 20 fakeram macros.
 
-![The final database of the clean-checkout make signoff of commit 6c60bf7 (release 2.0's RTL with the recovery order fixes), drawn by scripts/layout_image.tcl with M6 and M7: control logic in the west, the four parity banks and their macros in the east, the supply straps over all](doc/layout.png)
+![The final database of the clean-checkout make signoff of commit ed6378b (release 2.0's RTL with the walker's recovery fixes), drawn by scripts/layout_image.tcl with M6 and M7: control logic in the west, the four parity banks and their macros in the east, the supply straps over all](doc/layout.png)
 
 ## Releases
 
@@ -14,7 +14,7 @@ at 1.1 GHz with 20 fakeram macros.
 |---|---|---|---|---|
 | 1.0 | 680f617 | SIGNOFF PASS with 28 checks (fifth pass); exit code 2, since the own check `compare_views` failed | SIGNOFF PASS with 29 checks | first release |
 | 1.1 | 27567dd | SIGNOFF PASS with 28 checks (sixth pass, 08:49 to 12:21 UTC on 2026-12-24); exit code 0, every own check passed | SIGNOFF PASS with 29 checks (record 17 of 17), exit code 0, 15:00 to 16:12 UTC on 2026-12-24 | timing models with late and early arcs at each corner, a hold margin of 6 ps at FF for flat timing at a top, and flow comments without run history |
-| 2.0, not released | 6c60bf7 | SIGNOFF OPEN with 27 checks passed and the goals check open on its pending row (release 2.0 first pass, 13:35 to 17:10 UTC on 2026-12-25); exit code 0, every own check passed | not run | the descriptor table's area recovery, three recovery order fixes of the walker, and the static drop judged at SS with a wider M5 grid |
+| 2.0, not released | ed6378b | SIGNOFF OPEN with 27 checks passed and the goals check open on its pending row (release 2.0 second pass, 20:01 to 23:29 UTC on 2026-12-25); exit code 0, every own check passed | not run | the descriptor table's area recovery, the walker's recovery fixes (34895e8, 869f283), and the static drop judged at SS with a wider M5 grid |
 
 No release is tagged in this repository; a release is named by its commit. A sign-off run counts the
 lock check (`lock`) only where the locked limits lie beside the checkout, so a run in a checkout
@@ -34,52 +34,55 @@ which gave the same results on the sixth pass's build. Release 1.1 is built from
 27567dd, and release 1.0 from 680f617.
 
 **Release 2.0 is not released and not signed off.** Its RTL is the freeze of commit f831189, the
-descriptor table's area recovery (run record *Descriptor table area recovery*), with three fixes of
-the walker's recovery order (commit 34895e8, run record *Recovery order*). The static IR drop is now
-judged at SS, as every other target, and the supply grid was widened for it (commit a42a170, run
-record *Supply grid: static IR drop at SS*). The clean-checkout `make signoff` of commit 6c60bf7,
-the release 2.0 first pass (run record *Release 2.0 first pass*), gave SIGNOFF OPEN at level `pfr`
+descriptor table's area recovery (run record *Descriptor table area recovery*), with the walker's
+recovery order fixes (commit 34895e8, run record *Recovery order*) and its second set of recovery
+fixes (commit 869f283, run record *Recovery holds and stripe-mates*). The static IR drop is judged
+at SS, as every other target, with the supply grid widened for it (commit a42a170, run record
+*Supply grid: static IR drop at SS*). The clean-checkout `make signoff` of commit ed6378b, the
+release 2.0 second pass (run record *Release 2.0 second pass*), gave SIGNOFF OPEN at level `pfr`
 with 27 checks passed and exit code 0. Every target of the specification was met and every own
 check passed. The goals check stays open on the one pending row, the synthesized cell count
-(126,239 against the plan's 100,000), so the design is not signed off. `--release` was not run on it. Synthesis gives
-126,259 cells and 18,904 flops, where release 1.1 gave 142,264 and 21,859 (the `make synth`
-statistics; sign-off counted 126,239 for this pass and 142,244 for 1.1). The outline is re-derived
-from release 2.0's synthesis at 53%: core 388.26 x 194.13 um, die 392.58 x 196.29 um (77,060 um2),
-against 81,140 um2 for 1.1. Commits from f0edb99 on build release 2.0's design. The table gives
-that pass beside release 1.1 (the sixth pass); the pass's power and IR drop are at SS, and release
-1.1's at TT, since the limits named no corner for them until then.
+(131,650 against the plan's 100,000), so the design is not signed off. `--release` was not run on
+it. Synthesis gives 131,670 cells and 19,549 flops, where the first pass (commit 6c60bf7, run record
+*Release 2.0 first pass*) gave 126,259 and 18,904 and release 1.1 gave 142,264 and 21,859 (the `make
+synth` statistics; sign-off counted 131,650, 126,239 and 142,244). The outline is re-derived from
+release 2.0's first synthesis at 53%: core 388.26 x 194.13 um, die 392.58 x 196.29 um (77,060 um2),
+against 81,140 um2 for 1.1. Commits from f0edb99 on build release 2.0's design. The table gives the
+second pass beside release 1.1 (the sixth pass); the pass's power and IR drop are at SS, and release
+1.1's at TT, since the limits named no corner for them until then. No ECO or metal patch lies
+outside the flow: the ECO stage is a stage of `make signoff` and ran in this pass.
 
-| target | specification | release 2.0 first pass (commit 6c60bf7, clean checkout) | sixth pass, release 1.1 (commit 27567dd, clean checkout) | run |
+| target | specification | release 2.0 second pass (commit ed6378b, clean checkout) | sixth pass, release 1.1 (commit 27567dd, clean checkout) | run |
 |---|---|---|---|---|
 | sustained ingress rate | 100% of cycles | 100.00% | 100.00% | bench `+test=workload` in each sign-off run |
 | parity write-back | 8 cycles at most | 4 cycles (`WB_MAX`) | 4 cycles (`WB_MAX`) | the same |
 | mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | each sign-off run; run record *Mutant runs* |
-| coverage | 90% of lines and branches | 97.8% and 96.1% | 98.5% and 97.1% | each sign-off run |
-| setup at SS, 909 ps | no negative slack | met: WNS +10.0 ps in `func`; `shift` +567.9 ps | met: WNS +8.8 ps in `func`; `shift` +579.6 ps | sign-off's extraction |
-| hold at SS, TT, FF | no negative slack | met in `func` and `shift`: +33.7 ps SS, +21.8 ps TT (`u_descriptor.state[54][0]$_SDFFCE_PN0P_/SI`), +12.0 ps FF (`u_parity.bank[2].u_bank.entry_data[0][31]$_DFFE_PP_/SI`) | met in `func` and `shift`: +33.1 ps SS, +21.2 ps TT, +12.0 ps FF (`u_descriptor.state[65][3]$_SDFFCE_PP0P_/SI`) | sign-off's extraction |
-| hold margin for flat timing at a top | 6 ps at FF after the 8 ps uncertainty, both modes (own check `hold_margin`) | 12.0 ps in `func`, 11.8 ps in `shift`, no endpoint under 6 ps | 12.0 ps in both modes, no endpoint under 6 ps | `make clock-checks` commands |
-| skew, every `clk` sink incl. macro pins | 80 ps at SS and FF | 52.6 ps SS, 38.9 ps FF | 70.4 ps SS, 44.3 ps FF | `make clock-checks` commands |
-| skew of the tree alone, before the ECO's useful skew | record | 55.2 ps SS, 57.4 ps FF after the clock stage (placement estimates); 43.8, 37.6 ps after routing (extracted) | 58.0 ps SS, 61.3 ps FF after the clock stage (placement estimates); 52.2, 43.6 ps after routing (extracted) | `make clock-tree-record` |
-| insertion delay from the corner pin | 350 ps | 326.2 ps at SS (`u_descriptor.state[46][1]$_SDFFCE_PP0P_`); 318.8 ps for the tree alone after routing, 386.3 ps on the clock stage's placement estimates | 328.2 ps at SS (`u_descriptor.stage_held`, behind two skew buffers); 309.6 ps for the tree alone after routing | `make clock-checks` commands |
-| macro hold (macro clock table) | no negative slack | worst 71.1 ps SS, 12.2 ps FF | worst 62.6 ps SS, 12.5 ps FF | `make macro-tables` commands |
+| coverage | 90% of lines and branches | 98.2% and 96.4% | 98.5% and 97.1% | each sign-off run |
+| setup at SS, 909 ps | no negative slack | met: WNS +10.5 ps in `func`; `shift` +543.9 ps | met: WNS +8.8 ps in `func`; `shift` +579.6 ps | sign-off's extraction |
+| hold at SS, TT, FF | no negative slack | met in `func` and `shift`: +33.3 ps SS, +20.9 ps TT (`u_window.entry_lpn[7][5]$_DFFE_PP_/SI`), +12.1 ps FF (`u_egress.fifo_data[6][135]$_DFFE_PP_/SI`) | met in `func` and `shift`: +33.1 ps SS, +21.2 ps TT, +12.0 ps FF (`u_descriptor.state[65][3]$_SDFFCE_PP0P_/SI`) | sign-off's extraction |
+| hold margin for flat timing at a top | 6 ps at FF after the 8 ps uncertainty, both modes (own check `hold_margin`) | 12.1 ps in both modes, no endpoint under 6 ps | 12.0 ps in both modes, no endpoint under 6 ps | `make clock-checks` commands |
+| skew, every `clk` sink incl. macro pins | 80 ps at SS and FF | 69.7 ps SS, 37.8 ps FF, after the ECO stage's useful skew | 70.4 ps SS, 44.3 ps FF | `make clock-checks` commands |
+| skew of the tree alone, before the ECO's useful skew | record | 55.0 ps SS, 46.3 ps FF after the clock stage (placement estimates); 52.3, 38.3 ps after routing (extracted) | 58.0 ps SS, 61.3 ps FF after the clock stage (placement estimates); 52.2, 43.6 ps after routing (extracted) | `make clock-tree-record` |
+| insertion delay from the corner pin | 350 ps | 340.4 ps at SS (`u_descriptor.state[135][0]$_SDFFCE_PN0P_`); 323.6 ps for the tree alone after routing, 373.0 ps on the clock stage's placement estimates | 328.2 ps at SS (`u_descriptor.stage_held`, behind two skew buffers); 309.6 ps for the tree alone after routing | `make clock-checks` commands |
+| macro hold (macro clock table) | no negative slack | worst 71.7 ps SS, 12.4 ps FF | worst 62.6 ps SS, 12.5 ps FF | `make macro-tables` commands |
 | signal slew and load | Liberty limits | met (13 of 13 items) | met (13 of 13 items) | sign-off |
-| hold buffers | under 10% of cell area | 2.64% (7,370 cells, 507.1 of 19,210.7 um2) | 3.34% (10,438 cells, 726.0 of 21,713.3 um2) | `make clock-checks` commands |
-| SLVT share | 35% of cells at most | 9.3% of 138,461 cells | 10.6% of 157,152 cells | `make clock-checks` commands |
-| global route | no overflow | 0; after repair setup +23.3 ps SS, hold 15.0 ps FF | 0; after repair setup -8.1 ps SS, hold 15.0 ps FF | routing stage |
-| detailed route | no violation | 0 (27 min, peak 28.8 GB); the ECO's reroute 0 in a second session after DRT-1231; the hold recheck's reroute of 34 nets 0 | 0 (25 min, peak 30.4 GB); the ECO's reroute 0 in a second session after DRT-1231; the hold recheck's reroute of 76 nets 0 | routing stage, ECO stage |
+| hold buffers | under 10% of cell area | 2.32% (6,673 cells, 457.9 of 19,720.4 um2) | 3.34% (10,438 cells, 726.0 of 21,713.3 um2) | `make clock-checks` commands |
+| SLVT share | 35% of cells at most | 10.8% of 143,409 cells | 10.6% of 157,152 cells | `make clock-checks` commands |
+| global route | no overflow | 0; after repair setup +21.2 ps SS, hold 15.0 ps FF | 0; after repair setup -8.1 ps SS, hold 15.0 ps FF | routing stage |
+| detailed route | no violation | 0 (28 min, peak 29.1 GB); the ECO's reroute of 135 nets 0 in one session; the hold recheck's reroute 0 | 0 (25 min, peak 30.4 GB); the ECO's reroute 0 in a second session after DRT-1231; the hold recheck's reroute of 76 nets 0 | routing stage, ECO stage |
 | routing, sign-off's check | no violation | passed (6 of 6 items) | passed (6 of 6 items) | sign-off |
 | DRC | no violation in judged rules | clean | clean | sign-off |
 | LVS | clean | clean (7 of 7 items) | clean (metal and vias traced to the cells' pins; the kit has no deck) | sign-off |
 | RTL to netlist (`rtl`) | every register paired and proved | passed (6 of 6 items) | passed (6 of 6 items) | sign-off |
-| static IR drop | 3% per rail, at SS | 2.04% (12.9 mV) on `VDD`, 1.96% (12.3 mV) on `VSS`, at SS | 2.73% (19.1 mV) on each rail, at TT | sign-off |
-| clock slew | 60 ps at TT | 54.4 ps | 44.9 ps | sign-off |
+| static IR drop | 3% per rail, at SS | 2.04% (12.8 mV) on `VDD`, 1.96% (12.3 mV) on `VSS`, at SS | 2.73% (19.1 mV) on each rail, at TT | sign-off |
+| clock slew | 60 ps at TT | 44.4 ps | 44.9 ps | sign-off |
 | SDC, constraints, exceptions, clocks, macros, crossings, equivalence | | passed | passed | sign-off |
-| power, sustained workload | | 137.3 mW at SS | 151.0 mW at TT | sign-off |
-| scan shift, 16 chains; four-state reset | pass | pass (16 chains, 1,350 cycles); pass | pass (1,547 cycles); pass | `make own-checks` commands |
+| power, sustained workload | | 138.9 mW at SS | 151.0 mW at TT | sign-off |
+| scan shift, 16 chains; four-state reset | pass | pass (16 chains, 1,393 cycles); pass | pass (1,547 cycles); pass | `make own-checks` commands |
 | outline, fixed at RTL freeze | 2:1, 53% starting utilization | core 388.26 x 194.13 um, die 392.58 x 196.29 um (77,060 um2); floorplan check 82 of 82 | core 398.52 x 199.26 um, die 402.84 x 201.42 um (81,140 um2); floorplan check 82 of 82 | floorplan stage, `make check-floorplan`, sign-off `goals` |
 | macro area | 24,315 um2 | 24,315 um2 | 24,315 um2 | sign-off |
-| timing models against the layout | within 5 ps (own check `compare_views`) | within 0.8 ps, passed on 12,672 figures | within 0.6 ps (program egress and map updates), 0.1 ps elsewhere; passed on 12,648 figures and 24 latencies (sixth pass's table) | `make compare-views` |
-| cells | about 50,000 (estimate) | 126,239 after synthesis, 138,461 placed and routed | 142,244 after synthesis, 157,152 placed and routed | synthesis, `make clock-checks` commands |
+| timing models against the layout | within 5 ps (own check `compare_views`) | within 0.9 ps, passed on 12,672 figures | within 0.6 ps (program egress and map updates), 0.1 ps elsewhere; passed on 12,648 figures and 24 latencies (sixth pass's table) | `make compare-views` |
+| cells | about 50,000 (estimate) | 131,650 after synthesis, 143,409 placed and routed | 142,244 after synthesis, 157,152 placed and routed | synthesis, `make clock-checks` commands |
 
 The fourth and earlier passes' figures are in their run records (*Fourth pass* and before).
 
@@ -87,7 +90,7 @@ The block is one flat level, so its flat timing is its own, and no other level's
 
 ## Closed and open
 
-Figures here are the release 2.0 first pass's (commit 6c60bf7) unless named otherwise.
+Figures here are the release 2.0 second pass's (commit ed6378b) unless named otherwise.
 
 Closed:
 - the specification (*PFR engine interface*), the plan with its floorplan and clocking (*PFR engine
@@ -96,62 +99,80 @@ Closed:
   outline, pins, supply grid, IR drop and power;
 - Murphi models of the protocol and of the bank and window pipelines (`make model`, outside CI);
 - RTL of every unit and a self-checking testbench written from the specification against a Python
-  reference model, with twelve locked runs and six extra runs: lock, design, bench, mutants and
+  reference model, with twelve locked runs and ten extra runs: lock, design, bench, mutants and
   coverage pass on the current RTL, and CI runs them;
 - the walker's recovery order (commit 34895e8): a rebuild no longer reads or programs while a failed
   group waits in the queue, a move without a relocation record now guards every older stripe, and a
   stripe that closes during the stripe check counts as open; each has an extra run that fails on
   the walker before the fix (run record *Recovery order*);
+- the walker's recovery holds and stripe-mates (commit 869f283): a rebuild counts as lost a
+  stripe-mate that carries a disturbance waiting for its release or that left the table without a
+  good copy, waits only for a failed group not yet walked that disturbs a held page of its stripe
+  (and is abandoned at once if the disturbed page was released), and a failed group that waits for
+  an allocation moves behind the others in the queue; each of the four faults has an extra run
+  that fails on the walker of ffef5b5 (two read disturbed copies, two hang) and passes on the fix
+  (run record *Recovery holds and stripe-mates*);
 - the static IR drop at SS: 2.04% on `VDD` and 1.96% on `VSS` at the spare-list macro, with M5
   straps 0.216 um wide and the macro across a chip M8 row (run record *Supply grid: static IR drop
   at SS*);
 - the flow from synthesis to GDS and hand-off views (`make signoff`), with the floorplan check and the
   early sign-off run in CI, and the ECO stage in the chain: useful skew, Vt swaps, resizing, slew
-  buffers and delay cells, a reroute in a session of its own with a retry after DRT-1231, a hold
+  buffers and delay cells, a reroute in a session of its own with a retry after DRT-1231 (not
+  needed in the second pass), a hold
   recheck on the routed and extracted result, and failure on any violation that the router reports;
-- the release 2.0 first pass: every target of the specification met in the clean-checkout `make
-  signoff` of 6c60bf7 (27 checks passed, exit code 0) and in the project's closure checks on its
-  final database: skew (52.6 ps SS, 38.9 ps FF), insertion delay (326.2 ps), hold buffers (2.64%),
-  SLVT share (9.3%), hold margin for flat timing at a top (11.8 ps at FF, 6 ps asked), macro hold
-  (71.1 ps SS, 12.2 ps FF), the timing models against the layout (within 0.8 ps, 5 ps asked), the
-  floorplan check (82 of 82), the scan shift simulation through all 16 chains and the four-state
-  reset check;
+- the release 2.0 second pass: every target of the specification met in the clean-checkout `make
+  signoff` of ed6378b (27 checks passed, exit code 0), the static IR drop at SS included, and in the
+  project's closure checks on its final database: skew (69.7 ps SS, 37.8 ps FF), insertion delay
+  (340.4 ps), hold buffers (2.32%), SLVT share (10.8%), hold margin for flat timing at a top
+  (12.1 ps at FF, 6 ps asked), macro hold (71.7 ps SS, 12.4 ps FF), the timing models against the
+  layout (within 0.9 ps, 5 ps asked), the floorplan check (82 of 82), the scan shift simulation
+  through all 16 chains and the four-state reset check. The first pass (6c60bf7, run record
+  *Release 2.0 first pass*) met them on the RTL before 869f283;
 - release 1.1: the clean-checkout `make signoff` of 27567dd, SIGNOFF PASS with 28 checks and exit
   code 0, and `--release` on its build, SIGNOFF PASS with 29 (the record check added); its closure
   figures are in the run record *Sixth pass*;
 - release 1.0 (commit 680f617), signed off by its `--release` run.
 
 Open for release 2.0 (the pending list holds one row, the synthesized cell count):
-- the goal of at most 100,000 synthesized cells: 126,239 by sign-off (125,705 at the freeze, before
-  the recovery order fixes) after the three changes of the plan (*PFR engine plan*, section *Table
-  size*); what limits it is the tag broadcast, the group table and the status tracker's
-  issue-order links, which stay in flops because statuses cannot be held back;
-- `signoff run signoff/pfr.toml --release` was not run on the first pass's build, and release 2.0's
+- the goal of at most 100,000 synthesized cells: 131,650 by sign-off (125,705 at the freeze, before
+  the walker's recovery fixes, and 126,239 after the first of them) after the three changes of the
+  plan (*PFR engine plan*, section *Table size*); what limits it is the tag broadcast, the group
+  table and the status tracker's issue-order links, which stay in flops because statuses cannot be
+  held back, and the second recovery fix added about 5,400 cells, most in the walker's 512-bit map
+  of stripes without a good copy;
+- `signoff run signoff/pfr.toml --release` was not run on the second pass's build, and release 2.0's
   run record with its before and after table by unit is not written; the integration notes' timing
   model, port hold and macro clock tables, and `doc/*.tsv`, are still the sixth pass's;
 - DRT-1231 stopped the first pass's ECO routing session once more, at
   `u_ingress.close_group[0][3]$_DFFE_PP_/SE` (the trial pass's was at
-  `u_descriptor.release_base[6]$_SDFFE_PP0P_/SE`); the cause was not found, and the retry in a second
-  session stands;
-- the walker holds every rebuild while any failed group waits in the queue, not only one whose walk
-  could disturb the stripe. A group whose last status is held back (no status latency is bounded)
-  therefore holds back every rebuild, and reads that returned meanwhile are sent again after the
-  walk. The reference model holds a rebuild only for a group that disturbs its stripe; every run's
-  outcome agrees;
+  `u_descriptor.release_base[6]$_SDFFE_PP0P_/SE`), and not the second pass's; the cause was not
+  found, and the retry in a second session stands;
+- the walker still abandons at once, as unrecoverable, a rebuild whose released stripe-mate a failed
+  group not yet walked has disturbed, where the reference model waits for the walk; the outcome is
+  the same. A rebuild still waits for a stripe-mate whose own group has failed, however long that
+  group waits for an allocation (its pages fit in the table behind a lost head, by the group and
+  stripe rules); no run forces it;
+- a data page whose own program failed in a walk without a spare block is released with a stale
+  update and is not counted as lost by later rebuilds of its stripe, as in the reference model; no
+  run frees a parity or rebuilt page without a spare block and then loses a page of its stripe;
+- the stripe check now reads 256 ages and so holds the release engine off the descriptor macros for
+  about 256 cycles instead of 64; the Murphi message model still walks only the group at the head of
+  its failure queue and was not run after 869f283;
 - a group tag reused by the count of 256 allocations while a walk without a spare block is still
   running leaves the outcome undefined (*PFR engine interface*, section *Write path obligations*),
   because that walk frees the tag only when it ends, which the ports do not show;
-- only one of the six phases of the `closing_parity` run meets its fault on the RTL before the fix, so
-  a timing change in another unit could move it out of the window;
+- only one of the six phases of the `closing_parity` run meets its fault on the RTL before its fix, so
+  a timing change in another unit could move it out of the window; the four runs of 869f283 were run
+  at `WINDOW_DEPTH` 48 on the fixed walker only;
 - review findings D5 (b) and D6 have no run that forces their case, and the walker's word B read of
   a disturbed exposed page after it is freed rests on a timing argument (allocations come at most
   two cycles in a row) that no run reaches.
 
 Open for release 1.1 (its pending list was empty):
-- `make ci` at 29 min 52 s (1,792 s) on commit 506b8a9 as the CI service last reported it, and
-  22 min 30 s on commit a3db37d, against the 20 minutes aimed at (within the 180-minute limit); it
-  was 46 min 35 s on commit 8504fc6. The `ci` target and `.ci/run` did not change in between, and
-  the cause of the differences was not examined;
+- `make ci` at 16 min 9 s (969 s) on commit ffef5b5 as the CI service last reported it, within the
+  20 minutes aimed at, but 29 min 52 s (1,792 s) on commit 506b8a9 and 46 min 35 s on commit
+  8504fc6. The `ci` target and `.ci/run` did not change in between, and the cause of the
+  differences was not examined. CI was not timed on the commits of 869f283 and after;
 - the cell count, 157,152 placed, about 3.1 times the plan's estimate of 50,000 (2.8 times after
   synthesis, 142,244), which also set the outline;
 - each pass's ECO routing session stops once on DRT-1231 and routes clean in a second session, and
@@ -165,14 +186,16 @@ Open for release 1.1 (its pending list was empty):
   when its pairing page leaves the table first, ingress beat counters fed from registers only,
   `WINDOW_DEPTH` 16, and the descriptor race between a walker disturbance and a group release. The
   first and second passes' figures are of the RTL before the last of these. After release 2.0's
-  freeze (f831189) the walker took the recovery order fixes (34895e8).
+  freeze (f831189) the walker took the recovery order fixes (34895e8) and the recovery holds and
+  stripe-mates fixes (869f283).
 - A failing page that finds no spare block while a lower page of its group is held: the interface
   says that the RTL's behaviour stands (the lower page's group fails), the reference model follows
   it, and a run step covers it.
 - Surviving mutants and their reasons are in the run record *Mutant runs*.
-- Every ECO routing session so far (start E, runs F and H, the fourth, fifth and sixth passes, and release 2.0's trial and first passes) stopped once on
-  DRT-1231 at a scan-enable pin that no edit touched, and the stage's second session routed clean.
-  This costs about 20 minutes a pass.
+- Every ECO routing session from start E to release 2.0's first pass (runs F and H, the fourth,
+  fifth and sixth passes, and release 2.0's trial and first passes) stopped once on DRT-1231 at a
+  scan-enable pin that no edit touched, and the stage's second session routed clean, at a cost of
+  about 20 minutes a pass. Release 2.0's second pass routed its 135 nets in one session.
 - The ECO stage's first session still times its edits on the parasitics from before them, so a
   rerouted net keeps its old wire there (11.1 ps of hold lost at a macro input on the fifth pass).
   The hold recheck on the routed result mends that, at the cost of a second routing session
@@ -180,10 +203,10 @@ Open for release 1.1 (its pending list was empty):
   extraction agreed (12.0 ps).
 - `make ci` took 44 min 21 s from a clean clone of commit fcc3ef3 (`.ci/run` with an empty HOME, on
   15 cores, mutants beside synthesis), 2,095 s on commit 94695b8, 2,731 s on commit 584dcd2,
-  2,386 s on commit 7cc72ec, 2,795 s on commit 8504fc6, 1,350 s on commit a3db37d and 1,792 s on
-  commit 506b8a9 as the CI service reported them; `.ci/run` from a clean clone of commit fc87e20 with an empty HOME took
+  2,386 s on commit 7cc72ec, 2,795 s on commit 8504fc6, 1,350 s on commit a3db37d, 1,792 s on
+  commit 506b8a9 and 969 s on commit ffef5b5 as the CI service reported them; `.ci/run` from a clean clone of commit fc87e20 with an empty HOME took
   1,386 s here and passed. Synthesis
-  alone takes 10 to 16 minutes of it, so the 20 minutes aimed at are not reached while CI synthesizes the whole block.
+  alone takes 10 to 16 minutes of it, so the 20 minutes aimed at are reached only in some runs while CI synthesizes the whole block.
 - The skew before the ECO stage was not measured on the fourth pass; the fifth pass's was measured afterwards on its databases.
 - A routing stage of this block peaks at 31 GB, and a sign-off run's own process at 29 GB: nothing
   else memory-heavy may run beside either on a 47 GB machine. Run F's `rtl` error and one mutant
