@@ -172,7 +172,8 @@ Open for release 1.1 (its pending list was empty):
 - `make ci` at 16 min 9 s (969 s) on commit ffef5b5 as the CI service last reported it, within the
   20 minutes aimed at, but 29 min 52 s (1,792 s) on commit 506b8a9 and 46 min 35 s on commit
   8504fc6. The `ci` target and `.ci/run` did not change in between, and the cause of the
-  differences was not examined. CI was not timed on the commits of 869f283 and after;
+  differences was not examined. `.ci/run` from a clean clone of commit d7e091f with an empty HOME
+  took 19 min 25 s (1,165 s) here and passed, on a machine with no other run;
 - the cell count, 157,152 placed, about 3.1 times the plan's estimate of 50,000 (2.8 times after
   synthesis, 142,244), which also set the outline;
 - each pass's ECO routing session stops once on DRT-1231 and routes clean in a second session, and
