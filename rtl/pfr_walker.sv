@@ -199,6 +199,7 @@ module pfr_walker (
   // group walk
   logic [5:0]    group_tag;
   logic          single;
+  logic          page_failed;
   logic          spare_ok;
   logic [9:0]    spare_block;
   logic [7:0]    page_index;
@@ -453,11 +454,12 @@ module pfr_walker (
     end
   end
 
-  // A member freed without a rebuild leaves its copy disturbed, so its stripe is marked until the
-  // stripe's first age is allocated again. Ages reach 320 apart at most, so they never alias.
+  // A member that leaves the table without a good copy (freed without a rebuild, so its copy is
+  // disturbed, or released without a spare block after its own program failed) marks its stripe
+  // until the stripe's first age is allocated again. Ages reach 320 apart at most, so they never alias.
   assign lower_stripe = exposed_age - 9'(mem_rdata_b[54:49]);
   assign mark_stripe = (state == P_DISTURB_WAIT) ? lower_stripe : page_stripe;
-  assign gone_insert = (state == D_FREE) || ((state == P_ACT) && !spare_ok && (page_parity || single))
+  assign gone_insert = (state == D_FREE) || ((state == P_ACT) && !spare_ok && (page_parity || single || page_failed))
     || ((state == P_DISTURB_WAIT) && walker_mem_rvalid && !spare_ok);
   assign gone_hit = gone_map[page_stripe];
 
@@ -654,6 +656,7 @@ module pfr_walker (
       error_unrecoverable <= 1'b0;
       spare_ok <= 1'b0;
       single <= 1'b0;
+      page_failed <= 1'b0;
     end else begin
       walker_state_valid <= 1'b0;
       walker_set_rebuilt <= 1'b0;
@@ -812,6 +815,7 @@ module pfr_walker (
         P_QUERY: begin
           if (delay == 2'd0) begin
             page_age <= query_age;
+            page_failed <= query_state == FAILED;
             walker_mem_index <= page_index;
             walker_mem_request <= 1'b1;
             walker_mem_write <= 1'b0;
