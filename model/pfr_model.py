@@ -90,6 +90,7 @@ class Page:
         self.redirect = None
         self.rebuilt = False
         self.data_lost = False
+        self.own_failure = False
         self.pre_reset = False
         self.abandoned = False
         self.update_phase = None
@@ -245,9 +246,11 @@ class Engine:
         if page.state in ("free", "lost"):
             return
         if page.state == "failed":
-            self.program_fails(page.current_ppa)
+            if self.program_fails(page.current_ppa):
+                page.own_failure = True
             return
         if self.program_fails(page.current_ppa):
+            page.own_failure = True
             if page.state == "rebuild_programming":
                 page.state = "failed"
                 walks.append([page])
@@ -370,6 +373,9 @@ class Engine:
                 elif page.state == "failed":
                     page.update = KIND_STALE
                     page.state = "free"
+
+                    # its own failed program, or one of its group that disturbed it, leaves no good copy
+                    page.data_lost = page.own_failure or any(self.lower_page(p) is page for p in group)
             self.disturb(group, walks, None)
             return
         for page in group:
@@ -378,6 +384,7 @@ class Engine:
             _, _, offset = ppa_fields(page.current_ppa)
             self.relocate(page, ppa_of(die, spare, offset))
             page.reissued = True
+            page.own_failure = False
             page.state = "programming"
             queue.append(page)
         self.disturb(group, walks, spare)

@@ -70,7 +70,8 @@ files = ["tb/pfr_tb.sv"]
 plusargs = ["+test=../extra/search_order", "+test=../extra/refused_check", "+test=../extra/pairing_gone",
             "+test=../extra/pending_disturb", "+test=../extra/unrecorded_move", "+test=../extra/closing_parity",
             "+test=../extra/release_disturb", "+test=../extra/gone_member", "+test=../extra/unready_hold",
-            "+test=../extra/unready_queue"]
+            "+test=../extra/unready_queue", "+test=../extra/failed_no_spare",
+            "+test=../extra/failed_no_spare_parity"]
 
 # release 2.0 goals: the specification's planned size, the die at the re-derived outline, and the
 # power of release 1.1 on the same workload
