@@ -404,8 +404,8 @@ the spare block and frees the bank. A data page sends a redirected map update wh
 program passes, and a parity page sends none. A missing spare block, a read-back page with
 ``rb_error``, a read-back time-out or a second lost page in the stripe abandons the rebuild and sets
 an error bit, as does a second page of the stripe without a good copy. A 512-bit map, indexed by the
-age of a stripe's first page and cleared when that age is allocated, marks the stripes that lost a
-page without a rebuild. The exact behaviour is in *PFR engine interface*, section *Recovery*.
+age of a stripe's first page and cleared when that age is allocated, marks the stripes with a page
+that left the table without a good copy. The exact behaviour is in *PFR engine interface*, section *Recovery*.
 
 Younger-write window
 --------------------
