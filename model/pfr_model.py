@@ -348,6 +348,7 @@ class Engine:
             if lower is None:
                 continue
             if lower.state in ("programming", "passed"):
+                lower.own_failure = True
                 lower_group = self.group_of(lower)
                 for p in lower_group:
                     if p.state in ("programming", "passed"):
@@ -374,7 +375,7 @@ class Engine:
                     page.update = KIND_STALE
                     page.state = "free"
 
-                    # its own failed program, or one of its group that disturbed it, leaves no good copy
+                    # its own failed program, or a failed pairing page that disturbed it, leaves no good copy
                     page.data_lost = page.own_failure or any(self.lower_page(p) is page for p in group)
             self.disturb(group, walks, None)
             return
