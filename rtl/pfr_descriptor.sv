@@ -49,6 +49,7 @@ module pfr_descriptor (
   output logic         query_group_failed,
   output logic         query_group_allocated,
   output logic         query_disturbed,
+  output logic         query_copy_failed,
 
 
   input  logic         walker_state_valid,
@@ -104,6 +105,7 @@ module pfr_descriptor (
   logic [255:0] rebuilt;
   logic [255:0] stale;
   logic [255:0] disturbed;
+  logic [255:0] copy_failed;
 
   // group table by tag
   logic [63:0]  group_active;
@@ -529,6 +531,7 @@ module pfr_descriptor (
         rebuilt[j] <= 1'b0;
         stale[j] <= 1'b0;
         disturbed[j] <= 1'b0;
+        copy_failed[j] <= 1'b0;
       end else begin
         state[j] <= state_next[j];
         if (alloc_hit[j]) begin
@@ -537,6 +540,7 @@ module pfr_descriptor (
           rebuilt[j] <= 1'b0;
           stale[j] <= 1'b0;
           disturbed[j] <= 1'b0;
+          copy_failed[j] <= 1'b0;
         end else begin
           if (lower_hit[j]) begin
             pair_allocated[j] <= 1'b1;
@@ -557,6 +561,15 @@ module pfr_descriptor (
           end
           if (release_write) begin
             disturbed[j] <= 1'b0;
+          end
+
+          // a failed status, or a held page failed by a disturbance, leaves no good copy until the
+          // page is programmed again
+          if (fail_now && stage_hit[j]) begin
+            copy_failed[j] <= 1'b1;
+          end
+          if (walker_hit[j] && walker_state_valid && (walker_state_value == WAITING)) begin
+            copy_failed[j] <= 1'b0;
           end
         end
       end
@@ -583,6 +596,7 @@ module pfr_descriptor (
     query_age <= query_age_next;
     query_in_table <= ((query_index - head[7:0]) < span[7:0]) || span[8];
     query_disturbed <= disturbed[query_index];
+    query_copy_failed <= copy_failed[query_index];
     query_group_active <= group_active[query_tag];
     query_group_failed <= group_failed[query_tag];
     query_group_allocated <= group_allocated[query_tag] == group_target[query_tag];

@@ -185,6 +185,7 @@ module pfr_top #(
   logic         query_group_failed;
   logic         query_group_allocated;
   logic         query_disturbed;
+  logic         query_copy_failed;
   logic         walker_state_valid;
   logic [7:0]   walker_state_index;
   logic [2:0]   walker_state_value;
@@ -509,6 +510,7 @@ module pfr_top #(
     .query_group_failed       (query_group_failed),
     .query_group_allocated    (query_group_allocated),
     .query_disturbed          (query_disturbed),
+    .query_copy_failed        (query_copy_failed),
     .walker_state_valid       (walker_state_valid),
     .walker_state_index       (walker_state_index),
     .walker_state_value       (walker_state_value),
@@ -565,6 +567,7 @@ module pfr_top #(
     .query_group_failed       (query_group_failed),
     .query_group_allocated    (query_group_allocated),
     .query_disturbed          (query_disturbed),
+    .query_copy_failed        (query_copy_failed),
     .head_age                 (head_age),
     .alloc_valid              (alloc_valid),
     .alloc_age                (alloc_age),

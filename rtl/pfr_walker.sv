@@ -17,6 +17,7 @@ module pfr_walker (
   input  logic         query_group_failed,
   input  logic         query_group_allocated,
   input  logic         query_disturbed,
+  input  logic         query_copy_failed,
   input  logic [8:0]   head_age,
   input  logic         alloc_valid,
   input  logic [8:0]   alloc_age,
@@ -454,9 +455,9 @@ module pfr_walker (
     end
   end
 
-  // A member that leaves the table without a good copy (freed without a rebuild, so its copy is
-  // disturbed, or released without a spare block after its own program failed) marks its stripe
-  // until the stripe's first age is allocated again. Ages reach 320 apart at most, so they never alias.
+  // A member that leaves the table without a good copy (freed without a rebuild, or released without
+  // a spare block with a failed or disturbed copy) marks its stripe until the stripe's first age is
+  // allocated again. Ages reach 320 apart at most, so they never alias.
   assign lower_stripe = exposed_age - 9'(mem_rdata_b[54:49]);
   assign mark_stripe = (state == P_DISTURB_WAIT) ? lower_stripe : page_stripe;
   assign gone_insert = (state == D_FREE) || ((state == P_ACT) && !spare_ok && (page_parity || single || page_failed))
@@ -815,7 +816,7 @@ module pfr_walker (
         P_QUERY: begin
           if (delay == 2'd0) begin
             page_age <= query_age;
-            page_failed <= query_state == FAILED;
+            page_failed <= query_copy_failed;
             walker_mem_index <= page_index;
             walker_mem_request <= 1'b1;
             walker_mem_write <= 1'b0;
@@ -917,6 +918,14 @@ module pfr_walker (
               walker_fail_valid <= 1'b1;
               scan_run <= 1'b0;
               state <= P_FAIL;
+            end else if (!spare_ok) begin
+              // a page of this group not yet walked is released with its disturbed copy
+              exposed_age <= query_age;
+              walker_mem_index <= query_index;
+              walker_mem_request <= 1'b1;
+              walker_mem_write <= 1'b0;
+              scan_run <= 1'b0;
+              state <= P_DISTURB_READ;
             end
           end else if (query_state == EXPOSED) begin
             walker_state_valid <= 1'b1;
@@ -935,9 +944,10 @@ module pfr_walker (
           end
         end
 
-        // an exposed page of the stripe being rebuilt sends the rebuild back to waiting, and one freed
-        // for lack of a spare records its stripe. The page may have just been freed, but it cannot be
-        // allocated again before this read, because allocations come at most two cycles in a row.
+        // a disturbed page of the stripe being rebuilt sends the rebuild back to waiting, and one left
+        // without a good copy for lack of a spare records its stripe. The page may have just been
+        // freed, but it cannot be allocated again before this read, because allocations come at most
+        // two cycles in a row.
         P_DISTURB_READ: begin
           if (walker_mem_grant) begin
             walker_mem_request <= 1'b0;
