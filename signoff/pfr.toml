@@ -71,7 +71,8 @@ plusargs = ["+test=../extra/search_order", "+test=../extra/refused_check", "+tes
             "+test=../extra/pending_disturb", "+test=../extra/unrecorded_move", "+test=../extra/closing_parity",
             "+test=../extra/release_disturb", "+test=../extra/gone_member", "+test=../extra/unready_hold",
             "+test=../extra/unready_queue", "+test=../extra/failed_no_spare",
-            "+test=../extra/failed_no_spare_parity", "+test=../extra/disturbed_no_spare"]
+            "+test=../extra/failed_no_spare_parity", "+test=../extra/disturbed_no_spare",
+            "+test=../extra/passed_no_spare", "+test=../extra/wrapped_no_spare"]
 
 # release 2.0 goals: the specification's planned size, the die at the re-derived outline, and the
 # power of release 1.1 on the same workload
