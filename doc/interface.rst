@@ -461,9 +461,9 @@ Another page of the stripe counts as lost while it is lost or being dropped, whi
 disturbance that waits for the end of its release, and after it has left the table without a good
 copy. A page leaves the table without a good copy when its own rebuild is abandoned, when a walk
 without a spare block frees it (a parity page, a rebuilt page or an exposed lower page), and when
-such a walk releases a data page whose own program failed. A data page of the group whose own
-program passed keeps its good copy. The walker marks such a stripe by the age of its first page
-until that age is allocated again.
+such a walk releases a data page whose own program failed, or that a page of another group or of its
+own group disturbed while it was held (step 3). Every other data page of the group keeps its good
+copy. The walker marks such a stripe by the age of its first page until that age is allocated again.
 
 A rebuild is abandoned, and its bank freed, in these cases, each of which sets an error bit:
 

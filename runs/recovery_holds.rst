@@ -114,7 +114,8 @@ Not covered
   page of its stripe. The exposed page freed that way is covered by ``gone_member``.
 - A data page whose own program failed in a walk without a spare block is released with a stale
   update and is not counted as lost by later rebuilds of its stripe. The reference model does the
-  same. This was not changed.
+  same. This was not changed here. Commits 91a096a and 25879f0 mend it (run record *Failed page
+  without a spare block*).
 - A rebuild still waits for a stripe-mate whose own group has failed, however long that group
   waits for an allocation. A member lies within 63 ages of the stripe start and its group within
   63 more, so that allocation fits in the table with the lost page at the head. No run forces it.
