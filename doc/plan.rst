@@ -196,9 +196,9 @@ then freed. The head is the oldest page that is not free. A full table frees an 
 when its pairing page has not been allocated, which means the write path has broken its pairing
 rule.
 
-Only the state that a parallel search or the head needs is kept in flops, 14 bits an entry: a
-3-bit state, the 6-bit group tag and five flags (rebuilt, stale, disturbed, pairing page passed,
-pairing page allocated). Everything that is fixed at allocation and read only at release, reissue
+Only the state that a parallel search, the head or the walker's query needs is kept in flops, 15
+bits an entry: a 3-bit state, the 6-bit group tag and six flags (rebuilt, stale, disturbed, copy
+failed, pairing page passed, pairing page allocated). Everything that is fixed at allocation and read only at release, reissue
 or rebuild stays in the descriptor words. Work that the sustained rate needs is done on all entries
 at once: a group's completion or failure is broadcast by its tag to every entry, and each entry
 compares the tag itself. Each index source (allocation, status, release, pairing page, head,
@@ -289,8 +289,9 @@ A released upper page then marks its lower page's *pairing page passed* flag, an
 page if it is exposed, only when the lower page's age is not older than the head, because an older
 index may already hold a newer page.
 The walker takes a page's stripe from word B whenever it needs it: at a reissue, when a lost page
-is found, when a disturbed exposed page may belong to the stripe being rebuilt or is freed, and in
-the checks of the 256 ages from a stripe's first page. The first 64 ages hold the stripe's pages, and
+is found, when a disturbed exposed page may belong to the stripe being rebuilt or is freed, when a
+walk without a spare block disturbs a lower page of its own group that it has not yet walked, and
+in the checks of the 256 ages from a stripe's first page. The first 64 ages hold the stripe's pages, and
 the rest reach every page that can pair with one of them, so that a failed group not yet walked is
 found by the lower page it has disturbed. Those checks read word B of each age in turn through the
 macro port, one a cycle, and an age whose read is refused because an allocation takes the port is
