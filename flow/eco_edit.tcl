@@ -164,8 +164,9 @@ proc unroute_edits {before moving} {
 # session of its own on the edited database. Once detailed_route stops on a pin without an access
 # point (DRT-1231), a second call in the same session leaves violations that its later iterations
 # never touch. So the edited database is written anew for each attempt, and where one stops on
-# DRT-1231 the wires of the nets that it names are destroyed too and one more attempt runs. Any other
-# failure, or violations left, fail the stage.
+# DRT-1231 the wires of the nets that it names are destroyed too and another attempt runs, four in
+# all. A later attempt can stop on another such pin. Any other failure, or violations left, fail
+# the stage.
 proc route_in_session {tag attempt} {
   global build
   write_db $build/5_3_eco_edited.odb
@@ -199,11 +200,13 @@ proc blocked_nets {log} {
 
 proc route_edits {tag} {
   global build
-  lassign [route_in_session $tag 1] failed log
-  if {$failed} {
+  set attempts 4
+  for {set attempt 1} {1} {incr attempt} {
+    lassign [route_in_session $tag $attempt] failed log
+    if {!$failed} break
     set blocked [blocked_nets $log]
-    if {![dict size $blocked] || ![string match *DRT-1231* $log]} {
-      puts stderr "eco: the routing session failed ($build/5_3_${tag}_route_1.log)"
+    if {![dict size $blocked] || ![string match *DRT-1231* $log] || $attempt == $attempts} {
+      puts stderr "eco: routing session $attempt failed ($build/5_3_${tag}_route_$attempt.log)"
       exit 1
     }
     puts "eco: detailed routing stopped on [dict size $blocked] nets without pin access, their wires rerouted"
@@ -211,11 +214,6 @@ proc route_edits {tag} {
     destroy_wires [dict values $blocked]
     mark_for_global_route [dict values $blocked]
     global_route -end_incremental
-    lassign [route_in_session $tag 2] failed log
-    if {$failed} {
-      puts stderr "eco: the second routing session failed ($build/5_3_${tag}_route_2.log)"
-      exit 1
-    }
   }
   file delete -force $build/5_3_eco_edited.odb
 }
