@@ -52,6 +52,16 @@ second pass beside release 1.1 (the sixth pass); the pass's power and IR drop ar
 1.1's at TT, since the limits named no corner for them until then. No ECO or metal patch lies
 outside the flow: the ECO stage is a stage of `make signoff` and ran in this pass.
 
+**The walker's fixes for pages without a good copy (commits 91a096a and 25879f0, run record *Failed
+page without a spare block*) have no signed-off layout yet, so the figures below are of the RTL
+before them.** The clean-checkout `make signoff` of 25879f0, started at 01:56 UTC on 2026-12-26,
+met its stages up to detailed routing (0 violations) and then failed in the ECO stage with exit
+code 2: its first routing session stopped on DRT-1231 at
+`u_descriptor.pair_passed[136]$_SDFFE_PP0P_/SE` and its second at
+`u_descriptor.state[210][0]$_SDFFCE_PN0P_/SI`. Commit ef51d6e lets the stage run up to four
+sessions, and `make signoff` of ef51d6e in the same checkout and build folder, which reran only the
+ECO stage and what follows it, was still running when this was written.
+
 | target | specification | release 2.0 second pass (commit ed6378b, clean checkout) | sixth pass, release 1.1 (commit 27567dd, clean checkout) | run |
 |---|---|---|---|---|
 | sustained ingress rate | 100% of cycles | 100.00% | 100.00% | bench `+test=workload` in each sign-off run |
@@ -99,7 +109,7 @@ Closed:
   outline, pins, supply grid, IR drop and power;
 - Murphi models of the protocol and of the bank and window pipelines (`make model`, outside CI);
 - RTL of every unit and a self-checking testbench written from the specification against a Python
-  reference model, with twelve locked runs and ten extra runs: lock, design, bench, mutants and
+  reference model, with twelve locked runs and fifteen extra runs: lock, design, bench, mutants and
   coverage pass on the current RTL, and CI runs them;
 - the walker's recovery order (commit 34895e8): a rebuild no longer reads or programs while a failed
   group waits in the queue, a move without a relocation record now guards every older stripe, and a
@@ -112,6 +122,12 @@ Closed:
   an allocation moves behind the others in the queue; each of the four faults has an extra run
   that fails on the walker of ffef5b5 (two read disturbed copies, two hang) and passes on the fix
   (run record *Recovery holds and stripe-mates*);
+- the walker's pages without a good copy after a walk without a spare block (commits 91a096a and
+  25879f0): a data page that such a walk releases after its own program failed, or after a page of
+  another group or of its own group disturbed it while it was held, makes its stripe count a lost
+  page, and every other page of the group stays a surviving member; of the five extra runs, four
+  fail on the walker of 8fbbb5d and one on 91a096a, and all pass on 25879f0 (run record *Failed
+  page without a spare block*);
 - the static IR drop at SS: 2.04% on `VDD` and 1.96% on `VSS` at the spare-list macro, with M5
   straps 0.216 um wide and the macro across a chip M8 row (run record *Supply grid: static IR drop
   at SS*);
@@ -152,9 +168,8 @@ Open for release 2.0 (the pending list holds one row, the synthesized cell count
   the same. A rebuild still waits for a stripe-mate whose own group has failed, however long that
   group waits for an allocation (its pages fit in the table behind a lost head, by the group and
   stripe rules); no run forces it;
-- a data page whose own program failed in a walk without a spare block is released with a stale
-  update and is not counted as lost by later rebuilds of its stripe, as in the reference model; no
-  run frees a parity or rebuilt page without a spare block and then loses a page of its stripe;
+- no run frees a parity or rebuilt page without a spare block and then loses a page of its stripe,
+  and none reissues a pairing page while its lower page's group finds no spare block;
 - the stripe check now reads 256 ages and so holds the release engine off the descriptor macros for
   about 256 cycles instead of 64; the Murphi message model still walks only the group at the head of
   its failure queue and was not run after 869f283;
@@ -162,8 +177,8 @@ Open for release 2.0 (the pending list holds one row, the synthesized cell count
   running leaves the outcome undefined (*PFR engine interface*, section *Write path obligations*),
   because that walk frees the tag only when it ends, which the ports do not show;
 - only one of the six phases of the `closing_parity` run meets its fault on the RTL before its fix, so
-  a timing change in another unit could move it out of the window; the four runs of 869f283 were run
-  at `WINDOW_DEPTH` 48 on the fixed walker only;
+  a timing change in another unit could move it out of the window; the four runs of 869f283 and the
+  five of 25879f0 were run at `WINDOW_DEPTH` 48 on the fixed walkers only;
 - review findings D5 (b) and D6 have no run that forces their case, and the walker's word B read of
   a disturbed exposed page after it is freed rests on a timing argument (allocations come at most
   two cycles in a row) that no run reaches.
@@ -187,8 +202,9 @@ Open for release 1.1 (its pending list was empty):
   when its pairing page leaves the table first, ingress beat counters fed from registers only,
   `WINDOW_DEPTH` 16, and the descriptor race between a walker disturbance and a group release. The
   first and second passes' figures are of the RTL before the last of these. After release 2.0's
-  freeze (f831189) the walker took the recovery order fixes (34895e8) and the recovery holds and
-  stripe-mates fixes (869f283).
+  freeze (f831189) the walker took the recovery order fixes (34895e8), the recovery holds and
+  stripe-mates fixes (869f283) and the fixes for pages without a good copy (91a096a, 25879f0, the
+  last with the descriptor's copy-failed flag).
 - A failing page that finds no spare block while a lower page of its group is held: the interface
   says that the RTL's behaviour stands (the lower page's group fails), the reference model follows
   it, and a run step covers it.
