@@ -446,3 +446,33 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - 19,720.4
+   * - *Release 2.0 third pass*, clean-checkout ``make signoff`` of 25879f0: placement (ideal
+       clocks)
+     - 25879f0
+     - placement
+     - -65.2
+     - -21,387.0
+     - -10.2
+     - -
+     - -
+     - -
+   * - *Release 2.0 third pass*: global route before and after repair
+     - 25879f0
+     - routing stage, global route
+     - -50.5, then 15.8
+     - -8,647.4, then 0
+     - 3.4, then 15.0
+     - 0
+     - -
+     - -
+   * - *Release 2.0 third pass*: routed, then the ECO stage (flow of ef51d6e, three routing sessions)
+       and its hold recheck, judged by sign-off
+     - 25879f0
+     - sign-off: FAIL (26 checks passed, ``clocks`` failed on the clock slew at TT, 76.1 ps, goals
+       open on the pending cell count); every own check passes, ``make signoff`` exit 2
+     - -37.4, then 10.4
+     - -635.8, then 0
+     - 1.4, then 5.9 before the recheck, 12.0 after it
+     - 0
+     - 0
+     - 19,866.6
