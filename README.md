@@ -36,10 +36,12 @@ which gave the same results on the sixth pass's build. Release 1.1 is built from
 **Release 2.0 is not released and not signed off.** Its RTL is the freeze of commit f831189, the
 descriptor table's area recovery (run record *Descriptor table area recovery*), with the walker's
 recovery order fixes (commit 34895e8, run record *Recovery order*) and its second set of recovery
-fixes (commit 869f283, run record *Recovery holds and stripe-mates*). The static IR drop is judged
+fixes (commit 869f283, run record *Recovery holds and stripe-mates*), and its fixes for pages
+without a good copy (commits 91a096a and 25879f0). The static IR drop is judged
 at SS, as every other target, with the supply grid widened for it (commit a42a170, run record
 *Supply grid: static IR drop at SS*). The clean-checkout `make signoff` of commit ed6378b, the
-release 2.0 second pass (run record *Release 2.0 second pass*), gave SIGNOFF OPEN at level `pfr`
+release 2.0 second pass on the RTL before 91a096a (run record *Release 2.0 second pass*), gave
+SIGNOFF OPEN at level `pfr`
 with 27 checks passed and exit code 0. Every target of the specification was met and every own
 check passed. The goals check stays open on the one pending row, the synthesized cell count
 (131,650 against the plan's 100,000), so the design is not signed off. `--release` was not run on
