@@ -74,7 +74,8 @@ report_slack before
 set setup_failing [llength [setup_ends 0]]
 set hold_failing [llength [hold_ends 0]]
 set slew_failing [llength [slew_pins 0]]
-puts "eco: $setup_failing setup endpoints failing at ss, $hold_failing hold endpoints failing, $slew_failing pins over slew"
+set clock_slew_failing [llength [clock_slew_pins]]
+puts "eco: $setup_failing setup endpoints failing at ss, $hold_failing hold endpoints failing, $slew_failing pins over slew, $clock_slew_failing clock pins over [format %.0f $clock_slew_limit] ps"
 
 proc copy_route {reason} {
   global build
@@ -90,7 +91,7 @@ proc copy_route {reason} {
   close $file
   exit 0
 }
-if {$setup_failing == 0 && $hold_failing == 0 && $slew_failing == 0} {
+if {$setup_failing == 0 && $hold_failing == 0 && $slew_failing == 0 && $clock_slew_failing == 0} {
   copy_route "nothing fails"
 }
 
@@ -189,6 +190,34 @@ set before [cell_places]
 
 # grt follows each edit from here; a cell swap without it crashes in the router's callback
 global_route -start_incremental
+
+# clock pins over the slew limit: a clock buffer at the centre of those loads, since the leaf wire
+# that reaches them makes the slew. It comes first, so that the later steps time the new arrivals.
+set clock_buffers 0
+set clock_nets {}
+foreach pin [clock_slew_pins] {
+  dict lappend clock_nets [get_full_name [get_nets -of_objects $pin]] $pin
+}
+dict for {name loads} $clock_nets {
+  set x 0
+  set y 0
+  foreach pin $loads {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok pin_x pin_y
+    set x [expr {$x + $pin_x / double([llength $loads])}]
+    set y [expr {$y + $pin_y / double([llength $loads])}]
+  }
+  set x [ord::dbu_to_microns [expr {round($x)}]]
+  set y [ord::dbu_to_microns [expr {round($y)}]]
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $loads -location [list $x $y] \
+    -buffer_name eco_clock -net_name eco_clock_net
+  set buffer [sta::sta_to_db_inst [[get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] \
+    -filter "direction==output"] instance]]
+  [[$buffer findITerm Y] getNet] setSigType CLOCK
+  lappend changes [list buffer [$buffer getName] - [[$buffer getMaster] getName] [llength $loads]]
+  puts "eco clock slew: $name, [$buffer getName] beside [llength $loads] loads"
+  incr clock_buffers
+}
+puts "eco clock slew: $clock_buffers buffers, [llength [clock_slew_pins]] clock pins still over"
 
 # Setup is mended by useful skew first, where a capturing branch of the tree arrives before the
 # launching one. A buffer ahead of the register's clock pin delays its capture edge, at most two of

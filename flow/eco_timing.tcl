@@ -40,6 +40,19 @@ proc report_slack {stage} {
 }
 
 # pins over the slew limit less the margin
+# clock pins over the clock slew limit, which binds at TT; read at SS, where slews are larger
+set clock_slew_limit 60.0
+proc clock_slew_pins {} {
+  set pins {}
+  foreach pin [get_pins -quiet -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $::clock_slew_limit} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 proc slew_pins {margin} {
   set_max_transition [expr {$::slew_limit - $margin}] [current_design]
   with_output_to_variable text { report_check_types -max_slew -violators }
