@@ -160,10 +160,10 @@ Open for release 2.0 (the pending list holds one row, the synthesized cell count
 - the clock slew at TT on the present RTL: the third pass failed `clocks` with 76.1 ps on four
   registers of `u_egress.fifo_data` (60 ps allowed), which the clock tree put on a leaf of
   `clk_bank_0` whose buffer stands about 80 um away. Neither the clock stage nor the ECO stage
-  checks clock-pin slew at TT, and no layout of 25879f0 passes. A clock-slew step for the ECO
-  stage (commit d24c3ce, on branch `clock-slew`, not merged) found exactly those four pins at SS
-  and split them off behind a clock buffer; its `make signoff` on the third pass's routed database
-  was still running when this was written;
+  checks clock-pin slew at TT, and no layout of 25879f0 passes. The ECO stage's clock-slew
+  step (commit d24c3ce) found exactly those four pins at SS and split them off behind a clock
+  buffer; its `make signoff` on the third pass's routed database was still running when this was
+  written, so the stage as it stands has no finished run;
 - the goal of at most 100,000 synthesized cells: 132,562 by sign-off in the third pass (125,705 at
   the freeze, before the walker's recovery fixes, and 126,239 after the first of them) after the three changes of the
   plan (*PFR engine plan*, section *Table size*); what limits it is the tag broadcast, the group
