@@ -175,3 +175,36 @@ Before and after
    * - sign-off
      - SIGNOFF OPEN, 27 passed
      - SIGNOFF FAIL, 26 passed
+
+ECO rerun with the clock slew step
+----------------------------------
+
+Commit d24c3ce adds a clock slew step to the ECO stage: every CLK pin is read at SS against the
+60 ps limit, which binds at TT, and the loads over it are split off their net behind a BUFx8 clock
+buffer at their centre, before the other edits. On this database the four ``u_egress.fifo_data``
+pins read 85 ps at SS and the next clock pin 58 ps, so the step found exactly them:
+
+.. code-block:: text
+
+   eco: 71 setup endpoints failing at ss, 0 hold endpoints failing, 6 pins over slew, 4 clock pins over 60 ps
+   eco clock slew: clknet_leaf_9_clk_bank_0, eco_clock43716 beside 4 loads
+   eco clock slew: 1 buffers, 0 clock pins still over
+
+``make signoff`` of d24c3ce ran in the same checkout and build folder from 06:50 UTC, so only the
+ECO stage and what follows it ran again, on the routed database of 25879f0. The stage took three routing sessions again (DRT-1231 twice),
+and its hold recheck one. Sign-off's ``clocks`` check then passed, 16 of 16 items, but the project's
+own checks on the final database gave:
+
+.. code-block:: text
+
+   clock_skew_ps 88.8 (ss 88.8, ff 67.4, limit 80)
+   clock_insertion_ps 341.8 (u_egress.fifo_data[1][150]$_DFFE_PP_/CLK at ss, limit 350)
+   hold_buffer_area_pct 2.14 (6217 cells, 425.3 of 19866.9 um2, limit 10)
+   slvt_cells_pct 10.8 (15573 of 143635 cells, limit 35)
+   hold_margin_ps func ff 12.0 at u_descriptor.state[11][0]$_SDFFCE_PN0P_/SI, 0 endpoints under 6 ps
+
+The buffer puts its own delay ahead of the four registers, whose clock now arrives at 341.8 ps
+against 324.4 ps for the latest sink before, so the skew at SS rose from 71.4 to 88.8 ps, over its
+80 ps limit. The clock slew was mended and the skew broken, so this rerun meets every target but
+the skew. The rest of the sign-off run had not ended when this was written, and its verdict is not
+recorded here.

@@ -161,9 +161,13 @@ Open for release 2.0 (the pending list holds one row, the synthesized cell count
   registers of `u_egress.fifo_data` (60 ps allowed), which the clock tree put on a leaf of
   `clk_bank_0` whose buffer stands about 80 um away. Neither the clock stage nor the ECO stage
   checks clock-pin slew at TT, and no layout of 25879f0 passes. The ECO stage's clock-slew
-  step (commit d24c3ce) found exactly those four pins at SS and split them off behind a clock
-  buffer; its `make signoff` on the third pass's routed database was still running when this was
-  written, so the stage as it stands has no finished run;
+  step (commit d24c3ce) found exactly those four pins at SS and split them off behind a BUFx8 clock
+  buffer. Its `make signoff` on the third pass's routed database (run record *Release 2.0 third
+  pass*, section *ECO rerun with the clock slew step*) passed sign-off's `clocks` check, but the
+  buffer delays the four registers' clock to 341.8 ps at SS, so the own skew check failed, 88.8 ps
+  at SS and 67.4 ps at FF against 80 ps. Neither layout of 25879f0 meets every target; the next
+  step is a leaf split that keeps those arrivals within the skew budget, or a bound on the leaf's
+  extent in the clock stage, neither of which was tried;
 - the goal of at most 100,000 synthesized cells: 132,562 by sign-off in the third pass (125,705 at
   the freeze, before the walker's recovery fixes, and 126,239 after the first of them) after the three changes of the
   plan (*PFR engine plan*, section *Table size*); what limits it is the tag broadcast, the group
