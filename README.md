@@ -65,9 +65,9 @@ goals check stayed open on its pending row, and `clocks` failed on the clock sle
 registers lie about 80 um south of the leaf buffer `clkbuf_leaf_9_clk_bank_0`, whose other twelve
 sinks lie beside it, so the leaf net is long, and the ECO stage does not check clock pins. Every
 other target was met, and every own check passed. The flow now holds the ECO stage's clock-slew
-step (commit d24c3ce), whose rerun on the same routed database passed sign-off's `clocks` check but
-failed the own skew check, 88.8 ps at SS against 80 ps (see the open items), so `make signoff` at
-this commit is expected to end with that miss. The second pass's column below is of the RTL before
+step (commit d24c3ce), whose rerun on the same routed database gave SIGNOFF OPEN with 27 checks passed
+(clock slew 58.8 ps at TT) but failed the own skew check, 88.8 ps at SS against 80 ps (see the open
+items), so `make signoff` at this commit is expected to end with that miss and exit code 2. The second pass's column below is of the RTL before
 91a096a, and the third pass's of the present RTL with the flow of ef51d6e.
 
 | target | specification | release 2.0 third pass (RTL of 25879f0, flow of ef51d6e) | release 2.0 second pass (commit ed6378b, clean checkout) | sixth pass, release 1.1 (commit 27567dd, clean checkout) | run |
