@@ -206,7 +206,7 @@ own checks on the final database gave:
 The buffer puts its own delay ahead of the four registers, whose clock now arrives at 341.8 ps
 against 324.4 ps for the latest sink before, so the skew at SS rose from 71.4 to 88.8 ps, over its
 80 ps limit. The clock slew was mended and the skew broken, so this rerun meets every target but
-the skew. The run ended at 08:56 UTC (7,521 s) with SIGNOFF OPEN at level ``pfr`` (27 checks
+the skew. The run ended at 08:55 UTC (7,521 s) with SIGNOFF OPEN at level ``pfr`` (27 checks
 passed, the goals check open on its pending row) and exit code 2, from the own skew check. Sign-off
 read a clock slew of 58.8 ps at TT, setup +9.9 ps at SS, hold +30.2, +20.1 and +12.0 ps at SS, TT
 and FF, IR drop 2.05% and 1.97% at SS, and power 139.5 mW. The database, records and README figures
