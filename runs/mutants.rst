@@ -134,3 +134,37 @@ The bench check on the same tree (folder ``build/verif-runs/bench-final``) put t
 38.2 s and 710,923 simulated cycles, against 36.1 s and 681,001 cycles before these tests (folder
 ``build/verif-runs/bench-before``). The machine was shared with a layout run, and a bench check of
 nearly the same tree under heavier load gave 40.9 s, which sign-off notes as over 40 s.
+
+Faults outside the draw
+-----------------------
+
+One fault outside sign-off's draw passed every run of the main bench and of the extra benches on
+commit 1b4a74d: the walker's failure queue count without its reset (``rtl/pfr_walker.sv``, the
+line ``queue_count <= 7'd0;`` in the reset branch of the failure queue, removed). The bench starts
+every register at zero, so the fault shows only after a core reset that lands while a failed group
+waits in the queue, and no run made one: the third reset of ``+test=core_reset`` lands inside a
+walk, after its group has left the queue. The count then outlives the reset while the read and write
+positions return to zero, and the walker takes a stale entry and then reads one entry ahead of the
+writes, so no later failure is walked.
+
+The new run ``+test=../extra/queued_reset`` (``tests/README.rst``, *Reset run*) resets the core 200
+cycles after a failing status whose group waits for its second page's held status. Both builds
+below are Verilator builds of the bench as sign-off makes them (``+verilator+seed+1``), with the RTL
+unchanged; the fault was made in a copy of ``rtl`` outside the repository:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``+test=../extra/queued_reset``
+   * - commit 1b4a74d
+     - BENCH PASS, 20,595 cycles, ``RETIRED`` 2, ``OCCUPANCY`` 0
+   * - commit 1b4a74d with the queue count's reset removed
+     - BENCH FAIL with 6 errors: buffers 0106 and 010a never returned, their LPNs 1006 and 100a never
+       mapped, ``RETIRED`` 0 (2 expected), ``OCCUPANCY`` 0x00030008 (0 expected)
+
+``make function`` with the new run in the ``[[extra_bench]]`` (folder ``build/signoff/function``,
+02:00 to 02:09 UTC on 2026-12-27, on the tree of this record's commit before its documents) gave lock, design, bench (16 of
+16, 49 s for the main bench's runs), coverage (97.8% of lines and 96.3% of branches by the main bench
+alone) and mutants (27 of 30 and 19 of 20, survivors 20, 22, 27 and 103) passed, the same figures
+as before the run was added.

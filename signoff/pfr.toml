@@ -61,7 +61,8 @@ modes = ["shift"]
 input_ns = [0.0, 0.410]
 output_ns = [0.0, 0.410]
 
-# runs of the descriptor table's area recovery hazards and of the walker's recovery order; the main
+# runs of the descriptor table's area recovery hazards, of the walker's recovery order and of a core
+# reset with a failed group in the walker's queue; the main
 # bench's twelve runs are the most it takes, so these scripts come from tests/extra through the
 # bench's +test path
 [[extra_bench]]
@@ -72,7 +73,8 @@ plusargs = ["+test=../extra/search_order", "+test=../extra/refused_check", "+tes
             "+test=../extra/release_disturb", "+test=../extra/gone_member", "+test=../extra/unready_hold",
             "+test=../extra/unready_queue", "+test=../extra/failed_no_spare",
             "+test=../extra/failed_no_spare_parity", "+test=../extra/disturbed_no_spare",
-            "+test=../extra/passed_no_spare", "+test=../extra/wrapped_no_spare"]
+            "+test=../extra/passed_no_spare", "+test=../extra/wrapped_no_spare",
+            "+test=../extra/queued_reset"]
 
 # release 2.0 goals: the specification's planned size, the die at the re-derived outline, and the
 # power of release 1.1 on the same workload

@@ -118,7 +118,7 @@ Closed:
   outline, pins, supply grid, IR drop and power;
 - Murphi models of the protocol and of the bank and window pipelines (`make model`, outside CI);
 - RTL of every unit and a self-checking testbench written from the specification against a Python
-  reference model, with twelve locked runs and fifteen extra runs: lock, design, bench, mutants and
+  reference model, with twelve locked runs and sixteen extra runs: lock, design, bench, mutants and
   coverage pass on the current RTL, and CI runs them;
 - the walker's recovery order (commit 34895e8): a rebuild no longer reads or programs while a failed
   group waits in the queue, a move without a relocation record now guards every older stripe, and a
@@ -137,6 +137,9 @@ Closed:
   page, and every other page of the group stays a surviving member; of the five extra runs, four
   fail on the walker of 8fbbb5d and one on 91a096a, and all pass on 25879f0 (run record *Failed
   page without a spare block*);
+- a core reset with a failed group waiting in the walker's queue: the extra run `queued_reset`
+  fails on a copy of the walker whose queue count has no reset, which every earlier run passed, and
+  passes on the RTL as it stands (run record *Mutant runs*, section *Faults outside the draw*);
 - the static IR drop at SS: 2.04% on `VDD` and 1.96% on `VSS` at the spare-list macro, with M5
   straps 0.216 um wide and the macro across a chip M8 row (run record *Supply grid: static IR drop
   at SS*);
