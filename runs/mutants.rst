@@ -163,6 +163,9 @@ unchanged; the fault was made in a copy of ``rtl`` outside the repository:
      - BENCH FAIL with 6 errors: buffers 0106 and 010a never returned, their LPNs 1006 and 100a never
        mapped, ``RETIRED`` 0 (2 expected), ``OCCUPANCY`` 0x00030008 (0 expected)
 
+On the faulty copy the other 27 runs, the main bench's twelve and the fifteen earlier extra runs,
+each ended with BENCH PASS in the same build.
+
 ``make function`` with the new run in the ``[[extra_bench]]`` (folder ``build/signoff/function``,
 02:00 to 02:09 UTC on 2026-12-27, on the tree of this record's commit before its documents) gave lock, design, bench (16 of
 16, 49 s for the main bench's runs), coverage (97.8% of lines and 96.3% of branches by the main bench
