@@ -97,7 +97,7 @@ eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.gds
 
 $(BUILD)/cts.key: $(BUILD)/place.key FORCE
-	$(call stage_key,$< flow/common.tcl flow/cts.tcl constraints/pfr_func.sdc)
+	$(call stage_key,$< flow/common.tcl flow/cts.tcl flow/clock_leaves.tcl constraints/pfr_func.sdc)
 
 $(BUILD)/route.key: $(BUILD)/cts.key FORCE
 	$(call stage_key,$< flow/route.tcl)
@@ -109,7 +109,7 @@ $(BUILD)/5_route.odb: $(BUILD)/route.key $(BUILD)/4_cts.odb
 	$(STAGE) flow/route.tcl 2>&1 | tee $(BUILD)/5_route.log
 
 $(BUILD)/eco.key: $(BUILD)/route.key FORCE
-	$(call stage_key,$< flow/common.tcl flow/eco.tcl flow/eco_edit.tcl flow/eco_recheck.tcl flow/eco_route.tcl flow/eco_timing.tcl flow/names.tcl constraints/pfr_func.sdc)
+	$(call stage_key,$< flow/common.tcl flow/eco.tcl flow/clock_leaves.tcl flow/eco_edit.tcl flow/eco_recheck.tcl flow/eco_route.tcl flow/eco_timing.tcl flow/names.tcl constraints/pfr_func.sdc)
 
 $(BUILD)/final.key: $(BUILD)/eco.key FORCE
 	$(call stage_key,$< flow/common.tcl flow/final.tcl flow/names.tcl constraints/pfr_func.sdc)

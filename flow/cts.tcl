@@ -345,6 +345,12 @@ foreach name $tree_nets {
 }
 puts "root buffers taken out: $root_count"
 
+# Leaves bounded to a reach of 30 um, ahead of the balancing, which then times the leaves as they
+# stand (flow/clock_leaves.tcl). A register moves to another leaf only where that leaf clocks fewer
+# than 20, four more than the builder's clusters.
+source flow/clock_leaves.tcl
+bound_leaves 30.0 20 clk_leaf_bound
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -498,6 +504,11 @@ foreach corner {ss ff} {
     [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
     [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
 }
+# clock pins over the clock slew limit, 60 ps at TT, read at SS on placement estimates
+set clock_slews [lmap pin [get_pins -quiet -hierarchical */CLK] {get_property $pin slew_max}]
+set clock_slews [lsort -real -decreasing [lmap slew $clock_slews {expr {$slew eq "" ? [continue] : $slew}}]]
+puts [format "cts clock slew at ss: worst %.1f ps, %d clock pins over 60 ps" [lindex $clock_slews 0] \
+  [llength [lmap slew $clock_slews {expr {$slew > 60.0 ? $slew : [continue]}}]]]
 report_checks -scenes ss -path_delay max -format full_clock_expanded
 report_clock_latency -clock clk
 write_db $build/4_cts.odb

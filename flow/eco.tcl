@@ -191,30 +191,32 @@ set before [cell_places]
 # grt follows each edit from here; a cell swap without it crashes in the router's callback
 global_route -start_incremental
 
-# clock pins over the slew limit: a clock buffer at the centre of those loads, since the leaf wire
-# that reaches them makes the slew. It comes first, so that the later steps time the new arrivals.
+# Clock pins over the slew limit: the leaf wire that reaches them makes the slew. Their registers
+# get a buffer of the leaf buffer's cell beside them, hung on the leaf buffer's own input net
+# (flow/clock_leaves.tcl), so that they stay at the tree's last level and arrive with the leaf's
+# other registers; a buffer in series with the leaf would delay them by a stage and spend the skew
+# budget. The leaf buffers are kept to be rerouted with the edits, since their nets lose those
+# pins. It comes first, so that the later steps time the new arrivals.
+source flow/clock_leaves.tcl
 set clock_buffers 0
+set clock_leaf_buffers {}
 set clock_nets {}
 foreach pin [clock_slew_pins] {
-  dict lappend clock_nets [get_full_name [get_nets -of_objects $pin]] $pin
+  dict lappend clock_nets [get_full_name [get_nets -of_objects $pin]] [sta::sta_to_db_pin $pin]
 }
 dict for {name loads} $clock_nets {
-  set x 0
-  set y 0
-  foreach pin $loads {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok pin_x pin_y
-    set x [expr {$x + $pin_x / double([llength $loads])}]
-    set y [expr {$y + $pin_y / double([llength $loads])}]
+  set driver ""
+  foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
   }
-  set x [ord::dbu_to_microns [expr {round($x)}]]
-  set y [ord::dbu_to_microns [expr {round($y)}]]
-  insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $loads -location [list $x $y] \
-    -buffer_name eco_clock -net_name eco_clock_net
-  set buffer [sta::sta_to_db_inst [[get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] \
-    -filter "direction==output"] instance]]
-  [[$buffer findITerm Y] getNet] setSigType CLOCK
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    puts "eco clock slew: $name has no buffer as its driver, left as it is"
+    continue
+  }
+  set buffer [leaf_sibling $driver $loads eco_clock_$clock_buffers]
+  lappend clock_leaf_buffers [$driver getName]
   lappend changes [list buffer [$buffer getName] - [[$buffer getMaster] getName] [llength $loads]]
-  puts "eco clock slew: $name, [$buffer getName] beside [llength $loads] loads"
+  puts "eco clock slew: $name, [$buffer getName] beside [llength $loads] loads, hung on [[[$driver findITerm A] getNet] getName]"
   incr clock_buffers
 }
 puts "eco clock slew: $clock_buffers buffers, [llength [clock_slew_pins]] clock pins still over"
@@ -493,6 +495,7 @@ if {![llength $changes]} {
 
 write_changes $build/5_3_eco_changes.txt w
 set moving [place_edits $before]
+foreach name $clock_leaf_buffers { dict set moving $name 1 }
 set touched [unroute_edits $before $moving]
 
 set ::env(ECO_DETAILED_ROUTE) [expr {$touched ? 1 : 0}]
