@@ -202,11 +202,12 @@ set clock_buffers 0
 set clock_leaf_buffers {}
 set clock_nets {}
 foreach pin [clock_slew_pins] {
-  dict lappend clock_nets [get_full_name [get_nets -of_objects $pin]] [sta::sta_to_db_pin $pin]
+  set iterm [sta::sta_to_db_pin $pin]
+  dict lappend clock_nets [[$iterm getNet] getName] $iterm
 }
 dict for {name loads} $clock_nets {
   set driver ""
-  foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+  foreach iterm [[[lindex $loads 0] getNet] getITerms] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
   }
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
