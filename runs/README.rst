@@ -476,3 +476,44 @@ marks a figure that the stage does not give.
      - 0
      - 0
      - 19,866.6
+   * - *Release 2.0 third pass*, ECO rerun with the clock-slew step of d24c3ce (a BUFx8 in series
+       with the leaf), judged by sign-off
+     - 25879f0
+     - sign-off: OPEN (27 checks passed, clock slew 58.8 ps at TT); the own skew check failed, 88.8
+       ps at SS, ``make signoff`` exit 2
+     - -37.4, then 9.9
+     - -635.8, then 0
+     - 1.4, then 12.0 after the recheck
+     - -
+     - 0
+     - 19,866.9
+   * - *Release 2.0 fourth pass*, clean-checkout ``make signoff`` of ac3d3a6 (clock leaves bounded
+       to 30 um): placement (ideal clocks)
+     - 25879f0
+     - placement
+     - -65.2
+     - -21,387.0
+     - -10.2
+     - -
+     - -
+     - -
+   * - *Release 2.0 fourth pass*: global route before and after repair
+     - 25879f0
+     - routing stage, global route
+     - -54.4, then 17.6
+     - -12,514.3, then 0
+     - -5.6, then 15.0
+     - 0
+     - -
+     - -
+   * - *Release 2.0 fourth pass*: routed, then the ECO stage (one routing session) and its hold
+       recheck, judged by sign-off
+     - 25879f0
+     - sign-off: OPEN (26 checks passed, goals open on the pending cell count, lock not applicable);
+       clock slew 31.2 ps at TT, every own check passes (skew 62.3 ps at SS), ``make signoff`` exit 0
+     - -23.1, then 8.6
+     - -167.3, then 0
+     - -0.0, then 6.6 before the recheck, 12.0 after it
+     - 0
+     - 0
+     - 19,854.2

@@ -6,7 +6,7 @@ or rebuilds pages after a program failure, retires failed blocks, and sends dura
 mappings to the flash translation layer. It is one flat ASAP7 block (`pfr_top`, sign-off level `pfr`)
 at 1.1 GHz with 20 fakeram macros.
 
-![The final database of the release 2.0 third pass (RTL of 25879f0, ECO stage and after at ef51d6e), which fails the clock slew at TT, drawn by scripts/layout_image.tcl with M6 and M7: control logic in the west, the four parity banks and their macros in the east, the supply straps over all](doc/layout.png)
+![The final database of the release 2.0 fourth pass (commit ac3d3a6), drawn by scripts/layout_image.tcl with M6 and M7: control logic in the west, the four parity banks and their macros in the east, the supply straps over all](doc/layout.png)
 
 ## Releases
 
@@ -14,7 +14,7 @@ at 1.1 GHz with 20 fakeram macros.
 |---|---|---|---|---|
 | 1.0 | 680f617 | SIGNOFF PASS with 28 checks (fifth pass); exit code 2, since the own check `compare_views` failed | SIGNOFF PASS with 29 checks | first release |
 | 1.1 | 27567dd | SIGNOFF PASS with 28 checks (sixth pass, 08:49 to 12:21 UTC on 2026-12-24); exit code 0, every own check passed | SIGNOFF PASS with 29 checks (record 17 of 17), exit code 0, 15:00 to 16:12 UTC on 2026-12-24 | timing models with late and early arcs at each corner, a hold margin of 6 ps at FF for flat timing at a top, and flow comments without run history |
-| 2.0, not released | ef51d6e (RTL of 25879f0) | SIGNOFF FAIL with 26 checks passed, `clocks` failed on the clock slew at TT (76.1 ps on 4 of 19,807 clock pins, 60 ps allowed) and the goals check open on its pending row (release 2.0 third pass, 01:56 to 06:44 UTC on 2026-12-26, the ECO stage and what follows rerun at ef51d6e); ed6378b, the RTL before 91a096a, gave SIGNOFF OPEN with 27 checks passed and exit code 0 (second pass, 20:01 to 23:29 UTC on 2026-12-25) | not run | the descriptor table's area recovery, the walker's recovery fixes (34895e8, 869f283, 91a096a, 25879f0), and the static drop judged at SS with a wider M5 grid |
+| 2.0, not released | ac3d3a6 (RTL of 25879f0) | SIGNOFF OPEN with 26 checks passed and the lock not applicable, the goals check open on its one pending row, the synthesized cell count; exit code 0, every own check passed (release 2.0 fourth pass, 05:11 to 08:34 UTC on 2026-12-27); on its build with the locked copy beside it, SIGNOFF OPEN with 28 checks passed | not run | the descriptor table's area recovery, the walker's recovery fixes (34895e8, 869f283, 91a096a, 25879f0), the static drop judged at SS with a wider M5 grid, and clock leaves bounded to 30 um |
 
 No release is tagged in this repository; a release is named by its commit. A sign-off run counts the
 lock check (`lock`) only where the locked limits lie beside the checkout, so a run in a checkout
@@ -35,81 +35,72 @@ which gave the same results on the sixth pass's build. Release 1.1 is built from
 
 **Release 2.0 is not released and not signed off.** Its RTL is the freeze of commit f831189, the
 descriptor table's area recovery (run record *Descriptor table area recovery*), with the walker's
-recovery order fixes (commit 34895e8, run record *Recovery order*) and its second set of recovery
+recovery order fixes (commit 34895e8, run record *Recovery order*), its second set of recovery
 fixes (commit 869f283, run record *Recovery holds and stripe-mates*), and its fixes for pages
-without a good copy (commits 91a096a and 25879f0). The static IR drop is judged
-at SS, as every other target, with the supply grid widened for it (commit a42a170, run record
-*Supply grid: static IR drop at SS*). The clean-checkout `make signoff` of commit ed6378b, the
-release 2.0 second pass on the RTL before 91a096a (run record *Release 2.0 second pass*), gave
-SIGNOFF OPEN at level `pfr`
-with 27 checks passed and exit code 0. Every target of the specification was met and every own
-check passed. The goals check stays open on the one pending row, the synthesized cell count
-(131,650 against the plan's 100,000), so the design is not signed off. `--release` was not run on
-it. Synthesis gives 131,670 cells and 19,549 flops, where the first pass (commit 6c60bf7, run record
-*Release 2.0 first pass*) gave 126,259 and 18,904 and release 1.1 gave 142,264 and 21,859 (the `make
-synth` statistics; sign-off counted 131,650, 126,239 and 142,244). The outline is re-derived from
-release 2.0's first synthesis at 53%: core 388.26 x 194.13 um, die 392.58 x 196.29 um (77,060 um2),
-against 81,140 um2 for 1.1. Commits from f0edb99 on build release 2.0's design. The table gives the
-third and second passes beside release 1.1 (the sixth pass); release 2.0's power and IR drop are at
-SS, and release 1.1's at TT, since the limits named no corner for them until then. No ECO or metal
-patch lies outside the flow: the ECO stage is a stage of `make signoff` and ran in each pass.
+without a good copy (commits 91a096a and 25879f0, run record *Failed page without a spare block*).
+The static IR drop is judged at SS, as every other target, with the supply grid widened for it
+(commit a42a170, run record *Supply grid: static IR drop at SS*). The clock stage bounds every leaf
+of the tree to 30 um, and the ECO stage's clock-slew step hangs its buffer beside the leaf buffer
+(commits b009125 and 47de921, run record *Release 2.0 fourth pass*). The clean-checkout `make
+signoff` of commit ac3d3a6, the release 2.0 fourth pass, gave SIGNOFF OPEN at level `pfr` with 26
+checks passed and exit code 0. Every target of the specification was met, the clock slew at TT
+(31.2 ps) and the core clock skew (62.3 ps at SS, 44.1 ps at FF) among them, and every own check
+passed. The goals check stays open on the one pending row, the synthesized cell count (132,562
+against the plan's 100,000), so the design is not signed off. No locked copy of the limits lay
+beside that clone, so sign-off reported the lock as not applicable; `signoff run
+signoff/pfr.toml` on the same build with the locked copy beside it gave SIGNOFF OPEN with 28 checks
+passed, the lock and the record check among them, and exit code 0 (run record *Release 2.0 fourth
+pass*, section *Sign-off with the lock*). `--release` was not run. Synthesis gives 132,582 cells and
+19,807 flops (the `make synth` statistics; sign-off counted 132,562), where release 1.1 gave 142,264
+and 21,859. The outline is re-derived from release 2.0's first synthesis at 53%: core 388.26 x
+194.13 um, die 392.58 x 196.29 um (77,060 um2), against 81,140 um2 for 1.1. Commits from f0edb99
+on build release 2.0's design, and the figures below are of ac3d3a6; later commits change only
+documents, records and `flow/retired/`. Release 2.0's power and IR drop are at SS, and release
+1.1's at TT, since the limits named no corner for them until then. No ECO or metal patch lies
+outside the flow: the ECO stage is a stage of `make signoff` and ran in each pass. The ECO stage's
+former clock-slew step, a BUFx8 in series with the leaf, is kept in
+`flow/retired/eco_clock_slew_series.tcl`, outside the build and CI; it runs in `make eco` at commits
+d24c3ce to 62d0b4d, where it stood in `flow/eco.tcl`.
 
-**Release 2.0's present RTL has no passing layout.** The walker's fixes for pages without a good
-copy (commits 91a096a and 25879f0, run record *Failed page without a spare block*) were laid out in
-the release 2.0 third pass (run record *Release 2.0 third pass*): `make signoff` in a fresh clone of
-25879f0, whose ECO stage stopped twice on DRT-1231 and failed, then in the same checkout and build
-folder at ef51d6e, which lets that stage run up to four routing sessions, and which reran only the
-ECO stage and what follows it. It ended with SIGNOFF FAIL at level `pfr`: 26 checks passed, the
-goals check stayed open on its pending row, and `clocks` failed on the clock slew at TT, 76.1 ps at
-`u_egress.fifo_data[3][144]$_DFFE_PP_/CLK` against 60 ps, on 4 of 19,807 clock pins. Those four
-registers lie about 80 um south of the leaf buffer `clkbuf_leaf_9_clk_bank_0`, whose other twelve
-sinks lie beside it, so the leaf net is long, and the ECO stage does not check clock pins. Every
-other target was met, and every own check passed. The flow now holds the ECO stage's clock-slew
-step (commit d24c3ce), whose rerun on the same routed database gave SIGNOFF OPEN with 27 checks passed
-(clock slew 58.8 ps at TT) but failed the own skew check, 88.8 ps at SS against 80 ps (see the open
-items), so `make signoff` at this commit is expected to end with that miss and exit code 2. The second pass's column below is of the RTL before
-91a096a, and the third pass's of the present RTL with the flow of ef51d6e.
+| target | specification | release 2.0 fourth pass (commit ac3d3a6, clean checkout) | sixth pass, release 1.1 (commit 27567dd, clean checkout) | run |
+|---|---|---|---|---|
+| sustained ingress rate | 100% of cycles | 100.00% | 100.00% | bench `+test=workload` in each sign-off run |
+| parity write-back | 8 cycles at most | 4 cycles (`WB_MAX`) | 4 cycles (`WB_MAX`) | the same |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | each sign-off run; run record *Mutant runs* |
+| coverage | 90% of lines and branches | 98.6% and 97.0% | 98.5% and 97.1% | each sign-off run |
+| setup at SS, 909 ps | no negative slack | met: WNS +8.6 ps in `func`; `shift` +590.0 ps | met: WNS +8.8 ps in `func`; `shift` +579.6 ps | sign-off's extraction |
+| hold at SS, TT, FF | no negative slack | met in `func` and `shift`: +31.3 ps SS, +21.4 ps TT (`u_descriptor.state[174][0]$_SDFFCE_PN0P_/SI`), +12.0 ps FF (`u_descriptor.pair_allocated[229]$_SDFFE_PP0P_/SI`) | met in `func` and `shift`: +33.1 ps SS, +21.2 ps TT, +12.0 ps FF (`u_descriptor.state[65][3]$_SDFFCE_PP0P_/SI`) | sign-off's extraction |
+| hold margin for flat timing at a top | 6 ps at FF after the 8 ps uncertainty, both modes (own check `hold_margin`) | 9.3 ps in `func` (`u_ingress.port_desc[72]$_DFF_P_/D`), 12.0 ps in `shift`, no endpoint under 6 ps | 12.0 ps in both modes, no endpoint under 6 ps | `make clock-checks` commands |
+| skew, every `clk` sink incl. macro pins | 80 ps at SS and FF | 62.3 ps SS, 44.1 ps FF, after the ECO stage's useful skew | 70.4 ps SS, 44.3 ps FF | `make clock-checks` commands |
+| skew of the tree alone, before the ECO's useful skew | record | 63.1 ps SS, 48.4 ps FF after the clock stage (placement estimates); 57.4, 38.8 ps after routing (extracted) | 58.0 ps SS, 61.3 ps FF after the clock stage (placement estimates); 52.2, 43.6 ps after routing (extracted) | `make clock-tree-record` |
+| insertion delay from the corner pin | 350 ps | 317.9 ps at SS (`u_descriptor.state[214][0]$_SDFFCE_PN0P_`); 310.3 ps for the tree alone after routing, 369.9 ps on the clock stage's placement estimates | 328.2 ps at SS (`u_descriptor.stage_held`, behind two skew buffers); 309.6 ps for the tree alone after routing | `make clock-checks` commands |
+| macro hold (macro clock table) | no negative slack | worst 63.5 ps SS, 12.0 ps FF | worst 62.6 ps SS, 12.5 ps FF | `make macro-tables` commands |
+| signal slew and load | Liberty limits | met (13 of 13 items) | met (13 of 13 items) | sign-off |
+| hold buffers | under 10% of cell area | 2.14% (6,203 cells, 423.9 of 19,854.2 um2) | 3.34% (10,438 cells, 726.0 of 21,713.3 um2) | `make clock-checks` commands |
+| SLVT share | 35% of cells at most | 10.8% of 143,510 cells | 10.6% of 157,152 cells | `make clock-checks` commands |
+| global route | no overflow | 0; after repair setup +17.6 ps SS, hold 15.0 ps FF | 0; after repair setup -8.1 ps SS, hold 15.0 ps FF | routing stage |
+| detailed route | no violation | 0 (34 min, peak 29.6 GB); the ECO's reroute of 380 nets 0 in one session; the hold recheck's reroute of 112 nets 0 | 0 (25 min, peak 30.4 GB); the ECO's reroute 0 in a second session after DRT-1231; the hold recheck's reroute of 76 nets 0 | routing stage, ECO stage |
+| routing, sign-off's check | no violation | passed (6 of 6 items) | passed (6 of 6 items) | sign-off |
+| DRC | no violation in judged rules | clean | clean | sign-off |
+| LVS | clean | clean (7 of 7 items) | clean (metal and vias traced to the cells' pins; the kit has no deck) | sign-off |
+| RTL to netlist (`rtl`) | every register paired and proved | passed (6 of 6 items) | passed (6 of 6 items) | sign-off |
+| static IR drop | 3% per rail, at SS | 2.05% (12.9 mV) on `VDD`, 1.97% (12.4 mV) on `VSS`, at SS | 2.73% (19.1 mV) on each rail, at TT | sign-off |
+| clock slew | 60 ps at TT | 31.2 ps (`u_descriptor.pair_passed[128]$_SDFFE_PP0P_/CLK`), 0 of 19,807 pins over 60 ps | 44.9 ps | sign-off |
+| SDC, constraints, exceptions, clocks, macros, crossings, equivalence | | passed | passed | sign-off |
+| power, sustained workload | | 139.4 mW at SS | 151.0 mW at TT | sign-off |
+| scan shift, 16 chains; four-state reset | pass | pass (16 chains, 1,410 cycles); pass | pass (1,547 cycles); pass | `make own-checks` commands |
+| outline, fixed at RTL freeze | 2:1, 53% starting utilization | core 388.26 x 194.13 um, die 392.58 x 196.29 um (77,060 um2); floorplan check 82 of 82, start utilization 53.99% | core 398.52 x 199.26 um, die 402.84 x 201.42 um (81,140 um2); floorplan check 82 of 82 | floorplan stage, `make check-floorplan`, sign-off `goals` |
+| macro area | 24,315 um2 | 24,315 um2 | 24,315 um2 | sign-off |
+| timing models against the layout | within 5 ps (own check `compare_views`) | within 0.6 ps, passed on 13,452 figures | within 0.6 ps (program egress and map updates), 0.1 ps elsewhere; passed on 12,648 figures and 24 latencies (sixth pass's table) | `make compare-views` |
+| cells | about 50,000 (estimate) | 132,562 after synthesis, 143,510 placed and routed | 142,244 after synthesis, 157,152 placed and routed | synthesis, `make clock-checks` commands |
 
-| target | specification | release 2.0 third pass (RTL of 25879f0, flow of ef51d6e) | release 2.0 second pass (commit ed6378b, clean checkout) | sixth pass, release 1.1 (commit 27567dd, clean checkout) | run |
-|---|---|---|---|---|---|
-| sustained ingress rate | 100% of cycles | 100.00% | 100.00% | 100.00% | bench `+test=workload` in each sign-off run |
-| parity write-back | 8 cycles at most | 4 cycles (`WB_MAX`) | 4 cycles (`WB_MAX`) | 4 cycles (`WB_MAX`) | the same |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | each sign-off run; run record *Mutant runs* |
-| coverage | 90% of lines and branches | 98.6% and 97.0% | 98.2% and 96.4% | 98.5% and 97.1% | each sign-off run |
-| setup at SS, 909 ps | no negative slack | met: WNS +10.4 ps in `func`; `shift` +581.1 ps | met: WNS +10.5 ps in `func`; `shift` +543.9 ps | met: WNS +8.8 ps in `func`; `shift` +579.6 ps | sign-off's extraction |
-| hold at SS, TT, FF | no negative slack | met in `func` and `shift`: +30.2 ps SS, +20.1 ps TT, +12.0 ps FF | met in `func` and `shift`: +33.3 ps SS, +20.9 ps TT (`u_window.entry_lpn[7][5]$_DFFE_PP_/SI`), +12.1 ps FF (`u_egress.fifo_data[6][135]$_DFFE_PP_/SI`) | met in `func` and `shift`: +33.1 ps SS, +21.2 ps TT, +12.0 ps FF (`u_descriptor.state[65][3]$_SDFFCE_PP0P_/SI`) | sign-off's extraction |
-| hold margin for flat timing at a top | 6 ps at FF after the 8 ps uncertainty, both modes (own check `hold_margin`) | 12.0 ps in both modes (`u_descriptor.state[11][0]$_SDFFCE_PN0P_/SI`), no endpoint under 6 ps | 12.1 ps in both modes, no endpoint under 6 ps | 12.0 ps in both modes, no endpoint under 6 ps | `make clock-checks` commands |
-| skew, every `clk` sink incl. macro pins | 80 ps at SS and FF | 71.4 ps SS, 48.4 ps FF, after the ECO stage's useful skew | 69.7 ps SS, 37.8 ps FF, after the ECO stage's useful skew | 70.4 ps SS, 44.3 ps FF | `make clock-checks` commands |
-| skew of the tree alone, before the ECO's useful skew | record | 61.6 ps SS, 50.1 ps FF after the clock stage; 59.2, 46.0 ps after routing | 55.0 ps SS, 46.3 ps FF after the clock stage (placement estimates); 52.3, 38.3 ps after routing (extracted) | 58.0 ps SS, 61.3 ps FF after the clock stage (placement estimates); 52.2, 43.6 ps after routing (extracted) | `make clock-tree-record` |
-| insertion delay from the corner pin | 350 ps | 324.4 ps at SS (`u_descriptor.state[171][0]$_SDFFCE_PN0P_`); 309.5 ps for the tree alone after routing, 368.4 ps on the clock stage's placement estimates | 340.4 ps at SS (`u_descriptor.state[135][0]$_SDFFCE_PN0P_`); 323.6 ps for the tree alone after routing, 373.0 ps on the clock stage's placement estimates | 328.2 ps at SS (`u_descriptor.stage_held`, behind two skew buffers); 309.6 ps for the tree alone after routing | `make clock-checks` commands |
-| macro hold (macro clock table) | no negative slack | worst 66.4 ps SS, 12.1 ps FF | worst 71.7 ps SS, 12.4 ps FF | worst 62.6 ps SS, 12.5 ps FF | `make macro-tables` commands |
-| signal slew and load | Liberty limits | met (13 of 13 items) | met (13 of 13 items) | met (13 of 13 items) | sign-off |
-| hold buffers | under 10% of cell area | 2.14% (6,215 cells, 425.2 of 19,866.6 um2) | 2.32% (6,673 cells, 457.9 of 19,720.4 um2) | 3.34% (10,438 cells, 726.0 of 21,713.3 um2) | `make clock-checks` commands |
-| SLVT share | 35% of cells at most | 10.8% of 143,632 cells | 10.8% of 143,409 cells | 10.6% of 157,152 cells | `make clock-checks` commands |
-| global route | no overflow | 0; after repair setup +15.8 ps SS, hold 15.0 ps FF | 0; after repair setup +21.2 ps SS, hold 15.0 ps FF | 0; after repair setup -8.1 ps SS, hold 15.0 ps FF | routing stage |
-| detailed route | no violation | 0 (30 min, peak 29.2 GB); the ECO's reroute of 397 nets 0 in a third session after DRT-1231 twice; the hold recheck's reroute of 114 nets 0 | 0 (28 min, peak 29.1 GB); the ECO's reroute of 135 nets 0 in one session; the hold recheck's reroute 0 | 0 (25 min, peak 30.4 GB); the ECO's reroute 0 in a second session after DRT-1231; the hold recheck's reroute of 76 nets 0 | routing stage, ECO stage |
-| routing, sign-off's check | no violation | passed (6 of 6 items) | passed (6 of 6 items) | passed (6 of 6 items) | sign-off |
-| DRC | no violation in judged rules | clean | clean | clean | sign-off |
-| LVS | clean | clean (7 of 7 items) | clean (7 of 7 items) | clean (metal and vias traced to the cells' pins; the kit has no deck) | sign-off |
-| RTL to netlist (`rtl`) | every register paired and proved | passed (6 of 6 items) | passed (6 of 6 items) | passed (6 of 6 items) | sign-off |
-| static IR drop | 3% per rail, at SS | 2.05% (12.9 mV) on `VDD`, 1.97% (12.4 mV) on `VSS`, at SS | 2.04% (12.8 mV) on `VDD`, 1.96% (12.3 mV) on `VSS`, at SS | 2.73% (19.1 mV) on each rail, at TT | sign-off |
-| clock slew | 60 ps at TT | **failed: 76.1 ps at TT on 4 of 19,807 pins** (`u_egress.fifo_data[3][144]$_DFFE_PP_/CLK`) | 44.4 ps | 44.9 ps | sign-off |
-| SDC, constraints, exceptions, clocks, macros, crossings, equivalence | | passed, except `clocks` on the clock slew | passed | passed | sign-off |
-| power, sustained workload | | 139.5 mW at SS | 138.9 mW at SS | 151.0 mW at TT | sign-off |
-| scan shift, 16 chains; four-state reset | pass | pass (16 chains, 1,410 cycles); pass | pass (16 chains, 1,393 cycles); pass | pass (1,547 cycles); pass | `make own-checks` commands |
-| outline, fixed at RTL freeze | 2:1, 53% starting utilization | the same outline; floorplan check 82 of 82, start utilization 53.99% | core 388.26 x 194.13 um, die 392.58 x 196.29 um (77,060 um2); floorplan check 82 of 82 | core 398.52 x 199.26 um, die 402.84 x 201.42 um (81,140 um2); floorplan check 82 of 82 | floorplan stage, `make check-floorplan`, sign-off `goals` |
-| macro area | 24,315 um2 | 24,315 um2 | 24,315 um2 | 24,315 um2 | sign-off |
-| timing models against the layout | within 5 ps (own check `compare_views`) | passed (no figure off by more than 5 ps) | within 0.9 ps, passed on 12,672 figures | within 0.6 ps (program egress and map updates), 0.1 ps elsewhere; passed on 12,648 figures and 24 latencies (sixth pass's table) | `make compare-views` |
-| cells | about 50,000 (estimate) | 132,562 after synthesis, 143,632 placed and routed | 131,650 after synthesis, 143,409 placed and routed | 142,244 after synthesis, 157,152 placed and routed | synthesis, `make clock-checks` commands |
-
-The fourth and earlier passes' figures are in their run records (*Fourth pass* and before).
+The figures of release 2.0's first, second and third passes, and of the passes before release 1.1's sixth, are in their run records.
 
 The block is one flat level, so its flat timing is its own, and no other level's paths enter it.
 
 ## Closed and open
 
-Figures here are the release 2.0 third pass's (RTL of 25879f0, flow of ef51d6e) unless named
-otherwise.
+Figures here are the release 2.0 fourth pass's (commit ac3d3a6) unless named otherwise.
 
 Closed:
 - the specification (*PFR engine interface*), the plan with its floorplan and clocking (*PFR engine
@@ -140,55 +131,55 @@ Closed:
 - a core reset with a failed group waiting in the walker's queue: the extra run `queued_reset`
   fails on a copy of the walker whose queue count has no reset, which every earlier run passed, and
   passes on the RTL as it stands (run record *Mutant runs*, section *Faults outside the draw*);
-- the static IR drop at SS: 2.04% on `VDD` and 1.96% on `VSS` at the spare-list macro, with M5
+- the static IR drop at SS: 2.05% on `VDD` and 1.97% on `VSS` at the spare-list macro, with M5
   straps 0.216 um wide and the macro across a chip M8 row (run record *Supply grid: static IR drop
   at SS*);
+- the clock slew at TT and the core clock skew on the present RTL: the clock stage bounds every leaf
+  of the tree to 30 um, moving a far register to a nearer leaf of its clock domain or to a buffer
+  hung beside its leaf buffer, ahead of the balancing, and the ECO stage's clock-slew step hangs its
+  buffer beside the leaf buffer instead of in series (commits b009125 and 47de921). The clock slew
+  is 31.2 ps at TT (60 ps allowed) and the skew 62.3 ps at SS and 44.1 ps at FF (80 ps allowed);
+  before the bound, one leaf of `clk_bank_0` reached registers 83.8 um from its buffer (run record
+  *Release 2.0 fourth pass*);
 - the flow from synthesis to GDS and hand-off views (`make signoff`), with the floorplan check and the
   early sign-off run in CI, and the ECO stage in the chain: useful skew, Vt swaps, resizing, slew
-  buffers and delay cells, a reroute in sessions of its own, up to four after DRT-1231 stops (three
-  in the third pass, one in the second), a hold
+  buffers and delay cells, a reroute in sessions of its own, up to four after DRT-1231 stops (one
+  in the fourth pass), a hold
   recheck on the routed and extracted result, and failure on any violation that the router reports;
-- the release 2.0 second pass, on the RTL before 91a096a: every target of the specification met in
-  the clean-checkout `make signoff` of ed6378b (27 checks passed, exit code 0), the static IR drop
-  at SS included, and in the
-  project's closure checks on its final database: skew (69.7 ps SS, 37.8 ps FF), insertion delay
-  (340.4 ps), hold buffers (2.32%), SLVT share (10.8%), hold margin for flat timing at a top
-  (12.1 ps at FF, 6 ps asked), macro hold (71.7 ps SS, 12.4 ps FF), the timing models against the
-  layout (within 0.9 ps, 5 ps asked), the floorplan check (82 of 82), the scan shift simulation
-  through all 16 chains and the four-state reset check. The first pass (6c60bf7, run record
-  *Release 2.0 first pass*) met them on the RTL before 869f283;
+- the release 2.0 fourth pass, on the present RTL: every target of the specification met in the
+  clean-checkout `make signoff` of ac3d3a6 (26 checks passed, the lock not applicable, exit code 0),
+  the static IR drop at SS and the clock slew at TT included, and in the project's closure checks on
+  its final database: skew (62.3 ps SS, 44.1 ps FF), insertion delay (317.9 ps), hold buffers
+  (2.14%), SLVT share (10.8%), hold margin for flat timing at a top (9.3 ps at FF, 6 ps asked),
+  macro hold (63.5 ps SS, 12.0 ps FF), the timing models against the layout (within 0.6 ps, 5 ps
+  asked), the floorplan check (82 of 82), the scan shift simulation through all 16 chains and the
+  four-state reset check;
 - release 1.1: the clean-checkout `make signoff` of 27567dd, SIGNOFF PASS with 28 checks and exit
   code 0, and `--release` on its build, SIGNOFF PASS with 29 (the record check added); its closure
   figures are in the run record *Sixth pass*;
 - release 1.0 (commit 680f617), signed off by its `--release` run.
 
 Open for release 2.0 (the pending list holds one row, the synthesized cell count):
-- the clock slew at TT on the present RTL: the third pass failed `clocks` with 76.1 ps on four
-  registers of `u_egress.fifo_data` (60 ps allowed), which the clock tree put on a leaf of
-  `clk_bank_0` whose buffer stands about 80 um away. Neither the clock stage nor the ECO stage
-  checks clock-pin slew at TT, and no layout of 25879f0 passes. The ECO stage's clock-slew
-  step (commit d24c3ce) found exactly those four pins at SS and split them off behind a BUFx8 clock
-  buffer. Its `make signoff` on the third pass's routed database (run record *Release 2.0 third
-  pass*, section *ECO rerun with the clock slew step*) passed sign-off's `clocks` check, but the
-  buffer delays the four registers' clock to 341.8 ps at SS, so the own skew check failed, 88.8 ps
-  at SS and 67.4 ps at FF against 80 ps. Neither layout of 25879f0 meets every target; the next
-  step is a leaf split that keeps those arrivals within the skew budget, or a bound on the leaf's
-  extent in the clock stage, neither of which was tried;
-- the goal of at most 100,000 synthesized cells: 132,562 by sign-off in the third pass (125,705 at
+- the goal of at most 100,000 synthesized cells: 132,562 by sign-off in the fourth pass (125,705 at
   the freeze, before the walker's recovery fixes, and 126,239 after the first of them) after the three changes of the
   plan (*PFR engine plan*, section *Table size*); what limits it is the tag broadcast, the group
   table and the status tracker's issue-order links, which stay in flops because statuses cannot be
   held back, and the second recovery fix added about 5,400 cells, most in the walker's 512-bit map
   of stripes without a good copy, and the descriptor's copy-failed flags about 900;
-- `signoff run signoff/pfr.toml --release` was not run on the second or third pass's build, and release 2.0's
+- `signoff run signoff/pfr.toml --release` was not run on release 2.0's builds, and release 2.0's
   run record with its before and after table by unit is not written; the integration notes' timing
   model, port hold and macro clock tables, and `doc/*.tsv`, are still the sixth pass's;
 - DRT-1231 stopped the first pass's ECO routing session once more, at
   `u_ingress.close_group[0][3]$_DFFE_PP_/SE` (the trial pass's was at
   `u_descriptor.release_base[6]$_SDFFE_PP0P_/SE`), not the second pass's, and the third pass's
   twice (`u_descriptor.pair_passed[136]$_SDFFE_PP0P_/SE`, then
-  `u_descriptor.state[210][0]$_SDFFCE_PN0P_/SI`); the cause was not found, and the stage's retries
-  (up to four sessions since ef51d6e) stand;
+  `u_descriptor.state[210][0]$_SDFFCE_PN0P_/SI`), but not the fourth pass's; the cause was not
+  found, and the stage's retries (up to four sessions since ef51d6e) stand;
+- the clock stage's leaf rule leaves alone a register hung straight on a clock gate's output, with
+  no buffer between; on the fourth pass's clock stage no register of any clock net lay further than
+  30.3 um from its net's driver, but the flow does not check that bound itself after the clock
+  stage. A leaf buffer added beside a far register lengthens its parent's net: the one added in the
+  fourth pass, beside one register, reads 64 ps of slew at its input at SS on placement estimates;
 - the walker still abandons at once, as unrecoverable, a rebuild whose released stripe-mate a failed
   group not yet walked has disturbed, where the reference model waits for the walk; the outcome is
   the same. A rebuild still waits for a stripe-mate whose own group has failed, however long that
@@ -238,7 +229,7 @@ Open for release 1.1 (its pending list was empty):
 - Every ECO routing session from start E to release 2.0's first pass (runs F and H, the fourth,
   fifth and sixth passes, and release 2.0's trial and first passes) stopped once on DRT-1231 at a
   scan-enable pin that no edit touched, and the stage's second session routed clean, at a cost of
-  about 20 minutes a pass. Release 2.0's second pass routed its 135 nets in one session.
+  about 20 minutes a pass. Release 2.0's second pass routed its 135 nets in one session, and its fourth pass its 380; its third pass took three sessions.
 - The ECO stage's first session still times its edits on the parasitics from before them, so a
   rerouted net keeps its old wire there (11.1 ps of hold lost at a macro input on the fifth pass).
   The hold recheck on the routed result mends that, at the cost of a second routing session
@@ -283,7 +274,7 @@ Verilog, KLayout, Python 3, and `rumur` (Debian package) for `make model`.
 | `tb/`, `tests/` | testbench, scenarios and the vectors generated from them |
 | `model/` | Python reference model and scenario generator, Murphi models |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | synthesis settings and the Tcl stages from floorplan to GDS and views |
+| `flow/` | synthesis settings and the Tcl stages from floorplan to GDS and views; `flow/retired/` holds a step that the flow no longer runs, with the commits at which it runs |
 | `scripts/` | the project's own checks (floorplan, clock skew and insertion, hold buffers, Vt mix, hold margin, timing models against the layout, scan shift, four-state reset), the macro clock and port hold tables, and the layout picture |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, plan, design review and integration notes |
