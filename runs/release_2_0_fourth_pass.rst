@@ -9,8 +9,10 @@ passed, the goals check open on its one pending row, the synthesized cell count)
 every own check passed. The locked limits were copied into the clone, but no locked copy lay beside
 it, so sign-off reported the lock as not applicable; ``signoff run signoff/pfr.toml -D
 build=build/pfr`` on the same build with the locked copy beside the clone is given in the section
-*Sign-off with the lock*. The RTL, constraints and floorplan are those of the third pass, and
-synthesis gave the same netlist, byte for byte.
+*Sign-off with the lock*. The RTL, constraints and floorplan are those of the third pass.
+Synthesis gave 132,582 cells and 19,807 flops, as in the third pass, in a netlist equal byte for
+byte to that of a CI run of 62d0b4d, and the clock stage's log equals that of a trial of the same
+stage on that netlist.
 
 The mend
 --------
